@@ -1,0 +1,230 @@
+.. ===========================================================================
+.. design_review.rst      Nutria-MEE design review results
+.. ===========================================================================
+
+########################
+Nutria-MEE Design Review
+########################
+
+1 First review
+==============
+
+The specification was reviewed against the requirements before any design
+work, in three independent readings, of ordinary operation, of limits,
+errors and mode changes, and of the budgets. Each finding comes with a
+failing case, and the specification was then fixed. The results are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A read overtakes an older write to the same line. A write of line L
+       by key A is accepted in cycle 0 and issues after encryption, in cycle
+       24 or later, while a read of L accepted in cycle 1 issues at once and
+       returns L's old data. Two writes to L can swap in the same way.
+     - high
+     - Requests leave on ``mc_req`` in acceptance order, and the memory
+       controller serves the requests to one line in order.
+     - ordering, ``tag_protocol``
+   * - R2
+     - Owner updates to one tag word race in the bank. Writes to lines L0 by
+       key A and L1 by key B of one group arrive back to back. The second
+       update reads the word before the first writes it, and writes back an
+       old owner for L0, so A's reads of L0 are poisoned. A fill can also
+       evict the entry between a lookup and its update.
+     - high
+     - An operation that writes the bank blocks the next two cycles, so the
+       next operation reads the written word. A write's lookup pins its
+       entry until the update or release, and a pinned way is never a
+       victim.
+     - ``tag_pipeline``, ordering, tag_errors
+   * - R3
+     - A request behind a write to the same line sees the stale owner. A
+       write of L by key A is followed by a read of L by A, whose lookup
+       precedes the write's update, so A's read of its own data is
+       poisoned. Under A1, writes by A and then B to an unowned line both
+       see owner 0, and B's write is not dropped.
+     - high
+     - A request waits before its lookup while an older write to the same
+       line has not sent its update or release.
+     - ``tag_protocol``, ordering
+   * - R4
+     - A key write collides with a block's key read on the single-port key
+       RAM. A key written in cycle t+11 meets a block whose key is read in
+       t+11, so the block uses a wrong key or one partition keeps a stale
+       key.
+     - medium
+     - The key write waits for a cycle without a key read, and a key is
+       written only while its key ID is retired.
+     - keys
+   * - R5
+     - The ring node cannot take back-to-back flits. One held flit with a
+       four-phase handshake is busy for about 25 ns, so a second flit 5 ns
+       later is lost or overwrites the first.
+     - medium
+     - An asynchronous FIFO of four entries with Gray-coded pointers in each
+       direction, single-flit requests, and at most four outstanding
+       requests per engine.
+     - ring, flow checks (clock-domain crossings)
+   * - R6
+     - A core reset alone leaves reads and tag fetches in flight. After the
+       reset the first new read is paired with an older read's data and
+       decrypted with the wrong key and tweak, and a late tag word is filled
+       as another group's word.
+     - high
+     - A drain window of 2,048 cycles after the core reset, in which
+       ``mc_rsp`` and ``tf_rsp`` beats are discarded and ``fab_req_ready``
+       stays low. The controller answers within 2,048 cycles.
+     - core_reset, reset_sweep
+   * - R7
+     - Returned read data has nowhere to wait. Writes fill all sixteen
+       slots, a read returns without a ready and overwrites the previous
+       one, and the in-order response stream stops.
+     - high
+     - ``mc_rsp_ready`` added, with a return buffer of two lines, and
+       returned reads are dispatched ahead of new writes.
+     - backpressure, workload
+   * - R8
+     - After a ring reset alone the first access gets a stale response. A
+       register read's answer crosses after the reset and is paired with the
+       next request.
+     - high
+     - A ring reset clears the crossing on both sides, and the core drops
+       the responses owed to requests accepted before it.
+     - ring_reset, reset_sweep
+   * - R9
+     - Retirement completes while reads with the key ID are in flight. A
+       read held at the controller longer than the walk returns after
+       firmware has written a new key, and is decrypted with it.
+     - medium
+     - Completion is reported only after the walk and after all requests
+       accepted before the retirement has responded.
+     - keys
+   * - R10
+     - At six or seven partitions a 29-bit tag cannot name every group, and
+       seven partitions had no steering or bank map. The throughput goal
+       alone did not bound the count.
+     - medium
+     - The home bank is addr[10:8] modulo the count with a 30th tag bit,
+       steering is the rotation (4k + i) modulo the count, and a goal holds
+       the count to 6 to 8. Only 8 is built.
+     - workload (partition figure), flow checks
+   * - R11
+     - The cell ceilings of 52,000 and 24,000 are twice the estimates, so a
+       partition too large for its outline passes the cell check.
+     - medium
+     - None. Synthesis settings alone move the count by half, so the ceiling
+       is twice each estimate. The size is held by the first synthesis, the
+       utilization check and the die-area goal added at RTL freeze.
+     - flow checks (first synthesis, utilization)
+   * - R12
+     - The fabric budgets held the two ready signals to the other channel's
+       figure, allowing ``fab_rsp_ready`` 400 ps where the response channel
+       has 450 ps.
+     - medium
+     - ``fab_req_*`` inputs 0.40 ns and outputs 0.45 ns, ``fab_rsp_*``
+       0.45 ns both ways.
+     - flow checks (port budgets)
+   * - R13
+     - A 35 um spare grid leaves spine flops beside the monitor 30 to 36 um
+       from the nearest group.
+     - medium
+     - A 25 um grid, with three rows in the spine.
+     - flow checks (spare distance on placed positions)
+   * - R14
+     - The key RAM's clock-to-output delay ahead of round 1 leaves about
+       440 ps for the inversion, which needs 480 to 560 ps at SS.
+     - medium
+     - The key ID is sent one cycle ahead, so the key word comes from a
+       register. The worst case stays at 26 cycles.
+     - workload (decrypt figure), flow checks (placed timing)
+   * - R15
+     - The 60 um spine between the rows could be read as a channel wider
+       than 12 um.
+     - question
+     - None. The spine is the top's logic region, the keep-out cannot fit
+       in a channel of 12 um, and the channels between partitions are
+       10 um.
+     - flow checks (channel widths, keep-out)
+
+2 Second review
+===============
+
+A second review of the fixed specification found the six cases in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - S1
+     - A read misses on a set whose two ways are pinned by younger writes.
+       The fill finds no victim, and the writes cannot issue before the read
+       because ``mc_req`` keeps acceptance order, so the engine deadlocks.
+     - high
+     - One outstanding miss. Younger lookups already sent are squashed,
+       writes that pinned send RELEASE, and the lookups are repeated after
+       the fill. A fill that finds both ways pinned retries, since only
+       older writes can then hold pins.
+     - misses, ``tag_protocol``, ``tag_pipeline``
+   * - S2
+     - The walk invalidates entries pinned by the writes of other key IDs,
+       whose updates then land on an invalid entry. A write older than the
+       RETIRE can also insert the retiring key ID again behind the walk.
+     - high
+     - The walk starts only after all requests accepted before the RETIRE
+       have responded, and lookups of later requests wait until the walk
+       ends, so no entry is pinned during the walk.
+     - keys, ``tag_protocol``
+   * - S3
+     - The tag RAMs are not initialized at power-up, so the first lookups
+       hit random entries with random owners or report errors.
+     - high
+     - Each bank clears all 256 sets in the 256 cycles after its reset,
+       inside the drain window. A core reset loses all cached ownership and
+       retires all key IDs.
+     - core_reset, reset_sweep
+   * - S4
+     - Under the A1 write rule a line can never change owner once its key ID
+       is retired, because the writes of all other key IDs are dropped.
+     - high
+     - In A0 the walk sets the retired key ID's owner fields to 0, with a
+       write-back when dirty, and each fill replaces an owner that names a
+       retired key ID by 0. Software activates a key ID again only after
+       accessing all of its old lines.
+     - keys, ``tag_protocol``
+   * - S5
+     - A core reset alone leaves the ring side of the crossing full, so old
+       ring requests are replayed into the reset core, and the responses
+       the core owed are lost.
+     - high
+     - Either reset resets both sides of the crossing. When the core goes
+       down, the ring node answers with error the requests that it
+       forwarded and had not yet answered.
+     - core_reset, ring_reset, reset_sweep
+   * - S6
+     - Ports without a ready lose transfers, or accept them into logic that
+       is in reset.
+     - high
+     - ``ring_in_ready``, ``ring_out_ready`` and ``tf_rsp_ready`` added.
+       All input readies are low during reset, and ``mc_rsp`` and ``tf_rsp``
+       beats are discarded only in the drain window after it.
+     - core_reset, ring_reset, reset_sweep, backpressure
+
+3 Protocol model findings
+=========================
+
+The findings of the ``tag_protocol`` and ``tag_pipeline`` models are listed
+here as the models report them.
