@@ -1,0 +1,292 @@
+// -----------------------------------------------------------------------------
+//  mee_dispatch.sv                           Block dispatch to partition groups
+// -----------------------------------------------------------------------------
+
+module mee_dispatch (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              drain,
+
+  // Memory read data
+  input  logic              mc_rsp_valid,
+  output logic              mc_rsp_ready,
+  input  logic [511:0]      mc_rsp_data,
+
+  // Reads issued on the memory port
+  input  logic              read_issue,
+  input  logic [3:0]        read_issue_entry,
+
+  input  logic [15:0][5:0]  entry_key,
+  input  logic [15:0][41:0] entry_line,
+  input  logic [3:0]        head_entry,
+  input  logic              response_valid,
+
+  // Write intake, and a write accepted in this cycle
+  input  logic              fresh_write,
+  input  logic [5:0]        fresh_key,
+  input  logic [41:0]       fresh_line,
+  input  logic              intake_valid,
+  input  logic [5:0]        intake_key,
+  input  logic [41:0]       intake_line,
+  input  logic [511:0]      intake_data,
+  output logic              intake_take,
+  output logic              intake_leaving,
+
+  // Line buffer
+  input  logic              line_space,
+  output logic              key_stage_write,
+  output logic              key_stage_read,
+  output logic              allocate_valid,
+  output logic              allocate_write,
+  output logic              allocate_direct,
+
+  // Partition block ports
+  output logic [7:0]        blk_in_key_valid,
+  output logic [5:0]        blk_in_key_id,
+  output logic [7:0]        blk_in_valid,
+  output logic              blk_in_decrypt,
+  output logic [41:0]       blk_in_line,
+  output logic [511:0]      blk_in_data
+);
+
+  // Slot history, bit k set when a block entered the group k+1 cycles ago
+  localparam logic [17:0] PARITY_NEXT  = 18'h0AAAA;
+  localparam logic [17:0] PARITY_ENTRY = 18'h2AAAA;
+
+  logic [17:0]      history_lower;
+  logic [17:0]      history_upper;
+  logic [1:0]       slot_free;
+  logic             last_group;
+  logic             pick_group;
+
+  // Key stage
+  logic [1:0]       key_valid;
+  logic [1:0]       armed;
+  logic             armed_direct;
+  logic [5:0]       key_id;
+  logic [41:0]      key_line;
+  logic [1:0]       fire;
+
+  // Block stage
+  logic [1:0]       block_valid;
+  logic             block_write;
+  logic [41:0]      block_line;
+  logic [511:0]     capture;
+
+  logic             write_pending;
+
+  // Reads on the memory port awaiting data
+  logic [15:0][3:0] read_queue;
+  logic [4:0]       read_head;
+  logic [4:0]       read_tail;
+  logic [4:0]       read_count;
+  logic [15:0]      next_read_select;
+
+  logic             discard;
+  logic             beat;
+  logic             choose_write;
+  logic             choose_arm;
+  logic             direct;
+  logic [5:0]       read_key;
+  logic [41:0]      read_line;
+
+  // ---------------------------------------------------------------------------
+  //  Memory read data
+  // ---------------------------------------------------------------------------
+
+  // Ready is high only while a read is armed, so a beat gets its key in the
+  // cycle it arrives and needs no buffer beyond the capture register.
+  assign beat = mc_rsp_valid && mc_rsp_ready && !discard;
+  assign fire = armed & {2{beat}};
+
+  always_ff @(posedge clk) begin
+    capture <= mc_rsp_data;
+  end
+
+  assign read_count = read_tail - read_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_head <= '0;
+      read_tail <= '0;
+    end else begin
+      if (read_issue) begin
+        read_tail <= read_tail + 5'd1;
+      end
+      if (beat) begin
+        read_head <= read_head + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read_queue[read_tail[3:0]] <= read_issue_entry;
+    end
+  end
+
+  // No read is armed in a cycle that takes a beat, so the armed read is always
+  // the queue head and the data pin stays off the key and line selects.
+  always_comb begin
+    next_read_select                             = '0;
+    next_read_select[read_queue[read_head[3:0]]] = 1'b1;
+  end
+
+  always_comb begin
+    read_key  = '0;
+    read_line = '0;
+    for (int j = 0; j < 16; j++) begin
+      read_key  = read_key  | ({6{next_read_select[j]}}  & entry_key[j]);
+      read_line = read_line | ({42{next_read_select[j]}} & entry_line[j]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  //  Group choice
+  // ---------------------------------------------------------------------------
+
+  // A block entering two cycles from now must not share its cycle parity with
+  // a block that entered in the 18 cycles before it.
+  assign slot_free[0] = !(block_valid[0] || |(history_lower & PARITY_NEXT));
+  assign slot_free[1] = !(block_valid[1] || |(history_upper & PARITY_NEXT));
+
+  assign pick_group = (slot_free[0] && slot_free[1]) ? !last_group : slot_free[1];
+
+  // ---------------------------------------------------------------------------
+  //  Source choice
+  // ---------------------------------------------------------------------------
+
+  // The intake goes first, since a write held there closes the fabric port. A
+  // read at the head of the table with an empty response register takes no
+  // line, because its plaintext goes straight to the response register. Such
+  // a read can always start, so writes holding every line cannot lock out the
+  // read data that a controller may be waiting to return.
+  assign direct = read_queue[read_head[3:0]] == head_entry && !response_valid;
+
+  assign choose_write = ((intake_valid && !write_pending) || fresh_write) && line_space &&
+                        |slot_free;
+  assign choose_arm   = !choose_write && !beat && read_count != 5'd0 && (line_space || direct) &&
+                        |slot_free && !discard;
+
+  // ---------------------------------------------------------------------------
+  //  Key stage
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_valid     <= '0;
+      armed         <= '0;
+      last_group    <= 1'b1;
+      write_pending <= 1'b0;
+    end else begin
+      key_valid <= '0;
+      armed     <= '0;
+      if (choose_write) begin
+        key_valid[pick_group] <= 1'b1;
+      end
+      if (choose_arm) begin
+        armed[pick_group] <= 1'b1;
+      end
+
+      if (choose_write) begin
+        last_group <= pick_group;
+      end else if (|fire) begin
+        last_group <= fire[1];
+      end
+
+      if (choose_write) begin
+        write_pending <= 1'b1;
+      end else if (intake_take) begin
+        write_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    armed_direct <= direct;
+    if (choose_write && fresh_write) begin
+      key_id   <= fresh_key;
+      key_line <= fresh_line;
+    end else if (choose_write) begin
+      key_id   <= intake_key;
+      key_line <= intake_line;
+    end else begin
+      key_id   <= read_key;
+      key_line <= read_line;
+    end
+  end
+
+  assign blk_in_key_valid = {{4{key_valid[1] || fire[1]}}, {4{key_valid[0] || fire[0]}}};
+  assign blk_in_key_id    = key_id;
+
+  assign allocate_valid  = |key_valid || |fire;
+  assign allocate_write  = |key_valid;
+  assign allocate_direct = |fire && armed_direct;
+  assign key_stage_write = |key_valid;
+  assign key_stage_read  = |armed && !armed_direct;
+
+  // ---------------------------------------------------------------------------
+  //  Block stage
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_valid   <= '0;
+      history_lower <= '0;
+      history_upper <= '0;
+    end else begin
+      block_valid   <= key_valid | fire;
+      history_lower <= {history_lower[16:0], block_valid[0]};
+      history_upper <= {history_upper[16:0], block_valid[1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    block_write <= |key_valid;
+    block_line  <= key_line;
+  end
+
+  // Block data comes from two registers through one multiplexer with a
+  // registered select
+  assign blk_in_valid   = {{4{block_valid[1]}}, {4{block_valid[0]}}};
+  assign blk_in_decrypt = !block_write;
+  assign blk_in_line    = block_line;
+  assign blk_in_data    = block_write ? intake_data : capture;
+
+  assign intake_take    = |block_valid && block_write;
+  assign intake_leaving = intake_take || |key_valid;
+
+  // ---------------------------------------------------------------------------
+  //  Memory read ready
+  // ---------------------------------------------------------------------------
+
+  // In the drain window every beat is taken and dropped, because it answers a
+  // read issued before the core reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mc_rsp_ready <= 1'b0;
+      discard      <= 1'b1;
+    end else begin
+      mc_rsp_ready <= drain || choose_arm;
+      discard      <= drain;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  //  Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(block_valid[0] && |(history_lower & PARITY_ENTRY)))
+        else $error("slot rule broken in the lower group");
+      assert (!(block_valid[1] && |(history_upper & PARITY_ENTRY)))
+        else $error("slot rule broken in the upper group");
+      assert (!(beat && read_count == 5'd0))
+        else $error("memory read data without an outstanding read");
+      assert (!(read_issue && read_count == 5'd16))
+        else $error("read queue overflow");
+    end
+  end
+
+endmodule

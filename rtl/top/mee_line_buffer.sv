@@ -1,0 +1,254 @@
+// -----------------------------------------------------------------------------
+//  mee_line_buffer.sv                        Merge and crypto result line buffer
+// -----------------------------------------------------------------------------
+
+module mee_line_buffer (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Reservation at dispatch
+  input  logic              key_stage_write,
+  input  logic              key_stage_read,
+  output logic              line_space,
+  input  logic              allocate_valid,
+  input  logic              allocate_write,
+  input  logic              allocate_direct,
+
+  // Partition block outputs
+  input  logic [7:0]        blk_out_valid,
+  input  logic [7:0][127:0] blk_out_data,
+  output logic [511:0]      merged_line,
+
+  // Shared read port
+  input  logic              write_wanted,
+  input  logic              read_wanted,
+  input  logic              memory_busy,
+  output logic              port_write,
+  output logic [511:0]      port_line,
+
+  // Write ciphertext in write order
+  output logic              write_head_valid,
+  output logic              write_head_ready,
+  output logic              write_head_arriving,
+  input  logic              write_pop,
+
+  // Read plaintext in read order
+  output logic              read_head_valid,
+  output logic              read_head_ready,
+  output logic              read_head_arriving,
+  input  logic              read_pop
+);
+
+  localparam int LINES = 5;
+
+  logic [LINES-1:0][511:0] line_data;
+  logic [LINES-1:0]        line_free;
+  logic [LINES-1:0]        line_ready;
+  logic [2:0]              allocate_index;
+  logic [2:0]              line_count;
+
+  // Lines in crypto in dispatch order, then each direction in its own order
+  logic [7:0][4:0]         arrival_queue;
+  logic [3:0]              arrival_head;
+  logic [3:0]              arrival_tail;
+  logic [7:0][2:0]         write_queue;
+  logic [3:0]              write_head;
+  logic [3:0]              write_tail;
+  logic [7:0][3:0]         read_queue;
+  logic [3:0]              read_head;
+  logic [3:0]              read_tail;
+
+  logic [4:0]              arrival_entry;
+  logic [3:0]              read_entry;
+  logic                    arrive;
+  logic                    arrive_write;
+  logic                    arrive_direct;
+  logic [2:0]              arrive_index;
+  logic [2:0]              write_index;
+  logic                    read_direct;
+  logic [2:0]              read_index;
+  logic [LINES-1:0]        port_select;
+
+  // ---------------------------------------------------------------------------
+  //  Reservation
+  // ---------------------------------------------------------------------------
+
+  // The line of the current key cycle is counted before it shows in the count
+  assign line_space = {1'b0, line_count} + 4'(key_stage_write) + 4'(key_stage_read) <
+                      4'(LINES);
+
+  always_comb begin
+    allocate_index = '0;
+    for (int i = LINES - 1; i >= 0; i--) begin
+      if (line_free[i]) begin
+        allocate_index = 3'(i);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  //  Merge
+  // ---------------------------------------------------------------------------
+
+  // Each column selects between its lower and upper partition
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      merged_line[128*c +: 128] = ({128{blk_out_valid[c]}} & blk_out_data[c]) |
+                                  ({128{blk_out_valid[c+4]}} & blk_out_data[c+4]);
+    end
+  end
+
+  assign arrive        = blk_out_valid[0] || blk_out_valid[4];
+  assign arrival_entry = arrival_queue[arrival_head[2:0]];
+  assign arrive_write  = arrival_entry[4];
+  assign arrive_direct = arrival_entry[3];
+  assign arrive_index  = arrival_entry[2:0];
+
+  // ---------------------------------------------------------------------------
+  //  Queue heads
+  // ---------------------------------------------------------------------------
+
+  assign write_index      = write_queue[write_head[2:0]];
+  assign write_head_valid = write_head != write_tail;
+  assign write_head_ready = line_ready[write_index];
+
+  assign write_head_arriving = arrive && arrive_write && write_head_valid &&
+                               arrive_index == write_index;
+
+  assign read_entry      = read_queue[read_head[2:0]];
+  assign read_direct     = read_entry[3];
+  assign read_index      = read_entry[2:0];
+  assign read_head_valid = read_head != read_tail;
+  assign read_head_ready = !read_direct && line_ready[read_index];
+  assign read_head_arriving = arrive && !arrive_write &&
+                              (read_direct ? arrive_direct : arrive_index == read_index);
+
+  // ---------------------------------------------------------------------------
+  //  Shared read port
+  // ---------------------------------------------------------------------------
+
+  // The port serves the write at the memory issue point unless the memory
+  // request register is occupied and a read waits for its line.
+  assign port_write = write_wanted && write_head_valid && write_head_ready &&
+                      !(memory_busy && read_wanted && read_head_valid && read_head_ready);
+
+  always_comb begin
+    port_select = '0;
+    if (port_write) begin
+      port_select[write_index] = 1'b1;
+    end else if (read_head_valid && read_head_ready) begin
+      port_select[read_index] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    port_line = '0;
+    for (int i = 0; i < LINES; i++) begin
+      port_line = port_line | ({512{port_select[i]}} & line_data[i]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  //  Queues and counts
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_head <= '0;
+      arrival_tail <= '0;
+      write_head   <= '0;
+      write_tail   <= '0;
+      read_head    <= '0;
+      read_tail    <= '0;
+      line_count   <= '0;
+    end else begin
+      if (allocate_valid) begin
+        arrival_tail <= arrival_tail + 4'd1;
+      end
+      if (arrive) begin
+        arrival_head <= arrival_head + 4'd1;
+      end
+      if (allocate_valid && allocate_write) begin
+        write_tail <= write_tail + 4'd1;
+      end
+      if (write_pop) begin
+        write_head <= write_head + 4'd1;
+      end
+      if (allocate_valid && !allocate_write) begin
+        read_tail <= read_tail + 4'd1;
+      end
+      if (read_pop) begin
+        read_head <= read_head + 4'd1;
+      end
+      line_count <= line_count + 3'(allocate_valid && !allocate_direct) - 3'(write_pop) -
+                    3'(read_pop && !read_direct);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate_valid) begin
+      arrival_queue[arrival_tail[2:0]] <= {allocate_write, allocate_direct, allocate_index};
+    end
+    if (allocate_valid && allocate_write) begin
+      write_queue[write_tail[2:0]] <= allocate_index;
+    end
+    if (allocate_valid && !allocate_write) begin
+      read_queue[read_tail[2:0]] <= {allocate_direct, allocate_index};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  //  Lines
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_free  <= '1;
+      line_ready <= '0;
+    end else begin
+      for (int i = 0; i < LINES; i++) begin
+        if (allocate_valid && !allocate_direct && allocate_index == 3'(i)) begin
+          line_free[i] <= 1'b0;
+        end
+        if (arrive && !arrive_direct && arrive_index == 3'(i)) begin
+          line_ready[i] <= 1'b1;
+        end
+        if ((write_pop && write_index == 3'(i)) ||
+            (read_pop && !read_direct && read_index == 3'(i))) begin
+          line_free[i]  <= 1'b1;
+          line_ready[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LINES; i++) begin
+      if (arrive && !arrive_direct && arrive_index == 3'(i)) begin
+        line_data[i] <= merged_line;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  //  Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(allocate_valid && !allocate_direct && !(|line_free)))
+        else $error("line buffer overflow");
+      assert (!(arrive && arrival_head == arrival_tail))
+        else $error("crypto result without a reserved line");
+      assert (!(write_pop && !(write_head_valid && (write_head_ready || write_head_arriving))))
+        else $error("write line taken before it arrived");
+      assert (!(read_pop && !(read_head_valid && (read_head_ready || read_head_arriving))))
+        else $error("read line taken before it arrived");
+      assert (!(read_pop && read_direct && !read_head_arriving))
+        else $error("direct read line not taken on arrival");
+      assert (!(arrive && arrive_direct && !arrive_write && !read_pop))
+        else $error("direct read line lost");
+    end
+  end
+
+endmodule

@@ -1,0 +1,170 @@
+// -----------------------------------------------------------------------------
+//  mee_mc_issue.sv                           Memory requests in acceptance order
+// -----------------------------------------------------------------------------
+
+module mee_mc_issue (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic [4:0]        tail,
+  output logic [4:0]        issue_pointer,
+
+  input  logic [15:0]       entry_write,
+  input  logic [15:0][5:0]  entry_key,
+  input  logic [15:0][41:0] entry_line,
+  input  logic [15:0]       entry_key_error,
+  input  logic [15:0]       entry_resolved,
+  input  logic [15:0]       entry_tag_error,
+  input  logic [15:0]       entry_owner_match,
+  input  logic [15:0][5:0]  entry_owner,
+
+  // Lookup result of this cycle
+  input  logic              result_current,
+  input  logic [3:0]        result_entry,
+  input  logic              result_hit,
+  input  logic              result_error,
+  input  logic [5:0]        result_owner,
+
+  // Write ciphertext through the shared line buffer port
+  input  logic              write_head_valid,
+  input  logic              write_head_ready,
+  input  logic              write_head_arriving,
+  output logic              write_wanted,
+  input  logic              port_write,
+  input  logic [511:0]      port_line,
+  input  logic [511:0]      merged_line,
+  output logic              write_pop,
+
+  // Owner at the write issue and the update-or-release select
+  output logic [5:0]        write_owner,
+  output logic [5:0]        write_key,
+  input  logic              write_release,
+
+  output logic              issue_write,
+  output logic [3:0]        issue_entry,
+  output logic              issue_release,
+  output logic              read_issue,
+  output logic [3:0]        read_issue_entry,
+
+  // Memory request port
+  output logic              mc_req_valid,
+  input  logic              mc_req_ready,
+  output logic              mc_req_write,
+  output logic [41:0]       mc_req_addr,
+  output logic [511:0]      mc_req_data
+);
+
+  logic [3:0]  index;
+  logic [15:0] select;
+  logic [5:0]  key;
+  logic [41:0] line;
+  logic        present;
+  logic        is_write;
+  logic        key_error;
+  logic        resolved;
+  logic        tag_error;
+  logic        owner_match;
+  logic        early_hit;
+  logic        early_match;
+  logic        memory_free;
+
+  logic        read_go;
+  logic        read_skip;
+  logic        write_go;
+  logic        write_drop;
+  logic        advance;
+
+  assign index   = issue_pointer[3:0];
+  assign present = issue_pointer != tail;
+
+  always_comb begin
+    select        = '0;
+    select[index] = 1'b1;
+  end
+
+  always_comb begin
+    key         = '0;
+    line        = '0;
+    write_owner = '0;
+    for (int j = 0; j < 16; j++) begin
+      key         = key         | ({6{select[j]}}  & entry_key[j]);
+      line        = line        | ({42{select[j]}} & entry_line[j]);
+      write_owner = write_owner | ({6{select[j]}}  & entry_owner[j]);
+    end
+  end
+
+  assign is_write    = |(select & entry_write);
+  assign key_error   = |(select & entry_key_error);
+  assign resolved    = |(select & entry_resolved);
+  assign tag_error   = |(select & entry_tag_error);
+  assign owner_match = |(select & entry_owner_match);
+
+  // A read hit arriving this cycle for the entry at the pointer issues at
+  // once instead of waiting for the table, which keeps a tag hit at seven
+  // cycles from acceptance to the memory port.
+  assign early_hit   = result_current && result_entry == index && result_hit && !result_error && !is_write;
+  assign early_match = result_owner == key;
+
+  // ---------------------------------------------------------------------------
+  //  Issue decision
+  // ---------------------------------------------------------------------------
+
+  assign memory_free = !mc_req_valid || mc_req_ready;
+
+  assign read_go   = present && !is_write &&
+                     ((resolved && !key_error && !tag_error && owner_match) ||
+                      (early_hit && early_match));
+  assign read_skip = present && !is_write &&
+                     ((resolved && (key_error || tag_error || !owner_match)) ||
+                      (early_hit && !early_match));
+
+  // A write with an inactive key or an uncorrectable tag word waits for its
+  // ciphertext and then drops it.
+  assign write_wanted = present && is_write && !key_error && resolved && !tag_error;
+  assign write_go     = write_wanted && (port_write || write_head_arriving);
+  assign write_drop = present && is_write && resolved && (key_error || tag_error) &&
+                      write_head_valid && (write_head_ready || write_head_arriving);
+
+  assign write_key = key;
+
+  assign read_issue       = read_go && memory_free;
+  assign read_issue_entry = index;
+  assign issue_write      = write_go && memory_free;
+  assign issue_entry      = index;
+  assign issue_release    = write_release;
+  assign write_pop        = issue_write || write_drop;
+
+  assign advance = read_issue || read_skip || issue_write || write_drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_pointer <= '0;
+    end else if (advance) begin
+      issue_pointer <= issue_pointer + 5'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  //  Memory request register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mc_req_valid <= 1'b0;
+    end else if (read_issue || issue_write) begin
+      mc_req_valid <= 1'b1;
+    end else if (mc_req_ready) begin
+      mc_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue || issue_write) begin
+      mc_req_write <= issue_write;
+      mc_req_addr  <= line;
+      mc_req_data  <= ({512{issue_write && write_head_arriving}} & merged_line) |
+                      ({512{issue_write && !write_head_arriving}} & port_line);
+    end
+  end
+
+endmodule

@@ -1,0 +1,164 @@
+// -----------------------------------------------------------------------------
+//  mee_retire_walk.sv                        Key retirement and tag walk
+// -----------------------------------------------------------------------------
+
+module mee_retire_walk (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        retire_start,
+  input  logic [5:0]  retire_key,
+  output logic        retire_busy,
+  output logic        retire_waiting,
+  output logic [4:0]  retire_boundary,
+
+  // Responses still owed
+  input  logic [4:0]  tail,
+  input  logic [4:0]  occupancy,
+  input  logic        accept,
+  input  logic        response_valid,
+  input  logic        response_transfer,
+
+  // WALK operations
+  output logic        walk_valid,
+  output logic [2:0]  walk_bank,
+  output logic [7:0]  walk_set,
+  output logic        walk_way,
+  output logic [5:0]  walk_key,
+  input  logic        walk_taken,
+
+  input  logic        result_walk,
+  input  logic        result_writeback,
+  input  logic [28:0] result_writeback_tag,
+  input  logic [63:0] result_word,
+
+  output logic        walk_writeback_valid,
+  output logic [39:0] walk_writeback_group,
+  output logic [63:0] walk_writeback_word,
+  input  logic [1:0]  writeback_count,
+  input  logic        fetch_idle
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    WALK,
+    FLUSH
+  } state_t;
+
+  state_t      state;
+
+  logic [4:0]  owed;
+  logic        transfer_seen;
+  logic [12:0] issued;
+  logic [12:0] answered;
+  logic [12:0] inflight;
+
+  assign retire_busy    = state != IDLE;
+  assign retire_waiting = state == WAIT;
+
+  // ---------------------------------------------------------------------------
+  //  Sequence
+  // ---------------------------------------------------------------------------
+
+  // Responses leave in order, so the owed count ends exactly with the requests
+  // accepted before the retirement, those of the same cycle included.
+  // Transfers are counted a cycle late to keep the ready pin off the count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      owed  <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (retire_start) begin
+            state <= WAIT;
+            owed  <= occupancy + 5'(response_valid) + 5'(accept);
+          end
+        end
+        WAIT: begin
+          if (owed == 5'd0) begin
+            state <= WALK;
+          end else if (transfer_seen) begin
+            owed <= owed - 5'd1;
+          end
+        end
+        WALK: begin
+          if (answered == 13'd4096) begin
+            state <= FLUSH;
+          end
+        end
+        FLUSH: begin
+          if (fetch_idle) begin
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_seen <= 1'b0;
+    end else begin
+      transfer_seen <= response_transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && retire_start) begin
+      walk_key        <= retire_key;
+      retire_boundary <= tail + 5'(accept);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  //  Walk order
+  // ---------------------------------------------------------------------------
+
+  // Operation n goes to bank n[2:0], way n[3] and set n[11:4], so no bank
+  // sees two operations in a row. Results come back in the same order.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued   <= '0;
+      answered <= '0;
+    end else if (state == WAIT) begin
+      issued   <= '0;
+      answered <= '0;
+    end else begin
+      if (walk_taken) begin
+        issued <= issued + 13'd1;
+      end
+      if (result_walk) begin
+        answered <= answered + 13'd1;
+      end
+    end
+  end
+
+  // Every operation in flight may bring a write-back, so the queue must have
+  // room for all of them.
+  assign inflight   = issued - answered;
+  assign walk_valid = state == WALK && !issued[12] && {11'd0, writeback_count} + inflight < 13'd2;
+  assign walk_bank  = issued[2:0];
+  assign walk_way   = issued[3];
+  assign walk_set   = issued[11:4];
+
+  assign walk_writeback_valid = result_walk && result_writeback;
+  assign walk_writeback_group = {result_writeback_tag, answered[11:4], answered[2:0]};
+  assign walk_writeback_word  = result_word;
+
+  // ---------------------------------------------------------------------------
+  //  Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(retire_start && state != IDLE))
+        else $error("retirement started while one is running");
+      assert (!(result_walk && state != WALK))
+        else $error("walk result outside the walk");
+    end
+  end
+
+endmodule
