@@ -88,7 +88,10 @@ module mee_request_table (
   logic [3:0]       check_entry;
   logic [41:0]      check_line;
   logic [15:0]      check_match;
+  logic [15:0]      check_leaving;
+  logic             check_inflight;
   logic             check_blocked;
+  logic             check_raced;
   logic [3:0]       check_index;
 
   logic [15:0]      owner_clear;
@@ -169,8 +172,9 @@ module mee_request_table (
   // write to a line is unsuperseded, so at most one entry matches.
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      check_match[j] = entry_valid[j] && j != int'(check_entry) && entry_owner_pending[j] &&
-                       !owner_clear[j] && !entry_superseded[j] && entry_line[j] == check_line;
+      check_leaving[j] = entry_valid[j] && j != int'(check_entry) && entry_owner_pending[j] &&
+                         !entry_superseded[j] && entry_line[j] == check_line;
+      check_match[j]   = check_leaving[j] && !owner_clear[j];
     end
   end
 
@@ -183,7 +187,14 @@ module mee_request_table (
     end
   end
 
-  assign check_blocked = check_valid && check_key_ok && |check_match;
+  assign check_inflight = |(check_select & entry_inflight);
+  assign check_blocked  = check_valid && check_key_ok && |check_match;
+
+  // A lookup sent from the port in the acceptance cycle left ahead of an
+  // owner update that leaves only now, so its result is stale even though
+  // nothing remains to wait for.
+  assign check_raced = check_valid && check_key_ok && check_inflight &&
+                       |(check_leaving & owner_clear);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -298,7 +309,7 @@ module mee_request_table (
       // request found after its speculative lookup restarts them at itself.
       if (miss_start) begin
         lookup_pointer <= pointer_of(result_entry);
-      end else if (check_blocked && |(check_select & entry_inflight)) begin
+      end else if ((check_blocked || check_raced) && check_inflight) begin
         lookup_pointer <= pointer_of(check_entry);
       end else if (lookup_taken || lookup_skip || bypass_taken) begin
         lookup_pointer <= lookup_pointer + 5'd1;
@@ -342,8 +353,8 @@ module mee_request_table (
           entry_resolved[check_entry]      <= 1'b1;
           entry_owner_pending[check_entry] <= 1'b0;
         end
-        if (check_blocked || !check_key_ok) begin
-          if (|(check_select & entry_inflight)) begin
+        if (check_blocked || check_raced || !check_key_ok) begin
+          if (check_inflight) begin
             entry_stale[check_entry] <= 1'b1;
           end
         end
