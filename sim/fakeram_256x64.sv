@@ -2,9 +2,7 @@
 //  fakeram_256x64.sv                         Tag RAM macro behavioural model
 // -----------------------------------------------------------------------------
 
-module fakeram_256x64
-  import mee_sim_pkg::*;
-(
+module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
   input  logic        we_in,
@@ -26,9 +24,9 @@ module fakeram_256x64
   // Write with fault hook
   always @(posedge clk) begin
     if (ce_in && we_in) begin
-      if (tag_flip_armed && addr_in == tag_flip_addr) begin
-        memory[addr_in] <= wd_in ^ tag_flip_mask;
-        tag_flip_armed  <= 1'b0;
+      if (mee_sim_pkg::tag_flip_armed && addr_in == mee_sim_pkg::tag_flip_addr) begin
+        memory[addr_in]              <= wd_in ^ mee_sim_pkg::tag_flip_mask;
+        mee_sim_pkg::tag_flip_armed  <= 1'b0;
       end
       else begin
         memory[addr_in] <= wd_in;

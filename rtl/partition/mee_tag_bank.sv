@@ -427,10 +427,17 @@ module mee_tag_bank (
   logic [63:0] update_fix;
   logic [63:0] updated_word;
 
+  // Constant slices by field: Yosys's reader mistranslated the variable
+  // part-select written here before.
   always_comb begin
-    update_data                               = received_data[check_request.way];
-    update_data[6 * check_request.field +: 6] = check_request.owner;
-    update_data[DIRTY_BIT]                    = 1'b1;
+    update_data = received_data[check_request.way];
+    case (check_request.field)
+      2'd0:    update_data[5:0]   = check_request.owner;
+      2'd1:    update_data[11:6]  = check_request.owner;
+      2'd2:    update_data[17:12] = check_request.owner;
+      default: update_data[23:18] = check_request.owner;
+    endcase
+    update_data[DIRTY_BIT] = 1'b1;
   end
 
   mee_secded_encode u_encode_update (
