@@ -226,5 +226,67 @@ following table.
 3 Protocol model findings
 =========================
 
-The findings of the ``tag_protocol`` and ``tag_pipeline`` models are listed
-here as the models report them.
+The ``tag_protocol`` and ``tag_pipeline`` models found the following faults
+in the working rules before the tag RTL was final. Rows M6 and M7 come from
+the testbench and the mutant check on the RTL. Each row gives the fix taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The fill rule cleared owners naming a retiring key. A write by key 2,
+       then RETIRE(2), then a write by key 1 to the same line: the dirty
+       entry is evicted and fetched again, the fill clears owner 2, and a
+       request accepted before the RETIRE sees the line unowned.
+     - medium
+     - The fill clears only retired key IDs. A retiring key stays an owner
+       until its walk starts, and the walk removes it from every entry.
+     - ``tag_protocol``, keys
+   * - M2
+     - Counting a line as accessed at acceptance lets ACTIVATE come before
+       that access's fill, which then keeps the stale owner.
+     - low
+     - The software rule counts an access only once its response has
+       arrived (integration notes).
+     - ``tag_protocol``
+   * - M3
+     - A FILL of the set, accepted while a correcting LOOKUP is still in the
+       pipeline, was later overwritten by the LOOKUP's scrub.
+     - medium
+     - The scrub is cancelled by any UPDATE, FILL or WALK of the same set
+       accepted after the LOOKUP, including one accepted before the scrub
+       register loads.
+     - ``tag_pipeline``, tag bank unit bench
+   * - M4
+     - A scrub write could take a ready-low cycle that belongs to an RMW
+       operation and meet its RAM write.
+     - medium
+     - The scrub takes its own ready-low cycle, one cycle ahead of its write.
+     - ``tag_pipeline``, tag bank unit bench
+   * - M5
+     - An invalidation that finds the scrub register busy is dropped, and
+       the uncorrectable word keeps answering with errors.
+     - low
+     - Open. The word is invalidated again by the next lookup that finds
+       it, and a fill treats it as invalid.
+     - ``tag_pipeline`` (models the fix, the RTL does not have it)
+   * - M6
+     - A read accepted in the cycle a write to its line enters ``mc_req``
+       sent its lookup from the port ahead of the write's owner update and
+       was poisoned.
+     - high
+     - The interlock check discards such a lookup and sends it again.
+     - ordering
+   * - M7
+     - The tag bank's owner update wrote a variable part-select, which
+       Yosys's reader translated with bits missing, so the synthesized bank
+       stored wrong owners although the RTL simulation was right.
+     - high
+     - The update writes constant slices chosen by field.
+     - mutant check (the RTL as Yosys reads it), all bench runs

@@ -1,0 +1,34 @@
+# ==============================================================================
+# abstract.tcl  partition LEF and one corner's timing view
+# ==============================================================================
+# Run once for each corner, with only that corner loaded, so the fast view
+# does not take the slow clock-to-output.
+
+source flow/scripts/read_libraries.tcl
+read_db $::env(INPUT)
+set ::timing_view 1
+read_sdc $::env(MODE_SDC)
+
+# The functional SDC holds scan_en low. The view keeps the scan arcs, since
+# the top times its shift mode with the same view.
+unset_case_analysis [get_ports scan_en]
+
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+
+set corner $::env(CORNERS)
+write_timing_model -library_name mee_partition_$corner -cell_name mee_partition \
+  $::env(OUTPUT)/mee_partition_$corner.lib
+
+# The placed block has no signal wires yet. Its LEF must still keep the top's
+# router off M1 to M5, so every one of those layers is obstructed over the
+# whole block for this view only.
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  foreach name {M1 M2 M3 M4 M5} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)/mee_partition.lef
+}

@@ -1,0 +1,233 @@
+# ==============================================================================
+# top_floorplan.tcl  top outline, partitions, keep-out, pins and grid
+# ==============================================================================
+
+source flow/scripts/read_libraries.tcl
+read_verilog $::env(NETLIST)
+link_design nutria_mee
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set tech  [ord::get_db_tech]
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+source flow/scripts/scan_swap.tcl
+
+# Synthesis buffers go, so that repair after placement builds the fanout trees
+# from the real distances.
+remove_buffers
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Four columns of two partitions with 10 um channels, a 60 um spine between
+# the rows, and strips of about 8 um along the north and south edges for the
+# port buffers. The step of 0.432 um is common to the sites and the M5
+# tracks, so every partition lands on both.
+set partition_master [$db findMaster mee_partition]
+set partition_width  [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set channel     10.0
+set spine       60.0
+set margin      2.16
+set edge_x      9.072
+set edge_y      10.8
+set grid_x      0.432
+set grid_y      2.16
+
+set column_pitch [expr {round(($partition_width + $channel) / $grid_x) * $grid_x}]
+set upper_y      [expr {round(($edge_y + $partition_height + $spine) / $grid_y) * $grid_y}]
+set die_width    [expr {2 * $edge_x + 3 * $column_pitch + $partition_width}]
+set die_width    [expr {ceil($die_width / $grid_x) * $grid_x}]
+set die_height   [expr {ceil(($upper_y + $partition_height + $edge_y) / $grid_y) * $grid_y}]
+puts [format "outline: partition %.3f x %.3f um, die %.3f x %.3f um" \
+  $partition_width $partition_height $die_width $die_height]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -site      asap7sc7p5t
+source $::env(MAKE_TRACKS)
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+# Partition i+4 stands above partition i. The upper row is mirrored about the
+# x axis, so both rows turn their pin edge to the spine.
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$edge_x + $column * $column_pitch}]
+  place_macro -macro_name u_partition_$column -location [list $x $edge_y] -orientation R0
+  place_macro -macro_name u_partition_[expr {$column + 4}] -location [list $x $upper_y] -orientation MX
+}
+
+# ------------------------------------------------------------------------------
+# Monitor keep-out
+# ------------------------------------------------------------------------------
+# The 30 um monitor and its 5 um halo sit at 35% of the width and half the
+# height, inside the spine over column 1. No cell may be placed there and no
+# wire may use M1 to M5.
+set keepout_x [expr {0.35 * $die_width}]
+set keepout_y [expr {0.5 * $die_height}]
+set keepout   [list [expr {$keepout_x - 20}] [expr {$keepout_y - 20}] \
+                    [expr {$keepout_x + 20}] [expr {$keepout_y + 20}]]
+create_blockage -region $keepout
+foreach layer {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    {*}[lmap value $keepout {ord::microns_to_dbu $value}]
+}
+
+# ------------------------------------------------------------------------------
+# Spare cell rows
+# ------------------------------------------------------------------------------
+# The top's flops live in the spine, so its spare groups stand in three rows
+# there: through the strips below and above the keep-out and along the middle.
+set spine_low [expr {$edge_y + $partition_height}]
+odb::dbStringProperty_create $block spare_rows \
+  [list [expr {$spine_low + 5}] [expr {$spine_low + $spine / 2}] [expr {$upper_y - 5}]]
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# Data bits 128i to 128i+127 of the fabric and memory buses cross column i on
+# M5, fabric from the north edge and memory from the south edge. The other
+# fabric, memory and tag fetch pins are on M7 over the middle of the same
+# edges. Ring, clock, reset and scan pins are on M4 at the west end of the
+# spine.
+set buses [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+    dict lappend buses $bus [list $bit $name]
+  } else {
+    dict lappend buses $name [list 0 $name]
+  }
+}
+
+proc bus_bits {buses patterns {first 0} {last 100000}} {
+  set names {}
+  foreach pattern $patterns {
+    foreach bus [lsort [dict keys $buses $pattern]] {
+      foreach bit [lsort -integer -index 0 [dict get $buses $bus]] {
+        if {[lindex $bit 0] >= $first && [lindex $bit 0] <= $last} {
+          lappend names [lindex $bit 1]
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# Pins spread evenly along one edge between two positions, on that layer's
+# tracks.
+proc place_pin_row {names edge layer low high} {
+  set pitch [expr {$layer eq "M7" ? 0.064 : 0.048}]
+  set size  [expr {$layer eq "M7" ? {0.032 0.288} : ($layer eq "M4" ? {0.288 0.024} : {0.024 0.288})}]
+  set step  [expr {max(2 * $pitch, floor(($high - $low) / [llength $names] / $pitch) * $pitch)}]
+  set along [expr {round(($low + $step / 2) / $pitch) * $pitch}]
+  foreach name $names {
+    switch $edge {
+      north { set location [list $along $::die_height] }
+      south { set location [list $along 0] }
+      west  { set location [list 0 $along] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set along [expr {$along + $step}]
+  }
+}
+
+for {set column 0} {$column < 4} {incr column} {
+  set left  [expr {$edge_x + $column * $column_pitch}]
+  set right [expr {$left + $partition_width}]
+  set first [expr {128 * $column}]
+  set last  [expr {$first + 127}]
+  place_pin_row [bus_bits $buses {fab_req_data fab_rsp_data} $first $last] north M5 $left $right
+  place_pin_row [bus_bits $buses {mc_req_data mc_rsp_data} $first $last] south M5 $left $right
+}
+
+set middle_left  [expr {$edge_x + $column_pitch}]
+set middle_right [expr {$edge_x + 3 * $column_pitch - $channel}]
+place_pin_row [lsearch -all -inline -not -regexp [bus_bits $buses fab_*] {_data\[}] north M7 $middle_left $middle_right
+place_pin_row [concat [lsearch -all -inline -not -regexp [bus_bits $buses mc_*] {_data\[}] [bus_bits $buses tf_*]] \
+  south M7 $middle_left $middle_right
+
+set spine_bottom [expr {$edge_y + $partition_height + 2}]
+set spine_top    [expr {$upper_y - 2}]
+place_pin_row [concat [bus_bits $buses {ring_in_* ring_out_*}] [bus_bits $buses {clk rst_n ring_clk ring_rst_n}] \
+  [bus_bits $buses {scan_en scan_in scan_out}]] west M4 $spine_bottom $spine_top
+
+# ------------------------------------------------------------------------------
+# Rows and taps
+# ------------------------------------------------------------------------------
+# Rows through the keep-out are cut, so neither cells nor the M1 and M2 rails
+# that follow the rows enter it.
+lassign [lmap value $keepout {ord::microns_to_dbu $value}] keep_left keep_bottom keep_right keep_top
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keep_bottom || [$box yMin] >= $keep_top
+      || [$box xMax] <= $keep_left || [$box xMin] >= $keep_right} {
+    continue
+  }
+  set name   [$row getName]
+  set site   [$row getSite]
+  set orient [$row getOrient]
+  set left   [$box xMin]
+  set right  [$box xMax]
+  set y      [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($keep_left - $left) / $site_width}]
+  set east_start [expr {$left + int(ceil(double($keep_right - $left) / $site_width)) * $site_width}]
+  set east_sites [expr {($right - $east_start) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $west_sites $site_width
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+  }
+}
+tapcell \
+  -distance        25 \
+  -tapcell_master  $::env(TAP_CELL_NAME) \
+  -endcap_master   $::env(TAP_CELL_NAME) \
+  -halo_width_x    2.16 \
+  -halo_width_y    2.16
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# The top's rows take M1 and M2 rails and M5 straps, as in the partitions.
+# M6 and M7 straps cover the whole die, and M6 joins each partition's M5
+# straps, which are its supply pins. The top's own M5 straps stop at the
+# keep-out's routing blockage, and its rows are cut there, so no supply metal
+# below M6 enters it.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins {M7}
+add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+define_pdn_grid -name partition -macro -cells mee_partition -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M5 M6}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+# Database
+# ------------------------------------------------------------------------------
+write_db $::env(OUTPUT)

@@ -1,0 +1,16 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+partition-synth-1,mee_partition,synthesis,,,,,,2414.8
+partition-place-1,mee_partition,detailed placement,-605.1,-244170.3,-6.8,0.19,,2893.4
+partition-place-2,mee_partition,detailed placement,-793.5,-518514.2,-5.4,0.19,,
+partition-place-3,mee_partition,detailed placement,-199.6,-104634.4,-6.0,0.19,,2716.0
+partition-place-4,mee_partition,detailed placement,-662.2,-395395.2,-8.1,0.19,,2652.0
+partition-place-5,mee_partition,detailed placement,-12.1,-82.6,-7.9,0.19,,2746.2
+partition-check-1,mee_partition,global placement,,,,0.19,,
+partition-check-2,mee_partition,global placement,,,,0.19,,
+partition-place-6,mee_partition,detailed placement,0.2,0.0,-4.8,0.19,,2706.9
+top-synth-1,nutria_mee,synthesis,,,,,,5654.9
+top-floorplan-1,nutria_mee,floorplan,,,,,,
+top-floorplan-2,nutria_mee,floorplan,,,,,,
+top-place-1,nutria_mee,detailed placement,-869.6,-5081522.9,-137.7,0.19,,6725.7
+top-place-2,nutria_mee,detailed placement,-827.4,-3581265.5,-137.7,0.19,,7312.1
+top-check-1,nutria_mee,global placement,,,,0.19,,

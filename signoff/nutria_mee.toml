@@ -1,0 +1,78 @@
+# ==============================================================================
+# nutria_mee.toml  sign-off configuration of the top level
+# ==============================================================================
+include = "signoff/nutria_mee.limits.toml"
+design  = "designs/nutria_mee.json"
+
+[files]
+synth = "build/nutria_mee/1_synth.v"
+odb   = "build/nutria_mee/6_final.odb"
+gds   = "build/nutria_mee/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/nutria_mee_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/nutria_mee_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "mee_partition"
+lef  = "build/mee_partition/abstract/mee_partition.lef"
+gds  = "build/mee_partition/6_final.gds"
+lib  = { slow = "build/mee_partition/abstract/mee_partition_slow.lib", typical = "build/mee_partition/abstract/mee_partition_typical.lib", fast = "build/mee_partition/abstract/mee_partition_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "A0 has no reset bypass, so shifting leaves the reset synchronizers as in function"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_request_fifo.write_gray", "u_ring.u_request_fifo.read_gray",
+          "u_ring.u_response_fifo.write_gray", "u_ring.u_response_fifo.read_gray"]
+reason = "Gray-coded pointers of the ring FIFOs, one bit changing per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.core_down_source", "u_reset_ctrl.u_ring_reset_sync.q"]
+reason = "core-down level into the ring domain and ring reset into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_request_fifo.entry", "u_ring.u_response_fifo.entry"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after placement"
