@@ -396,6 +396,9 @@ module nutria_mee_tb;
   longint  total_core_resets;
   longint  total_ring_resets;
 
+  // Set while the controller holds mc_req, so every older write keeps its pin
+  bit      pins_held;
+
   // Fill that waits until the write-back names its victim
   bit      model_blocked;
   request_t blocked_request;
@@ -641,7 +644,11 @@ module nutria_mee_tb;
         bit pinned [2];
         for (int w = 0; w < 2; w++)
           pinned[w] = possibly_pinned(request.id, way_group(cache_ways[bank][set][w], bank, set));
-        if (victim_known[bank] && !pinned[victim_bit[bank]]) begin
+        if (pins_held && pinned[0] != pinned[1]) begin
+          victim = pinned[0] ? 1 : 0;
+          evict_way(bank, set, victim);
+        end
+        else if (victim_known[bank] && !pinned[victim_bit[bank]]) begin
           victim = int'(victim_bit[bank]);
           evict_way(bank, set, victim);
         end
@@ -831,6 +838,7 @@ module nutria_mee_tb;
     retire_in_flight  = 1'b0;
     hook_pending      = 1'b0;
     model_blocked     = 1'b0;
+    pins_held         = 1'b0;
     pending_model.delete();
     outstanding.delete();
     expected_responses.delete();
@@ -1193,6 +1201,8 @@ module nutria_mee_tb;
         fail("bench: fabric transfer with an empty queue");
       request           = fabric_queue.pop_front();
       fabric_presenting = 1'b0;
+      if (outstanding.size() == 0)
+        last_progress_cycle = core_cycle;
       fabric_idle       = 0;
       accept_request(request);
     end
@@ -1321,8 +1331,10 @@ module nutria_mee_tb;
     if (core_reset_seen)
       match_scoreboard();
 
-    if (outstanding.size() == 0)
+    if (outstanding.size() == 0 && !fabric_presenting)
       last_progress_cycle = core_cycle;
+    else if (outstanding.size() == 0 && core_cycle - last_progress_cycle > PROGRESS_LIMIT)
+      fail($sformatf("fab_req_ready low for %0d cycles with no request outstanding", PROGRESS_LIMIT));
     else if (core_cycle - last_progress_cycle > PROGRESS_LIMIT)
       fail($sformatf("no fabric response for %0d cycles with %0d requests outstanding (oldest %0d key %0d write %0b address %0h; %0d reads and %0d fetches at the controller, %0d write-backs expected, fab_req_ready %0b)",
                      PROGRESS_LIMIT, outstanding.size(), outstanding[0].id, outstanding[0].key,
@@ -1575,17 +1587,37 @@ module nutria_mee_tb;
 
     static task wait_quiet();
       int idle_cycles;
+      int waited;
       idle_cycles = 0;
+      waited      = 0;
       while (idle_cycles < QUIET_CYCLES) begin
         @(posedge clk);
+        waited++;
         if (engine_idle() && !tf_req_valid && !mc_req_valid && !fab_rsp_valid)
           idle_cycles++;
         else
           idle_cycles = 0;
+        if (waited > PROGRESS_LIMIT)
+          fail($sformatf("engine not quiet after %0d cycles (%0d requests open, %0d write-backs expected, %0d fetches expected)",
+                         PROGRESS_LIMIT, fabric_queue.size() + outstanding.size(),
+                         required_writebacks(), expected_fetches.size()));
       end
       for (int i = writeback_pool.size() - 1; i >= 0; i--)
         if (writeback_pool[i].optional)
           writeback_pool.delete(i);
+    endtask
+
+    static task wait_responses(int limit, string what);
+      int waited;
+      waited = 0;
+      while ((fabric_queue.size() != 0 || outstanding.size() != 0) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (fabric_queue.size() != 0 || outstanding.size() != 0)
+        fail($sformatf("%s: %0d requests still open after %0d cycles", what,
+                       fabric_queue.size() + outstanding.size(), limit));
+      wait_quiet();
     endtask
 
     static task wait_core_up();
@@ -2111,6 +2143,53 @@ module nutria_mee_tb;
       end
     endtask
 
+    // Writes held at mc_req pin ways in two sets of one bank, and a fill in
+    // the set with one pinned way must evict the other way. The pinned way is
+    // always the one the victim bit names.
+    static task pinned_fills(int bank, int rounds);
+      logic [39:0] held;
+      logic [39:0] pair;
+      int          set;
+
+      if (!victim_known[bank])
+        learn_victim(bank);
+      held = fresh_group(bank);
+      pair = fresh_group(bank);
+      set  = int'(pair[10:3]);
+      single(group_address(held, 2'd0), 6'd1, 1'b1);
+      single(group_address(pair, 2'd0), 6'd2, 1'b1);
+      single(group_address(make_group(bank, set, random_tag()), 2'd0), 6'd3, 1'b1);
+
+      for (int round = 0; round < rounds; round++) begin
+        logic [39:0] pinned;
+        logic [39:0] newcomer;
+        longint      fetches;
+
+        // Pins on both sets, released out of their allocation order
+        pinned   = way_group(cache_ways[bank][set][victim_bit[bank]], bank, set);
+        newcomer = make_group(bank, set, random_tag());
+        mc_req_ready_percent = 0;
+        pins_held            = 1'b1;
+        fetches              = total_fetches;
+        void'(send_write(group_address(held, 2'd1), 6'd1, 0));
+        void'(send_write(group_address(pinned, 2'(round % 4)), 6'd4, 0));
+        void'(send_write(group_address(held, 2'd2), 6'd2, 0));
+        void'(send_read(group_address(newcomer, 2'd0), 6'd0, 0));
+        void'(send_write(group_address(held, 2'd3), 6'd3, 0));
+        while (total_fetches == fetches || fetch_returns.size() != 0 || fetch_presenting)
+          @(posedge clk);
+        wait_cycles(40);
+        pins_held            = 1'b0;
+        mc_req_ready_percent = 100;
+        wait_quiet();
+
+        // The held write changed its own entry
+        single(group_address(pinned, 2'(round % 4)), 6'd4, 1'b0);
+        single(group_address(newcomer, 2'd0), 6'd0, 1'b0);
+        single(group_address(held, 2'd2), 6'd2, 1'b0);
+      end
+    endtask
+
     static task test_misses();
       logic [39:0] group;
       logic [39:0] queued;
@@ -2173,6 +2252,10 @@ module nutria_mee_tb;
         eviction_walk(bank, 24);
       end
 
+      // Fills beside pinned ways, in every bank
+      for (int bank = 0; bank < 8; bank++)
+        pinned_fills(bank, 2);
+
       // A dirty entry without owners, written back after the fill rule cleared it
       group = fresh_group(3);
       preload_tag_word(group, owners_word(6'd40, 6'd41, 6'd1, 6'd0));
@@ -2205,17 +2288,17 @@ module nutria_mee_tb;
     static task test_tag_errors();
       logic [39:0] group;
       logic [39:0] other;
-      int          single_positions [7];
+      int          single_positions [8];
       int          bank;
 
       start_engine(5);
       for (int i = 0; i < 8; i++)
         ring_read_check(4'(i), STATION_STATUS, 32'h0, 32'hFFFF_FFFF);
 
-      // One bit in error is corrected and scrubbed
-      single_positions = '{0, 1, 3, 17, 40, 54, 63};
+      // One bit in error is corrected and scrubbed, in every bank
+      single_positions = '{0, 1, 3, 17, 32, 40, 54, 63};
       foreach (single_positions[i]) begin
-        group = fresh_group(-1);
+        group = fresh_group(i);
         arm_fault(int'(group[10:3]), 64'd1 << single_positions[i]);
         single(group_address(group, 2'(i % 4)), 6'(random_range(0, 4)), 1'(i % 2));
         check_fault_used();
@@ -2224,17 +2307,17 @@ module nutria_mee_tb;
       end
       check_status_registers();
 
-      // Two bits in error fail the request and set the status bit
-      for (int i = 0; i < 4; i++) begin
+      // Two bits in error fail the request and set the status bit, in every bank
+      for (int i = 0; i < 8; i++) begin
         logic [63:0] mask;
-        group = fresh_group(-1);
+        group = fresh_group(i);
         bank  = int'(group[2:0]);
         mask  = (64'd1 << random_range(0, 31)) | (64'd1 << random_range(32, 63));
         arm_fault(int'(group[10:3]), mask);
         single(group_address(group, 2'd0), 6'd1, 1'(i % 2));
         check_fault_used();
         check_status_registers();
-        if (i == 3) begin
+        if (i == 7) begin
           ring_write(4'(bank), STATION_STATUS, 32'h2, EXPECT_OK);
           check_status_registers();
           ring_write(TARGET_BROADCAST, STATION_STATUS, 32'h1, EXPECT_OK);
@@ -2285,6 +2368,7 @@ module nutria_mee_tb;
       logic [39:0] named_memory;
       logic [47:0] held_line;
       logic [31:0] value;
+      logic [5:0]  spread_keys [4];
 
       memory_latency_max = 300;
       start_engine(4);
@@ -2375,6 +2459,28 @@ module nutria_mee_tb;
       single(group_address(group, 2'd0), 6'd9, 1'b1);
       single(group_address(group, 2'd0), 6'd9, 1'b0);
       single(group_address(group, 2'd0), 6'd2, 1'b0);
+
+      // Retirements spread over the key range, each key owning a line
+      spread_keys = '{6'd17, 6'd30, 6'd43, 6'd58};
+      foreach (spread_keys[i]) begin
+        load_key(spread_keys[i], random_key());
+        activate_key(spread_keys[i]);
+      end
+      check_key_registers();
+      group = fresh_group(-1);
+      foreach (spread_keys[i]) begin
+        single(group_address(group, 2'(i)), spread_keys[i], 1'b1);
+        single(group_address(group, 2'(i)), spread_keys[i], 1'b0);
+      end
+      foreach (spread_keys[i]) begin
+        retire_key(spread_keys[i]);
+        check_key_registers();
+        single(group_address(group, 2'(i)), spread_keys[i], 1'b0);
+        single(group_address(group, 2'(i)), spread_keys[i], 1'b1);
+        single(group_address(group, 2'(i)), 6'd0, 1'b0);
+        foreach (spread_keys[j])
+          single(group_address(group, 2'(j)), spread_keys[j], 1'b0);
+      end
     endtask
 
     // --------------------------------------------------------------------------
@@ -2705,6 +2811,46 @@ module nutria_mee_tb;
       traffic_stop = 1'b0;
     endtask
 
+    // Writes held at mc_req pin both ways of a set in some banks when the
+    // core reset comes. After it a fill in each of those sets needs a victim.
+    static task pins_across_reset();
+      int          banks [3];
+      logic [39:0] resident [3][2];
+
+      banks = '{5, 0, 6};
+      foreach (banks[b]) begin
+        resident[b][0] = fresh_group(banks[b]);
+        resident[b][1] = make_group(banks[b], int'(resident[b][0][10:3]), random_tag());
+        single(group_address(resident[b][0], 2'd0), 6'd1, 1'b1);
+        single(group_address(resident[b][1], 2'd0), 6'd2, 1'b1);
+      end
+
+      // Both ways pinned when the reset comes
+      mc_req_ready_percent = 0;
+      foreach (banks[b]) begin
+        void'(send_write(group_address(resident[b][0], 2'd1), 6'd3, 0));
+        void'(send_write(group_address(resident[b][1], 2'd1), 6'd1, 0));
+      end
+      while (fabric_queue.size() != 0)
+        @(posedge clk);
+      wait_cycles(60);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      mc_req_ready_percent = 100;
+      restart_keys(4);
+
+      // Third group in each set, within a bounded time
+      foreach (banks[b]) begin
+        logic [39:0] newcomer;
+        newcomer = make_group(banks[b], int'(resident[b][0][10:3]), random_tag());
+        single(group_address(resident[b][0], 2'd2), 6'd1, 1'b1);
+        single(group_address(resident[b][1], 2'd2), 6'd2, 1'b1);
+        void'(send_read(group_address(newcomer, 2'd0), 6'd0, 0));
+        wait_responses(3000, $sformatf("fill in bank %0d after the core reset", banks[b]));
+        single(group_address(resident[b][0], 2'd1), 6'd0, 1'b0);
+        single(group_address(resident[b][1], 2'd2), 6'd2, 1'b0);
+      end
+    endtask
+
     static task test_core_reset();
       memory_latency_max = 600;
       start_engine(4);
@@ -2723,6 +2869,9 @@ module nutria_mee_tb;
       core_reset_in_traffic(CORE_RESET_CYCLES);
       memory_latency_fixed = 0;
       fetch_latency_fixed  = 0;
+
+      // Pins do not outlive the reset
+      pins_across_reset();
     endtask
 
     // --------------------------------------------------------------------------
