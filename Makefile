@@ -41,11 +41,11 @@ function:
 unit:
 	bash tb/unit/run_all.sh $(BUILD)/unit
 
-early: partition-abstract $(BUILD)/mee_partition/3_global_place.odb $(BUILD)/nutria_mee/1_synth.v
+early: partition-abstract-early $(BUILD)/mee_partition/3_global_place.odb $(BUILD)/nutria_mee/1_synth.v
 	$(SIGNOFF) run signoff/mee_partition.toml --early $(BUILD)/mee_partition/3_global_place.odb \
 	  -j $(JOBS) --out $(BUILD)/signoff/mee_partition.early
 	$(SIGNOFF) run signoff/nutria_mee.toml --early $(BUILD)/nutria_mee/1_synth.v \
-	  -j $(JOBS) --out $(BUILD)/signoff/nutria_mee.early
+	  -D partition_views=$(BUILD)/mee_partition/abstract_early -j $(JOBS) --out $(BUILD)/signoff/nutria_mee.early
 
 clean:
 	rm -rf $(BUILD)/*

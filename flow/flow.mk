@@ -21,7 +21,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 run_stage = $(OPENROAD) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place \
-        partition-abstract top-synth top-floorplan top-place flow-ci
+        partition-abstract partition-abstract-early top-synth top-floorplan top-place flow-ci
 
 # ------------------------------------------------------------------------------
 # Partition
@@ -80,6 +80,19 @@ $(PARTITION)/stamps/abstract.$(partition_abstract_key): $(PARTITION)/stamps/plac
 	    $(call run_stage,flow/scripts/abstract.tcl,$(PARTITION)/logs/abstract_$$corner.log); \
 	done
 	touch $@
+
+# Views of the globally placed partition, for the top's early sign-off run in
+# CI, which stops before detailed placement.
+$(PARTITION)/stamps/abstract_early.$(partition_global_key): $(PARTITION)/stamps/global_place.$(partition_global_key)
+	rm -f $(PARTITION)/stamps/abstract_early.*
+	mkdir -p $(PARTITION)/abstract_early
+	for corner in slow typical fast; do \
+	  $(PARTITION_STAGE) CORNERS=$$corner INPUT=$(PARTITION)/3_global_place.odb OUTPUT=$(PARTITION)/abstract_early \
+	    $(call run_stage,flow/scripts/abstract.tcl,$(PARTITION)/logs/abstract_early_$$corner.log); \
+	done
+	touch $@
+
+partition-abstract-early: $(PARTITION)/stamps/abstract_early.$(partition_global_key)
 
 partition-synth:        $(PARTITION)/stamps/synth.$(partition_synth_key)
 partition-floorplan:    $(PARTITION)/stamps/floorplan.$(partition_floorplan_key)

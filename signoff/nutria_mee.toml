@@ -4,6 +4,10 @@
 include = "signoff/nutria_mee.limits.toml"
 design  = "designs/nutria_mee.json"
 
+# The early run in CI reads views of the globally placed partition
+[vars]
+partition_views = "build/mee_partition/abstract"
+
 [files]
 synth = "build/nutria_mee/1_synth.v"
 odb   = "build/nutria_mee/6_final.odb"
@@ -33,9 +37,9 @@ model = ["sim/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "mee_partition"
-lef  = "build/mee_partition/abstract/mee_partition.lef"
+lef  = "$partition_views/mee_partition.lef"
 gds  = "build/mee_partition/6_final.gds"
-lib  = { slow = "build/mee_partition/abstract/mee_partition_slow.lib", typical = "build/mee_partition/abstract/mee_partition_typical.lib", fast = "build/mee_partition/abstract/mee_partition_fast.lib" }
+lib  = { slow = "$partition_views/mee_partition_slow.lib", typical = "$partition_views/mee_partition_typical.lib", fast = "$partition_views/mee_partition_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Crossings

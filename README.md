@@ -31,13 +31,15 @@ and the commit whose sources they came from.
 | Ciphertext to plaintext | 27 cycles | 24 | bench `test=workload`, 7d0c742 |
 | Partition count | 6 to 8 | 8 | bench `test=workload`, 7d0c742 |
 | Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
-| Line and branch coverage | 90% | passed | `signoff run --only coverage`, a20058f |
+| Line and branch coverage | 90% | passed | `signoff run --only coverage`, f21c0ae |
+| Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | `signoff run --only mutants`, d80b2bb |
 | Partition setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.2 ps | `partition-place-6` |
 | Partition hold at FF, placed, ideal clock | 0 ps | -4.8 ps (before hold repair) | `partition-place-6` |
 | Partition utilization at the floorplan | 52% | 53.7% after placement | `partition-place-6` |
-| Partition cells (synthesized, ceiling 78,000) | 52,000 planned | 18,456 placed | `partition-place-6` |
+| Partition cells (synthesized, ceiling 78,000) | 52,000 planned | 18,011 | ORFS synthesis, b4e3f11 |
 | Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | see `runs/runs.csv` (open) | `top-place-*` |
-| Top cells (synthesized) | 24,000 planned, 36,000 ceiling | 41,978 (open) | `top-synth-1` |
+| Top cells (synthesized) | 24,000 planned, 36,000 ceiling | 40,856 (open) | ORFS synthesis, b4e3f11 |
+| All levels, eight partitions | about 220,000 | 184,944 | from the two rows above |
 | SLVT share of cells | 32% | 20.0% partition, 16.0% top | `partition-place-6`, `top-place-1` |
 | Setup and hold after routing, IR drop, DRC, LVS | see limits | not run yet | none |
 
