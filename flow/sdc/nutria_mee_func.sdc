@@ -106,7 +106,9 @@ set_false_path -hold -from [get_ports rst_n]
 
 set_input_delay  {*}$ring -max 450 [get_ports ring_rst_n]
 set_input_delay  {*}$ring -min   0 [get_ports ring_rst_n]
+# Ring reset pin into its synchronizer, bounded to one ring period
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# Ring reset pin follows no clock, so no hold check
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ------------------------------------------------------------------------------

@@ -76,7 +76,9 @@ set_false_path -hold -from [get_ports rst_n]
 
 set_input_delay  {*}$ring -max 3000 [get_ports ring_rst_n]
 set_input_delay  {*}$ring -min    0 [get_ports ring_rst_n]
+# Ring reset pin into its synchronizer, bounded to one shift period
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# Ring reset pin follows no clock, so no hold check
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ------------------------------------------------------------------------------
