@@ -9,7 +9,7 @@ JOBS    ?= 4
 
 LEVELS  := mee_partition nutria_mee
 
-.PHONY: all test check-units check-function check-flow lock function unit model model-test early flow-ci clean
+.PHONY: all test check-units check-function check-flow lock function unit xreset model model-test early flow-ci clean
 
 all: test
 
@@ -21,7 +21,7 @@ test:
 	$(MAKE) --no-print-directory lock
 	$(MAKE) --no-print-directory -j 3 --output-sync=recurse check-units check-function check-flow
 
-check-units: unit model-test
+check-units: unit model-test xreset
 
 check-function: function
 
@@ -40,6 +40,9 @@ function:
 
 unit:
 	bash tb/unit/run_all.sh $(BUILD)/unit
+
+xreset:
+	bash scripts/check_x_after_reset.sh $(BUILD)/x_reset
 
 early: partition-abstract-early $(BUILD)/mee_partition/3_global_place.odb $(BUILD)/nutria_mee/1_synth.v
 	$(SIGNOFF) run signoff/mee_partition.toml --early $(BUILD)/mee_partition/3_global_place.odb \

@@ -953,3 +953,11 @@ random         random traffic, commands and resets
 
 The workload run prints ``FIGURE cycles_per_line``, ``FIGURE partitions``,
 ``FIGURE tag_hit_cycles`` and ``FIGURE decrypt_cycles``.
+
+The partition level has no bench of its own. It is tested where it stands,
+by the top-level bench, which drives all eight copies; its sign-off runs name
+``u_partition_0`` as the instance whose activity gives the partition's power.
+Unit benches of the round unit, the tag bank and the ring node check those
+units alone, with the FIPS-197 known answers (Appendix C.1) and random
+operations against their own models. A four-state simulation of the top in
+Icarus checks that no valid or ready output is unknown after reset.

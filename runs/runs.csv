@@ -8,6 +8,7 @@ partition-place-5,mee_partition,detailed placement,-12.1,-82.6,-7.9,0.19,,2746.2
 partition-check-1,mee_partition,global placement,,,,0.19,,
 partition-check-2,mee_partition,global placement,,,,0.19,,
 partition-place-6,mee_partition,detailed placement,0.2,0.0,-4.8,0.19,,2706.9
+partition-place-7,mee_partition,detailed placement,0.1,0.0,-7.4,0.19,,2683.9
 top-synth-1,nutria_mee,synthesis,,,,,,5654.9
 top-floorplan-1,nutria_mee,floorplan,,,,,,
 top-floorplan-2,nutria_mee,floorplan,,,,,,

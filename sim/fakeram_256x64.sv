@@ -11,6 +11,8 @@ module fakeram_256x64 (
   output logic [63:0] rd_out
 );
 
+  import mee_sim_pkg::*;
+
   logic [63:0] memory [256];
 
   // A read during a write returns the old word, and rd_out holds while
@@ -24,9 +26,9 @@ module fakeram_256x64 (
   // Write with fault hook
   always @(posedge clk) begin
     if (ce_in && we_in) begin
-      if (mee_sim_pkg::tag_flip_armed && addr_in == mee_sim_pkg::tag_flip_addr) begin
-        memory[addr_in]              <= wd_in ^ mee_sim_pkg::tag_flip_mask;
-        mee_sim_pkg::tag_flip_armed  <= 1'b0;
+      if (tag_flip_armed && addr_in == tag_flip_addr) begin
+        memory[addr_in] <= wd_in ^ tag_flip_mask;
+        tag_flip_armed  <= 1'b0;
       end
       else begin
         memory[addr_in] <= wd_in;

@@ -33,14 +33,14 @@ and the commit whose sources they came from.
 | Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
 | Line and branch coverage | 90% | passed | `signoff run --only coverage`, f21c0ae |
 | Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | `signoff run --only mutants`, d80b2bb |
-| Partition setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.2 ps | `partition-place-6` |
-| Partition hold at FF, placed, ideal clock | 0 ps | -4.8 ps (before hold repair) | `partition-place-6` |
-| Partition utilization at the floorplan | 52% | 53.7% after placement | `partition-place-6` |
+| Partition setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.1 ps | `partition-place-7` |
+| Partition hold at FF, placed, ideal clock | 0 ps | -7.4 ps (before hold repair) | `partition-place-7` |
+| Partition utilization at the floorplan | 52% | 53.5% after placement | `partition-place-7` |
 | Partition cells (synthesized, ceiling 78,000) | 52,000 planned | 18,011 | ORFS synthesis, b4e3f11 |
-| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | see `runs/runs.csv` (open) | `top-place-*` |
+| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | -827.4 ps (open) | `top-place-2` |
 | Top cells (synthesized) | 24,000 planned, 36,000 ceiling | 40,856 (open) | ORFS synthesis, b4e3f11 |
 | All levels, eight partitions | about 220,000 | 184,944 | from the two rows above |
-| SLVT share of cells | 32% | 20.0% partition, 16.0% top | `partition-place-6`, `top-place-1` |
+| SLVT share of cells | 32% | 16.3% partition, 14.0% top | `partition-place-7`, `top-place-2` |
 | Setup and hold after routing, IR drop, DRC, LVS | see limits | not run yet | none |
 
 ## Tools
@@ -57,7 +57,9 @@ SIGNOFF PASS is signed off). `make model` also needs Debian's `rumur`.
 
 It runs, in order: `signoff lock`; the unit testbenches of the round unit,
 the tag bank and the ring (`tb/unit/run_all.sh`); the reference model's
-tests (`make model-test`); `signoff run --only lock,design,bench` at both
+tests (`make model-test`); a four-state simulation of the top in Icarus in
+which no valid or ready output may be unknown after reset
+(`scripts/check_x_after_reset.sh`); `signoff run --only lock,design,bench` at both
 levels; the flow of `mee_partition` through global placement with its
 constraint and supply checks and the floorplan check
 (`scripts/check_floorplan.py`); and `signoff run --early` on the placed
