@@ -18,7 +18,7 @@ const
   -- has loaded, and an invalidation is dropped like a correction.  Both lose
   -- writes.  By default a scrub is cancelled when an RMW op writes its way at
   -- the decode stage, and an invalidation displaces a pending correction.
-  CONTRACT_SCRUB_RULES : false;
+  FIRST_SCRUB_RULES : false;
 
   -- Set true to let the scrub claim a cycle in which ready is already low for
   -- an RMW op.  That fails, because the scrub write then meets the RMW write.
@@ -193,7 +193,7 @@ begin
       cover "correction dropped while the scrub register was busy" true;
       return;
     endif;
-    if CONTRACT_SCRUB_RULES | scrub.invalidate then
+    if FIRST_SCRUB_RULES | scrub.invalidate then
       error "invalidation of an uncorrectable word dropped";
     endif;
   endif;
@@ -365,7 +365,7 @@ begin
     Decode(written, new);
     if written < 2 then
       port[written] := port[written] + 1;
-      if !CONTRACT_SCRUB_RULES then
+      if !FIRST_SCRUB_RULES then
         CancelScrub(decode_set, written);
       endif;
     endif;
@@ -413,7 +413,7 @@ begin
   if accepted then
     input_stage.valid := true;
     input_stage.op := request;
-    if CONTRACT_SCRUB_RULES & IsRmw(request.kind) & scrub.state != SCRUB_IDLE then
+    if FIRST_SCRUB_RULES & IsRmw(request.kind) & scrub.state != SCRUB_IDLE then
       if scrub.set = request.set then
         if scrub.invalidate & request.kind = UPDATE then
           error "invalidation of an uncorrectable word lost to an UPDATE of the other way";
@@ -535,7 +535,7 @@ ruleset s : Set; t : Tag; o : Owner; d : boolean do
 endruleset;
 
 -- Upsets strike a set with no op in flight, so that the reference can follow.
--- A double upset spares pinned ways, whose UPDATE the contract leaves open.
+-- A double upset spares pinned ways, whose UPDATE the specification leaves open.
 ruleset s : Set; w : Way; double : boolean do
   rule "upset"
     faults > 0 & !InFlight(s) & ram[s][w].fault = CLEAN & ram[s][w].view.valid &
