@@ -30,9 +30,9 @@ and the commit whose sources they came from.
 | Tag hit to `mc_req` | 8 cycles | 7 | bench `test=workload`, 7d0c742 |
 | Ciphertext to plaintext | 27 cycles | 24 | bench `test=workload`, 7d0c742 |
 | Partition count | 6 to 8 | 8 | bench `test=workload`, 7d0c742 |
-| Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
+| Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, 9c9f4eb |
 | Line and branch coverage | 90% | passed | `signoff run --only coverage`, f21c0ae |
-| Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | `signoff run --only mutants`, d80b2bb |
+| Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | `signoff run --only mutants`, 9c9f4eb |
 | Partition setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.1 ps | `partition-place-7` |
 | Partition hold at FF, placed, ideal clock | 0 ps | -7.4 ps (before hold repair) | `partition-place-7` |
 | Partition utilization at the floorplan | 52% | 53.5% after placement | `partition-place-7` |
