@@ -37,7 +37,7 @@ and the commit whose sources they came from.
 | Partition hold at FF, placed, ideal clock | 0 ps | -7.4 ps (before hold repair) | `partition-place-7` |
 | Partition utilization at the floorplan | 52% | 53.5% after placement | `partition-place-7` |
 | Partition cells (synthesized, ceiling 78,000) | 52,000 planned | 18,011 | ORFS synthesis, b4e3f11 |
-| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | -827.4 ps (open) | `top-place-2` |
+| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | -310.5 ps (open) | `top-place-3` |
 | Top cells (synthesized) | 24,000 planned, 36,000 ceiling | 40,856 (open) | ORFS synthesis, b4e3f11 |
 | All levels, eight partitions | about 220,000 | 184,944 | from the two rows above |
 | SLVT share of cells | 32% | 16.3% partition, 14.0% top | `partition-place-7`, `top-place-2` |
