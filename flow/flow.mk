@@ -8,9 +8,13 @@
 BUILD        ?= build
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
-FLOW_THREADS := 4
+# Threads per level, pinned, since a run repeats exactly only at a fixed
+# count. The two levels together leave cores for simulation.
+PARTITION_THREADS := 6
+TOP_THREADS       := 6
+FLOW_THREADS       = 4
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-OPENROAD     := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+OPENROAD      = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 content_key = $(shell { cat $(1); echo '$(2)'; } | sha256sum | cut -c1-16)
 
@@ -33,6 +37,8 @@ PARTITION       := $(BUILD)/mee_partition
 PARTITION_VARS  := $(PARTITION)/orfs/objects/asap7/mee_partition/base/vars.tcl
 PARTITION_RTL   := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv))
 PARTITION_SDC   := flow/sdc/mee_partition_func.sdc
+$(PARTITION)/stamps/%: FLOW_THREADS = $(PARTITION_THREADS)
+
 PARTITION_STAGE := ORFS_VARS=$(PARTITION_VARS) MODE_SDC=$(PARTITION_SDC) \
                    CORE_CLOCK=clk SCAN_CHAINS='{clk 4 0}'
 
@@ -166,9 +172,16 @@ TOP_RTL   := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv))
 TOP_SDC   := flow/sdc/nutria_mee_func.sdc
 TOP_STAGE := ORFS_VARS=$(TOP_VARS) MODE_SDC=$(TOP_SDC) CORE_CLOCK=clk \
              SCAN_CHAINS='{clk 12 32} {ring_clk 1 44}' SCAN_ORDER=west SCAN_EXCLUDE='*_sync.capture* partition_scan_stage* partition_scan_in*'
+# The top places against the views that the partition's global placement
+# gives (its pins and outline are fixed at its floorplan), so that the top
+# can be placed while the partition is routed. Its tree and later stages
+# read the routed partition's views.
+TOP_EARLY := BLOCK_VIEWS=$(PARTITION)/abstract_early
+
+$(TOP)/stamps/%: FLOW_THREADS = $(TOP_THREADS)
 
 top_synth_key     := $(call content_key,$(TOP_RTL) flow/nutria_mee/config.mk flow/scripts/synth_clock_gates.tcl $(TOP_SDC),$(DONT_USE))
-top_floorplan_key := $(call content_key,flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/read_libraries.tcl,$(top_synth_key) $(partition_abstract_key))
+top_floorplan_key := $(call content_key,flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/read_libraries.tcl,$(top_synth_key) $(partition_global_key))
 top_global_key    := $(call content_key,flow/scripts/global_place.tcl $(TOP_SDC),$(top_floorplan_key))
 top_place_key     := $(call content_key,flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl,$(top_global_key))
 
@@ -184,21 +197,21 @@ $(TOP)/stamps/synth.$(top_synth_key):
 	touch $@
 
 $(TOP)/stamps/floorplan.$(top_floorplan_key): $(TOP)/stamps/synth.$(top_synth_key) \
-                                              $(PARTITION)/stamps/abstract.$(partition_abstract_key)
+                                              $(PARTITION)/stamps/abstract_early.$(partition_global_key)
 	rm -f $(TOP)/stamps/floorplan.*
-	$(TOP_STAGE) NETLIST=$(TOP)/1_synth.v OUTPUT=$(TOP)/2_floorplan.odb \
+	$(TOP_STAGE) $(TOP_EARLY) NETLIST=$(TOP)/1_synth.v OUTPUT=$(TOP)/2_floorplan.odb \
 	  $(call run_stage,flow/scripts/top_floorplan.tcl,$(TOP)/logs/floorplan.log)
 	touch $@
 
 $(TOP)/stamps/global_place.$(top_global_key): $(TOP)/stamps/floorplan.$(top_floorplan_key)
 	rm -f $(TOP)/stamps/global_place.*
-	$(TOP_STAGE) INPUT=$(TOP)/2_floorplan.odb OUTPUT=$(TOP)/3_global_place.odb \
+	$(TOP_STAGE) $(TOP_EARLY) INPUT=$(TOP)/2_floorplan.odb OUTPUT=$(TOP)/3_global_place.odb \
 	  $(call run_stage,flow/scripts/global_place.tcl,$(TOP)/logs/global_place.log)
 	touch $@
 
 $(TOP)/stamps/place.$(top_place_key): $(TOP)/stamps/global_place.$(top_global_key)
 	rm -f $(TOP)/stamps/place.*
-	$(TOP_STAGE) INPUT=$(TOP)/3_global_place.odb OUTPUT=$(TOP)/3_place.odb REPORTS=$(TOP)/reports \
+	$(TOP_STAGE) $(TOP_EARLY) INPUT=$(TOP)/3_global_place.odb OUTPUT=$(TOP)/3_place.odb REPORTS=$(TOP)/reports \
 	  $(call run_stage,flow/scripts/detail_place.tcl,$(TOP)/logs/detail_place.log)
 	INPUT=$(TOP)/3_place.odb OUTPUT=$(TOP)/reports/layout.png QT_QPA_PLATFORM=offscreen \
 	  timeout 300 openroad -no_init -no_splash -gui flow/scripts/layout_image.tcl > $(TOP)/logs/layout_image.log 2>&1

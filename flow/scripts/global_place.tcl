@@ -280,6 +280,11 @@ foreach domain $::env(SCAN_CHAINS) {
     set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $shift
+    # The tie may feed other pins too (the reserved status bit). Its net must
+    # not keep the port's name, or the written netlist joins them to the port.
+    if {[$tied getName] eq "scan_out\[$port\]"} {
+      $tied rename "scan_out_tie_$port"
+    }
     if {[llength [$tied getBTerms]] == 0} {
       foreach iterm [$tied getITerms] {
         set driver [$iterm getInst]

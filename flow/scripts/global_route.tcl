@@ -40,9 +40,12 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+# Extracted setup read 18 ps worse than these parasitics on the partition
+# (partition-final-1), so repair aims 25 ps above them. Hold inside a block
+# reads a few ps worse in flat timing than alone, so hold keeps 15 ps.
+repair_timing -setup -setup_margin 25 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt

@@ -4,6 +4,15 @@
 
 source $::env(ORFS_VARS)
 
+# A stage may read the partition's views from another folder, named in
+# env(BLOCK_VIEWS): the top is placed against the views of the partition's
+# global placement, and its tree is built against the routed partition's.
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  foreach name {BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_FAST_LIBS BLOCK_TYPICAL_LIBS} {
+    set ::env($name) [lmap view $::env($name) {file join $::env(BLOCK_VIEWS) [file tail $view]}]
+  }
+}
+
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef [concat $::env(ADDITIONAL_LEFS) $::env(BLOCK_LEFS)] {
