@@ -9,9 +9,11 @@ BUILD        ?= build
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
 # Threads per level, pinned, since a run repeats exactly only at a fixed
-# count. The two levels together leave cores for simulation.
+# count. The partition and the top's placement run side by side; the top's
+# later stages follow the routed partition and take more.
 PARTITION_THREADS := 6
 TOP_THREADS       := 6
+TOP_LATE_THREADS  := 10
 FLOW_THREADS       = 4
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 OPENROAD      = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
@@ -27,7 +29,7 @@ run_stage = $(OPENROAD) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place \
         partition-cts partition-global-route partition-route partition-final \
-        partition-abstract partition-abstract-early top-synth top-floorplan top-place \
+        partition-abstract partition-abstract-early partition-abstract-placed top-synth top-floorplan top-place \
         top-cts top-global-route top-route top-final flow-ci
 
 # ------------------------------------------------------------------------------
@@ -141,7 +143,20 @@ $(PARTITION)/stamps/abstract_early.$(partition_global_key): $(PARTITION)/stamps/
 	done
 	touch $@
 
-partition-abstract-early: $(PARTITION)/stamps/abstract_early.$(partition_global_key)
+# Views of the placed and repaired partition, for the top's detailed
+# placement. The globally placed partition's input trees are not buffered
+# yet, so its views ask for up to 1.2 ns more at pins such as blk_in_decrypt.
+$(PARTITION)/stamps/abstract_placed.$(partition_place_key): $(PARTITION)/stamps/place.$(partition_place_key)
+	rm -rf $(PARTITION)/stamps/abstract_placed.* $(PARTITION)/abstract_placed
+	mkdir -p $(PARTITION)/abstract_placed
+	for corner in slow typical fast; do \
+	  $(PARTITION_STAGE) CORNERS=$$corner INPUT=$(PARTITION)/3_place.odb OUTPUT=$(PARTITION)/abstract_placed \
+	    $(call run_stage,flow/scripts/abstract.tcl,$(PARTITION)/logs/abstract_placed_$$corner.log); \
+	done
+	touch $@
+
+partition-abstract-early:  $(PARTITION)/stamps/abstract_early.$(partition_global_key)
+partition-abstract-placed: $(PARTITION)/stamps/abstract_placed.$(partition_place_key)
 
 partition-synth:        $(PARTITION)/stamps/synth.$(partition_synth_key)
 partition-floorplan:    $(PARTITION)/stamps/floorplan.$(partition_floorplan_key)
@@ -172,18 +187,21 @@ TOP_RTL   := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv))
 TOP_SDC   := flow/sdc/nutria_mee_func.sdc
 TOP_STAGE := ORFS_VARS=$(TOP_VARS) MODE_SDC=$(TOP_SDC) CORE_CLOCK=clk \
              SCAN_CHAINS='{clk 12 32} {ring_clk 1 44}' SCAN_ORDER=west SCAN_EXCLUDE='*_sync.capture* partition_scan_stage* partition_scan_in*'
-# The top places against the views that the partition's global placement
-# gives (its pins and outline are fixed at its floorplan), so that the top
-# can be placed while the partition is routed. Its tree and later stages
+# The top is placed while the partition is routed: its floorplan and global
+# placement read the views of the partition's global placement, and its
+# detailed placement and repair those of the placed partition (pins and
+# outline are fixed at the partition's floorplan). Its tree and later stages
 # read the routed partition's views.
-TOP_EARLY := BLOCK_VIEWS=$(PARTITION)/abstract_early
+TOP_EARLY  := BLOCK_VIEWS=$(PARTITION)/abstract_early
+TOP_PLACED := BLOCK_VIEWS=$(PARTITION)/abstract_placed
 
 $(TOP)/stamps/%: FLOW_THREADS = $(TOP_THREADS)
+$(TOP)/stamps/cts.% $(TOP)/stamps/global_route.% $(TOP)/stamps/route.% $(TOP)/stamps/final.%: FLOW_THREADS = $(TOP_LATE_THREADS)
 
 top_synth_key     := $(call content_key,$(TOP_RTL) flow/nutria_mee/config.mk flow/scripts/synth_clock_gates.tcl $(TOP_SDC),$(DONT_USE))
 top_floorplan_key := $(call content_key,flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/read_libraries.tcl,$(top_synth_key) $(partition_global_key))
 top_global_key    := $(call content_key,flow/scripts/global_place.tcl $(TOP_SDC),$(top_floorplan_key))
-top_place_key     := $(call content_key,flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl,$(top_global_key))
+top_place_key     := $(call content_key,flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl,$(top_global_key) $(partition_place_key))
 
 # The top's netlist is all that is wanted from ORFS here: its 1_synth.odb
 # would need the partition's LEF.
@@ -209,9 +227,10 @@ $(TOP)/stamps/global_place.$(top_global_key): $(TOP)/stamps/floorplan.$(top_floo
 	  $(call run_stage,flow/scripts/global_place.tcl,$(TOP)/logs/global_place.log)
 	touch $@
 
-$(TOP)/stamps/place.$(top_place_key): $(TOP)/stamps/global_place.$(top_global_key)
+$(TOP)/stamps/place.$(top_place_key): $(TOP)/stamps/global_place.$(top_global_key) \
+                                    $(PARTITION)/stamps/abstract_placed.$(partition_place_key)
 	rm -f $(TOP)/stamps/place.*
-	$(TOP_STAGE) $(TOP_EARLY) INPUT=$(TOP)/3_global_place.odb OUTPUT=$(TOP)/3_place.odb REPORTS=$(TOP)/reports \
+	$(TOP_STAGE) $(TOP_PLACED) INPUT=$(TOP)/3_global_place.odb OUTPUT=$(TOP)/3_place.odb REPORTS=$(TOP)/reports \
 	  $(call run_stage,flow/scripts/detail_place.tcl,$(TOP)/logs/detail_place.log)
 	INPUT=$(TOP)/3_place.odb OUTPUT=$(TOP)/reports/layout.png QT_QPA_PLATFORM=offscreen \
 	  timeout 300 openroad -no_init -no_splash -gui flow/scripts/layout_image.tcl > $(TOP)/logs/layout_image.log 2>&1

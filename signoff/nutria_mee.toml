@@ -4,6 +4,10 @@
 include = "signoff/nutria_mee.limits.toml"
 design  = "designs/nutria_mee.json"
 
+# Eight partitions' layouts flattened into the top's take several times a
+# partition's tool time.
+patience = 4
+
 # The early run in CI reads views of the globally placed partition
 [vars]
 partition_views = "build/mee_partition/abstract"
