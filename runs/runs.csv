@@ -33,3 +33,11 @@ partition-signoff-1,mee_partition,sign-off,-18.3,-45.2,3.1,0,0,3008.7
 top-place-6,nutria_mee,detailed placement,-0.5,-0.5,-140.8,,,5932.5
 top-cts-1,nutria_mee,clock tree (before repair),-232.3,-102243.7,,,,
 top-cts-1,nutria_mee,clock tree (after setup repair),-54.0,-54.0,-178.2,,,
+partition-place-9,mee_partition,detailed placement,0.2,0.0,-4.9,,,2706.5
+partition-cts-7,mee_partition,clock tree,7.8,0.0,7.0,,,2970.2
+partition-global-route-3,mee_partition,global route,2.7,0.0,11.5,0,,3025.9
+partition-route-2,mee_partition,detailed route,,,,,0,
+partition-final-2,mee_partition,final,-3.1,-6.4,7.3,0,0,3025.9
+partition-signoff-2,mee_partition,sign-off,-3.1,-6.2,7.3,0,0,3027.0
+top-place-7,nutria_mee,detailed placement (stopped),-1235.8,-574016.8,,,,
+top-place-8,nutria_mee,detailed placement,-0.0,-0.0,-140.8,,,5826.3
