@@ -41,12 +41,16 @@ PARTITION_RTL   := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv))
 PARTITION_SDC   := flow/sdc/mee_partition_func.sdc
 $(PARTITION)/stamps/%: FLOW_THREADS = $(PARTITION_THREADS)
 
-PARTITION_STAGE := ORFS_VARS=$(PARTITION_VARS) MODE_SDC=$(PARTITION_SDC) \
-                   CORE_CLOCK=clk SCAN_CHAINS='{clk 4 0}'
+# The partition's cell area grew 17% from global placement to routing
+# (partition-final-2), and the top's 34% to its tree (top-cts-1), so the
+# spares start at 4% and 4.5% to end above 3%.
+PARTITION_SPARES := 0.04
+PARTITION_STAGE  := ORFS_VARS=$(PARTITION_VARS) MODE_SDC=$(PARTITION_SDC) \
+                    CORE_CLOCK=clk SCAN_CHAINS='{clk 4 0}' SPARE_FRACTION=$(PARTITION_SPARES)
 
 partition_synth_key     := $(call content_key,$(PARTITION_RTL) flow/mee_partition/config.mk $(PARTITION_SDC),$(DONT_USE))
 partition_floorplan_key := $(call content_key,flow/scripts/partition_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/read_libraries.tcl,$(partition_synth_key))
-partition_global_key    := $(call content_key,flow/scripts/global_place.tcl $(PARTITION_SDC),$(partition_floorplan_key))
+partition_global_key    := $(call content_key,flow/scripts/global_place.tcl $(PARTITION_SDC),$(partition_floorplan_key) $(PARTITION_SPARES))
 partition_place_key     := $(call content_key,flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl,$(partition_global_key))
 partition_cts_key       := $(call content_key,flow/scripts/clock_tree.tcl flow/scripts/summary.tcl,$(partition_place_key))
 partition_groute_key    := $(call content_key,flow/scripts/global_route.tcl,$(partition_cts_key))
@@ -185,8 +189,10 @@ TOP       := $(BUILD)/nutria_mee
 TOP_VARS  := $(TOP)/orfs/objects/asap7/nutria_mee/base/vars.tcl
 TOP_RTL   := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv))
 TOP_SDC   := flow/sdc/nutria_mee_func.sdc
+TOP_SPARES := 0.045
 TOP_STAGE := ORFS_VARS=$(TOP_VARS) MODE_SDC=$(TOP_SDC) CORE_CLOCK=clk \
-             SCAN_CHAINS='{clk 12 32} {ring_clk 1 44}' SCAN_ORDER=west SCAN_EXCLUDE='*_sync.capture* partition_scan_stage* partition_scan_in*'
+             SCAN_CHAINS='{clk 12 32} {ring_clk 1 44}' SCAN_ORDER=west SCAN_EXCLUDE='*_sync.capture* partition_scan_stage* partition_scan_in*' \
+             SPARE_FRACTION=$(TOP_SPARES)
 # The top is placed while the partition is routed: its floorplan and global
 # placement read the views of the partition's global placement, and its
 # detailed placement and repair those of the placed partition (pins and
@@ -200,7 +206,7 @@ $(TOP)/stamps/cts.% $(TOP)/stamps/global_route.% $(TOP)/stamps/route.% $(TOP)/st
 
 top_synth_key     := $(call content_key,$(TOP_RTL) flow/nutria_mee/config.mk flow/scripts/synth_clock_gates.tcl $(TOP_SDC),$(DONT_USE))
 top_floorplan_key := $(call content_key,flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/read_libraries.tcl,$(top_synth_key) $(partition_global_key))
-top_global_key    := $(call content_key,flow/scripts/global_place.tcl $(TOP_SDC),$(top_floorplan_key))
+top_global_key    := $(call content_key,flow/scripts/global_place.tcl $(TOP_SDC),$(top_floorplan_key) $(TOP_SPARES))
 top_place_key     := $(call content_key,flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl,$(top_global_key) $(partition_place_key))
 
 # The top's netlist is all that is wanted from ORFS here: its 1_synth.odb

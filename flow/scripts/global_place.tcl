@@ -50,9 +50,13 @@ set spare_masters {
   buf  BUFx2_ASAP7_75t_R
   flop SDFHx1_ASAP7_75t_L
 }
-# Repair and the clock tree add about 8% of cell area after this point, so
-# the spares start at 3.5% to stay above 3% of the final area.
-set spare_fraction 0.035
+# The spares must stay above 3% of the final cell area, and the tree and
+# repair add to it after this point, so each level sets its own start
+# (env SPARE_FRACTION).
+set spare_fraction $::env(SPARE_FRACTION)
+if {![string is double -strict $spare_fraction] || $spare_fraction < 0.03} {
+  error "SPARE_FRACTION must be a fraction of at least 0.03, not $spare_fraction"
+}
 set grid_pitch     25.0
 
 proc master_area {master} {
