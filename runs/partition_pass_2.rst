@@ -79,5 +79,14 @@ The four failing endpoints are the register station's key words, reached
 from ``reg_in_index[4]`` through the station's index tree, as in the first
 run. No repair runs after detailed routing yet.
 
-Every gate-level run passes on the synthesized netlist and stops on the
-final one, from random starts and from all ones. The cause is not found yet.
+Every gate-level run passes on the synthesized netlist. On the final
+netlist the twelve runs from random start 1 stop at the second clock edge
+(the message's ``[1000]`` is in ps), and starts 2 and 3 and all ones pass.
+The netlist is not at fault. The top's check in ``mee_tag_issue`` (and the
+one in ``mee_line_buffer``) armed after the first edge with the core reset
+low, but the synchronizer's power-up value let the core reset rise for one
+cycle at the second edge, while the partitions' reset registers still held
+their power-up values. The outputs then read the random start, which differs
+between the two netlists only because the flattened registers are named
+differently. A later change arms the checks only after the reset has been
+low for four edges, the length that the specification gives.
