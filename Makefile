@@ -35,7 +35,7 @@ lock:
 # Both levels share the top-level bench, so each run covers its own modules.
 function:
 	@set -e; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(JOBS) \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(JOBS) \
 	    --out $(BUILD)/signoff/$$level.function; \
 	done
 

@@ -273,9 +273,12 @@ the testbench and the mutant check on the RTL. Each row gives the fix taken.
      - An invalidation that finds the scrub register busy is dropped, and
        the uncorrectable word keeps answering with errors.
      - low
-     - Open. The word is invalidated again by the next lookup that finds
-       it, and a fill treats it as invalid.
-     - ``tag_pipeline`` (models the fix, the RTL does not have it)
+     - An invalidation replaces a correction held in the scrub register,
+       and the correction is made again on its word's next read. An
+       invalidation that finds another one held is still dropped, and that
+       word is invalidated by the next operation that reads it.
+     - tag bank unit bench; ``tag_pipeline`` holds the rule, but its one
+       upset per run cannot reach the case
    * - M6
      - A read accepted in the cycle a write to its line enters ``mc_req``
        sent its lookup from the port ahead of the write's owner update and
@@ -291,7 +294,7 @@ the testbench and the mutant check on the RTL. Each row gives the fix taken.
      - The update writes constant slices chosen by field.
      - mutant check (the RTL as Yosys reads it), all bench runs
 
-3 Review of the placement-timing change
+4 Review of the placement-timing change
 =======================================
 
 The registers added at the ports for placed timing (the landing registers
@@ -319,11 +322,15 @@ runs. The results are listed in the following table.
        (L + 35) / 16. The fault was there before the change (6.13 at 50
        cycles), which moved the first miss from about 48 to about 45 cycles.
      - high
-     - Open. The request table, its 5-bit tag operation IDs and the
-       dispatch read queue must grow to 32 entries, or issued reads must
-       leave the table for a response queue of their own. The bench's
-       workload takes ``+memory_latency=N`` to measure it.
-     - ``workload-latency-1`` (specification, section 8.2)
+     - Issued reads leave the table. A request leaves it once the memory
+       issue has passed it and a write's update or release has left, and
+       its response bits wait in a response queue of 32. An issued read
+       keeps its key ID and line in a read queue of 32 until its beat, and
+       a read issues only while that queue has room. The table stays at 16
+       entries, so the partition and its pin bound are unchanged. With the
+       write rule of row T9 the rate holds up to 150 cycles for every
+       pattern measured.
+     - ``workload-latency-2``, workload (specification, section 8.2)
    * - T2
      - Read A is accepted in cycle t and read B in t+1 on an idle engine. B
        finds the lookup path busy with A's check and reaches ``mc_req``
@@ -376,6 +383,50 @@ runs. The results are listed in the following table.
      - Specification, section 9, and the RTL comment corrected. The scan
        shift simulation must expect the extra cycle.
      - scan shift simulation
+   * - T9
+     - Reads arrive in runs of 22, each followed by 4 writes. Reads issue
+       on ``mc_req`` up to one every 2 cycles and beats are taken one every
+       5, so the read queue fills at any latency. The writes behind the
+       next reads are dispatched at once and take 4 of the 5 line-buffer
+       entries, but cannot issue before those reads, which wait for room in
+       the read queue. The beats then find one free entry, and reads finish
+       one every 25 cycles: 8.28 cycles per line at L = 10 to 190, against
+       5.20 at L = 10 before the queues were added.
+     - high
+     - A write stays in the intake register until at most 32 reads accepted
+       before it are open (not yet given their beat or passed over without
+       an access). Every older read then finds room, so a write never holds
+       an entry behind a read waiting for room. The same runs give 5.26.
+     - ``workload-latency-2``, workload (fifth mix, runs of 22 reads and 4
+       writes)
+   * - T10
+     - Section 8.2 promised the rate up to about 190 cycles from the read
+       queue's (L + 2)/32, which holds for reads alone. It missed that a
+       read-queue entry is held until its beat is taken, which the slots
+       pace and not L, and that writes held behind a waiting read cost
+       line-buffer entries. Random mixes of 90% reads gave 6.05 at L = 180
+       and 6.21 at 190 (bench seed 3), and 85% reads gave up to 5.74 at
+       L = 30, against 5.25 before the queues were added.
+     - medium
+     - With T9 fixed the random mixes give at most 5.19 up to L = 150.
+       Section 8.2 now derives the limit from runs of just over 32 reads
+       followed by writes, which miss the rate from L = 160 (6.05), and the
+       integration notes give 150 cycles.
+     - ``workload-latency-2``, ``mix`` runs over L = 10 to 190
+   * - T11
+     - The README still gave row T1 as open, the run record of the change
+       was missing, and section 9.2 counted 4,608 flops of line storage
+       without the 1,632 of the two queues.
+     - low
+     - Run record ``workload_latency_2`` written, and section 9.2 counts
+       6,240 flops with the synthesized size of the top. The README's status
+       is not changed yet.
+     - ``top-synth-4``
+
+Rows T9 to T11 come from a review of the change that fixed row T1. Its
+bench runs ``mix``, ``queue_depth``, ``retire_held``, ``holding_mc``,
+``read_write``, ``reset_queued`` and ``pinned_reads`` are kept outside the
+twelve standard runs.
 
 A bench run found one more fault during this change: a request with an
 inactive key at the retirement boundary let later lookups pass before the

@@ -85,10 +85,12 @@ The memory controller must meet the following obligations:
 * Count a request only when it transfers. A core reset can end
   ``mc_req_valid`` or ``tf_req_valid`` without a transfer.
 
-A stream of reads keeps the required rate of one line per 6 cycles only
-while the controller returns read data within 64 cycles of the ``mc_req``
-transfer, because the engine holds 16 requests (Nutria-MEE Specification,
-section 8.2).
+The engine keeps up to 32 reads waiting for their data. Every read and
+write mix measured keeps the required rate of one line per 6 cycles while
+the controller returns read data within 150 cycles of the ``mc_req``
+transfer. Beyond that the read queue sets the rate, and runs of just over 32
+reads followed by writes are the first to miss it (Nutria-MEE
+Specification, section 8.2).
 
 5 Fabric
 ========

@@ -28,8 +28,9 @@ The engine's output registers on ``fab_rsp``, ``mc_req`` and ``tf_req`` take
 a new transfer only when empty, so that the ready pins drive only their valid
 bits. Each of these valid outputs is therefore low for at least one cycle
 after a transfer, and each port carries at most one transfer every two
-cycles. ``fab_req_ready`` is low in the two cycles that follow a write
-transfer, while the write's plaintext waits in the intake register.
+cycles. ``fab_req_ready`` is low in at least the two cycles that follow a
+write transfer, while the write's plaintext waits in the intake register
+(section 3.1).
 
 1.2 Fabric
 ----------
@@ -185,6 +186,17 @@ The memory controller must return ``mc_rsp`` beats in the order of the
 ``mc_req`` reads and ``tf_rsp`` beats in the order of the fetches, and must
 serve ``tf_req`` in order. Ready low on any port stalls the engine without
 loss or reordering.
+
+The engine holds at most 49 accepted requests without a response: 16 in the
+request table, 32 in the response queue and one in the response register.
+At most 32 reads on ``mc_req`` wait for their beat on ``mc_rsp``. A read that
+would be the 33rd does not issue until a beat has arrived, and the requests
+behind it wait as well, because ``mc_req`` keeps acceptance order.
+
+A read is open from its transfer on ``fab_req`` until its beat on ``mc_rsp``,
+or until it is found to need no memory access (poison or error). After a
+write transfer, ``fab_req_ready`` stays low for as long as more than 32
+reads accepted before the write are open.
 
 3.2 Requests that meet
 ----------------------

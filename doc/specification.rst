@@ -27,9 +27,10 @@ over any mix of reads and writes.
 Each partition contains an AES-128 round unit, a key RAM with the keys of all
 64 key IDs, and one bank of the owner-tag cache. The top accepts requests,
 sends each tag lookup to its home bank, steers the four blocks of a line to
-four partitions, merges the results, and holds the request table, the line
-buffers, the tag-miss handling, the key-retirement walk and the register
-ring. The ports and registers are specified in the Nutria-MEE Interface.
+four partitions, merges the results, and holds the request table, the
+response and read queues, the line buffers, the tag-miss handling, the
+key-retirement walk and the register ring. The ports and registers are
+specified in the Nutria-MEE Interface.
 
 1.1 Levels
 ----------
@@ -249,9 +250,10 @@ RAM after the write, so updates to one word never race and the read-modify-
 write needs no per-set comparison. ``tag_req_ready`` is a register output.
 
 A LOOKUP of a write pins the way it hits until the top sends the owner
-update or a release. A pin is counted per set and way, a bank holds at most
-16 pins because the top keeps at most 16 requests, and a pinned way is never
-a victim. A FILL chooses the first invalid way (way 0 first), else the one
+update or a release. A pin is counted per set and way, and a pinned way is
+never a victim. A bank holds at most 16 pins, because the top's request
+table holds 16 requests and a write leaves it only after its update or
+release. A FILL chooses the first invalid way (way 0 first), else the one
 unpinned way, else the way named by the bank's victim bit, which toggles
 after each fill that evicts a valid way. When both ways are pinned, the
 FILL writes nothing and answers with retry.
@@ -271,6 +273,13 @@ STATUS.UNCORRECTABLE bit. When no way hits and a way was uncorrectable, the
 LOOKUP answers with error, because the line's owner may have been in that
 word. Note that an entry lost this way also loses the owner changes made
 since its last write-back.
+
+An invalidation that finds a correction in the scrub register replaces it,
+and the correction is dropped unless it is being written in that cycle. An
+invalidation that finds another invalidation waiting to be written is
+dropped, so its word answers with error until an operation reads it again,
+and a FILL treats it as invalid meanwhile. This needs two uncorrectable
+words within a few cycles.
 
 After its reset the bank writes the all-zero word to both ways of all 256
 sets, one set per cycle, with ``tag_req_ready`` low. The macros are not
@@ -351,41 +360,61 @@ Nutria-MEE Interface, section 5.3.
 ----------------
 
 An accepted request enters the request table, which keeps 16 requests in
-acceptance order. Tag operations for all banks leave through one issue
-point, at most one every two cycles, and lookups leave in acceptance order. A
-request waits before its lookup while an older write to the same line has
-not sent its UPDATE or RELEASE, so each request sees the owner left by the
-writes before it. A request whose key ID is not active at acceptance makes
-no lookup and no memory access and completes with ``fab_rsp_error``.
+acceptance order until they have issued. Tag operations for all banks leave
+through one issue point, at most one every two cycles, and lookups leave in
+acceptance order. A request waits before its lookup while an older write to
+the same line has not sent its UPDATE or RELEASE, so each request sees the
+owner left by the writes before it. A request whose key ID is not active at
+acceptance makes no lookup and no memory access and completes with
+``fab_rsp_error``.
 
 A write waits in the intake register until a group of partitions and a
-line-buffer entry are free, and is then dispatched for encryption. Its
-ciphertext waits in the line buffer until its lookup has hit and all older
-requests have issued. It then issues on ``mc_req``, sends UPDATE to its home
-bank when the owner differs from its key ID or RELEASE when it is the same,
-and completes.
+line-buffer entry are free and at most 32 reads accepted before it are still
+open, and is then dispatched for encryption. A read is open from its
+acceptance until its beat on ``mc_rsp`` is taken, or until it passes the
+memory issue without an access. The fabric port takes no request while a
+write waits in the intake, so every open read is older than that write and
+can find room in the read queue before the write issues. The write therefore
+never holds a line-buffer entry while an older read waits for room, which
+would leave the beats that make room without a line. Its ciphertext waits in
+the line buffer until its lookup has hit and all older requests have issued.
+It then issues on ``mc_req``, sends UPDATE to its home bank when the owner
+differs from its key ID or RELEASE when it is the same, and completes.
 
 A read issues on ``mc_req`` in acceptance order once its lookup has hit with
-the owner equal to its key ID. A read whose key ID is not the owner makes no
+the owner equal to its key ID and the read queue has room. Its key ID and
+line address enter the read queue in the next cycle and stay there until its
+beat arrives on ``mc_rsp``. A read whose key ID is not the owner makes no
 memory access and completes with ``fab_rsp_poison`` and all-zero data.
 Returned ciphertext has no buffer of its own. The oldest issued read is
 armed for a group with free slots and a free line-buffer entry, and
 ``mc_rsp_ready`` is high only in the cycles in which it is armed, so a beat
-is dispatched in the cycle after its transfer. A read at the head of the
-request table whose response register is empty is armed without a line,
-because its plaintext goes straight to the response register. Such a read
-can always start, so writes holding every line cannot lock out the read data
-that a controller waits to return. A line-buffer entry is reserved as the
-blocks enter the partitions, because a partition's output has no ready, and
-the plaintext leaves on ``fab_rsp`` in acceptance order.
+is dispatched in the cycle after its transfer. A read that answers next,
+while the response register is empty, is armed without a line, because its
+plaintext goes straight to the response register. Such a read can always
+start, so writes holding every line cannot lock out the read data that a
+controller waits to return. A line-buffer entry is reserved as the blocks
+enter the partitions, because a partition's output has no ready, and the
+plaintext leaves on ``fab_rsp`` in acceptance order.
+
+A request leaves the request table once the memory issue has passed it, a
+write has sent its UPDATE or RELEASE, and no discarded lookup of it is in
+flight. Its write, poison and error bits then wait in the response queue,
+which keeps 32 responses in acceptance order. A read therefore waits for the
+controller outside the table, and the table holds only requests that have
+not issued or whose owner update is still to leave.
 
 The storage that carries these lines is listed in the following table.
 
 ================  =======  ===============================  ==================
 Storage           Size     Contents                         Held from, to
 ================  =======  ===============================  ==================
-Request table     16       every accepted request           acceptance,
+Request table     16       every accepted request           acceptance, issue
+                                                            or owner update
+Response queue    32       write, poison and error bits     leaving the table,
                                                             response
+Read queue        32       key ID and line address of       ``mc_req`` issue,
+                           issued reads                     ``mc_rsp`` beat
 Intake register   1 line   write plaintext                  acceptance,
                                                             dispatch
 Line buffer       5 lines  write ciphertext and read        dispatch, port
@@ -394,7 +423,8 @@ Response          1 line   the response at ``fab_rsp``      line buffer or
 register                                                    merge, transfer
 ================  =======  ===============================  ==================
 
-The size of the line buffer is derived in section 8.2.
+The sizes of the line buffer and of the two queues are derived in section
+8.2.
 
 4.2 Tag hit
 -----------
@@ -752,13 +782,13 @@ round slots. Eight partitions have 16 slots, each taking one block per 20
 cycles, which gives 0.8 blocks or 0.2 lines per cycle.
 
 A line holds its line-buffer entry from its block cycle until its data
-leaves for the port, 24 cycles for a write and 23 for a read. A stream of one
-kind therefore needs five entries to keep up with the slots, and with four
-it would run at 6.0 cycles per line. The line buffer has five lines shared by
-both kinds. A read at the head of the table with an empty response register
-needs no line (section 4.1), so a controller that holds back its requests
-while read data waits cannot lock the engine. The limits are listed in the
-following table.
+leaves for the port, 24 cycles for a write whose older reads have issued by
+then and 23 for a read. A stream of one kind therefore needs five entries to
+keep up with the slots, and with four it would run at 6.0 cycles per line.
+The line buffer has five lines shared by both kinds. A read that answers
+next, with an empty response register, needs no line (section 4.1), so a
+controller that holds back its requests while read data waits cannot lock
+the engine. The limits are listed in the following table.
 
 =================================  ================================  =========
 Resource                           Capacity                          Cycles
@@ -770,33 +800,58 @@ Home bank, every line in one bank  LOOKUP 1 cycle, UPDATE 3 cycles   4.0
 Tag issue point                    one every two cycles, two per     4.0
                                    write
 Port registers                     one transfer every two cycles     2.0
-Request table, any mix             16 requests, about L + 35 cycles  (L+35)/16
-                                   each
+Read queue, reads alone            32 reads, L + 2 cycles each       (L+2)/32
+Read queue, runs of 33 reads and   one run per about L + 70 cycles   (L+70)/38
+5 writes
+Request table and response         48 requests, about L + 32         (L+32)/48
+queue, any mix                     cycles each
 =================================  ================================  =========
 
 L is the controller's latency from the ``mc_req`` transfer to the
-``mc_rsp`` transfer. Responses leave in acceptance order, so with reads in
-the mix every request holds its table entry for about as long as a read,
-whatever its own kind. The table therefore sets the rate once L passes
-about 40 cycles. The bench's workload measured the rates in the following
-table (run ``workload-latency-1``), against 6.0 required.
+``mc_rsp`` transfer. A read holds its read-queue entry from its issue until
+its beat is taken. Reads issue up to one every two cycles, while the slots
+take one beat every five, so a run of reads fills the read queue at any L
+and the queue then holds the backlog. A write stays in the intake register
+until every open read older than it fits in the read queue (section 4.1).
+Without that rule a write could take a line-buffer entry and then wait
+behind a read that waits for room, and reads would finish one per 25 cycles
+on the last free entry.
 
-=======  ===============
-L        Cycles per line
-=======  ===============
-30       5.717
-40       5.901
-50       6.211
-64       6.794
-100      8.839
-150      11.650
-=======  ===============
+Reads alone are limited by the read queue to (L + 2)/32 cycles per line,
+which reaches 6.0 at L = 190. The worst case is a run of just over 32 reads
+followed by writes. The writes wait for the beat of the run's first read,
+and the reads of the next run, which follow them on ``mc_req``, then wait
+for their encryption. A run of 33 reads and 5 writes therefore repeats about
+every L + 70 cycles. Responses leave in acceptance order, so every request
+also holds a table entry or a response-queue slot from its acceptance to its
+response, about L + 32 cycles. A request waits in the table while the
+response queue is full, so the two add up to 48 requests.
 
-The required rate therefore holds only for a controller latency of at most
-about 45 cycles. A real LPDDR5X controller takes longer, so this is an open
-fault of the design (Nutria-MEE Design Review, row T1): the table, its
-5-bit tag operation IDs and the dispatch read queue must grow to 32 entries,
-or issued reads must leave the table for a response queue of their own.
+The measured rates are given in the following table (run
+``workload-latency-2``), against 6.0 required. Runs are the bench's ``mix``
+runs with 20 to 48 reads followed by 4 to 8 writes, random mixes are 85 to
+95% reads with bench seeds 1 to 3, and the workload column is the worst of
+its five mixes at bench seeds 1 and 2.
+
+=======  ===============  ===============  ===============
+L        Runs of reads    Random mixes     Workload
+         and writes
+=======  ===============  ===============  ===============
+10       5.431            5.118            5.417
+30       5.431            5.171            5.448
+60       5.431            5.118            5.372
+100      5.431            5.118            5.439
+150      5.551            5.186            5.377
+160      6.053            5.359            5.534
+170      6.330            5.556            5.413
+180      6.606            5.801            5.682
+190      6.882            6.070            5.996
+=======  ===============  ===============  ===============
+
+The required rate therefore holds up to a controller latency of 150 cycles
+for every pattern measured. The first misses, at 160 cycles, are runs of 33
+reads. An LPDDR5X controller at 1.1 GHz typically answers in 60 to 120
+cycles (Nutria-MEE Design Review, rows T1, T9 and T10).
 
 9 Floorplan
 ===========
@@ -852,10 +907,12 @@ Height, 2 partitions, spine, 5 um edge rows         270 + 60 + 10 = 340 um
 ==================================================  =========================
 
 The spine has 22,400 um\ :sup:`2` outside the keep-out and its halo. The nine
-lines of storage in section 4.1 alone hold 4,608 flops, so the top is
-expected at about 16,000 cells and 3,600 um\ :sup:`2` (estimate), above the
-estimate of 12,000 cells and below its ceiling of 24,000. The spine is then
-about 16% used.
+lines of storage in section 4.1 hold 4,608 flops, and the read and response
+queues 1,632 more (32 entries of 48 bits and 32 of 3 bits), 6,240 in all.
+The synthesized top has 34,014 cells and 5,282 um\ :sup:`2` of cell area
+(run ``top-synth-4``), with 9,996 flops. That is above the plan of 24,000
+cells and within the ceiling of 36,000, and the spine is about 24% used
+before placement.
 
 Column i of the floorplan carries fabric bits 128i to 128i+127 from the north
 edge and memory bits from the south edge across the partitions on M6 and M7.
@@ -925,12 +982,12 @@ in the following table.
 Chains         Count  Scan bits    Flops (estimate)
 =============  =====  ===========  ==========================================
 Partition p    4      4p to 4p+3   about 2,200 per partition, 550 per chain
-Top core       12     32 to 43     about 7,300, 610 per chain
+Top core       12     32 to 43     about 9,600, 800 per chain
 Top ring       1      44           about 400
 =============  =====  ===========  ==========================================
 
-The top's core chains keep about 39% margin, most of their flops being the
-line storage. The chains are stitched by the flow.
+The top's core chains keep about 20% margin, most of their flops being the
+line storage and the read queue. The chains are stitched by the flow.
 
 10.2 Spare cells
 ----------------

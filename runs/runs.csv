@@ -41,3 +41,6 @@ partition-final-2,mee_partition,final,-3.1,-6.4,7.3,0,0,3025.9
 partition-signoff-2,mee_partition,sign-off,-3.1,-6.2,7.3,0,0,3027.0
 top-place-7,nutria_mee,detailed placement (stopped),-1235.8,-574016.8,,,,
 top-place-8,nutria_mee,detailed placement,-0.0,-0.0,-140.8,,,5826.3
+top-synth-2,nutria_mee,synthesis,,,,,,4558.9
+top-synth-3,nutria_mee,synthesis,,,,,,5230.0
+top-synth-4,nutria_mee,synthesis,,,,,,5281.9

@@ -413,6 +413,15 @@ module nutria_mee_tb;
   longint  measured_decrypt;
   longint  last_memory_return_cycle;
 
+  // Queue depth probes
+  longint  memory_read_transfers;
+  longint  memory_beats;
+  longint  most_open;
+  bit      hold_requests_while_data;
+
+  // Tag hit of chosen reads, by request ID
+  longint  watched_tag_hit [int];
+
   // ==========================================================================
   // Reference engine
   // ==========================================================================
@@ -882,6 +891,8 @@ module nutria_mee_tb;
                      expected.write, expected.line, short_hex(expected.data)));
     if (expected.id == measure_id)
       measured_tag_hit = observed.first_valid - expected.accept_cycle;
+    if (watched_tag_hit.exists(expected.id))
+      watched_tag_hit[expected.id] = observed.first_valid - expected.accept_cycle;
   endfunction
 
   function automatic void compare_fetch(fetch_t expected, fetch_t observed);
@@ -1086,6 +1097,10 @@ module nutria_mee_tb;
     fab_rsp_ready = chance(fab_rsp_ready_percent);
     mc_req_ready  = chance(mc_req_ready_percent);
     tf_req_ready  = chance(tf_req_ready_percent);
+
+    // A controller that takes no request while read data waits to return
+    if (hold_requests_while_data && memory_returns.size() != 0)
+      mc_req_ready = 1'b0;
   endfunction
 
   // ==========================================================================
@@ -1268,6 +1283,7 @@ module nutria_mee_tb;
           item.data         = memory_line(mc_req_addr);
           last_memory_ready = item.ready_cycle;
           memory_returns.push_back(item);
+          memory_read_transfers++;
         end
       end
     end
@@ -1280,6 +1296,7 @@ module nutria_mee_tb;
       void'(memory_returns.pop_front());
       memory_presenting        = 1'b0;
       last_memory_return_cycle = core_cycle;
+      memory_beats++;
     end
 
     // Tag fetch and write-back
@@ -1330,6 +1347,8 @@ module nutria_mee_tb;
 
     if (core_reset_seen)
       match_scoreboard();
+    if (accepted_count - responded_count > most_open)
+      most_open = accepted_count - responded_count;
 
     if (outstanding.size() == 0 && !fabric_presenting)
       last_progress_cycle = core_cycle;
@@ -2007,7 +2026,7 @@ module nutria_mee_tb;
       longint      worst_tag_hit;
       longint      worst_decrypt;
       real         worst_cycles_per_line;
-      int          mixes [4];
+      int          mixes [5];
 
       fab_rsp_ready_percent = 100;
       mc_req_ready_percent  = 100;
@@ -2055,8 +2074,9 @@ module nutria_mee_tb;
       end
       wait_quiet();
 
-      // Full-rate mixes (percent reads)
-      mixes = '{100, 0, 50, 25};
+      // Full-rate mixes (percent reads). The last one sends its reads in runs
+      // of 22, each followed by 4 writes.
+      mixes = '{100, 0, 50, 25, 85};
       worst_cycles_per_line = 0.0;
       foreach (mixes[m]) begin
         longint accepted_at [$];
@@ -2071,7 +2091,7 @@ module nutria_mee_tb;
           logic [47:0] address;
           line    = (line + 37) % 256;
           address = group_address(groups[line / 4], 2'(line % 4));
-          if (chance(mixes[m]))
+          if (m == 4 ? n % 26 < 22 : chance(mixes[m]))
             void'(send_read(address, line_owner[line], 0));
           else begin
             if (chance(25))
@@ -2087,10 +2107,37 @@ module nutria_mee_tb;
             accepted_at.push_back(core_cycle);
         end
         cycles_per_line = real'(accepted_at[total - 33] - accepted_at[64]) / real'(total - 97);
-        $display("mix %0d%% reads: %.3f cycles per line", mixes[m], cycles_per_line);
+        if (m == 4)
+          $display("mix %0d%% reads in runs of 22 and 4: %.3f cycles per line", mixes[m], cycles_per_line);
+        else
+          $display("mix %0d%% reads: %.3f cycles per line", mixes[m], cycles_per_line);
         if (cycles_per_line > worst_cycles_per_line)
           worst_cycles_per_line = cycles_per_line;
         wait_quiet();
+      end
+
+      // Two reads one idle cycle apart in one bank
+      for (int i = 0; i < 8; i++) begin
+        logic [39:0] group;
+        int          first;
+        int          second;
+        group = fresh_group(i);
+        void'(send_write(group_address(group, 2'd0), 6'd1, 0));
+        void'(send_write(group_address(group, 2'd3), 6'd2, 0));
+        wait_quiet();
+        first  = send_read(group_address(group, 2'd0), 6'd1, 0);
+        second = send_read(group_address(group, 2'd3), 6'd2, 1);
+        watched_tag_hit[first]  = -1;
+        watched_tag_hit[second] = -1;
+        wait_quiet();
+        $display("read pair in bank %0d: tag hit %0d and %0d cycles", i,
+                 watched_tag_hit[first], watched_tag_hit[second]);
+        if (watched_tag_hit[first] < 0 || watched_tag_hit[second] < 0)
+          fail("read pair was not measured");
+        if (watched_tag_hit[first] > 8 || watched_tag_hit[second] > 8)
+          fail($sformatf("read pair in bank %0d took %0d and %0d cycles to mc_req, bound 8", i,
+                         watched_tag_hit[first], watched_tag_hit[second]));
+        watched_tag_hit.delete();
       end
 
       $display("FIGURE cycles_per_line %.3f", worst_cycles_per_line);
@@ -2192,6 +2239,64 @@ module nutria_mee_tb;
       end
     endtask
 
+    // Two older writes pin both ways of a set when a younger read misses in
+    // it, so the fill is retried until a write leaves. A read ahead of them
+    // waits at mc_req and keeps both writes from issuing.
+    static task both_ways_pinned(int bank);
+      logic [39:0] plug;
+      logic [39:0] resident [2];
+      logic [39:0] newcomer;
+      longint      fetches;
+      int          set;
+
+      plug        = fresh_group((bank + 1) % 8);
+      resident[0] = fresh_group(bank);
+      set         = int'(resident[0][10:3]);
+      resident[1] = make_group(bank, set, random_tag());
+      newcomer    = make_group(bank, set, random_tag());
+      single(group_address(plug, 2'd0), 6'd1, 1'b1);
+      single(group_address(resident[0], 2'd0), 6'd2, 1'b1);
+      single(group_address(resident[1], 2'd0), 6'd3, 1'b1);
+
+      mc_req_ready_percent = 0;
+      pins_held            = 1'b1;
+      fetches              = total_fetches;
+      void'(send_read(group_address(plug, 2'd0), 6'd1, 0));
+      void'(send_write(group_address(resident[0], 2'd1), 6'd4, 0));
+      void'(send_write(group_address(resident[1], 2'd1), 6'd5, 0));
+      void'(send_read(group_address(newcomer, 2'd0), 6'd0, 0));
+      while (total_fetches == fetches || fetch_returns.size() != 0 || fetch_presenting)
+        @(posedge clk);
+      wait_cycles(60);
+      pins_held            = 1'b0;
+      mc_req_ready_percent = 100;
+      wait_quiet();
+      if (total_fetches != fetches + 1)
+        fail($sformatf("%0d fetches for one miss beside two pinned ways", total_fetches - fetches));
+
+      single(group_address(resident[0], 2'd1), 6'd4, 1'b0);
+      single(group_address(resident[1], 2'd1), 6'd5, 1'b0);
+      single(group_address(newcomer, 2'd0), 6'd0, 1'b0);
+    endtask
+
+    // Evictions in the first and last set of a bank, four in each
+    static task edge_evictions(int bank);
+      int edges [2];
+      edges = '{0, 255};
+      foreach (edges[e]) begin
+        logic [39:0] groups [3];
+        if (used_sets[bank][edges[e]])
+          fail($sformatf("bench: set %0d of bank %0d is already in use", edges[e], bank));
+        used_sets[bank][edges[e]] = 1'b1;
+        for (int i = 0; i < 3; i++)
+          groups[i] = make_group(bank, edges[e], random_tag());
+        single(group_address(groups[0], 2'd0), 6'd1, 1'b1);
+        single(group_address(groups[1], 2'd0), 6'd2, 1'b1);
+        for (int n = 0; n < 4; n++)
+          single(group_address(groups[(n + 2) % 3], 2'd1), 6'(n + 1), 1'b1);
+      end
+    endtask
+
     static task test_misses();
       logic [39:0] group;
       logic [39:0] queued;
@@ -2200,6 +2305,9 @@ module nutria_mee_tb;
 
       memory_latency_max = 400;
       start_engine(6);
+
+      for (int bank = 0; bank < 8; bank++)
+        edge_evictions(bank);
 
       // Owner 40 is retired, so the fill drops it and marks the entry dirty
       group = fresh_group(-1);
@@ -2257,6 +2365,8 @@ module nutria_mee_tb;
       // Fills beside pinned ways, in every bank
       for (int bank = 0; bank < 8; bank++)
         pinned_fills(bank, 2);
+      for (int bank = 0; bank < 8; bank++)
+        both_ways_pinned(bank);
 
       // A dirty entry without owners, written back after the fill rule cleared it
       group = fresh_group(3);
@@ -2369,6 +2479,7 @@ module nutria_mee_tb;
       logic [39:0] named_clean;
       logic [39:0] named_memory;
       logic [47:0] held_line;
+      logic [47:0] armed_line;
       logic [31:0] value;
       logic [5:0]  spread_keys [4];
 
@@ -2396,6 +2507,22 @@ module nutria_mee_tb;
       end
       wait_quiet();
       check_key_registers();
+
+      // A key load waits for the read that is armed for its beat, so its
+      // response follows the beat
+      armed_line = group_address(fresh_group(-1), 2'd3);
+      single(armed_line, 6'd1, 1'b1);
+      hold_next_read = 1500;
+      void'(send_read(armed_line, 6'd1, 0));
+      while (memory_returns.size() == 0)
+        @(posedge clk);
+      load_key(6'd11, random_key());
+      if (memory_returns.size() != 0)
+        fail("KEY_LOAD answered while the read armed in its group waited for its beat");
+      activate_key(6'd11);
+      wait_quiet();
+      single(armed_line, 6'd11, 1'b1);
+      single(armed_line, 6'd11, 1'b0);
 
       // Keys that were never activated
       group = fresh_group(-1);
@@ -2813,13 +2940,15 @@ module nutria_mee_tb;
       traffic_stop = 1'b0;
     endtask
 
-    // Writes held at mc_req pin both ways of a set in some banks when the
-    // core reset comes. After it a fill in each of those sets needs a victim.
-    static task pins_across_reset();
-      int          banks [3];
+    // Writes held behind a read at mc_req pin both ways of a set in each of
+    // three banks when the core reset comes, all six in one bank if the
+    // banks repeat. After it every fill in those sets needs a victim.
+    static task pins_across_reset(int banks [3]);
+      logic [47:0] plug;
       logic [39:0] resident [3][2];
 
-      banks = '{5, 0, 6};
+      plug = group_address(fresh_group(-1), 2'd0);
+      single(plug, 6'd1, 1'b1);
       foreach (banks[b]) begin
         resident[b][0] = fresh_group(banks[b]);
         resident[b][1] = make_group(banks[b], int'(resident[b][0][10:3]), random_tag());
@@ -2829,6 +2958,7 @@ module nutria_mee_tb;
 
       // Both ways pinned when the reset comes
       mc_req_ready_percent = 0;
+      void'(send_read(plug, 6'd1, 0));
       foreach (banks[b]) begin
         void'(send_write(group_address(resident[b][0], 2'd1), 6'd3, 0));
         void'(send_write(group_address(resident[b][1], 2'd1), 6'd1, 0));
@@ -2840,14 +2970,16 @@ module nutria_mee_tb;
       mc_req_ready_percent = 100;
       restart_keys(4);
 
-      // Third group in each set, within a bounded time
+      // Three more groups in each set, within a bounded time
       foreach (banks[b]) begin
-        logic [39:0] newcomer;
-        newcomer = make_group(banks[b], int'(resident[b][0][10:3]), random_tag());
         single(group_address(resident[b][0], 2'd2), 6'd1, 1'b1);
         single(group_address(resident[b][1], 2'd2), 6'd2, 1'b1);
-        void'(send_read(group_address(newcomer, 2'd0), 6'd0, 0));
-        wait_responses(3000, $sformatf("fill in bank %0d after the core reset", banks[b]));
+        for (int n = 0; n < 3; n++) begin
+          logic [39:0] newcomer;
+          newcomer = make_group(banks[b], int'(resident[b][0][10:3]), random_tag());
+          void'(send_read(group_address(newcomer, 2'd0), 6'd0, 0));
+          wait_responses(3000, $sformatf("fill in bank %0d after the core reset", banks[b]));
+        end
         single(group_address(resident[b][0], 2'd1), 6'd0, 1'b0);
         single(group_address(resident[b][1], 2'd2), 6'd2, 1'b0);
       end
@@ -2873,7 +3005,8 @@ module nutria_mee_tb;
       fetch_latency_fixed  = 0;
 
       // Pins do not outlive the reset
-      pins_across_reset();
+      pins_across_reset('{5, 0, 6});
+      pins_across_reset('{5, 5, 5});
     endtask
 
     // --------------------------------------------------------------------------
@@ -3034,6 +3167,357 @@ module nutria_mee_tb;
       check_fetch_errors();
     endtask
 
+    // --------------------------------------------------------------------------
+    // Response and read queue depth
+    // --------------------------------------------------------------------------
+
+    static task own_lines(ref logic [39:0] groups [$], input int count, input logic [5:0] key);
+      for (int i = 0; i < count; i++)
+        groups.push_back(fresh_group(i % 8));
+      for (int line = 0; line < 4 * count; line++)
+        void'(send_write(group_address(groups[line / 4], 2'(line % 4)), key, 0));
+      wait_quiet();
+    endtask
+
+    static task test_queue_depth();
+      logic [39:0] groups [$];
+      longint      start_reads;
+      longint      start_beats;
+      longint      issued;
+      int          latency;
+
+      latency = 1500;
+      void'($value$plusargs("memory_latency=%d", latency));
+      memory_latency_fixed = 30;
+      start_engine(3);
+      own_lines(groups, 16, 6'd1);
+
+      // Reads held at the controller
+      memory_latency_fixed = latency;
+      most_open   = 0;
+      start_reads = memory_read_transfers;
+      start_beats = memory_beats;
+      for (int n = 0; n < 64; n++)
+        void'(send_read(group_address(groups[n / 4], 2'(n % 4)), 6'd1, 0));
+      while (memory_beats == start_beats)
+        @(posedge clk);
+      issued = memory_read_transfers - start_reads;
+      $display("reads on mc_req before the first beat: %0d", issued);
+      $display("requests open before the first beat: %0d", most_open);
+      if (issued > 32)
+        fail($sformatf("%0d reads waited for their beat at once", issued));
+      if (most_open > 49)
+        fail($sformatf("%0d requests open at once", most_open));
+      wait_quiet();
+
+      // Writes with fab_rsp held
+      memory_latency_fixed  = 30;
+      fab_rsp_ready_percent = 0;
+      most_open             = 0;
+      for (int n = 0; n < 64; n++)
+        void'(send_write(group_address(groups[n / 4], 2'(n % 4)), 6'd1, 0));
+      wait_cycles(2000);
+      $display("writes open with fab_rsp held: %0d", most_open);
+      if (most_open > 49)
+        fail($sformatf("%0d requests open at once", most_open));
+      fab_rsp_ready_percent = 100;
+      wait_quiet();
+
+      // Reads with fab_rsp held
+      fab_rsp_ready_percent = 0;
+      most_open             = 0;
+      start_reads           = memory_read_transfers;
+      for (int n = 0; n < 64; n++)
+        void'(send_read(group_address(groups[n / 4], 2'(n % 4)), 6'd1, 0));
+      wait_cycles(2000);
+      $display("reads open with fab_rsp held: %0d, %0d on mc_req", most_open,
+               memory_read_transfers - start_reads);
+      if (most_open > 49)
+        fail($sformatf("%0d requests open at once", most_open));
+      fab_rsp_ready_percent = 100;
+      wait_quiet();
+      memory_latency_fixed = 0;
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Retirement while reads of the key wait behind a held fab_rsp
+    // --------------------------------------------------------------------------
+
+    static task test_retire_held();
+      logic [39:0] early [8];
+      logic [39:0] groups [$];
+      logic [31:0] value;
+      longint      start_reads;
+      longint      held_until;
+      int          hold;
+      int          reads;
+
+      hold  = 20000;
+      reads = 12;
+      void'($value$plusargs("retire_hold=%d", hold));
+      void'($value$plusargs("retire_reads=%d", reads));
+      memory_latency_fixed = 40;
+      start_engine(3);
+
+      // Dirty entries of key 2 in set 0 of every bank, met first by the walk
+      for (int bank = 0; bank < 8; bank++) begin
+        early[bank] = make_group(bank, 0, random_tag());
+        used_sets[bank][0] = 1'b1;
+        single(group_address(early[bank], 2'd1), 6'd2, 1'b1);
+      end
+      own_lines(groups, 4, 6'd2);
+
+      // Reads of key 2 whose responses cannot leave
+      fab_rsp_ready_percent = 0;
+      start_reads           = memory_read_transfers;
+      for (int n = 0; n < reads; n++)
+        void'(send_read(group_address(groups[n / 4], 2'(n % 4)), 6'd2, 0));
+      while (fabric_queue.size() != 0)
+        @(posedge clk);
+      wait_cycles(300);
+      $display("%0d reads of key 2 on mc_req, %0d beats waiting at the controller",
+               memory_read_transfers - start_reads, memory_returns.size());
+
+      start_retire(6'd2);
+      $display("RETIRE of key 2 answered at cycle %0d with %0d requests unanswered",
+               core_cycle, outstanding.size());
+      held_until = core_cycle + hold;
+      while (core_cycle < held_until) begin
+        ring_read(TARGET_TOP, TOP_RETIRE, value);
+        if (!value[8]) begin
+          fail($sformatf("RETIRE busy cleared at cycle %0d with %0d older requests unanswered",
+                         core_cycle, outstanding.size()));
+          break;
+        end
+        wait_cycles(500);
+      end
+      fab_rsp_ready_percent = 100;
+      finish_retire();
+      wait_quiet();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Controller that takes no request while read data waits
+    // --------------------------------------------------------------------------
+
+    static task test_holding_controller();
+      logic [39:0] groups [$];
+      memory_latency_max = 200;
+      start_engine(4);
+      build_pool(traffic_pool, 16, 2);
+      traffic_keys = '{6'd0, 6'd1, 6'd2, 6'd3};
+      traffic_stop = 1'b0;
+      hold_requests_while_data = 1'b1;
+      random_traffic(traffic_settings(600, 50, 0));
+      wait_quiet();
+
+      // Writes between reads fill the line buffer while a read is out
+      own_lines(groups, 8, 6'd1);
+      memory_latency_fixed = 60;
+      for (int round = 0; round < 20; round++)
+        for (int n = 0; n < 8; n++)
+          void'(send(group_address(groups[(round + n) % 8], 2'(n % 4)), 6'd1, n != 0, random_line(), 0));
+      wait_quiet();
+      hold_requests_while_data = 1'b0;
+      memory_latency_fixed     = 0;
+    endtask
+
+    // --------------------------------------------------------------------------
+    // One read/write mix at a fixed controller latency
+    // --------------------------------------------------------------------------
+
+    static task test_mix();
+      logic [39:0] groups [$];
+      logic [5:0]  line_owner [256];
+      longint      accepted_at [$];
+      longint      start_count;
+      int          total;
+      int          line;
+      int          percent;
+      int          run_reads;
+      int          run_writes;
+      real         cycles_per_line;
+
+      percent    = 75;
+      total      = 640;
+      run_reads  = 0;
+      run_writes = 0;
+      void'($value$plusargs("run_reads=%d", run_reads));
+      void'($value$plusargs("run_writes=%d", run_writes));
+      void'($value$plusargs("fab_rsp_percent=%d", fab_rsp_ready_percent));
+      hold_requests_while_data = $test$plusargs("hold_mc");
+      void'($value$plusargs("read_percent=%d", percent));
+      void'($value$plusargs("lines=%d", total));
+      memory_latency_fixed = 30;
+      fetch_latency_fixed  = 30;
+      void'($value$plusargs("memory_latency=%d", memory_latency_fixed));
+      start_engine(5);
+      for (int i = 0; i < 64; i++)
+        groups.push_back(fresh_group(i % 8));
+      for (int l = 0; l < 256; l++) begin
+        line_owner[l] = 6'(1 + l % 4);
+        void'(send_write(group_address(groups[l / 4], 2'(l % 4)), line_owner[l], 0));
+      end
+      wait_quiet();
+
+      start_count = accepted_count;
+      line        = random_below(256);
+      for (int n = 0; n < total; n++) begin
+        logic [47:0] address;
+        line    = (line + 37) % 256;
+        address = group_address(groups[line / 4], 2'(line % 4));
+        if (run_reads + run_writes > 0 ? (n % (run_reads + run_writes)) < run_reads : chance(percent))
+          void'(send_read(address, line_owner[line], 0));
+        else
+          void'(send_write(address, line_owner[line], 0));
+      end
+      while (accepted_count < start_count + total) begin
+        longint previous;
+        previous = accepted_count;
+        @(posedge clk);
+        if (accepted_count != previous)
+          accepted_at.push_back(core_cycle);
+      end
+      cycles_per_line = real'(accepted_at[total - 33] - accepted_at[64]) / real'(total - 97);
+      $display("mix %0d%% reads (runs %0d/%0d) at latency %0d: %.3f cycles per line", percent,
+               run_reads, run_writes, memory_latency_fixed, cycles_per_line);
+      if (cycles_per_line > 6.0)
+        fail($sformatf("%.3f cycles per line, above the required 6.0", cycles_per_line));
+      wait_quiet();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Resets with the read and response queues full
+    // --------------------------------------------------------------------------
+
+    static task fill_queues(ref logic [39:0] groups [$], input int latency, input bit hold_responses);
+      longint start_reads;
+      memory_latency_fixed = latency;
+      if (hold_responses)
+        fab_rsp_ready_percent = 0;
+      start_reads = memory_read_transfers;
+      for (int n = 0; n < 60; n++)
+        void'(send(group_address(groups[n % 16], 2'(n / 16 % 4)), 6'd1, n % 7 == 6, random_line(), 0));
+      while (memory_read_transfers - start_reads < 30)
+        @(posedge clk);
+      wait_cycles(random_range(20, 200));
+      $display("%0d reads on mc_req, %0d requests open, %0d beats owed at the reset",
+               memory_read_transfers - start_reads, outstanding.size(), memory_returns.size());
+    endtask
+
+    static task test_reset_queued();
+      logic [39:0] groups [$];
+      memory_latency_fixed = 30;
+      start_engine(3);
+      own_lines(groups, 16, 6'd1);
+
+      // Core reset with reads waiting at the controller
+      traffic_stop = 1'b1;
+      fill_queues(groups, 1500, 1'b0);
+      #(random64() % 900 * 0.001);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      fab_rsp_ready_percent = 100;
+      @(negedge clk);
+      memory_latency_fixed = 30;
+      restart_keys(3);
+      groups.delete();
+      own_lines(groups, 16, 6'd1);
+      for (int n = 0; n < 40; n++)
+        void'(send(group_address(groups[n % 16], 2'(n / 16 % 4)), 6'd1, n % 5 == 4, random_line(), 0));
+      wait_quiet();
+
+      // Core reset with fab_rsp held and both queues full
+      fill_queues(groups, 400, 1'b1);
+      wait_cycles(500);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      fab_rsp_ready_percent = 100;
+      memory_latency_fixed  = 30;
+      restart_keys(3);
+      groups.delete();
+      own_lines(groups, 16, 6'd1);
+
+      // Ring reset with reads waiting, then traffic goes on
+      fill_queues(groups, 600, 1'b0);
+      ring_reset_pulse(RING_RESET_CYCLES);
+      wait_quiet();
+      for (int n = 0; n < 40; n++)
+        void'(send(group_address(groups[n % 16], 2'(n / 16 % 4)), 6'd1, n % 3 == 2, random_line(), 0));
+      wait_quiet();
+      memory_latency_fixed = 0;
+    endtask
+
+    // --------------------------------------------------------------------------
+    // A fill in a set pinned by writes that wait behind a full read queue
+    // --------------------------------------------------------------------------
+
+    static task test_pinned_behind_reads();
+      logic [39:0] groups [$];
+      logic [39:0] resident [2];
+      logic [39:0] missing;
+      int          bank;
+      int          set;
+      int          latency;
+
+      latency = 1500;
+      void'($value$plusargs("memory_latency=%d", latency));
+      memory_latency_fixed = 30;
+      start_engine(5);
+      own_lines(groups, 12, 6'd1);
+
+      for (int round = 0; round < 4; round++) begin
+        bank        = random_below(8);
+        resident[0] = fresh_group(bank);
+        set         = int'(resident[0][10:3]);
+        resident[1] = make_group(bank, set, random_tag());
+        missing     = make_group(bank, set, random_tag());
+        single(group_address(resident[0], 2'd0), 6'd1, 1'b1);
+        single(group_address(resident[1], 2'd0), 6'd2, 1'b1);
+
+        memory_latency_fixed = latency;
+        for (int n = 0; n < 36; n++)
+          void'(send_read(group_address(groups[n % 12], 2'(n / 12 % 4)), 6'd1, 0));
+        void'(send_write(group_address(resident[0], 2'd1), 6'd3, 0));
+        void'(send_write(group_address(resident[1], 2'd1), 6'd4, 0));
+        void'(send_read(group_address(missing, 2'd0), 6'd0, 0));
+        for (int n = 0; n < 5; n++)
+          void'(send_write(group_address(groups[n], 2'(n % 4)), 6'd1, 0));
+        wait_quiet();
+        memory_latency_fixed = 30;
+        single(group_address(missing, 2'd0), 6'd0, 1'b0);
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Writes to lines whose reads wait at the controller
+    // --------------------------------------------------------------------------
+
+    static task test_read_then_write();
+      logic [39:0] groups [$];
+      logic [47:0] line;
+      memory_latency_fixed = 30;
+      start_engine(4);
+      own_lines(groups, 12, 6'd1);
+      memory_latency_fixed = 700;
+      void'($value$plusargs("memory_latency=%d", memory_latency_fixed));
+
+      // A full read queue ahead, then reads and writes meeting on one line
+      for (int round = 0; round < 4; round++) begin
+        for (int n = 0; n < 34; n++)
+          void'(send_read(group_address(groups[n % 8], 2'(n / 8 % 4)), 6'd1, 0));
+        line = group_address(groups[8 + round], 2'(round));
+        void'(send_read(line, 6'd1, 0));
+        void'(send_write(line, 6'd1, 0));
+        void'(send_read(line, 6'd1, 0));
+        void'(send_write(line, 6'd2, 0));
+        void'(send_read(line, 6'd1, 0));
+        void'(send_read(line, 6'd2, 0));
+        void'(send_write(line, 6'd1, 0));
+        void'(send_read(line, 6'd1, 0));
+        wait_quiet();
+      end
+      memory_latency_fixed = 0;
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3108,6 +3592,10 @@ module nutria_mee_tb;
     measure_id        = -1;
     hold_next_read    = 0;
     period_ns         = 0.0;
+    memory_read_transfers    = 0;
+    memory_beats             = 0;
+    most_open                = 0;
+    hold_requests_while_data = 1'b0;
 
     rst_n             = 1'b0;
     ring_rst_n        = 1'b0;
@@ -3216,6 +3704,13 @@ module nutria_mee_tb;
       "ring_reset":   steps::test_ring_reset();
       "reset_sweep":  steps::test_reset_sweep();
       "random":       steps::test_random();
+      "queue_depth":  steps::test_queue_depth();
+      "retire_held":  steps::test_retire_held();
+      "holding_mc":   steps::test_holding_controller();
+      "mix":          steps::test_mix();
+      "read_write":   steps::test_read_then_write();
+      "reset_queued": steps::test_reset_queued();
+      "pinned_reads": steps::test_pinned_behind_reads();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

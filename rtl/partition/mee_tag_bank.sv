@@ -574,8 +574,10 @@ module mee_tag_bank (
 
   logic       scrub_valid;
   logic       scrub_claimed;
+  logic       scrub_invalidate;
   logic [1:0] scrub_need;
   logic       scrub_conflict;
+  logic       scrub_open;
   logic       scrub_capture;
   logic       scrub_idle;
   logic       scrub_cancel;
@@ -593,9 +595,14 @@ module mee_tag_bank (
   assign scrub_conflict = (address_valid && writes_ram(address_request.op) && address_request.set == check_request.set)
                        || (capture_valid && writes_ram(capture_request.op) && capture_request.set == check_request.set);
 
+  // An invalidation replaces a held correction, which is made again on that
+  // word's next read. Another invalidation is dropped until the held one is
+  // being written.
+  assign scrub_open = !scrub_valid || way_uncorrectable != 2'b00 && (!scrub_invalidate || scrub_writing);
+
   // The words are captured on any error so that the late write decision
   // reaches only the two mask bits.
-  assign scrub_capture  = check_reads && way_fixed != 2'b00 && !scrub_valid && !scrub_conflict;
+  assign scrub_capture  = check_reads && way_fixed != 2'b00 && scrub_open && !scrub_conflict;
   assign address_writes = address_valid && writes_ram(address_request.op);
   assign scrub_idle     = scrub_valid && !scrub_claimed && !scrub_writing;
   assign scrub_cancel   = scrub_idle && address_writes && address_request.set == scrub_set;
@@ -608,7 +615,7 @@ module mee_tag_bank (
       scrub_writing <= 1'b0;
     end
     else begin
-      scrub_valid   <= scrub_capture && scrub_need != 2'b00 || scrub_valid && !scrub_cancel && !scrub_writing;
+      scrub_valid   <= scrub_capture ? scrub_need != 2'b00 : scrub_valid && !scrub_cancel && !scrub_writing;
       scrub_claimed <= scrub_claim;
       scrub_writing <= scrub_claimed;
     end
@@ -616,8 +623,9 @@ module mee_tag_bank (
 
   always_ff @(posedge clk) begin
     if (scrub_capture) begin
-      scrub_set  <= check_request.set;
-      scrub_mask <= scrub_need;
+      scrub_set        <= check_request.set;
+      scrub_mask       <= scrub_need;
+      scrub_invalidate <= (scrub_need & way_uncorrectable) != 2'b00;
       for (int w = 0; w < 2; w++) begin
         scrub_word[w] <= way_uncorrectable[w] ? 64'd0 : fixed_word[w];
       end

@@ -13,13 +13,17 @@ module mee_dispatch (
   output logic              mc_rsp_ready,
   input  logic [511:0]      mc_rsp_data,
 
-  // Reads issued on the memory port
-  input  logic              read_issue,
-  input  logic [3:0]        read_issue_entry,
+  // Reads accepted, skipped at the memory issue, and sent a cycle after it
+  input  logic              read_accepted,
+  input  logic              read_skipped,
+  input  logic              read_sent,
+  input  logic [5:0]        read_sent_key,
+  input  logic [41:0]       read_sent_line,
+  output logic              read_space,
 
-  input  logic [15:0][5:0]  entry_key,
-  input  logic [15:0][41:0] entry_line,
-  input  logic [3:0]        head_entry,
+  // Next response
+  input  logic              read_wanted,
+  input  logic              read_pop,
   input  logic              response_valid,
 
   // Write intake, and a write accepted in this cycle
@@ -83,11 +87,17 @@ module mee_dispatch (
   logic             write_pending;
 
   // Reads on the memory port awaiting data
-  logic [15:0][3:0] read_queue;
-  logic [4:0]       read_head;
-  logic [4:0]       read_tail;
-  logic [4:0]       read_count;
-  logic [15:0]      next_read_select;
+  localparam int READS = 32;
+
+  logic [READS-1:0][5:0]  read_queue_key;
+  logic [READS-1:0][41:0] read_queue_line;
+  logic [5:0]             read_head;
+  logic [5:0]             read_tail;
+  logic [5:0]             read_count;
+  logic [READS-1:0]       next_read_select;
+  logic [3:0]             reads_started;
+  logic [5:0]             reads_open;
+  logic                   reads_fit;
 
   logic             beat;
   logic             choose_write;
@@ -109,41 +119,59 @@ module mee_dispatch (
     capture <= mc_rsp_data;
   end
 
+  // Each issued read keeps its key ID and line here until its beat, since it
+  // has left the request table. The read just sent is counted against the
+  // space before it is written.
   assign read_count = read_tail - read_head;
+  assign read_space = read_count + 6'(read_sent) < 6'(READS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_head <= '0;
-      read_tail <= '0;
+      read_head     <= '0;
+      read_tail     <= '0;
+      reads_started <= '0;
     end else begin
-      if (read_issue) begin
-        read_tail <= read_tail + 5'd1;
+      if (read_sent) begin
+        read_tail <= read_tail + 6'd1;
       end
       if (beat) begin
-        read_head <= read_head + 5'd1;
+        read_head <= read_head + 6'd1;
       end
+      reads_started <= reads_started + 4'(beat) - 4'(read_pop);
     end
   end
 
+  // Reads from acceptance to their beat, whether issued yet or not
   always_ff @(posedge clk) begin
-    if (read_issue) begin
-      read_queue[read_tail[3:0]] <= read_issue_entry;
+    if (!rst_n) begin
+      reads_open <= '0;
+    end else begin
+      reads_open <= reads_open + 6'(read_accepted) - 6'(read_skipped) - 6'(beat);
+    end
+  end
+
+  assign reads_fit = reads_open <= 6'(READS);
+
+  always_ff @(posedge clk) begin
+    if (read_sent) begin
+      read_queue_key[read_tail[4:0]]  <= read_sent_key;
+      read_queue_line[read_tail[4:0]] <= read_sent_line;
     end
   end
 
   // No read is armed in a cycle that takes a beat, so the armed read is always
   // the queue head and the data pin stays off the key and line selects.
   always_comb begin
-    next_read_select                             = '0;
-    next_read_select[read_queue[read_head[3:0]]] = 1'b1;
+    next_read_select                 = '0;
+    next_read_select[read_head[4:0]] = 1'b1;
   end
 
   always_comb begin
     read_key  = '0;
     read_line = '0;
-    for (int j = 0; j < 16; j++) begin
-      read_key  = read_key  | ({6{next_read_select[j]}}  & entry_key[j]);
-      read_line = read_line | ({42{next_read_select[j]}} & entry_line[j]);
+    for (int j = 0; j < READS; j++) begin
+      read_key  = read_key  | ({6{next_read_select[j]}}  & read_queue_key[j]);
+      read_line = read_line | ({42{next_read_select[j]}} & read_queue_line[j]);
     end
   end
 
@@ -163,15 +191,21 @@ module mee_dispatch (
   // ---------------------------------------------------------------------------
 
   // The intake goes first, since a write held there closes the fabric port. A
-  // read at the head of the table with an empty response register takes no
-  // line, because its plaintext goes straight to the response register. Such
-  // a read can always start, so writes holding every line cannot lock out the
-  // read data that a controller may be waiting to return.
-  assign direct = read_queue[read_head[3:0]] == head_entry && !response_valid;
+  // read that answers next, with an empty response register, takes no line,
+  // because its plaintext goes straight to the response register. Such a
+  // read can always start, so writes holding every line cannot lock out the
+  // read data that a controller may be waiting to return. With no read
+  // started and a read answering next, that read is the queue head.
+  assign direct = read_wanted && reads_started == 4'd0 && !response_valid;
 
+  // A write takes a line only while every older read fits in the read queue.
+  // A write issues after its older reads, so otherwise it could hold its line
+  // behind a read that waits for room, while the beats that would make room
+  // find the lines taken. No read is accepted while a write waits here, so
+  // every open read is older than it.
   assign choose_write = ((intake_valid && !write_pending) || fresh_write) && line_space &&
-                        |slot_free;
-  assign choose_arm   = !choose_write && !beat && read_count != 5'd0 && (line_space || direct) &&
+                        |slot_free && reads_fit;
+  assign choose_arm   = !choose_write && !beat && read_count != 6'd0 && (line_space || direct) &&
                         |slot_free && !drain_late;
 
   // ---------------------------------------------------------------------------
@@ -316,10 +350,16 @@ module mee_dispatch (
         else $error("slot rule broken in the lower group");
       assert (!(block_valid[1] && |(history_upper & PARITY_ENTRY)))
         else $error("slot rule broken in the upper group");
-      assert (!(beat && read_count == 5'd0))
+      assert (!(beat && read_count == 6'd0))
         else $error("memory read data without an outstanding read");
-      assert (!(read_issue && read_count == 5'd16))
+      assert (!(read_sent && read_count == 6'(READS)))
         else $error("read queue overflow");
+      assert (!(read_pop && reads_started == 4'd0))
+        else $error("read response without a beat");
+      assert ({1'b0, reads_open} + 7'(read_accepted) >= 7'(read_skipped) + 7'(beat))
+        else $error("open read count below zero");
+      assert (reads_open <= 6'd48)
+        else $error("more reads open than the table and the read queue hold");
     end
   end
 

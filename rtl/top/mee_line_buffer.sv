@@ -240,11 +240,20 @@ module mee_line_buffer (
   //  Checks
   // ---------------------------------------------------------------------------
 
-  // Checks start once reset has acted, since every flop powers up unknown
-  bit checked = 1'b0;
+  // Checks start once reset has acted, since every flop powers up unknown.
+  // The first judges partition outputs, and the core reset reaches the
+  // partitions three cycles after this block, so rst_n must be seen low for
+  // four cycles in a row. A single low cycle at power-up can come from the
+  // reset synchronizer's own unknown state.
+  bit [2:0] reset_history = 3'b000;
+  bit       checked       = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && &reset_history) begin
       checked <= 1'b1;
     end
   end

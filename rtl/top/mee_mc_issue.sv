@@ -43,8 +43,11 @@ module mee_mc_issue (
   output logic              issue_write,
   output logic [3:0]        issue_entry,
   output logic              issue_release,
-  output logic              read_issue,
-  output logic [3:0]        read_issue_entry,
+  input  logic              read_space,
+  output logic              read_skip,
+  output logic              read_sent,
+  output logic [5:0]        read_sent_key,
+  output logic [41:0]       read_sent_line,
 
   // Memory request port
   output logic              mc_req_valid,
@@ -68,8 +71,8 @@ module mee_mc_issue (
   logic        early_match;
   logic        memory_free;
 
+  logic        read_issue;
   logic        read_go;
-  logic        read_skip;
   logic        write_go;
   logic        write_drop;
   logic        advance;
@@ -129,12 +132,13 @@ module mee_mc_issue (
 
   assign write_key = key;
 
-  assign read_issue       = read_go && memory_free;
-  assign read_issue_entry = index;
-  assign issue_write      = write_go && memory_free;
-  assign issue_entry      = index;
-  assign issue_release    = write_release;
-  assign write_pop        = issue_write || write_drop;
+  // A read also needs room in the dispatch read queue, which keeps its key ID
+  // and line until its data returns.
+  assign read_issue    = read_go && memory_free && read_space;
+  assign issue_write   = write_go && memory_free;
+  assign issue_entry   = index;
+  assign issue_release = write_release;
+  assign write_pop     = issue_write || write_drop;
 
   assign advance = read_issue || read_skip || issue_write || write_drop;
 
@@ -168,5 +172,28 @@ module mee_mc_issue (
                       ({512{issue_write && !write_head_arriving}} & port_line);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  //  Read record for dispatch
+  // ---------------------------------------------------------------------------
+
+  // The read queue is written a cycle after the issue, from registers, so the
+  // issue decision drives no queue enables. The line is the one just loaded
+  // into the request register, which holds it in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_sent <= 1'b0;
+    end else begin
+      read_sent <= read_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read_sent_key <= key;
+    end
+  end
+
+  assign read_sent_line = mc_req_addr;
 
 endmodule

@@ -15,6 +15,7 @@ module mee_retire_walk (
   // Responses still owed
   input  logic [4:0]  tail,
   input  logic [4:0]  occupancy,
+  input  logic [5:0]  queued,
   input  logic        accept,
   input  logic        response_valid,
   input  logic        response_transfer,
@@ -48,7 +49,7 @@ module mee_retire_walk (
 
   state_t      state;
 
-  logic [4:0]  owed;
+  logic [5:0]  owed;
   logic        transfer_seen;
   logic [12:0] issued;
   logic [12:0] answered;
@@ -62,7 +63,8 @@ module mee_retire_walk (
   // ---------------------------------------------------------------------------
 
   // Responses leave in order, so the owed count ends exactly with the requests
-  // accepted before the retirement, those of the same cycle included.
+  // accepted before the retirement, those of the same cycle included. They
+  // stand in the request table, the response queue and the response register.
   // Transfers are counted a cycle late to keep the ready pin off the count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,14 +75,14 @@ module mee_retire_walk (
         IDLE: begin
           if (retire_start) begin
             state <= WAIT;
-            owed  <= occupancy + 5'(response_valid) + 5'(accept);
+            owed  <= 6'(occupancy) + queued + 6'(response_valid) + 6'(accept);
           end
         end
         WAIT: begin
-          if (owed == 5'd0) begin
+          if (owed == 6'd0) begin
             state <= WALK;
           end else if (transfer_seen) begin
-            owed <= owed - 5'd1;
+            owed <= owed - 6'd1;
           end
         end
         WALK: begin

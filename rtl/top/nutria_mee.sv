@@ -123,6 +123,7 @@ module nutria_mee (
   logic [15:0]                  entry_update_pending;
   logic [15:0]                  entry_inflight;
   logic                         table_pop;
+  logic [5:0]                   queued;
 
   // Tag operations
   logic                         lookup_valid;
@@ -178,8 +179,11 @@ module nutria_mee (
   logic                         issue_write;
   logic [3:0]                   issue_entry;
   logic                         issue_release;
-  logic                         read_issue;
-  logic [3:0]                   read_issue_entry;
+  logic                         read_space;
+  logic                         read_skip;
+  logic                         read_sent;
+  logic [5:0]                   read_sent_key;
+  logic [41:0]                  read_sent_line;
   logic [5:0]                   write_key;
 
   // Line buffer
@@ -520,6 +524,7 @@ module nutria_mee (
     .retire_boundary      (retire_boundary),
     .tail                 (tail),
     .occupancy            (occupancy),
+    .queued               (queued),
     .accept               (accept),
     .response_valid       (fab_rsp_valid),
     .response_transfer    (response_transfer),
@@ -552,11 +557,14 @@ module nutria_mee (
     .mc_rsp_valid     (mc_rsp_valid),
     .mc_rsp_ready     (mc_rsp_ready),
     .mc_rsp_data      (mc_rsp_data),
-    .read_issue       (read_issue),
-    .read_issue_entry (read_issue_entry),
-    .entry_key        (entry_key),
-    .entry_line       (entry_line),
-    .head_entry       (head[3:0]),
+    .read_accepted    (accept && !accept_write),
+    .read_skipped     (read_skip),
+    .read_sent        (read_sent),
+    .read_sent_key    (read_sent_key),
+    .read_sent_line   (read_sent_line),
+    .read_space       (read_space),
+    .read_wanted      (read_wanted),
+    .read_pop         (read_pop),
     .response_valid   (fab_rsp_valid),
     .fresh_write      (fresh_write),
     .fresh_key        (accept_key),
@@ -642,8 +650,11 @@ module nutria_mee (
     .issue_write         (issue_write),
     .issue_entry         (issue_entry),
     .issue_release       (issue_release),
-    .read_issue          (read_issue),
-    .read_issue_entry    (read_issue_entry),
+    .read_space          (read_space),
+    .read_skip           (read_skip),
+    .read_sent           (read_sent),
+    .read_sent_key       (read_sent_key),
+    .read_sent_line      (read_sent_line),
     .mc_req_valid        (mc_req_valid),
     .mc_req_ready        (mc_req_ready),
     .mc_req_write        (mc_req_write),
@@ -676,6 +687,7 @@ module nutria_mee (
     .read_wanted          (read_wanted),
     .read_pop             (read_pop),
     .table_pop            (table_pop),
+    .queued               (queued),
     .response_transfer    (response_transfer),
     .fab_rsp_valid        (fab_rsp_valid),
     .fab_rsp_ready        (fab_rsp_ready),

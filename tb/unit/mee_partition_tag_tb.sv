@@ -960,14 +960,19 @@ module mee_partition_tag_tb;
   endtask
 
   // A read-modify-write of the set after the lookup keeps its own result,
-  // whatever the distance to the lookup
+  // whatever the distance to the lookup. An UPDATE or WALK of the corrected
+  // way that comes before the scrub's ready slot drops the scrub, so no slot
+  // follows it.
   task automatic scrub_cancel_cases();
     int w;
     int s;
+    int start_low;
+    int change_low;
     for (int gap = 0; gap < 8; gap++) begin
       for (int kind = 0; kind < 3; kind++) begin
         s = 100 + 8 * kind + gap;
         fill_with_flip(s, 29'h777, 24'h0C30C3, 1'b0, 64'd1 << (5 + gap), w);
+        start_low = ready_low_count;
         send(lookup(s, 29'h777, 2, 1'b1));
         idle(gap);
         case (kind)
@@ -975,7 +980,11 @@ module mee_partition_tag_tb;
           1: send(fill(s, 29'h778, 24'h000000, 1'b1));
           default: send(change(OP_WALK, s, w, 0, 6'd3));
         endcase
+        change_low = ready_low_count;
         drain();
+        if (kind != 1 && change_low == start_low && ready_low_count != change_low) begin
+          fail($sformatf("scrub slot after the dropping operation, kind %0d gap %0d", kind, gap));
+        end
         send(change(OP_RELEASE, s, w, 0, 6'd0));
         drain();
         check_contents($sformatf("scrub cancel kind %0d gap %0d", kind, gap));
@@ -1033,6 +1042,36 @@ module mee_partition_tag_tb;
       fail("correction pulses of the busy case");
     end
     check_contents("scrub busy");
+  endtask
+
+  // An uncorrectable word found while a correction waits in the scrub
+  // register is still invalidated, with the lookups 0 to 2 cycles apart so
+  // that the correction is pending, claimed or being written. The dropped
+  // correction is made on the word's next read.
+  task automatic scrub_displace_cases();
+    logic [63:0] two = (64'd1 << 40) | (64'd1 << 41);
+    int          w_corrected;
+    int          w_broken;
+    int          s;
+    for (int gap = 0; gap < 3; gap++) begin
+      s = 210 + 2 * gap;
+      fill_with_flip(s, 29'hA10 + 29'(gap), 24'h000003, 1'b0, 64'd1 << (12 + gap), w_corrected);
+      fill_with_flip(s + 1, 29'hA20 + 29'(gap), 24'h000004, 1'b1, two, w_broken);
+      send(lookup(s, 29'hA10 + 29'(gap), 0, 1'b0));
+      idle(gap);
+      send(lookup(s + 1, 29'hA20 + 29'(gap), 0, 1'b0));
+      drain();
+      if (stored_word(w_broken, s + 1) !== 64'd0) begin
+        fail($sformatf("gap %0d: invalidation dropped while a correction was pending", gap));
+      end
+      send(lookup(s + 1, 29'hA20 + 29'(gap), 0, 1'b0));
+      send(lookup(s, 29'hA10 + 29'(gap), 0, 1'b0));
+      drain();
+      check_contents($sformatf("invalidation beside a correction, gap %0d", gap));
+    end
+    check_status(32'd1);
+    register_access(1'b1, INDEX_STATUS, 32'd1, 1'b0, 32'd0);
+    model_status = 1'b0;
   endtask
 
   // Double-bit errors in each operation
@@ -1252,6 +1291,7 @@ module mee_partition_tag_tb;
     scrub_cancel_cases();
     scrub_collision_cases();
     scrub_busy_case();
+    scrub_displace_cases();
     uncorrectable_cases();
     station_cases();
     reset_cases();
