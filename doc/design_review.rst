@@ -419,14 +419,50 @@ runs. The results are listed in the following table.
        without the 1,632 of the two queues.
      - low
      - Run record ``workload_latency_2`` written, and section 9.2 counts
-       6,240 flops with the synthesized size of the top. The README's status
-       is not changed yet.
+       6,240 flops with the synthesized size of the top, and the README's
+       status follows the change.
      - ``top-synth-4``
+   * - T12
+     - A write and then a read of the same line, repeated over new lines,
+       all hits. Each read waits before its lookup for its write's UPDATE or
+       RELEASE, and lookups leave in acceptance order, so that wait sets the
+       pace of the stream: 6.059 cycles per line at L = 10 and 6.006 at 150.
+       The RTL before the queues gave 6.004 at L = 10.
+     - low
+     - Open. It was there before the change.
+     - ``mix`` with ``+run_reads=1 +run_writes=1 +reread=1`` (fails)
+   * - T13
+     - Writes to one line back to back. Each write's lookup waits for the
+       previous write's RELEASE, so they issue one every 10 cycles: 10.0
+       cycles per line at L = 30, as before the change. Writes rotating over
+       two to eight lines run at 5.0.
+     - medium
+     - Open. It was there before the change. The requirement names any
+       read/write mix, and this address pattern is outside every mix the
+       specification measures.
+     - ``mix`` with ``+run_reads=0 +reread=1 +reread_all`` (fails)
+   * - T14
+     - Section 8.2 assumes one latency L for every read. Beats return in
+       order, so a slow read stalls those behind it, and once the read queue
+       is full issue stops for the rest of its latency. With reads at 60 to
+       120 cycles and 2% of them at 300, the rate was 6.00 to 6.86 cycles
+       per line; with every read within 150 cycles it stayed at 5.30 or
+       less.
+     - medium
+     - Open. The integration notes bound every read's latency, not only
+       its mean, at 150 cycles.
+     - ``mix`` with ``+latency_low``, ``+latency_high``, ``+tail_percent``
+       and ``+tail_latency``
 
-Rows T9 to T11 come from a review of the change that fixed row T1. Its
-bench runs ``mix``, ``queue_depth``, ``retire_held``, ``holding_mc``,
-``read_write``, ``reset_queued`` and ``pinned_reads`` are kept outside the
-twelve standard runs.
+Rows T9 to T11 come from a review of the change that fixed row T1, and rows
+T12 to T14 from a second review of the fixed change. Their bench runs
+(``mix``, ``queue_depth``, ``retire_held``, ``holding_mc``, ``read_write``,
+``reset_queued``, ``pinned_reads``, ``open_reads``, ``reset_intake``,
+``retire_intake``, ``retire_many``, ``stress``, ``bursty``, ``edges`` and
+``latency_scan``) are kept outside the twelve standard runs. The second
+review also added checks that run in every run: at most 32 reads wait for
+their beat, at most 49 accepted requests wait for a response, and
+``fab_req_ready`` follows the intake's write rule.
 
 A bench run found one more fault during this change: a request with an
 inactive key at the retirement boundary let later lookups pass before the

@@ -88,9 +88,14 @@ The memory controller must meet the following obligations:
 The engine keeps up to 32 reads waiting for their data. Every read and
 write mix measured keeps the required rate of one line per 6 cycles while
 the controller returns read data within 150 cycles of the ``mc_req``
-transfer. Beyond that the read queue sets the rate, and runs of just over 32
-reads followed by writes are the first to miss it (Nutria-MEE
-Specification, section 8.2).
+transfer. The bound holds for every read, not only on average: beats return
+in order, so one slow read stalls the reads behind it, and with 2% of reads
+at 300 cycles the rate fell to 6.86 cycles per line. Beyond 150 cycles the
+read queue sets the rate, and runs of just over 32 reads followed by writes
+are the first to miss it (Nutria-MEE Specification, section 8.2). Two
+address patterns miss the rate at any latency: writes to one line back to
+back (one every 10 cycles) and a write followed by a read of the same line
+(6.06 cycles per line).
 
 5 Fabric
 ========

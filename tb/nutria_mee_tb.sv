@@ -422,6 +422,13 @@ module nutria_mee_tb;
   // Tag hit of chosen reads, by request ID
   longint  watched_tag_hit [int];
 
+  // Port rules of the read queue and the intake
+  longint  model_reads_known;
+  longint  beats_since_reset;
+  int      cycles_since_write;
+  bit      last_accept_write;
+  bit      port_rules_off;
+
   // ==========================================================================
   // Reference engine
   // ==========================================================================
@@ -457,6 +464,8 @@ module nutria_mee_tb;
     request.accept_cycle = accept_cycles.exists(id) ? accept_cycles[id] : 0;
     request.first_valid  = 0;
     expected_memory.push_back(request);
+    if (!write)
+      model_reads_known++;
   endfunction
 
   function automatic void expect_writeback(logic [39:0] group, logic [63:0] word, bit optional,
@@ -860,6 +869,10 @@ module nutria_mee_tb;
     observed_writebacks.delete();
     accepted_count  = 0;
     responded_count = 0;
+    model_reads_known  = 0;
+    beats_since_reset  = 0;
+    last_accept_write  = 1'b0;
+    cycles_since_write = 100;
     model_data_memory = data_memory;
     model_tag_memory  = tag_memory;
   endfunction
@@ -1047,10 +1060,17 @@ module nutria_mee_tb;
   bit             memory_presenting;
   bit             fetch_presenting;
 
+  int      latency_low;
+  int      latency_high;
+  int      tail_percent;
+  int      tail_latency;
+
   function automatic int controller_latency(int fixed);
     int roll;
     if (fixed > 0)
       return fixed;
+    if (latency_high > 0)
+      return (tail_percent > 0 && chance(tail_percent)) ? tail_latency : random_range(latency_low, latency_high);
     roll = random_below(100);
     if (roll < 70)
       return random_range(4, 40);
@@ -1220,7 +1240,11 @@ module nutria_mee_tb;
         last_progress_cycle = core_cycle;
       fabric_idle       = 0;
       accept_request(request);
+      last_accept_write  = request.write;
+      cycles_since_write = 0;
     end
+    else if (cycles_since_write < 100)
+      cycles_since_write++;
 
     // Fabric response
     fab_rsp_transfer = 1'b0;
@@ -1297,6 +1321,22 @@ module nutria_mee_tb;
       memory_presenting        = 1'b0;
       last_memory_return_cycle = core_cycle;
       memory_beats++;
+      if (rst_n && !(core_reset_seen && core_high_samples <= DRAIN_CYCLES))
+        beats_since_reset++;
+    end
+
+    // Read queue, intake and open-request limits at the ports
+    if (!port_rules_off && rst_n && core_low_samples == 0) begin
+      if (memory_read_transfers - memory_beats > 32)
+        fail($sformatf("%0d reads on mc_req wait for their beat", memory_read_transfers - memory_beats));
+      if (accepted_count - responded_count > 49)
+        fail($sformatf("%0d accepted requests without a response", accepted_count - responded_count));
+      if (last_accept_write && fab_req_ready === 1'b1 && cycles_since_write inside {[1:2]})
+        fail($sformatf("fab_req_ready high %0d cycles after a write transfer", cycles_since_write));
+      if (last_accept_write && fab_req_ready === 1'b1 && cycles_since_write >= 1
+          && model_reads_known - beats_since_reset > 32)
+        fail($sformatf("fab_req_ready high after a write with %0d older reads open",
+                       model_reads_known - beats_since_reset));
     end
 
     // Tag fetch and write-back
@@ -3337,7 +3377,10 @@ module nutria_mee_tb;
       int          run_reads;
       int          run_writes;
       real         cycles_per_line;
+      int          reread;
+      int          used_lines [$];
 
+      reread     = 0;
       percent    = 75;
       total      = 640;
       run_reads  = 0;
@@ -3352,6 +3395,13 @@ module nutria_mee_tb;
       fetch_latency_fixed  = 30;
       void'($value$plusargs("memory_latency=%d", memory_latency_fixed));
       start_engine(5);
+      // +latency_low=A +latency_high=B gives each read a latency drawn from A to B
+      void'($value$plusargs("latency_low=%d", latency_low));
+      void'($value$plusargs("latency_high=%d", latency_high));
+      void'($value$plusargs("latency_max=%d", memory_latency_max));
+      // +tail_percent=P +tail_latency=T gives P% of the reads latency T
+      void'($value$plusargs("tail_percent=%d", tail_percent));
+      void'($value$plusargs("tail_latency=%d", tail_latency));
       for (int i = 0; i < 64; i++)
         groups.push_back(fresh_group(i % 8));
       for (int l = 0; l < 256; l++) begin
@@ -3362,11 +3412,18 @@ module nutria_mee_tb;
 
       start_count = accepted_count;
       line        = random_below(256);
+      void'($value$plusargs("reread=%d", reread));
       for (int n = 0; n < total; n++) begin
         logic [47:0] address;
+        bit          read;
         line    = (line + 37) % 256;
+        read    = run_reads + run_writes > 0 ? (n % (run_reads + run_writes)) < run_reads : chance(percent);
+        // +reread=D reads the line of the request D places earlier
+        if ((read || $test$plusargs("reread_all")) && reread > 0 && n >= reread)
+          line = used_lines[n - reread];
+        used_lines.push_back(line);
         address = group_address(groups[line / 4], 2'(line % 4));
-        if (run_reads + run_writes > 0 ? (n % (run_reads + run_writes)) < run_reads : chance(percent))
+        if (read)
           void'(send_read(address, line_owner[line], 0));
         else
           void'(send_write(address, line_owner[line], 0));
@@ -3518,6 +3575,406 @@ module nutria_mee_tb;
       memory_latency_fixed = 0;
     endtask
 
+    // --------------------------------------------------------------------------
+    // Reads that end without a beat, then writes behind them
+    // --------------------------------------------------------------------------
+
+    static task reads_then_writes(ref logic [39:0] groups [$], input int reads, input logic [5:0] key,
+                                  input int writes);
+      for (int n = 0; n < reads; n++)
+        void'(send_read(group_address(groups[n % 16], 2'(n / 16 % 4)), key, 0));
+      for (int n = 0; n < writes; n++)
+        void'(send_write(group_address(groups[n % 16], 2'(n / 4 % 4)), 6'd1, 0));
+    endtask
+
+    static task test_open_reads();
+      logic [39:0] groups [$];
+      logic [39:0] broken;
+      logic [39:0] missing;
+      int          latency;
+      latency = 400;
+      void'($value$plusargs("memory_latency=%d", latency));
+      memory_latency_fixed = 30;
+      fetch_latency_fixed  = 30;
+      start_engine(3);
+      own_lines(groups, 16, 6'd1);
+      memory_latency_fixed = latency;
+
+      // Reads refused at acceptance, poisoned reads, and reads whose fetched
+      // word is uncorrectable, each far more than 32 before the writes
+      for (int round = 0; round < 3; round++) begin
+        reads_then_writes(groups, 40, 6'd50, 6);
+        wait_quiet();
+        $display("open_reads: inactive-key round %0d done at cycle %0d", round, core_cycle);
+        reads_then_writes(groups, 40, 6'd2, 6);
+        wait_quiet();
+        $display("open_reads: poisoned round %0d done at cycle %0d", round, core_cycle);
+        broken = fresh_group(-1);
+        preload_tag_word(broken, tag_word({6'd1, 6'd1, 6'd1, 6'd1}, random_tag(), 1'b1, 1'b0)
+                                 ^ 64'h0000_0100_0000_0010);
+        for (int n = 0; n < 36; n++)
+          void'(send_read(group_address(broken, 2'(n % 4)), 6'd1, 0));
+        for (int n = 0; n < 6; n++)
+          void'(send_write(group_address(groups[n], 2'd0), 6'd1, 0));
+        wait_quiet();
+        $display("open_reads: fetch-error round %0d done at cycle %0d", round, core_cycle);
+      end
+
+      // A missing read ahead of reads that hit and are squashed, then writes
+      for (int round = 0; round < 3; round++) begin
+        missing = fresh_group(-1);
+        void'(send_read(group_address(missing, 2'd0), 6'd0, 0));
+        reads_then_writes(groups, 36, 6'd1, 6);
+        wait_quiet();
+        $display("open_reads: squash round %0d done at cycle %0d", round, core_cycle);
+      end
+
+      // Mixed: real reads, refused and poisoned reads, writes, in one stream
+      for (int round = 0; round < 4; round++) begin
+        for (int n = 0; n < 120; n++) begin
+          logic [47:0] address;
+          int          kind;
+          address = group_address(groups[n % 16], 2'(n / 16 % 4));
+          kind    = random_below(10);
+          if (kind < 5)
+            void'(send_read(address, 6'd1, 0));
+          else if (kind < 7)
+            void'(send_read(address, 6'(random_range(48, 63)), 0));
+          else if (kind < 8)
+            void'(send_read(address, 6'd2, 0));
+          else
+            void'(send_write(address, 6'd1, 0));
+        end
+        wait_quiet();
+      end
+      memory_latency_fixed = 0;
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Core reset with a write held in the intake behind 33 open reads
+    // --------------------------------------------------------------------------
+
+    static task test_reset_intake();
+      logic [39:0] groups [$];
+      longint      start_reads;
+      int          latency;
+      latency = 1500;
+      void'($value$plusargs("memory_latency=%d", latency));
+      memory_latency_fixed = 30;
+      start_engine(3);
+      own_lines(groups, 16, 6'd1);
+      for (int round = 0; round < 4; round++) begin
+        memory_latency_fixed = latency;
+        start_reads = memory_read_transfers;
+        for (int n = 0; n < 34 + round; n++)
+          void'(send_read(group_address(groups[n % 16], 2'(n / 16 % 4)), 6'd1, 0));
+        void'(send_write(group_address(groups[0], 2'd1), 6'd1, 0));
+        void'(send_read(group_address(groups[1], 2'd1), 6'd1, 0));
+        while (fabric_queue.size() > 1)
+          @(posedge clk);
+        wait_cycles(random_range(5, 300));
+        $display("reset_intake round %0d: %0d reads on mc_req, %0d open, fab_req_ready %0b", round,
+                 memory_read_transfers - start_reads, outstanding.size(), fab_req_ready);
+        traffic_stop = 1'b1;
+        if ($test$plusargs("ring_only")) begin
+          ring_reset_pulse(RING_RESET_CYCLES);
+          ring_read_check(TARGET_TOP, TOP_ID, ENGINE_ID, 32'hFFFF_FFFF);
+          wait_quiet();
+          memory_latency_fixed = 200;
+          for (int n = 0; n < 48; n++)
+            void'(send(group_address(groups[n % 16], 2'(n / 16 % 4)), 6'd1, n % 3 == 0, random_line(), 0));
+          wait_quiet();
+          continue;
+        end
+        if (round % 2 == 0)
+          core_reset_pulse(CORE_RESET_CYCLES);
+        else
+          fork
+            core_reset_pulse(CORE_RESET_CYCLES);
+            ring_reset_pulse(RING_RESET_CYCLES);
+          join
+        fabric_queue.delete();
+        fabric_presenting = 1'b0;
+        memory_latency_fixed = 30;
+        restart_keys(3);
+        groups.delete();
+        own_lines(groups, 16, 6'd1);
+
+        // Writes right after, with reads between them
+        memory_latency_fixed = 200;
+        for (int n = 0; n < 48; n++)
+          void'(send(group_address(groups[n % 16], 2'(n / 16 % 4)), 6'd1, n % 3 == 0, random_line(), 0));
+        wait_quiet();
+      end
+      memory_latency_fixed = 0;
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Retirement with writes held in the intake and lines held by writes
+    // --------------------------------------------------------------------------
+
+    static task test_retire_intake();
+      logic [39:0] groups [$];
+      logic [39:0] others [$];
+      int          latency;
+      latency = 600;
+      void'($value$plusargs("memory_latency=%d", latency));
+      memory_latency_fixed = 30;
+      start_engine(4);
+      own_lines(groups, 16, 6'd2);
+      own_lines(others, 8, 6'd1);
+      for (int round = 0; round < 2; round++) begin
+        memory_latency_fixed = latency;
+        for (int n = 0; n < 40; n++)
+          void'(send_read(group_address(groups[n % 16], 2'(n / 16 % 4)), 6'd2, 0));
+        void'(send_write(group_address(others[0], 2'd0), 6'd1, 0));
+        while (fabric_queue.size() != 0)
+          @(posedge clk);
+        wait_cycles(20);
+        fork
+          begin
+            start_retire(6'd2);
+          end
+          begin
+            // Requests after the RETIRE: reads, writes of another key, held writes
+            wait_cycles(random_range(0, 40));
+            for (int n = 0; n < 30; n++)
+              void'(send(group_address(others[n % 8], 2'(n / 8 % 4)), 6'd1, n % 4 != 0, random_line(), 0));
+          end
+        join
+        finish_retire();
+        wait_quiet();
+        load_key(6'd2, random_key());
+        activate_key(6'd2);
+        memory_latency_fixed = 30;
+        groups.delete();
+        own_lines(groups, 16, 6'd2);
+      end
+      memory_latency_fixed = 0;
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Random traffic at long controller latencies with every ready random
+    // --------------------------------------------------------------------------
+
+    static task test_stress();
+      traffic_t settings;
+      int       phases;
+      phases = 6;
+      void'($value$plusargs("phases=%d", phases));
+      memory_latency_max = 400;
+      start_engine(6);
+      build_pool(traffic_pool, 24, 2);
+      traffic_keys = '{6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5};
+      traffic_stop = 1'b0;
+      for (int phase = 0; phase < phases; phase++) begin
+        settings = traffic_settings(random_range(200, 500), random_range(70, 97), random_below(2));
+        settings.queue_limit   = 8;
+        settings.owner_percent = random_range(80, 100);
+        memory_latency_fixed   = chance(50) ? random_range(100, 1500) : 0;
+        memory_latency_max     = random_range(150, 600);
+        fetch_latency_fixed    = chance(30) ? random_range(100, 600) : 0;
+        fab_rsp_ready_percent  = chance(50) ? 100 : random_range(20, 100);
+        mc_req_ready_percent   = chance(50) ? 100 : random_range(20, 100);
+        tf_req_ready_percent   = chance(50) ? 100 : random_range(20, 100);
+        hold_requests_while_data = memory_latency_fixed == 0 && chance(30);
+        $display("stress phase %0d: %0d requests, %0d%% reads, latency %0d (max %0d), fetch %0d, readies %0d/%0d/%0d, hold %0b",
+                 phase, settings.count, settings.read_percent, memory_latency_fixed, memory_latency_max,
+                 fetch_latency_fixed, fab_rsp_ready_percent, mc_req_ready_percent, tf_req_ready_percent,
+                 hold_requests_while_data);
+        fork
+          random_traffic(settings);
+          if (phase % 3 == 2) begin
+            wait_cycles(random_range(100, 2000));
+            retire_key(6'(random_range(1, 5)));
+            load_key(last_retire_key, random_key());
+            activate_key(last_retire_key);
+          end
+        join
+        wait_quiet();
+      end
+      fab_rsp_ready_percent    = 100;
+      mc_req_ready_percent     = 100;
+      tf_req_ready_percent     = 100;
+      hold_requests_while_data = 1'b0;
+      memory_latency_fixed     = 0;
+      fetch_latency_fixed      = 0;
+      check_key_registers();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Idle reads at every controller latency, for the two latency bounds
+    // --------------------------------------------------------------------------
+
+    static task test_latency_scan();
+      logic [39:0] groups [$];
+      longint      worst_hit;
+      longint      worst_decrypt;
+      start_engine(2);
+      own_lines(groups, 8, 6'd1);
+      worst_hit     = 0;
+      worst_decrypt = 0;
+      for (int n = 0; n < 120; n++) begin
+        logic [47:0] address;
+        address = group_address(groups[n % 8], 2'(n / 8 % 4));
+        memory_latency_fixed = 4 + n % 60;
+        wait_cycles(random_below(3));
+        measured_tag_hit = -1;
+        measured_decrypt = -1;
+        measure_id = send_read(address, 6'd1, 0);
+        wait_quiet();
+        if (measured_tag_hit > worst_hit)
+          worst_hit = measured_tag_hit;
+        if (measured_decrypt > worst_decrypt)
+          worst_decrypt = measured_decrypt;
+        if (measured_tag_hit > 8 || measured_decrypt > 26)
+          fail($sformatf("idle read at latency %0d: tag hit %0d, decrypt %0d", memory_latency_fixed,
+                         measured_tag_hit, measured_decrypt));
+        // A read right after an idle write to another line
+        if (n % 4 == 3) begin
+          void'(send_write(group_address(groups[(n + 1) % 8], 2'd3), 6'd1, 0));
+          wait_quiet();
+        end
+      end
+      measure_id = -1;
+      $display("latency scan: worst tag hit %0d, worst decrypt %0d", worst_hit, worst_decrypt);
+
+      // The second of two reads one idle cycle apart
+      memory_latency_fixed = 30;
+      for (int n = 0; n < 16; n++) begin
+        measured_tag_hit = -1;
+        void'(send_read(group_address(groups[n % 8], 2'd0), 6'd1, 0));
+        measure_id = send_read(group_address(groups[(n + 3) % 8], 2'd1), 6'd1, 1 + n % 2);
+        wait_quiet();
+        $display("second read after %0d idle cycles: tag hit %0d", 1 + n % 2, measured_tag_hit);
+        if (measured_tag_hit > 8)
+          fail($sformatf("read after one idle cycle: tag hit %0d", measured_tag_hit));
+      end
+      measure_id = -1;
+      memory_latency_fixed = 0;
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Long stretches of back-pressure on fab_rsp, mc_req and tf_req
+    // --------------------------------------------------------------------------
+
+    static task test_bursty();
+      traffic_t settings;
+      bit       done;
+      memory_latency_max = 300;
+      start_engine(5);
+      build_pool(traffic_pool, 24, 2);
+      traffic_keys = '{6'd0, 6'd1, 6'd2, 6'd3, 6'd4};
+      traffic_stop = 1'b0;
+      settings = traffic_settings(1500, 80, 0);
+      settings.queue_limit   = 8;
+      settings.owner_percent = 95;
+      done = 1'b0;
+      fork
+        begin
+          random_traffic(settings);
+          done = 1'b1;
+        end
+        while (!done) begin
+          int choice;
+          choice = random_below(6);
+          fab_rsp_ready_percent = 100;
+          mc_req_ready_percent  = 100;
+          tf_req_ready_percent  = 100;
+          memory_latency_fixed  = chance(50) ? random_range(10, 400) : 0;
+          case (choice)
+            0: fab_rsp_ready_percent = 0;
+            1: mc_req_ready_percent  = 0;
+            2: tf_req_ready_percent  = 0;
+            3: begin
+              fab_rsp_ready_percent = 0;
+              mc_req_ready_percent  = 0;
+            end
+            default: ;
+          endcase
+          wait_cycles(random_range(50, 2500));
+        end
+      join
+      fab_rsp_ready_percent = 100;
+      mc_req_ready_percent  = 100;
+      tf_req_ready_percent  = 100;
+      wait_quiet();
+      memory_latency_fixed = 0;
+    endtask
+
+    // --------------------------------------------------------------------------
+    // The 33rd read and the held write at every phase against the beats
+    // --------------------------------------------------------------------------
+
+    static task test_edges();
+      logic [39:0] groups [$];
+      int          first;
+      int          last;
+      first = 40;
+      last  = 110;
+      void'($value$plusargs("first=%d", first));
+      void'($value$plusargs("last=%d", last));
+      memory_latency_fixed = 30;
+      start_engine(3);
+      own_lines(groups, 16, 6'd1);
+      for (int latency = first; latency <= last; latency++) begin
+        int reads;
+        memory_latency_fixed = latency;
+        mc_req_ready_percent = (latency % 3 == 0) ? 60 : 100;
+        reads = 32 + latency % 4;
+        for (int n = 0; n < reads; n++)
+          void'(send_read(group_address(groups[n % 16], 2'(n / 16 % 4)), 6'd1, 0));
+        void'(send_write(group_address(groups[latency % 16], 2'(latency % 4)), 6'd1, latency % 3));
+        void'(send_read(group_address(groups[latency % 16], 2'(latency % 4)), 6'd1, 0));
+        void'(send_write(group_address(groups[(latency + 1) % 16], 2'd0), 6'd1, 0));
+        for (int n = 0; n < 4; n++)
+          void'(send_read(group_address(groups[n], 2'd2), chance(20) ? 6'd2 : 6'd1, 0));
+        wait_quiet();
+      end
+      mc_req_ready_percent = 100;
+      memory_latency_fixed = 0;
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Retirement with up to 49 older requests unanswered
+    // --------------------------------------------------------------------------
+
+    static task test_retire_many();
+      logic [39:0] groups [$];
+      logic [31:0] value;
+      int          reads;
+      int          latency;
+      reads   = 49;
+      latency = 40;
+      void'($value$plusargs("retire_reads=%d", reads));
+      void'($value$plusargs("memory_latency=%d", latency));
+      memory_latency_fixed = 30;
+      start_engine(3);
+      own_lines(groups, 16, 6'd2);
+      memory_latency_fixed = latency;
+      fab_rsp_ready_percent = 0;
+      for (int n = 0; n < reads; n++)
+        void'(send(group_address(groups[n % 16], 2'(n / 16 % 4)), 6'd2, n % 5 == 4, random_line(), 0));
+      wait_cycles(600);
+      $display("retire_many: %0d requests unanswered, %0d still to send", outstanding.size(), fabric_queue.size());
+      fork
+        start_retire(6'd2);
+      join_none
+      for (int n = 0; n < 6; n++) begin
+        wait_cycles(2500);
+        ring_read(TARGET_TOP, TOP_RETIRE, value);
+        if (!value[8])
+          fail($sformatf("RETIRE busy cleared at cycle %0d with %0d older requests unanswered",
+                         core_cycle, outstanding.size()));
+        last_progress_cycle = core_cycle;
+      end
+      fab_rsp_ready_percent = 100;
+      wait fork;
+      finish_retire();
+      wait_quiet();
+      memory_latency_fixed = 0;
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3596,6 +4053,11 @@ module nutria_mee_tb;
     memory_beats             = 0;
     most_open                = 0;
     hold_requests_while_data = 1'b0;
+    latency_low              = 0;
+    latency_high             = 0;
+    tail_percent             = 0;
+    tail_latency             = 0;
+    port_rules_off           = $test$plusargs("no_port_rules");
 
     rst_n             = 1'b0;
     ring_rst_n        = 1'b0;
@@ -3711,6 +4173,14 @@ module nutria_mee_tb;
       "read_write":   steps::test_read_then_write();
       "reset_queued": steps::test_reset_queued();
       "pinned_reads": steps::test_pinned_behind_reads();
+      "open_reads":   steps::test_open_reads();
+      "stress":       steps::test_stress();
+      "retire_many":  steps::test_retire_many();
+      "edges":        steps::test_edges();
+      "bursty":       steps::test_bursty();
+      "latency_scan": steps::test_latency_scan();
+      "reset_intake": steps::test_reset_intake();
+      "retire_intake": steps::test_retire_intake();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1074,6 +1074,156 @@ module mee_partition_tag_tb;
     model_status = 1'b0;
   endtask
 
+  // Flips two bits of the word that the next UPDATE of a pinned way writes
+  task automatic break_way(input int s, input logic [28:0] tag, input int w);
+    send(lookup(s, tag, 0, 1'b1));
+    drain();
+    mee_sim_pkg::tag_flip_addr  = 8'(s);
+    mee_sim_pkg::tag_flip_mask  = (64'd1 << 44) | (64'd1 << 45);
+    mee_sim_pkg::tag_flip_armed = 1'b1;
+    send(change(OP_UPDATE, s, w, 3, 6'd5));
+    drain();
+    if (mee_sim_pkg::tag_flip_armed) begin
+      fail("fault hook not taken by the update");
+    end
+    model_bad[w][s] = 1'b1;
+  endtask
+
+  // After a lookup finds one way uncorrectable, an UPDATE, FILL or WALK of
+  // the other way of the same set follows 0 to 3 cycles later
+  task automatic invalidation_race_cases();
+    logic [63:0] two = (64'd1 << 44) | (64'd1 << 45);
+    int          w;
+    int          s;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int gap = 0; gap < 4; gap++) begin
+        s = 224 + 4 * kind + gap;
+        send(fill(s, 29'hB00 + 29'(s), 24'h000041, 1'b0));
+        drain();
+        fill_with_flip(s, 29'hC00 + 29'(s), 24'h000042, 1'b1, two, w);
+        send(lookup(s, 29'hB00 + 29'(s), 0, kind == 0));
+        idle(gap);
+        case (kind)
+          0: send(change(OP_UPDATE, s, 0, 1, 6'd9));
+          1: send(fill(s, 29'hD00 + 29'(s), 24'h000043, 1'b1));
+          default: send(change(OP_WALK, s, 0, 0, 6'd1));
+        endcase
+        drain();
+        if (stored_word(1, s) !== reference_encode(model_data[1][s])) begin
+          fail($sformatf("race kind %0d gap %0d: way 1 of set %0d holds %h, expected %h", kind, gap, s,
+                         stored_word(1, s), reference_encode(model_data[1][s])));
+        end
+        check_contents($sformatf("invalidation race kind %0d gap %0d", kind, gap));
+        send(lookup(s, 29'hC00 + 29'(s), 0, 1'b0));
+        drain();
+      end
+    end
+    check_status(32'd1);
+    register_access(1'b1, INDEX_STATUS, 32'd1, 1'b0, 32'd0);
+    model_status = 1'b0;
+  endtask
+
+  // Two uncorrectable words close together: in two sets, and both ways of one set
+  task automatic double_invalidation_cases();
+    logic [63:0] two = (64'd1 << 44) | (64'd1 << 45);
+    int          w1;
+    int          w2;
+    int          s;
+    for (int gap = 0; gap < 4; gap++) begin
+      s = 238 + 2 * gap;
+      fill_with_flip(s, 29'hE00 + 29'(gap), 24'h000001, 1'b1, two, w1);
+      fill_with_flip(s + 1, 29'hE10 + 29'(gap), 24'h000002, 1'b1, two, w2);
+      send(lookup(s, 29'hE00 + 29'(gap), 0, 1'b0));
+      idle(gap);
+      send(lookup(s + 1, 29'hE10 + 29'(gap), 0, 1'b0));
+      drain();
+      $display("tag: two sets %0d cycles apart: first word %h, second word %h", gap,
+               stored_word(w1, s), stored_word(w2, s + 1));
+      if (stored_word(w1, s) !== 64'd0) begin
+        fail($sformatf("gap %0d: first invalidation lost", gap));
+      end
+      // The documented drop leaves the second word broken until it is read again
+      if (stored_word(w2, s + 1) !== 64'd0) begin
+        model_bad[w2][s + 1] = 1'b1;
+      end
+      if (gap % 2 == 0) begin
+        send(lookup(s + 1, 29'hE10 + 29'(gap), 0, 1'b0));
+      end
+      else begin
+        send(fill(s + 1, 29'hE20 + 29'(gap), 24'h000003, 1'b1));
+      end
+      drain();
+      check_contents($sformatf("two invalidations, gap %0d", gap));
+    end
+
+    // Both ways of one set broken, found by one lookup
+    s = 250;
+    send(fill(s, 29'hF00, 24'h000011, 1'b0));
+    send(fill(s, 29'hF01, 24'h000012, 1'b0));
+    drain();
+    break_way(s, 29'hF00, 0);
+    break_way(s, 29'hF01, 1);
+    send(lookup(s, 29'hF02, 0, 1'b0));
+    drain();
+    $display("tag: both ways broken: way 0 %h, way 1 %h", stored_word(0, s), stored_word(1, s));
+    for (int v = 0; v < 2; v++) begin
+      if (stored_word(v, s) !== 64'd0) begin
+        model_bad[v][s] = 1'b1;
+      end
+    end
+    send(lookup(s, 29'hF00, 0, 1'b0));
+    drain();
+    send(lookup(s, 29'hF01, 0, 1'b0));
+    drain();
+    check_contents("both ways broken");
+    check_status(32'd1);
+    register_access(1'b1, INDEX_STATUS, 32'd1, 1'b0, 32'd0);
+    model_status = 1'b0;
+  endtask
+
+  // A correction waits, an invalidation of another set replaces it, and a
+  // FILL of the invalidated set or an UPDATE of the corrected set follows
+  task automatic replaced_race_cases();
+    logic [63:0] two = (64'd1 << 44) | (64'd1 << 45);
+    int          w;
+    int          wc;
+    int          s;
+    int          c;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        c = 20 + 6 * kind + 2 * gap;
+        s = c + 1;
+        send(fill(c, 29'h1B0 + 29'(c), 24'h000041, 1'b0));
+        drain();
+        fill_with_flip(c, 29'h1C0 + 29'(c), 24'h000042, 1'b0, 64'd1 << (7 + gap), wc);
+        send(fill(s, 29'h1D0 + 29'(s), 24'h000043, 1'b0));
+        drain();
+        fill_with_flip(s, 29'h1E0 + 29'(s), 24'h000044, 1'b1, two, w);
+        send(lookup(c, 29'h1C0 + 29'(c), 0, 1'b1));
+        send(lookup(s, 29'h1D0 + 29'(s), 0, 1'b0));
+        idle(gap);
+        if (kind == 0) begin
+          send(fill(s, 29'h1F0 + 29'(s), 24'h000045, 1'b1));
+        end
+        else begin
+          send(change(OP_UPDATE, c, wc, 2, 6'd7));
+        end
+        drain();
+        if (kind == 0) begin
+          send(change(OP_RELEASE, c, wc, 0, 6'd0));
+          drain();
+        end
+
+        // A dropped correction is made again when the word is read
+        send(lookup(c, 29'h1C0 + 29'(c), 0, 1'b0));
+        drain();
+        check_contents($sformatf("replaced correction race kind %0d gap %0d", kind, gap));
+      end
+    end
+    register_access(1'b1, INDEX_STATUS, 32'd1, 1'b0, 32'd0);
+    model_status = 1'b0;
+  endtask
+
   // Double-bit errors in each operation
   task automatic uncorrectable_cases();
     int w;
@@ -1292,6 +1442,9 @@ module mee_partition_tag_tb;
     scrub_collision_cases();
     scrub_busy_case();
     scrub_displace_cases();
+    invalidation_race_cases();
+    double_invalidation_cases();
+    replaced_race_cases();
     uncorrectable_cases();
     station_cases();
     reset_cases();
