@@ -44,3 +44,5 @@ top-place-8,nutria_mee,detailed placement,-0.0,-0.0,-140.8,,,5826.3
 top-synth-2,nutria_mee,synthesis,,,,,,4558.9
 top-synth-3,nutria_mee,synthesis,,,,,,5230.0
 top-synth-4,nutria_mee,synthesis,,,,,,5281.9
+top-cts-2,nutria_mee,clock tree (before repair),-325.3,-106021.2,-158.4,,,
+top-cts-2,nutria_mee,clock tree (after setup repair),-68.1,-3094.8,-186.9,,,

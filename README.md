@@ -11,17 +11,22 @@ round unit, one key RAM and one tag-cache bank each) and the top level
 the register ring. The specification is `doc/specification.rst`, the port and
 register reference `doc/interface.rst`.
 
-![Top level after detailed placement](runs/nutria_mee_placed.png)
+![Top level after detailed placement, cell density (top-place-8)](runs/nutria_mee_placed.png)
 
 ## Status
 
-Revision A0 has both levels placed at full size on their floorplans within
-the placed-timing aim. The partition has been routed to GDS and judged once
-by the sign-off command; the top's clock tree and routing are being brought
-up. Nothing is signed off. Every check that the sign-off command cannot judge yet, or that
-fails, stands in `signoff/pending` with its figure and reason. One fault of
-the design is open: the full rate holds only for a memory controller that
-answers within about 45 cycles (design review, row T1).
+Revision A0 is not signed off. The partition has been placed, routed to GDS
+and judged whole by the sign-off command twice. Its second run left setup at
+-3.1 ps on four endpoints and the gate-level runs from one random start open.
+The top is placed, and its first clock tree on the routed partition is in
+timing repair. The RTL has changed since that partition run: issued reads now
+leave the request table, so the full rate holds for a memory controller that
+answers within 150 cycles (design review, rows T1 and T9 to T11), and the tag
+bank's scrub register takes an invalidation ahead of a correction (row M5).
+Both levels must therefore be hardened again. Three traffic patterns still
+miss the rate (rows T12 to T14). Every check that the sign-off command cannot
+judge yet, or that fails, stands in `signoff/pending` with its figure and
+reason.
 
 The table compares the targets of the specification with the figures
 measured so far. Figures name the run that made them (records in `runs/`)
@@ -29,23 +34,23 @@ and the commit whose sources they came from.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, worst read/write mix | 6.0 cycles per line | 5.717 at a controller latency of 30 cycles; 6.211 at 50 (open) | bench `test=workload`, `workload-latency-1`, d40065a |
-| Tag hit to `mc_req` | 8 cycles | 8 | bench `test=workload`, d40065a |
-| Ciphertext to plaintext | 27 cycles | 24 | bench `test=workload`, d40065a |
-| Partition count | 6 to 8 | 8 | bench `test=workload`, d40065a |
-| Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, d40065a |
-| Line and branch coverage | 90% | passed | `signoff run --only coverage`, 2e34ab1 |
-| Mutants caught | 26 of 30 and 14 of 20 | passed at both levels | `signoff run --only mutants`, d40065a |
-| Partition setup at SS, placed, ideal clock | WNS no worse than -45 ps | -0.8 ps | `partition-place-8`, 2e34ab1 |
-| Partition hold at FF, placed, ideal clock | 0 ps | -5.1 ps (before hold repair) | `partition-place-8` |
-| Partition utilization at the floorplan | 52% | 53.5% after placement | `partition-place-8` |
-| Partition cells (synthesized) | 52,000 planned, 78,000 ceiling | 17,339 | ORFS synthesis, 2e34ab1 |
-| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | -0.5 ps | `top-place-6`, 8d2b04b |
-| Top cells (synthesized, buffers and ties counted) | 24,000 planned, 36,000 ceiling | 29,876, with 46 clock gates | ORFS synthesis, d40065a |
-| All levels, eight partitions | about 220,000 | 168,588 | from the two rows above |
-| SLVT share of cells | 32% | 18.4% partition (routed), 16.4% top | `partition-final-1`, `top-place-6` |
-| Partition setup and hold, routed and extracted | 0 ps | setup -18.3 ps at SS (7 endpoints, open), hold +3.1 ps at FF | `partition-signoff-1` |
-| Partition DRC, antennas, IR drop | none, none, 1.5% | 0, 0, 0.68% | `partition-signoff-1` |
+| Throughput, worst read/write mix | 6.0 cycles per line | 5.381 at a controller latency of 30 cycles; at most 5.551 up to 150 cycles; three address and latency patterns miss (open) | bench `test=workload`, `workload-latency-2`, 95af21c |
+| Tag hit to `mc_req` | 8 cycles | 8 | bench `test=workload`, 95af21c |
+| Ciphertext to plaintext | 27 cycles | 24 | bench `test=workload`, 95af21c |
+| Partition count | 6 to 8 | 8 | bench `test=workload`, 95af21c |
+| Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, 95af21c |
+| Line and branch coverage | 90% | passed at both levels | `signoff run --only coverage`, 3ef21bc |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 and 18 at each level | `signoff run --only mutants`, 3ef21bc |
+| Partition setup and hold, routed and extracted | 0 ps | setup -3.1 ps at SS (4 endpoints, open), hold +7.3 ps at FF | `partition-signoff-2`, RTL of 99b7369 |
+| Partition DRC, LVS, IR drop | none, match, 1.5% | 0, match, 0.66% | `partition-signoff-2` |
+| Partition power, workload at TT | none | 33.6 mW | `partition-signoff-2` |
+| Partition utilization | 52% | 53.6% placed, 56.7% routed | `partition-place-9`, `partition-final-2` |
+| Partition spares | 3% of cell area | 2.99% (open) | `make own-checks`, `partition-final-2` |
+| Partition cells (size check) | 52,000 planned, 78,000 ceiling | 17,115 | `partition-signoff-2` |
+| Top cells (synthesized, buffers and ties counted) | 24,000 planned, 36,000 ceiling | 34,014, with 78 clock gates | `top-synth-4`, 3ef21bc |
+| All levels, eight partitions | about 220,000 | about 171,000 | from the two rows above |
+| SLVT share of cells | 32% | 19.6% partition (routed), 17.7% top (placed) | `partition-final-2`, `top-place-8` |
+| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | -0.0 ps (1 endpoint) | `top-place-8`, RTL of 99b7369 |
 | Top setup and hold after routing, IR drop, DRC, LVS | see limits | not judged yet | none |
 
 ## Tools
@@ -64,9 +69,9 @@ It runs, in order: `signoff lock`; the unit testbenches of the round unit,
 the tag bank and the ring (`tb/unit/run_all.sh`); the reference model's
 tests (`make model-test`); a four-state simulation of the top in Icarus in
 which no valid or ready output may be unknown after reset
-(`scripts/check_x_after_reset.sh`); `signoff run --only lock,design,bench` at both
-levels; the flow of `mee_partition` through global placement with its
-constraint and supply checks and the floorplan check
+(`scripts/check_x_after_reset.sh`); `signoff run --only
+lock,design,bench,mutants,coverage` at both levels; the flow of
+`mee_partition` through global placement with its constraint and supply checks and the floorplan check
 (`scripts/check_floorplan.py`); and `signoff run --early` on the placed
 partition and on the top's synthesized netlist. CI runs `.ci/run`, which
 installs what it needs and calls this command.
