@@ -29,6 +29,63 @@ if {![string is double -strict $partition_insertion]} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gate copies
+# ------------------------------------------------------------------------------
+# Synthesis gives each enable one clock gate, some with 512 flops across the
+# die. Such a gate sits above a deep subtree and sees the clock 300 ps before
+# the registers that drive its enable. Each gate is copied so that every copy
+# drives the flops of one 40 um patch, and stands at their centre.
+set patch [ord::microns_to_dbu 40.0]
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set patches [dict create]
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend patches "[expr {$x / $patch}] [expr {$y / $patch}]" $iterm
+    }
+  }
+  set copy 0
+  dict for {key sinks} $patches {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    if {$copy == 0} {
+      $gate setLocation $x $y
+    } else {
+      set name "[$gate getName]_copy_$copy"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_clock]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr gate_copies
+    }
+    incr copy
+  }
+}
+detailed_placement
+puts "clock gates: $gate_copies copies added"
+
+# ------------------------------------------------------------------------------
 # Register trees
 # ------------------------------------------------------------------------------
 # The partitions' clock pins leave the clock net, so that the tree builder
