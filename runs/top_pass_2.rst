@@ -58,10 +58,17 @@ with hundreds of flops across the spine sits at the top of a deep subtree,
 so it sees the clock some 300 ps before the registers that drive its
 enable. Setup repair ran 108 minutes and left -68.1 ps, hold repair started
 from -186.9 ps at 7,080 endpoints (the ``tf_rsp`` landing register), and the
-second setup repair started from -106.5 ps.
+second setup repair started from -106.5 ps at 599 endpoints. That repair had
+run for more than 70 minutes without a result when this record was written,
+so the stage has no database or summary yet, and the top has no routing.
+Repair of more than three hours in one stage is not workable, so the
+enables need a later clock rather than more repair.
 
 An experiment on the same placement, outside the flow, copied every clock
 gate so that each copy drives the flops of one 40 um patch and stands at
 their centre. It added 206 copies, lowered the register trees' mean to
 507.8 ps, and setup before repair read -242.2 ps at 1,396 endpoints
 (against -329.9 ps at 1,541). It was stopped before its repair ended.
+
+The flow now makes these copies (``top_clock_tree.tcl``), and both levels
+must be placed again anyway, since the RTL has changed since this pass.
