@@ -28,9 +28,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 run_stage = $(OPENROAD) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place \
-        partition-cts partition-global-route partition-route partition-final \
+        partition-cts partition-global-route partition-route partition-eco partition-final \
         partition-abstract partition-abstract-early partition-abstract-placed top-synth top-floorplan top-place \
-        top-cts top-global-route top-route top-final flow-ci
+        top-cts top-global-route top-route top-eco top-final flow-ci
 
 # ------------------------------------------------------------------------------
 # Partition
@@ -55,7 +55,8 @@ partition_place_key     := $(call content_key,flow/scripts/detail_place.tcl flow
 partition_cts_key       := $(call content_key,flow/scripts/clock_tree.tcl flow/scripts/summary.tcl,$(partition_place_key))
 partition_groute_key    := $(call content_key,flow/scripts/global_route.tcl,$(partition_cts_key))
 partition_route_key     := $(call content_key,flow/scripts/detail_route.tcl,$(partition_groute_key))
-partition_final_key     := $(call content_key,flow/scripts/final.tcl flow/scripts/stream.tcl flow/scripts/route_image.tcl,$(partition_route_key))
+partition_eco_key       := $(call content_key,flow/scripts/eco.tcl,$(partition_route_key))
+partition_final_key     := $(call content_key,flow/scripts/final.tcl flow/scripts/stream.tcl flow/scripts/route_image.tcl,$(partition_eco_key))
 partition_abstract_key  := $(call content_key,flow/scripts/abstract.tcl,$(partition_final_key))
 
 $(PARTITION)/stamps/synth.$(partition_synth_key):
@@ -110,11 +111,21 @@ $(PARTITION)/stamps/route.$(partition_route_key): $(PARTITION)/stamps/global_rou
 	  $(call run_stage,flow/scripts/detail_route.tcl,$(PARTITION)/logs/detail_route.log)
 	touch $@
 
+# Timing repair on the routed database and its extracted parasitics, with
+# only the changed nets routed again.
+$(PARTITION)/stamps/eco.$(partition_eco_key): $(PARTITION)/stamps/route.$(partition_route_key)
+	rm -f $(PARTITION)/stamps/eco.*
+	$(PARTITION_STAGE) INPUT=$(PARTITION)/5_route.odb OUTPUT=$(PARTITION)/5_eco.odb \
+	  REPORTS=$(PARTITION)/reports/eco \
+	  $(call run_stage,flow/scripts/eco.tcl,$(PARTITION)/logs/eco.log)
+	cat $(PARTITION)/reports/eco/summary.txt
+	touch $@
+
 # The final stage writes the hand-off views next to 6_final.odb: the DEF and
 # GDS, the netlist, and one SPEF a corner.
-$(PARTITION)/stamps/final.$(partition_final_key): $(PARTITION)/stamps/route.$(partition_route_key)
+$(PARTITION)/stamps/final.$(partition_final_key): $(PARTITION)/stamps/eco.$(partition_eco_key)
 	rm -f $(PARTITION)/stamps/final.* $(PARTITION)/6_final.*
-	$(PARTITION_STAGE) INPUT=$(PARTITION)/5_route.odb OUTPUT=$(PARTITION) \
+	$(PARTITION_STAGE) INPUT=$(PARTITION)/5_eco.odb OUTPUT=$(PARTITION) \
 	  REPORTS=$(PARTITION)/reports/final \
 	  $(call run_stage,flow/scripts/final.tcl,$(PARTITION)/logs/final.log)
 	ORFS_VARS=$(PARTITION_VARS) INPUT=$(PARTITION)/6_final.def OUTPUT=$(PARTITION)/6_final.gds \
@@ -169,6 +180,7 @@ partition-place:        $(PARTITION)/stamps/place.$(partition_place_key)
 partition-cts:          $(PARTITION)/stamps/cts.$(partition_cts_key)
 partition-global-route: $(PARTITION)/stamps/global_route.$(partition_groute_key)
 partition-route:        $(PARTITION)/stamps/route.$(partition_route_key)
+partition-eco:          $(PARTITION)/stamps/eco.$(partition_eco_key)
 partition-final:        $(PARTITION)/stamps/final.$(partition_final_key)
 partition-abstract:     $(PARTITION)/stamps/abstract.$(partition_abstract_key)
 
@@ -179,6 +191,7 @@ $(PARTITION)/3_place.odb:          $(PARTITION)/stamps/place.$(partition_place_k
 $(PARTITION)/4_cts.odb:            $(PARTITION)/stamps/cts.$(partition_cts_key) ;
 $(PARTITION)/5_1_global_route.odb: $(PARTITION)/stamps/global_route.$(partition_groute_key) ;
 $(PARTITION)/5_route.odb:          $(PARTITION)/stamps/route.$(partition_route_key) ;
+$(PARTITION)/5_eco.odb:            $(PARTITION)/stamps/eco.$(partition_eco_key) ;
 $(PARTITION)/6_final.odb:          $(PARTITION)/stamps/final.$(partition_final_key) ;
 $(PARTITION)/6_final.gds:          $(PARTITION)/stamps/final.$(partition_final_key) ;
 
@@ -202,7 +215,7 @@ TOP_EARLY  := BLOCK_VIEWS=$(PARTITION)/abstract_early
 TOP_PLACED := BLOCK_VIEWS=$(PARTITION)/abstract_placed
 
 $(TOP)/stamps/%: FLOW_THREADS = $(TOP_THREADS)
-$(TOP)/stamps/cts.% $(TOP)/stamps/global_route.% $(TOP)/stamps/route.% $(TOP)/stamps/final.%: FLOW_THREADS = $(TOP_LATE_THREADS)
+$(TOP)/stamps/cts.% $(TOP)/stamps/global_route.% $(TOP)/stamps/route.% $(TOP)/stamps/eco.% $(TOP)/stamps/final.%: FLOW_THREADS = $(TOP_LATE_THREADS)
 
 top_synth_key     := $(call content_key,$(TOP_RTL) flow/nutria_mee/config.mk flow/scripts/synth_clock_gates.tcl $(TOP_SDC),$(DONT_USE))
 top_floorplan_key := $(call content_key,flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/read_libraries.tcl,$(top_synth_key) $(partition_global_key))
@@ -248,7 +261,8 @@ $(TOP)/stamps/place.$(top_place_key): $(TOP)/stamps/global_place.$(top_global_ke
 top_cts_key    := $(call content_key,flow/scripts/top_clock_tree.tcl flow/scripts/summary.tcl,$(top_place_key) $(partition_abstract_key))
 top_groute_key := $(call content_key,flow/scripts/global_route.tcl,$(top_cts_key))
 top_route_key  := $(call content_key,flow/scripts/detail_route.tcl,$(top_groute_key))
-top_final_key  := $(call content_key,flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_route_key) $(partition_final_key))
+top_eco_key    := $(call content_key,flow/scripts/eco.tcl,$(top_route_key))
+top_final_key  := $(call content_key,flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_eco_key) $(partition_final_key))
 
 $(TOP)/stamps/cts.$(top_cts_key): $(TOP)/stamps/place.$(top_place_key) \
                                   $(PARTITION)/stamps/abstract.$(partition_abstract_key)
@@ -270,11 +284,18 @@ $(TOP)/stamps/route.$(top_route_key): $(TOP)/stamps/global_route.$(top_groute_ke
 	  $(call run_stage,flow/scripts/detail_route.tcl,$(TOP)/logs/detail_route.log)
 	touch $@
 
+$(TOP)/stamps/eco.$(top_eco_key): $(TOP)/stamps/route.$(top_route_key)
+	rm -f $(TOP)/stamps/eco.*
+	$(TOP_STAGE) INPUT=$(TOP)/5_route.odb OUTPUT=$(TOP)/5_eco.odb REPORTS=$(TOP)/reports/eco \
+	  $(call run_stage,flow/scripts/eco.tcl,$(TOP)/logs/eco.log)
+	cat $(TOP)/reports/eco/summary.txt
+	touch $@
+
 # The partition's layout joins the top's GDS.
-$(TOP)/stamps/final.$(top_final_key): $(TOP)/stamps/route.$(top_route_key) \
+$(TOP)/stamps/final.$(top_final_key): $(TOP)/stamps/eco.$(top_eco_key) \
                                       $(PARTITION)/stamps/final.$(partition_final_key)
 	rm -f $(TOP)/stamps/final.* $(TOP)/6_final.*
-	$(TOP_STAGE) INPUT=$(TOP)/5_route.odb OUTPUT=$(TOP) REPORTS=$(TOP)/reports/final \
+	$(TOP_STAGE) INPUT=$(TOP)/5_eco.odb OUTPUT=$(TOP) REPORTS=$(TOP)/reports/final \
 	  $(call run_stage,flow/scripts/final.tcl,$(TOP)/logs/final.log)
 	ORFS_VARS=$(TOP_VARS) BLOCK_GDS=$(PARTITION)/6_final.gds INPUT=$(TOP)/6_final.def OUTPUT=$(TOP)/6_final.gds \
 	  $(call run_stage,flow/scripts/stream.tcl,$(TOP)/logs/stream.log)
@@ -289,6 +310,7 @@ top-place:        $(TOP)/stamps/place.$(top_place_key)
 top-cts:          $(TOP)/stamps/cts.$(top_cts_key)
 top-global-route: $(TOP)/stamps/global_route.$(top_groute_key)
 top-route:        $(TOP)/stamps/route.$(top_route_key)
+top-eco:          $(TOP)/stamps/eco.$(top_eco_key)
 top-final:        $(TOP)/stamps/final.$(top_final_key)
 
 $(TOP)/1_synth.v:   $(TOP)/stamps/synth.$(top_synth_key) ;

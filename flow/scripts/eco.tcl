@@ -1,0 +1,133 @@
+# ==============================================================================
+# eco.tcl  timing repair on the routed database, on extracted parasitics
+# ==============================================================================
+# The last setup and hold misses are repaired here, after detailed routing,
+# with the parasitics that the final stage extracts. Only the nets whose
+# pins were changed or moved lose their wires and are routed again; every
+# other wire stays. Where nothing misses, the database passes unchanged.
+
+source flow/scripts/read_libraries.tcl
+source flow/scripts/summary.tcl
+read_db $::env(INPUT)
+file delete -force $::env(REPORTS)
+file mkdir $::env(REPORTS)
+
+set block [ord::get_db_block]
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+
+# Targets above zero: sign-off's extraction read a few ps off this one.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+
+define_process_corner -ext_model_index 0 X
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+proc slack_figures {} {
+  return [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
+            [sta::worst_slack -min -corner slow]]
+}
+
+extract
+lassign [slack_figures] setup hold hold_slow
+puts [format "eco: before, setup %.1f ps, hold %.1f ps at fast and %.1f ps at slow" $setup $hold $hold_slow]
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded > $::env(REPORTS)/setup_slow_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 \
+  -format full_clock_expanded > $::env(REPORTS)/hold_fast_before.txt
+
+set changed_nets 0
+if {$setup < $setup_margin || $hold < $hold_margin || $hold_slow < $hold_margin} {
+  # --------------------------------------------------------------------------
+  # What each instance is and where it stands, and the pins of every net
+  # --------------------------------------------------------------------------
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [net_pins $net]
+  }
+
+  # --------------------------------------------------------------------------
+  # Repair
+  # --------------------------------------------------------------------------
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  check_placement -verbose -report_file_name $::env(REPORTS)/check_placement.txt
+
+  # --------------------------------------------------------------------------
+  # Nets whose pins changed or moved lose their wires
+  # --------------------------------------------------------------------------
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      lappend moved $inst
+    }
+  }
+  set touched [dict create]
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $pins [$net getName]] ||
+        [dict get $pins [$net getName]] ne [net_pins $net])} {
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set changed_nets [dict size $touched]
+  puts "eco: [llength $moved] instances new, resized or moved, $changed_nets nets routed again"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion.rpt
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route \
+    -output_drc $::env(REPORTS)/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+  extract
+  lassign [slack_figures] setup hold hold_slow
+  puts [format "eco: after, setup %.1f ps, hold %.1f ps at fast and %.1f ps at slow" $setup $hold $hold_slow]
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded > $::env(REPORTS)/setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 \
+  -format full_clock_expanded > $::env(REPORTS)/hold_fast.txt
+
+set markers 0
+if {[file exists $::env(REPORTS)/route_drc.rpt]} {
+  set markers [regexp -all {violation type} [exec cat $::env(REPORTS)/route_drc.rpt]]
+}
+write_summary $::env(REPORTS)/summary.txt [list eco_nets $changed_nets router_markers $markers]
+
+write_db $::env(OUTPUT)
