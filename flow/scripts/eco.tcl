@@ -23,9 +23,16 @@ source $::env(SET_RC_TCL)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 
+# The platform has one set of extraction rules. Its parasitics are written
+# once and read for each corner, since the extraction alone annotates none
+# of the timing corners.
 define_process_corner -ext_model_index 0 X
 proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(REPORTS)/eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(REPORTS)/eco.spef
+  }
 }
 
 proc slack_figures {} {
@@ -106,7 +113,9 @@ if {$setup < $setup_margin || $hold < $hold_margin || $hold_slow < $hold_margin}
   set changed_nets [dict size $touched]
   puts "eco: [llength $moved] instances new, resized or moved, $changed_nets nets routed again"
 
-  global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion.rpt
+  # The router's guides may overflow where new cells stand; detailed routing
+  # then finds the room or reports markers.
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/congestion.rpt
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route \
@@ -130,4 +139,5 @@ if {[file exists $::env(REPORTS)/route_drc.rpt]} {
 }
 write_summary $::env(REPORTS)/summary.txt [list eco_nets $changed_nets router_markers $markers]
 
+file delete $::env(REPORTS)/eco.spef
 write_db $::env(OUTPUT)
