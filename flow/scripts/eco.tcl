@@ -2,9 +2,8 @@
 # eco.tcl  timing repair on the routed database, on extracted parasitics
 # ==============================================================================
 # The last setup and hold misses are repaired here, after detailed routing,
-# with the parasitics that the final stage extracts. Only the nets whose
-# pins were changed or moved lose their wires and are routed again; every
-# other wire stays. Where nothing misses, the database passes unchanged.
+# with the parasitics that the final stage extracts, and the level is then
+# routed again. Where nothing misses, the database passes unchanged.
 
 source flow/scripts/read_libraries.tcl
 source flow/scripts/summary.tcl
@@ -51,27 +50,17 @@ report_checks -path_delay min -scenes fast -group_path_count 20 \
 set changed_nets 0
 if {$setup < $setup_margin || $hold < $hold_margin || $hold_slow < $hold_margin} {
   # --------------------------------------------------------------------------
-  # What each instance is and where it stands, and the pins of every net
+  # What each instance is and where it stands
   # --------------------------------------------------------------------------
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  proc net_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-  }
-  set pins [dict create]
-  foreach net [$block getNets] {
-    dict set pins [$net getName] [net_pins $net]
   }
 
   # --------------------------------------------------------------------------
   # Repair
   # --------------------------------------------------------------------------
   source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
@@ -80,42 +69,31 @@ if {$setup < $setup_margin || $hold < $hold_margin || $hold_slow < $hold_margin}
   check_placement -verbose -report_file_name $::env(REPORTS)/check_placement.txt
 
   # --------------------------------------------------------------------------
-  # Nets whose pins changed or moved lose their wires
+  # Routing again
   # --------------------------------------------------------------------------
-  set moved {}
+  # The router kept the old wires of the nets that were not touched only as
+  # a start: with them in place it counted 641,713 violations in its first
+  # pass over the partition after 46 nets had changed. Every signal wire is
+  # therefore removed, the design is routed globally again and then in
+  # detail, as in the routing stages. Clock nets are routed again as well.
+  set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] ||
         [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-      lappend moved $inst
-    }
-  }
-  set touched [dict create]
-  foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+      incr moved
     }
   }
   foreach net [$block getNets] {
-    if {![$net isSpecial] && (![dict exists $pins [$net getName]] ||
-        [dict get $pins [$net getName]] ne [net_pins $net])} {
-      dict set touched [$net getName] $net
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr changed_nets
     }
   }
-  set changed_nets [dict size $touched]
-  puts "eco: [llength $moved] instances new, resized or moved, $changed_nets nets routed again"
+  puts "eco: $moved instances new, resized or moved, $changed_nets nets routed again"
 
-  # The router's guides may overflow where new cells stand; detailed routing
-  # then finds the room or reports markers.
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/congestion.rpt
+  pin_access
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route \
