@@ -60,7 +60,12 @@ if {$setup < $setup_margin || $hold < $hold_margin || $hold_slow < $hold_margin}
   # --------------------------------------------------------------------------
   # Repair
   # --------------------------------------------------------------------------
+  # Repair estimates a rebuffered net from global routes, and stopped on
+  # signal 11 without them, so the level is routed globally first. Timing
+  # still reads the extracted parasitics.
   source $::env(FASTROUTE_TCL)
+  pin_access
+  global_route -congestion_iterations 30 -allow_congestion
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
@@ -92,7 +97,6 @@ if {$setup < $setup_margin || $hold < $hold_margin || $hold_slow < $hold_margin}
   }
   puts "eco: $moved instances new, resized or moved, $changed_nets nets routed again"
 
-  pin_access
   global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
