@@ -47,8 +47,23 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew ca
 report_checks -path_delay min -scenes fast -group_path_count 20 \
   -format full_clock_expanded > $::env(REPORTS)/hold_fast_before.txt
 
+# An ECO mends the last few misses. Where more endpoints miss than
+# ECO_MAX_ENDPOINTS, or setup misses by more than ECO_MAX_SETUP_MISS ps, the
+# cause lies in an earlier stage: the database passes unchanged, and the
+# summary says why.
+set max_endpoints [expr {[info exists ::env(ECO_MAX_ENDPOINTS)] ? $::env(ECO_MAX_ENDPOINTS) : 300}]
+set max_setup_miss [expr {[info exists ::env(ECO_MAX_SETUP_MISS)] ? $::env(ECO_MAX_SETUP_MISS) : 60}]
+set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
+set eco_state repaired
+if {$setup >= $setup_margin && $hold >= $hold_margin && $hold_slow >= $hold_margin} {
+  set eco_state clean
+} elseif {$failing > $max_endpoints || $setup < -$max_setup_miss} {
+  set eco_state "skipped, $failing endpoints miss"
+  puts "eco: $failing endpoints miss, setup [format %.1f $setup] ps; left unchanged"
+}
+
 set changed_nets 0
-if {$setup < $setup_margin || $hold < $hold_margin || $hold_slow < $hold_margin} {
+if {$eco_state eq "repaired"} {
   # --------------------------------------------------------------------------
   # What each instance is and where it stands
   # --------------------------------------------------------------------------
@@ -119,7 +134,7 @@ set markers 0
 if {[file exists $::env(REPORTS)/route_drc.rpt]} {
   set markers [regexp -all {violation type} [exec cat $::env(REPORTS)/route_drc.rpt]]
 }
-write_summary $::env(REPORTS)/summary.txt [list eco_nets $changed_nets router_markers $markers]
+write_summary $::env(REPORTS)/summary.txt [list eco_state $eco_state eco_nets $changed_nets router_markers $markers]
 
 file delete $::env(REPORTS)/eco.spef
 write_db $::env(OUTPUT)
