@@ -259,7 +259,7 @@ $(TOP)/stamps/place.$(top_place_key): $(TOP)/stamps/global_place.$(top_global_ke
 # The top's tree runs against the views of the routed partition, whose
 # insertion delay its abstract stage writes beside them.
 top_cts_key    := $(call content_key,flow/scripts/top_clock_tree.tcl flow/scripts/summary.tcl,$(top_place_key) $(partition_abstract_key))
-top_groute_key := $(call content_key,flow/scripts/global_route.tcl,$(top_cts_key))
+top_groute_key := $(call content_key,flow/scripts/top_global_route.tcl flow/scripts/global_route.tcl,$(top_cts_key))
 top_route_key  := $(call content_key,flow/scripts/detail_route.tcl,$(top_groute_key))
 top_eco_key    := $(call content_key,flow/scripts/eco.tcl,$(top_route_key))
 top_final_key  := $(call content_key,flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_eco_key) $(partition_final_key))
@@ -275,7 +275,7 @@ $(TOP)/stamps/cts.$(top_cts_key): $(TOP)/stamps/place.$(top_place_key) \
 $(TOP)/stamps/global_route.$(top_groute_key): $(TOP)/stamps/cts.$(top_cts_key)
 	rm -f $(TOP)/stamps/global_route.*
 	$(TOP_STAGE) INPUT=$(TOP)/4_cts.odb OUTPUT=$(TOP)/5_1_global_route.odb REPORTS=$(TOP)/reports/global_route \
-	  $(call run_stage,flow/scripts/global_route.tcl,$(TOP)/logs/global_route.log)
+	  $(call run_stage,flow/scripts/top_global_route.tcl,$(TOP)/logs/global_route.log)
 	touch $@
 
 $(TOP)/stamps/route.$(top_route_key): $(TOP)/stamps/global_route.$(top_groute_key)

@@ -29,61 +29,100 @@ if {![string is double -strict $partition_insertion]} {
 }
 
 # ------------------------------------------------------------------------------
-# Clock gate copies
+# Clock gates at the leaves
 # ------------------------------------------------------------------------------
 # Synthesis gives each enable one clock gate, some with 512 flops across the
-# die. Such a gate sits above a deep subtree and sees the clock 300 ps before
-# the registers that drive its enable. Each gate is copied so that every copy
-# drives the flops of one 40 um patch, and stands at their centre.
-set patch [ord::microns_to_dbu 40.0]
-set gate_copies 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
+# spine. Such a gate sits above a deep subtree of its own, sees the clock
+# 250 to 430 ps before the registers that drive its enable, and the tree
+# builder balances its branch against the free ones only coarsely (274 ps of
+# spread in top-cts-2). Here every gate is copied until each copy drives at
+# most CLOCK_GATE_SINKS flops within CLOCK_GATE_SPAN um, and stands at their
+# centre. The copies are then leaves of the register tree like the flops, and
+# drive their flops without a tree of their own: the enable registers and
+# the gates see the clock at about the same time, and the gated flops follow
+# by one gate's delay.
+set max_sinks [expr {[info exists ::env(CLOCK_GATE_SINKS)] ? $::env(CLOCK_GATE_SINKS) : 24}]
+set max_span  [ord::microns_to_dbu [expr {[info exists ::env(CLOCK_GATE_SPAN)] ? $::env(CLOCK_GATE_SPAN) : 16.0}]]
+
+# Splits a list of sink pins, each given as {iterm x y}, at the median of the
+# longer side of their bounding box until every group is small enough.
+proc split_sinks {sinks max_sinks max_span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_sinks && $width <= $max_span && $height <= $max_span} {
+    return [list $sinks]
   }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+    [split_sinks [lrange $sorted $half end] $max_sinks $max_span]]
+}
+
+# The copy's drive follows its load: a flop's clock pin takes 0.46 fF.
+proc gate_master {sinks} {
+  set name [expr {[llength $sinks] > 12 ? "ICGx3_ASAP7_75t_L" : "ICGx2_ASAP7_75t_L"}]
+  return [[ord::get_db] findMaster $name]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_copies 0
+set gated_nets {}
+foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
-  set patches [dict create]
+  set sinks {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      dict lappend patches "[expr {$x / $patch}] [expr {$y / $patch}]" $iterm
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
     }
   }
   set copy 0
-  dict for {key sinks} $patches {
+  foreach group [split_sinks $sinks $max_sinks $max_span] {
     set sum_x 0
     set sum_y 0
-    foreach iterm $sinks {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
     }
-    set x [expr {$sum_x / [llength $sinks]}]
-    set y [expr {$sum_y / [llength $sinks]}]
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
     if {$copy == 0} {
-      $gate setLocation $x $y
+      $gate swapMaster [gate_master $group]
+      set net $gated_net
+      set clone $gate
     } else {
       set name "[$gate getName]_copy_$copy"
-      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      set clone [odb::dbInst_create $block [gate_master $group] $name]
       foreach pin {CLK ENA SE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
       set net [odb::dbNet_create $block ${name}_clock]
       $net setSigType CLOCK
       [$clone findITerm GCLK] connect $net
-      foreach iterm $sinks {
+      foreach sink $group {
+        set iterm [lindex $sink 0]
         $iterm disconnect
         $iterm connect $net
       }
-      $clone setLocation $x $y
-      $clone setPlacementStatus PLACED
       incr gate_copies
     }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    lappend gated_nets [$net getName]
     incr copy
   }
 }
 detailed_placement
-puts "clock gates: $gate_copies copies added"
+puts "clock gates: [llength $gates] gates, $gate_copies copies added, [llength $gated_nets] gated nets"
 
 # ------------------------------------------------------------------------------
 # Register trees
@@ -107,7 +146,29 @@ if {[llength $partition_pins] != 8} {
   error "found [llength $partition_pins] partition clock pins, not 8"
 }
 
+# Trees are built on the nets of the clock ports only. Every register's clock
+# pin must be on one of them or on a gate copy's net.
+set root_nets {}
+foreach clock_port {clk ring_clk} {
+  lappend root_nets [[[$block findBTerm $clock_port] getNet] getName]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {[lsearch -exact $root_nets $name] < 0 && [lsearch -exact $gated_nets $name] < 0} {
+    error "[$inst getName]/CLK is on $name, neither a clock port's net nor a gate's"
+  }
+}
+
 clock_tree_synthesis \
+  -clk_nets $root_nets \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
@@ -255,12 +316,20 @@ report_worst_slack -min -digits 1
 # The SDC was read again with the tree built, so port budgets count from the
 # registers' mean arrival. Electrical repair leaves a net under case analysis
 # alone, and one buffer drives every SE pin after placement, so scan_en is
-# free for electrical and hold repair. Setup at global route reads worse
-# than this estimate, so repair aims 20 ps above it, as in the partition.
+# free for electrical and hold repair.
+# Electrical repair runs without a slew margin. With 40% of margin it found
+# 2,089 nets over on the placement of top-place-8 and strung their loads on
+# chains of up to 11 buffers, undoing the trees that timing repair had built
+# at placement. The gate copies share their enable nets, which need it.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 40
+repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 20 -repair_tns 100
+# Setup repair is left out at the top. On that placement, after the tree,
+# 1,727 endpoints missed by up to 260.7 ps, and one repair iteration took
+# over 15 s, since each re-times the whole level; 100 iterations had not
+# ended after 26 minutes. The misses come from the structure (the block data
+# select drives over 500 multiplexers from one register, and the memory
+# request register's enable is nine gates deep) and go back to the RTL.
 # Ring paths carry 150 ps of hold uncertainty, so thousands of them need
 # delay. The hold-buffer cells (HB*), which the platform bars with the other
 # *xp* cells, give it in fewer cells, and the buffer allowance is raised.
@@ -268,7 +337,6 @@ unset_dont_use [get_lib_cells */HB*]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 detailed_placement
 check_placement -verbose -report_file_name $::env(REPORTS)/check_placement.txt
