@@ -8,6 +8,10 @@
 source flow/scripts/read_libraries.tcl
 source flow/scripts/summary.tcl
 read_db $::env(INPUT)
+
+# Extraction drops the router's patches from the database in memory, so the
+# database is written before it: unchanged here, and again after repair.
+file copy -force $::env(INPUT) $::env(OUTPUT)
 file delete -force $::env(REPORTS)
 file mkdir $::env(REPORTS)
 
@@ -18,8 +22,10 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 
-# Targets above zero: sign-off's extraction read a few ps off this one.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+# A level that misses repairs to targets above zero. Routing the partition
+# again after its repair to +5 ps left setup at -13.8 ps, so setup aims 20 ps
+# above.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 20}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 
 # The platform has one set of extraction rules. Its parasitics are written
@@ -55,7 +61,7 @@ set max_endpoints [expr {[info exists ::env(ECO_MAX_ENDPOINTS)] ? $::env(ECO_MAX
 set max_setup_miss [expr {[info exists ::env(ECO_MAX_SETUP_MISS)] ? $::env(ECO_MAX_SETUP_MISS) : 60}]
 set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
 set eco_state repaired
-if {$setup >= $setup_margin && $hold >= $hold_margin && $hold_slow >= $hold_margin} {
+if {$setup >= 0 && $hold >= 0 && $hold_slow >= 0} {
   set eco_state clean
 } elseif {$failing > $max_endpoints || $setup < -$max_setup_miss} {
   set eco_state "skipped, $failing endpoints miss"
@@ -119,6 +125,7 @@ if {$eco_state eq "repaired"} {
     -output_drc $::env(REPORTS)/route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+  write_db $::env(OUTPUT)
 
   extract
   lassign [slack_figures] setup hold hold_slow
@@ -137,4 +144,3 @@ if {[file exists $::env(REPORTS)/route_drc.rpt]} {
 write_summary $::env(REPORTS)/summary.txt [list eco_state $eco_state eco_nets $changed_nets router_markers $markers]
 
 file delete $::env(REPORTS)/eco.spef
-write_db $::env(OUTPUT)
