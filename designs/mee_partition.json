@@ -38,6 +38,7 @@
     "files": [
       "rtl/common/mee_async_fifo.sv",
       "rtl/common/mee_sync2.sv",
+      "rtl/top/mee_copy_load_reg.sv",
       "rtl/top/mee_copy_reg.sv",
       "rtl/top/mee_dispatch.sv",
       "rtl/top/mee_intake.sv",

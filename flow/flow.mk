@@ -65,7 +65,7 @@ $(PARTITION)/stamps/synth.$(partition_synth_key):
 	$(call orfs,mee_partition) synth vars > $(PARTITION)/logs/synth.log 2>&1 \
 	  || { tail -40 $(PARTITION)/logs/synth.log; exit 1; }
 	cp $(PARTITION)/orfs/results/asap7/mee_partition/base/1_2_yosys.v $(PARTITION)/1_synth.v
-	grep -A1 "cells$$" $(PARTITION)/orfs/reports/asap7/mee_partition/base/synth_stat.txt | head -1
+	grep -E "cells$$" $(PARTITION)/orfs/reports/asap7/mee_partition/base/synth_stat.txt | tail -1
 	touch $@
 
 $(PARTITION)/stamps/floorplan.$(partition_floorplan_key): $(PARTITION)/stamps/synth.$(partition_synth_key)
@@ -230,7 +230,7 @@ $(TOP)/stamps/synth.$(top_synth_key):
 	$(call orfs,nutria_mee) $(TOP)/orfs/results/asap7/nutria_mee/base/1_2_yosys.v vars > $(TOP)/logs/synth.log 2>&1 \
 	  || { tail -40 $(TOP)/logs/synth.log; exit 1; }
 	cp $(TOP)/orfs/results/asap7/nutria_mee/base/1_2_yosys.v $(TOP)/1_synth.v
-	grep -A1 "cells$$" $(TOP)/orfs/reports/asap7/nutria_mee/base/synth_stat.txt | head -1
+	grep -E "cells$$" $(TOP)/orfs/reports/asap7/nutria_mee/base/synth_stat.txt | tail -1
 	touch $@
 
 $(TOP)/stamps/floorplan.$(top_floorplan_key): $(TOP)/stamps/synth.$(top_synth_key) \

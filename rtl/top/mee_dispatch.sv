@@ -80,6 +80,7 @@ module mee_dispatch (
   // Block stage
   logic [1:0]       block_valid;
   logic             block_write;
+  logic [7:0]       data_select;
   logic             block_direct;
   logic [41:0]      block_line;
   logic [511:0]     capture;
@@ -309,10 +310,20 @@ module mee_dispatch (
     );
   end
 
-  // Block data comes from two registers through one multiplexer with a
-  // registered select
   assign blk_in_line    = block_line;
-  assign blk_in_data    = block_write ? intake_data : capture;
+
+  // Block data comes from two registers through one multiplexer per bit. Each
+  // 64-bit group takes its select from its own copy of block_write, since one
+  // register cannot drive 512 selects across four columns in time.
+  for (genvar k = 0; k < 8; k++) begin : g_data_select
+    mee_copy_reg u_select (
+      .clk (clk),
+      .d   (|key_valid),
+      .q   (data_select[k])
+    );
+
+    assign blk_in_data[64*k +: 64] = data_select[k] ? intake_data[64*k +: 64] : capture[64*k +: 64];
+  end
 
   assign intake_take    = |block_valid && block_write;
   assign intake_leaving = intake_take || |key_valid;
@@ -360,6 +371,8 @@ module mee_dispatch (
         else $error("open read count below zero");
       assert (reads_open <= 6'd48)
         else $error("more reads open than the table and the read queue hold");
+      assert (data_select === {8{block_write}})
+        else $error("block data select copy differs from block_write");
     end
   end
 

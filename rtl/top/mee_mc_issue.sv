@@ -17,9 +17,10 @@ module mee_mc_issue (
   input  logic [15:0]       entry_tag_error,
   input  logic [15:0]       entry_owner_match,
   input  logic [15:0][5:0]  entry_owner,
+  input  logic [15:0]       entry_stale,
 
   // Lookup result of this cycle
-  input  logic              result_current,
+  input  logic              result_lookup,
   input  logic [3:0]        result_entry,
   input  logic              result_hit,
   input  logic              result_error,
@@ -67,6 +68,7 @@ module mee_mc_issue (
   logic        resolved;
   logic        tag_error;
   logic        owner_match;
+  logic        stale;
   logic        early_hit;
   logic        early_match;
   logic        memory_free;
@@ -101,11 +103,16 @@ module mee_mc_issue (
   assign resolved    = |(select & entry_resolved);
   assign tag_error   = |(select & entry_tag_error);
   assign owner_match = |(select & entry_owner_match);
+  assign stale       = |(select & entry_stale);
 
   // A read hit arriving this cycle for the entry at the pointer issues at
   // once instead of waiting for the table, which keeps a tag hit at seven
-  // cycles from acceptance to the memory port.
-  assign early_hit   = result_current && result_entry == index && result_hit && !result_error && !is_write;
+  // cycles from acceptance to the memory port. Its stale bit is taken at the
+  // pointer, which equals the result's entry whenever the hit counts. The
+  // result's entry then meets only a compare on its way to the clock gate of
+  // the memory request register.
+  assign early_hit   = result_lookup && !stale && result_entry == index && result_hit && !result_error &&
+                       !is_write;
   assign early_match = result_owner == key;
 
   // ---------------------------------------------------------------------------

@@ -43,7 +43,6 @@ module mee_request_table (
   input  logic              result_way,
   input  logic [5:0]        result_owner,
   input  logic              result_error,
-  output logic              result_current,
   output logic              miss_start,
 
   // Miss outcome
@@ -67,7 +66,8 @@ module mee_request_table (
   output logic [15:0][5:0]  entry_owner,
   output logic [15:0]       entry_owner_pending,
   output logic [15:0]       entry_update_pending,
-  output logic [15:0]       entry_inflight
+  output logic [15:0]       entry_inflight,
+  output logic [15:0]       entry_stale
 );
 
   logic [4:0]       lookup_pointer;
@@ -78,7 +78,6 @@ module mee_request_table (
   logic [15:0]      entry_depends;
   logic [15:0][3:0] entry_depend_index;
   logic [15:0]      entry_superseded;
-  logic [15:0]      entry_stale;
   logic [15:0]      entry_way;
   logic [15:0]      entry_update_final;
   logic [15:0]      entry_update_release;
@@ -102,6 +101,7 @@ module mee_request_table (
   logic             lookup_skip;
   logic             lookup_hold;
   logic             result_stale;
+  logic             result_current;
   logic             result_error_now;
   logic [15:0]      update_pick;
   logic [3:0]       update_entry;

@@ -39,19 +39,19 @@ module mee_tag_issue (
   input  logic             bypass_pin,
   output logic             bypass_taken,
 
-  // Partition tag ports
+  // Partition tag ports, the request fields once for each column
   output logic [7:0]       tag_req_valid,
   input  logic [7:0]       tag_req_ready,
-  output logic [2:0]       tag_req_op,
-  output logic [4:0]       tag_req_id,
-  output logic [7:0]       tag_req_set,
-  output logic [28:0]      tag_req_tag,
-  output logic             tag_req_way,
-  output logic [1:0]       tag_req_field,
-  output logic [5:0]       tag_req_owner,
-  output logic [23:0]      tag_req_owners,
-  output logic             tag_req_dirty,
-  output logic             tag_req_pin,
+  output logic [3:0][2:0]  tag_req_op,
+  output logic [3:0][4:0]  tag_req_id,
+  output logic [3:0][7:0]  tag_req_set,
+  output logic [3:0][28:0] tag_req_tag,
+  output logic [3:0]       tag_req_way,
+  output logic [3:0][1:0]  tag_req_field,
+  output logic [3:0][5:0]  tag_req_owner,
+  output logic [3:0][23:0] tag_req_owners,
+  output logic [3:0]       tag_req_dirty,
+  output logic [3:0]       tag_req_pin,
 
   input  logic [7:0]       tag_rsp_valid,
   input  logic [7:0][4:0]  tag_rsp_id,
@@ -100,6 +100,12 @@ module mee_tag_issue (
   logic        next_way;
   logic [5:0]  next_owner;
   logic        next_pin;
+
+  // Request fields sent to every bank
+  localparam int REQUEST_BITS = 80;
+
+  logic [REQUEST_BITS-1:0]       next_request;
+  logic [3:0][REQUEST_BITS-1:0]  request;
 
   // ---------------------------------------------------------------------------
   //  Selection
@@ -170,19 +176,23 @@ module mee_tag_issue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_load) begin
-      tag_req_op     <= next_op;
-      tag_req_id     <= next_id;
-      tag_req_set    <= next_line[12:5];
-      tag_req_tag    <= next_line[41:13];
-      tag_req_way    <= next_way;
-      tag_req_field  <= next_line[1:0];
-      tag_req_owner  <= next_owner;
-      tag_req_owners <= fill_owners;
-      tag_req_dirty  <= fill_dirty;
-      tag_req_pin    <= next_pin;
-    end
+  // The fields go to every bank. Column c has its own copy for partitions c
+  // and c+4, since one register cannot reach the banks of all four columns
+  // in time.
+  assign next_request = {next_op, next_id, next_line[12:5], next_line[41:13], next_way,
+                         next_line[1:0], next_owner, fill_owners, fill_dirty, next_pin};
+
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    mee_copy_load_reg #(.WIDTH(REQUEST_BITS)) u_request (
+      .clk  (clk),
+      .load (issue_load),
+      .d    (next_request),
+      .q    (request[c])
+    );
+
+    assign {tag_req_op[c], tag_req_id[c], tag_req_set[c], tag_req_tag[c], tag_req_way[c],
+            tag_req_field[c], tag_req_owner[c], tag_req_owners[c], tag_req_dirty[c],
+            tag_req_pin[c]} = request[c];
   end
 
   // ---------------------------------------------------------------------------
@@ -280,6 +290,8 @@ module mee_tag_issue (
     if (rst_n && checked) begin
       assert ($countones(tag_rsp_valid) <= 1)
         else $error("two tag banks answered in one cycle");
+      assert (request[1] === request[0] && request[2] === request[0] && request[3] === request[0])
+        else $error("tag request copies differ");
     end
   end
 

@@ -60,6 +60,7 @@ module nutria_mee (
 );
 
   localparam int PARTITIONS = 8;
+  localparam int COLUMNS    = PARTITIONS / 2;
 
   // Resets
   logic                         core_rst_n;
@@ -122,6 +123,7 @@ module nutria_mee (
   logic [15:0]                  entry_owner_pending;
   logic [15:0]                  entry_update_pending;
   logic [15:0]                  entry_inflight;
+  logic [15:0]                  entry_stale;
   logic                         table_pop;
   logic [5:0]                   queued;
 
@@ -162,7 +164,6 @@ module nutria_mee (
   logic                         result_writeback;
   logic [28:0]                  result_writeback_tag;
   logic [63:0]                  result_word;
-  logic                         result_current;
 
   // Misses and write-backs
   logic                         miss_start;
@@ -222,19 +223,19 @@ module nutria_mee (
   logic [PARTITIONS-1:0]        blk_out_valid;
   logic [PARTITIONS-1:0][127:0] blk_out_data;
 
-  // Partition tag ports
+  // Partition tag ports, request fields once for each column
   logic [PARTITIONS-1:0]        tag_req_valid;
   logic [PARTITIONS-1:0]        tag_req_ready;
-  logic [2:0]                   tag_req_op;
-  logic [4:0]                   tag_req_id;
-  logic [7:0]                   tag_req_set;
-  logic [28:0]                  tag_req_tag;
-  logic                         tag_req_way;
-  logic [1:0]                   tag_req_field;
-  logic [5:0]                   tag_req_owner;
-  logic [23:0]                  tag_req_owners;
-  logic                         tag_req_dirty;
-  logic                         tag_req_pin;
+  logic [COLUMNS-1:0][2:0]      tag_req_op;
+  logic [COLUMNS-1:0][4:0]      tag_req_id;
+  logic [COLUMNS-1:0][7:0]      tag_req_set;
+  logic [COLUMNS-1:0][28:0]     tag_req_tag;
+  logic [COLUMNS-1:0]           tag_req_way;
+  logic [COLUMNS-1:0][1:0]      tag_req_field;
+  logic [COLUMNS-1:0][5:0]      tag_req_owner;
+  logic [COLUMNS-1:0][23:0]     tag_req_owners;
+  logic [COLUMNS-1:0]           tag_req_dirty;
+  logic [COLUMNS-1:0]           tag_req_pin;
   logic [PARTITIONS-1:0]        tag_rsp_valid;
   logic [PARTITIONS-1:0][4:0]   tag_rsp_id;
   logic [PARTITIONS-1:0]        tag_rsp_hit;
@@ -385,7 +386,6 @@ module nutria_mee (
     .result_way           (result_way),
     .result_owner         (result_owner),
     .result_error         (result_error),
-    .result_current       (result_current),
     .miss_start           (miss_start),
     .miss_active          (miss_active),
     .miss_error           (miss_error),
@@ -403,7 +403,8 @@ module nutria_mee (
     .entry_owner          (entry_owner),
     .entry_owner_pending  (entry_owner_pending),
     .entry_update_pending (entry_update_pending),
-    .entry_inflight       (entry_inflight)
+    .entry_inflight       (entry_inflight),
+    .entry_stale          (entry_stale)
   );
 
   // ---------------------------------------------------------------------------
@@ -631,7 +632,8 @@ module nutria_mee (
     .entry_tag_error     (entry_tag_error),
     .entry_owner_match   (entry_owner_match),
     .entry_owner         (entry_owner),
-    .result_current      (result_current),
+    .entry_stale         (entry_stale),
+    .result_lookup       (result_lookup),
     .result_entry        (result_entry),
     .result_hit          (result_hit),
     .result_error        (result_error),
@@ -717,16 +719,16 @@ module nutria_mee (
     .blk_out_data      (blk_out_data[0]),
     .tag_req_valid     (tag_req_valid[0]),
     .tag_req_ready     (tag_req_ready[0]),
-    .tag_req_op        (tag_req_op),
-    .tag_req_id        (tag_req_id),
-    .tag_req_set       (tag_req_set),
-    .tag_req_tag       (tag_req_tag),
-    .tag_req_way       (tag_req_way),
-    .tag_req_field     (tag_req_field),
-    .tag_req_owner     (tag_req_owner),
-    .tag_req_owners    (tag_req_owners),
-    .tag_req_dirty     (tag_req_dirty),
-    .tag_req_pin       (tag_req_pin),
+    .tag_req_op        (tag_req_op[0]),
+    .tag_req_id        (tag_req_id[0]),
+    .tag_req_set       (tag_req_set[0]),
+    .tag_req_tag       (tag_req_tag[0]),
+    .tag_req_way       (tag_req_way[0]),
+    .tag_req_field     (tag_req_field[0]),
+    .tag_req_owner     (tag_req_owner[0]),
+    .tag_req_owners    (tag_req_owners[0]),
+    .tag_req_dirty     (tag_req_dirty[0]),
+    .tag_req_pin       (tag_req_pin[0]),
     .tag_rsp_valid     (tag_rsp_valid[0]),
     .tag_rsp_id        (tag_rsp_id[0]),
     .tag_rsp_hit       (tag_rsp_hit[0]),
@@ -771,16 +773,16 @@ module nutria_mee (
     .blk_out_data      (blk_out_data[1]),
     .tag_req_valid     (tag_req_valid[1]),
     .tag_req_ready     (tag_req_ready[1]),
-    .tag_req_op        (tag_req_op),
-    .tag_req_id        (tag_req_id),
-    .tag_req_set       (tag_req_set),
-    .tag_req_tag       (tag_req_tag),
-    .tag_req_way       (tag_req_way),
-    .tag_req_field     (tag_req_field),
-    .tag_req_owner     (tag_req_owner),
-    .tag_req_owners    (tag_req_owners),
-    .tag_req_dirty     (tag_req_dirty),
-    .tag_req_pin       (tag_req_pin),
+    .tag_req_op        (tag_req_op[1]),
+    .tag_req_id        (tag_req_id[1]),
+    .tag_req_set       (tag_req_set[1]),
+    .tag_req_tag       (tag_req_tag[1]),
+    .tag_req_way       (tag_req_way[1]),
+    .tag_req_field     (tag_req_field[1]),
+    .tag_req_owner     (tag_req_owner[1]),
+    .tag_req_owners    (tag_req_owners[1]),
+    .tag_req_dirty     (tag_req_dirty[1]),
+    .tag_req_pin       (tag_req_pin[1]),
     .tag_rsp_valid     (tag_rsp_valid[1]),
     .tag_rsp_id        (tag_rsp_id[1]),
     .tag_rsp_hit       (tag_rsp_hit[1]),
@@ -825,16 +827,16 @@ module nutria_mee (
     .blk_out_data      (blk_out_data[2]),
     .tag_req_valid     (tag_req_valid[2]),
     .tag_req_ready     (tag_req_ready[2]),
-    .tag_req_op        (tag_req_op),
-    .tag_req_id        (tag_req_id),
-    .tag_req_set       (tag_req_set),
-    .tag_req_tag       (tag_req_tag),
-    .tag_req_way       (tag_req_way),
-    .tag_req_field     (tag_req_field),
-    .tag_req_owner     (tag_req_owner),
-    .tag_req_owners    (tag_req_owners),
-    .tag_req_dirty     (tag_req_dirty),
-    .tag_req_pin       (tag_req_pin),
+    .tag_req_op        (tag_req_op[2]),
+    .tag_req_id        (tag_req_id[2]),
+    .tag_req_set       (tag_req_set[2]),
+    .tag_req_tag       (tag_req_tag[2]),
+    .tag_req_way       (tag_req_way[2]),
+    .tag_req_field     (tag_req_field[2]),
+    .tag_req_owner     (tag_req_owner[2]),
+    .tag_req_owners    (tag_req_owners[2]),
+    .tag_req_dirty     (tag_req_dirty[2]),
+    .tag_req_pin       (tag_req_pin[2]),
     .tag_rsp_valid     (tag_rsp_valid[2]),
     .tag_rsp_id        (tag_rsp_id[2]),
     .tag_rsp_hit       (tag_rsp_hit[2]),
@@ -879,16 +881,16 @@ module nutria_mee (
     .blk_out_data      (blk_out_data[3]),
     .tag_req_valid     (tag_req_valid[3]),
     .tag_req_ready     (tag_req_ready[3]),
-    .tag_req_op        (tag_req_op),
-    .tag_req_id        (tag_req_id),
-    .tag_req_set       (tag_req_set),
-    .tag_req_tag       (tag_req_tag),
-    .tag_req_way       (tag_req_way),
-    .tag_req_field     (tag_req_field),
-    .tag_req_owner     (tag_req_owner),
-    .tag_req_owners    (tag_req_owners),
-    .tag_req_dirty     (tag_req_dirty),
-    .tag_req_pin       (tag_req_pin),
+    .tag_req_op        (tag_req_op[3]),
+    .tag_req_id        (tag_req_id[3]),
+    .tag_req_set       (tag_req_set[3]),
+    .tag_req_tag       (tag_req_tag[3]),
+    .tag_req_way       (tag_req_way[3]),
+    .tag_req_field     (tag_req_field[3]),
+    .tag_req_owner     (tag_req_owner[3]),
+    .tag_req_owners    (tag_req_owners[3]),
+    .tag_req_dirty     (tag_req_dirty[3]),
+    .tag_req_pin       (tag_req_pin[3]),
     .tag_rsp_valid     (tag_rsp_valid[3]),
     .tag_rsp_id        (tag_rsp_id[3]),
     .tag_rsp_hit       (tag_rsp_hit[3]),
@@ -933,16 +935,16 @@ module nutria_mee (
     .blk_out_data      (blk_out_data[4]),
     .tag_req_valid     (tag_req_valid[4]),
     .tag_req_ready     (tag_req_ready[4]),
-    .tag_req_op        (tag_req_op),
-    .tag_req_id        (tag_req_id),
-    .tag_req_set       (tag_req_set),
-    .tag_req_tag       (tag_req_tag),
-    .tag_req_way       (tag_req_way),
-    .tag_req_field     (tag_req_field),
-    .tag_req_owner     (tag_req_owner),
-    .tag_req_owners    (tag_req_owners),
-    .tag_req_dirty     (tag_req_dirty),
-    .tag_req_pin       (tag_req_pin),
+    .tag_req_op        (tag_req_op[0]),
+    .tag_req_id        (tag_req_id[0]),
+    .tag_req_set       (tag_req_set[0]),
+    .tag_req_tag       (tag_req_tag[0]),
+    .tag_req_way       (tag_req_way[0]),
+    .tag_req_field     (tag_req_field[0]),
+    .tag_req_owner     (tag_req_owner[0]),
+    .tag_req_owners    (tag_req_owners[0]),
+    .tag_req_dirty     (tag_req_dirty[0]),
+    .tag_req_pin       (tag_req_pin[0]),
     .tag_rsp_valid     (tag_rsp_valid[4]),
     .tag_rsp_id        (tag_rsp_id[4]),
     .tag_rsp_hit       (tag_rsp_hit[4]),
@@ -987,16 +989,16 @@ module nutria_mee (
     .blk_out_data      (blk_out_data[5]),
     .tag_req_valid     (tag_req_valid[5]),
     .tag_req_ready     (tag_req_ready[5]),
-    .tag_req_op        (tag_req_op),
-    .tag_req_id        (tag_req_id),
-    .tag_req_set       (tag_req_set),
-    .tag_req_tag       (tag_req_tag),
-    .tag_req_way       (tag_req_way),
-    .tag_req_field     (tag_req_field),
-    .tag_req_owner     (tag_req_owner),
-    .tag_req_owners    (tag_req_owners),
-    .tag_req_dirty     (tag_req_dirty),
-    .tag_req_pin       (tag_req_pin),
+    .tag_req_op        (tag_req_op[1]),
+    .tag_req_id        (tag_req_id[1]),
+    .tag_req_set       (tag_req_set[1]),
+    .tag_req_tag       (tag_req_tag[1]),
+    .tag_req_way       (tag_req_way[1]),
+    .tag_req_field     (tag_req_field[1]),
+    .tag_req_owner     (tag_req_owner[1]),
+    .tag_req_owners    (tag_req_owners[1]),
+    .tag_req_dirty     (tag_req_dirty[1]),
+    .tag_req_pin       (tag_req_pin[1]),
     .tag_rsp_valid     (tag_rsp_valid[5]),
     .tag_rsp_id        (tag_rsp_id[5]),
     .tag_rsp_hit       (tag_rsp_hit[5]),
@@ -1041,16 +1043,16 @@ module nutria_mee (
     .blk_out_data      (blk_out_data[6]),
     .tag_req_valid     (tag_req_valid[6]),
     .tag_req_ready     (tag_req_ready[6]),
-    .tag_req_op        (tag_req_op),
-    .tag_req_id        (tag_req_id),
-    .tag_req_set       (tag_req_set),
-    .tag_req_tag       (tag_req_tag),
-    .tag_req_way       (tag_req_way),
-    .tag_req_field     (tag_req_field),
-    .tag_req_owner     (tag_req_owner),
-    .tag_req_owners    (tag_req_owners),
-    .tag_req_dirty     (tag_req_dirty),
-    .tag_req_pin       (tag_req_pin),
+    .tag_req_op        (tag_req_op[2]),
+    .tag_req_id        (tag_req_id[2]),
+    .tag_req_set       (tag_req_set[2]),
+    .tag_req_tag       (tag_req_tag[2]),
+    .tag_req_way       (tag_req_way[2]),
+    .tag_req_field     (tag_req_field[2]),
+    .tag_req_owner     (tag_req_owner[2]),
+    .tag_req_owners    (tag_req_owners[2]),
+    .tag_req_dirty     (tag_req_dirty[2]),
+    .tag_req_pin       (tag_req_pin[2]),
     .tag_rsp_valid     (tag_rsp_valid[6]),
     .tag_rsp_id        (tag_rsp_id[6]),
     .tag_rsp_hit       (tag_rsp_hit[6]),
@@ -1095,16 +1097,16 @@ module nutria_mee (
     .blk_out_data      (blk_out_data[7]),
     .tag_req_valid     (tag_req_valid[7]),
     .tag_req_ready     (tag_req_ready[7]),
-    .tag_req_op        (tag_req_op),
-    .tag_req_id        (tag_req_id),
-    .tag_req_set       (tag_req_set),
-    .tag_req_tag       (tag_req_tag),
-    .tag_req_way       (tag_req_way),
-    .tag_req_field     (tag_req_field),
-    .tag_req_owner     (tag_req_owner),
-    .tag_req_owners    (tag_req_owners),
-    .tag_req_dirty     (tag_req_dirty),
-    .tag_req_pin       (tag_req_pin),
+    .tag_req_op        (tag_req_op[3]),
+    .tag_req_id        (tag_req_id[3]),
+    .tag_req_set       (tag_req_set[3]),
+    .tag_req_tag       (tag_req_tag[3]),
+    .tag_req_way       (tag_req_way[3]),
+    .tag_req_field     (tag_req_field[3]),
+    .tag_req_owner     (tag_req_owner[3]),
+    .tag_req_owners    (tag_req_owners[3]),
+    .tag_req_dirty     (tag_req_dirty[3]),
+    .tag_req_pin       (tag_req_pin[3]),
     .tag_rsp_valid     (tag_rsp_valid[7]),
     .tag_rsp_id        (tag_rsp_id[7]),
     .tag_rsp_hit       (tag_rsp_hit[7]),
