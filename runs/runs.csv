@@ -46,3 +46,15 @@ top-synth-3,nutria_mee,synthesis,,,,,,5230.0
 top-synth-4,nutria_mee,synthesis,,,,,,5281.9
 top-cts-2,nutria_mee,clock tree (before repair),-325.3,-106021.2,-158.4,,,
 top-cts-2,nutria_mee,clock tree (after setup repair),-68.1,-3094.8,-186.9,,,
+partition-place-10,mee_partition,detailed placement,-1.4,-1.4,-4.2,,,2705.4
+partition-cts-8,mee_partition,clock tree,-3.1,-12.2,5.4,,,2968.6
+partition-global-route-4,mee_partition,global route,0.5,0.0,14.3,0,,3026.1
+partition-route-3,mee_partition,detailed route,,,,,0,
+partition-eco-1,mee_partition,ECO,-13.8,-23.9,5.9,,0,3026.3
+partition-signoff-3,mee_partition,sign-off,-12.6,,5.9,,,3027.4
+partition-eco-2,mee_partition,ECO,18.9,0.0,5.7,,0,3026.7
+partition-signoff-4,mee_partition,sign-off,18.9,0.0,5.7,,0,3027.8
+top-synth-5,nutria_mee,synthesis,,,,,,5280.0
+top-place-9,nutria_mee,detailed placement,-0.0,-0.0,-140.8,,,6845.0
+top-cts-3,nutria_mee,clock tree,-228.0,-45583.0,3.8,,,8437.2
+top-synth-6,nutria_mee,synthesis,,,,,,5260.0

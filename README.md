@@ -11,22 +11,22 @@ round unit, one key RAM and one tag-cache bank each) and the top level
 the register ring. The specification is `doc/specification.rst`, the port and
 register reference `doc/interface.rst`.
 
-![Top level after detailed placement, cell density (top-place-8)](runs/nutria_mee_placed.png)
+![Top level after detailed placement, cell density (top-place-9)](runs/nutria_mee_placed.png)
 
 ## Status
 
-Revision A0 is not signed off. The partition has been placed, routed to GDS
-and judged whole by the sign-off command twice. Its second run left setup at
--3.1 ps on four endpoints and the gate-level runs from one random start open.
-The top is placed, and its first clock tree on the routed partition is in
-timing repair. The RTL has changed since that partition run: issued reads now
-leave the request table, so the full rate holds for a memory controller that
-answers within 150 cycles (design review, rows T1 and T9 to T11), and the tag
-bank's scrub register takes an invalidation ahead of a correction (row M5).
-Both levels must therefore be hardened again. Three traffic patterns still
-miss the rate (rows T12 to T14). Every check that the sign-off command cannot
-judge yet, or that fails, stands in `signoff/pending` with its figure and
-reason.
+Revision A0 is not signed off. The partition is signed off: its third pass,
+with timing repaired on the routed database, gave SIGNOFF PASS
+(`partition-signoff-4`, RTL of 3ef21bc). The top has been placed again and
+its clock tree built with the clock gates copied to the leaves, but setup
+misses by up to 228 ps after the tree and its global route overflowed, so
+the top has no routing, GDS or sign-off run yet. The worst paths come from
+the RTL's structure; the broadcast tag request fields and the block data
+select now have register copies (fe4b420), and that RTL is being placed.
+The clock gate enables of the memory request register and the line buffer
+remain deep. Three traffic patterns still miss the rate (design review,
+rows T12 to T14). Every check that the sign-off command cannot judge yet,
+or that fails, stands in `signoff/pending` with its figure and reason.
 
 The table compares the targets of the specification with the figures
 measured so far. Figures name the run that made them (records in `runs/`)
@@ -41,17 +41,19 @@ and the commit whose sources they came from.
 | Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, 95af21c |
 | Line and branch coverage | 90% | passed at both levels | `signoff run --only coverage`, 3ef21bc |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 and 18 at each level | `signoff run --only mutants`, 3ef21bc |
-| Partition setup and hold, routed and extracted | 0 ps | setup -3.1 ps at SS (4 endpoints, open), hold +7.3 ps at FF | `partition-signoff-2`, RTL of 99b7369 |
-| Partition DRC, LVS, IR drop | none, match, 1.5% | 0, match, 0.66% | `partition-signoff-2` |
-| Partition power, workload at TT | none | 33.6 mW | `partition-signoff-2` |
-| Partition utilization | 52% | 53.6% placed, 56.7% routed | `partition-place-9`, `partition-final-2` |
-| Partition spares | 3% of cell area | 2.99% (open) | `make own-checks`, `partition-final-2` |
-| Partition cells (size check) | 52,000 planned, 78,000 ceiling | 17,115 | `partition-signoff-2` |
-| Top cells (synthesized, buffers and ties counted) | 24,000 planned, 36,000 ceiling | 34,014, with 78 clock gates | `top-synth-4`, 3ef21bc |
-| All levels, eight partitions | about 220,000 | about 171,000 | from the two rows above |
-| SLVT share of cells | 32% | 19.6% partition (routed), 17.7% top (placed) | `partition-final-2`, `top-place-8` |
-| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | -0.0 ps (1 endpoint) | `top-place-8`, RTL of 99b7369 |
-| Top setup and hold after routing, IR drop, DRC, LVS | see limits | not judged yet | none |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS | `partition-signoff-4`, RTL of 3ef21bc, flow of 73069d2 |
+| Partition setup and hold, routed and extracted | 0 ps | setup +18.9 ps at SS, hold +5.7 ps at FF | `partition-signoff-4` |
+| Partition DRC, LVS, IR drop | none, match, 1.5% | 0, match, 0.68% | `partition-signoff-4` |
+| Partition power, workload at TT | none | 33.8 mW | `partition-signoff-4` |
+| Partition utilization | 52% | 53.7% placed, 56.7% routed | `partition-place-10`, `partition-eco-2` |
+| Partition spares | 3% of cell area | 3.38% in 24 groups | `make own-checks`, `partition-eco-2` |
+| Partition cells (size check) | 52,000 planned, 78,000 ceiling | 17,048 | `partition-signoff-4` |
+| Top cells (synthesized, buffers and ties counted) | 24,000 planned, 36,000 ceiling | 33,220, with 81 clock gates | `top-synth-6`, fe4b420 |
+| All levels, eight partitions | about 220,000 | about 170,000 | from the two rows above |
+| SLVT share of cells | 32% | 18.3% partition (routed), 12.9% top (tree built) | `partition-eco-2`, `top-cts-3` |
+| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | -0.0 ps (1 endpoint) | `top-place-9`, RTL of 3ef21bc |
+| Top setup and hold after the tree | 0 ps | setup -228.0 ps (1,045 endpoints), hold +3.8 ps | `top-cts-3`, RTL of 3ef21bc |
+| Top setup and hold after routing, IR drop, DRC, LVS | see limits | not judged yet, global route overflowed | `top-global-route-1` |
 
 ## Tools
 
