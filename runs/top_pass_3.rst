@@ -102,9 +102,33 @@ Start                                         End                    Slack
 3. Global route
 ===============
 
-Run ``top-global-route-1`` on ``top-cts-3`` ran its 30 iterations to remove
-overflow, dropped the clock nets' non-default rules (GRT-0273) and ran 30
-more, over more than an hour on one thread. Its outcome is given below.
+Run ``top-global-route-1`` on ``top-cts-3`` did not converge. In 101 minutes
+on one thread it ran 67 iterations to remove overflow, and after each 30 it
+dropped the non-default rule of one clock net (GRT-0273) and started again.
+It was stopped, so the top has no routing.
+
+A trial on the same database, with five iterations, congestion allowed and
+the 29 clock nets' non-default rules taken off, took 230 s and left
+overflow at 9,832 GCell edges, 9,233 of them on M6. Usage was 15% on M6 and
+25 to 41% on M2 to M5, so the overflow is local. The congestion report puts
+1,460 of its overflow units in the following 20 um squares.
+
+==========================  ========  ===========================================
+Square (x, y)               Overflow  Where
+==========================  ========  ===========================================
+120 to 140, 140 to 160 um   719       south-west corner of the monitor keep-out
+120 to 140, 180 to 200 um   186       north-west corner of the keep-out
+120 to 140, 120 to 140 um   142       below it, at partition 1's pin edge
+120 to 140, 160 to 180 um   87        west edge of the keep-out
+140 to 160, 180 to 200 um   57        north edge of the keep-out
+==========================  ========  ===========================================
+
+The keep-out with its halo is 40 um tall in the 60 um spine, so the spine's
+east-west traffic on M2 to M5 has two lanes of 10 um beside it, and the rest
+must climb to M6 and M7 at its west edge, where the densest logic of the
+spine also stands. The next placement must keep the logic away from the
+keep-out's west side and use the spine's empty east half, or the spine must
+grow.
 
 4. RTL copies and the next placement
 ====================================
