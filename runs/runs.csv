@@ -58,3 +58,5 @@ top-synth-5,nutria_mee,synthesis,,,,,,5280.0
 top-place-9,nutria_mee,detailed placement,-0.0,-0.0,-140.8,,,6845.0
 top-cts-3,nutria_mee,clock tree,-228.0,-45583.0,3.8,,,8437.2
 top-synth-6,nutria_mee,synthesis,,,,,,5260.0
+top-place-10,nutria_mee,detailed placement,0.1,0.0,-140.8,,,6811.6
+top-cts-4,nutria_mee,clock tree,-335.3,-41206.4,-2.8,,,8280.0

@@ -64,9 +64,9 @@ passes' electrical repair, and its detailed placement 20 minutes.
    slvt_pct       16.1
    utilization    73.4
 
-The density picture (``nutria_mee_placed.png``, which showed ``top-place-8``
-before) is of this run. The spine's east half is again nearly empty, and
-the channels between partitions are dense.
+The density picture (``nutria_mee_placed.png``, of ``top-place-10`` below)
+looks the same for this run: the spine's east half is again nearly empty,
+and the channels between partitions are dense.
 
 Run ``top-cts-3`` (ten threads, 14 minutes) built the tree against the views
 of ``partition-eco-1``.
@@ -137,5 +137,32 @@ Commit fe4b420 gives the block data select a copy of ``block_write`` for
 each 64 bits and the broadcast tag request fields a copy for each column of
 two partitions, and lets the memory request enable read the stale bit by
 issue pointer. The top's ports match the old RTL cycle for cycle in all 12
-bench runs, and it synthesizes to 33,220 cells with 81 clock gates. Run
-``top-place-10`` places it against the views of ``partition-eco-2``.
+bench runs, and it synthesizes to 33,220 cells with 81 clock gates
+(``top-synth-6``).
+
+Run ``top-place-10`` placed it against the views of ``partition-eco-2`` in 73
+minutes (global placement 51), and ``top-cts-4`` built its tree in 13. The
+figures against the old RTL are given in the following table, at SS with
+parasitics estimated from placement.
+
+=====================================  ==============  ==============
+Figure                                 RTL 3ef21bc     RTL fe4b420
+=====================================  ==============  ==============
+Placed setup WNS, ideal clock          -0.0 ps         +0.1 ps
+Placed cells                           42,866          41,617
+Gate copies                            995             1,044
+Setup WNS after the tree               -228.0 ps       -335.3 ps
+Failing setup endpoints                1,045           894
+Setup TNS                              -45,583 ps      -41,206 ps
+Worst slack into blk_in_data           -228.9 ps       +185.2 ps
+Worst slack into tag_req_*             -228.0 ps       +281.0 ps
+Hold WNS at FF                         +3.8 ps (0)     -2.8 ps (2)
+=====================================  ==============  ==============
+
+The first column's two partition rows come from the trial of section 1 and
+from ``top-cts-3``. The copies take the block data and tag request paths off
+the list. The worst path is now the memory request register's gate enable,
+from ``u_mc_issue.issue_pointer[0]`` through thirteen levels and a buffered
+net to 85 gate copies, at -335.3 ps. Its enable has to be formed a cycle
+earlier, without adding a cycle to the tag hit latency, which has none to
+spare (8 of 8). The top has not been routed on this RTL.

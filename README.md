@@ -11,7 +11,7 @@ round unit, one key RAM and one tag-cache bank each) and the top level
 the register ring. The specification is `doc/specification.rst`, the port and
 register reference `doc/interface.rst`.
 
-![Top level after detailed placement, cell density (top-place-9)](runs/nutria_mee_placed.png)
+![Top level after detailed placement, cell density (top-place-10)](runs/nutria_mee_placed.png)
 
 ## Status
 
@@ -19,14 +19,15 @@ Revision A0 is not signed off. The partition is signed off: its third pass,
 with timing repaired on the routed database, gave SIGNOFF PASS
 (`partition-signoff-4`, RTL of 3ef21bc). The top has been placed again and
 its clock tree built with the clock gates copied to the leaves, but setup
-misses by up to 228 ps after the tree and its global route overflowed, so
-the top has no routing, GDS or sign-off run yet. The worst paths come from
-the RTL's structure; the broadcast tag request fields and the block data
-select now have register copies (fe4b420), and that RTL is being placed.
-The clock gate enables of the memory request register and the line buffer
-remain deep. Three traffic patterns still miss the rate (design review,
-rows T12 to T14). Every check that the sign-off command cannot judge yet,
-or that fails, stands in `signoff/pending` with its figure and reason.
+misses after the tree, and the global route of the earlier RTL did not
+converge, with its overflow packed at the west side of the monitor
+keep-out. The top therefore has no routing, GDS or sign-off run yet. Register
+copies on the broadcast tag request fields and the block data select
+(fe4b420) took those paths off the list; the memory request register's
+clock gate enable, 335 ps short, is now the worst path. Three traffic
+patterns still miss the rate (design review, rows T12 to T14). Every check
+that the sign-off command cannot judge yet, or that fails, stands in
+`signoff/pending` with its figure and reason.
 
 The table compares the targets of the specification with the figures
 measured so far. Figures name the run that made them (records in `runs/`)
@@ -40,7 +41,7 @@ and the commit whose sources they came from.
 | Partition count | 6 to 8 | 8 | bench `test=workload`, 95af21c |
 | Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, 95af21c |
 | Line and branch coverage | 90% | passed at both levels | `signoff run --only coverage`, 3ef21bc |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 and 18 at each level | `signoff run --only mutants`, 3ef21bc |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 and 18 at each level | `signoff run --only mutants`, fe4b420 (CI) |
 | Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS | `partition-signoff-4`, RTL of 3ef21bc, flow of 73069d2 |
 | Partition setup and hold, routed and extracted | 0 ps | setup +18.9 ps at SS, hold +5.7 ps at FF | `partition-signoff-4` |
 | Partition DRC, LVS, IR drop | none, match, 1.5% | 0, match, 0.68% | `partition-signoff-4` |
@@ -50,10 +51,10 @@ and the commit whose sources they came from.
 | Partition cells (size check) | 52,000 planned, 78,000 ceiling | 17,048 | `partition-signoff-4` |
 | Top cells (synthesized, buffers and ties counted) | 24,000 planned, 36,000 ceiling | 33,220, with 81 clock gates | `top-synth-6`, fe4b420 |
 | All levels, eight partitions | about 220,000 | about 170,000 | from the two rows above |
-| SLVT share of cells | 32% | 18.3% partition (routed), 12.9% top (tree built) | `partition-eco-2`, `top-cts-3` |
-| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | -0.0 ps (1 endpoint) | `top-place-9`, RTL of 3ef21bc |
-| Top setup and hold after the tree | 0 ps | setup -228.0 ps (1,045 endpoints), hold +3.8 ps | `top-cts-3`, RTL of 3ef21bc |
-| Top setup and hold after routing, IR drop, DRC, LVS | see limits | not judged yet, global route overflowed | `top-global-route-1` |
+| SLVT share of cells | 32% | 18.3% partition (routed), 12.6% top (tree built) | `partition-eco-2`, `top-cts-4` |
+| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.1 ps | `top-place-10`, RTL of fe4b420 |
+| Top setup and hold after the tree | 0 ps | setup -335.3 ps (894 endpoints), hold -2.8 ps (2 endpoints) | `top-cts-4`, RTL of fe4b420 |
+| Top setup and hold after routing, IR drop, DRC, LVS | see limits | not judged yet, global route did not converge | `top-global-route-1`, RTL of 3ef21bc |
 
 ## Tools
 
