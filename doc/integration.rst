@@ -18,7 +18,7 @@ physical figures are given in the following table.
 ======================  =====================================================
 Item                    Value
 ======================  =====================================================
-Outline                 about 400 x 340 um
+Outline                 400.896 x 362.880 um
 Routing layers          M1 to M7, M8 and above left to the chip
 Supply nets             ``VDD``, ``VSS``, pins on the M7 straps
 North edge              fabric request and response ports

@@ -28,7 +28,15 @@ The engine's output registers on ``fab_rsp``, ``mc_req`` and ``tf_req`` take
 a new transfer only when empty, so that the ready pins drive only their valid
 bits. Each of these valid outputs is therefore low for at least one cycle
 after a transfer, and each port carries at most one transfer every two
-cycles. ``fab_req_ready`` is low in at least the two cycles that follow a
+cycles. While ``fab_rsp_valid`` or ``mc_req_valid`` is low, the payload of
+that port can change from cycle to cycle and carries no meaning. The
+payload of ``mc_req`` then holds ciphertext or zero, never plaintext, and a
+read there carries all-zero data. The payload of ``fab_rsp`` then holds no
+plaintext other than that of the response just transferred or of the next
+one. The clock gates of these payloads, and of the tag request fields, open
+in every cycle in which their register is empty, so about 1,390 flops are
+clocked in every idle cycle. That keeps the issue decisions off the gate
+enables. ``fab_req_ready`` is low in at least the two cycles that follow a
 write transfer, while the write's plaintext waits in the intake register
 (section 3.1).
 

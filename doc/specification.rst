@@ -888,11 +888,11 @@ and supply use M1 to M5.
 9.2 Top
 -------
 
-The die is about 400 by 340 um. Partitions 0 to 3 form the lower row and 4
+The die is about 400 by 360 um. Partitions 0 to 3 form the lower row and 4
 to 7 the upper row, with partition i+4 directly above partition i. The upper
 row is mirrored about the x axis, so that each partition faces the spine. The
 channels between neighbouring partitions are 10 um, within the limit of
-12 um. The spine, 60 um high, runs between the rows and holds the top logic.
+12 um. The spine, 80 um high, runs between the rows and holds the top logic.
 It is the top's logic region and not a channel, because the monitor
 keep-out cannot fit in a channel of 12 um. Thin rows along the north and
 south edges hold the port buffers and no flops. The ring node, the clock and
@@ -903,16 +903,19 @@ the following table.
 Direction                                           Length
 ==================================================  =========================
 Width, 4 partitions, 3 channels, 5 um each side     360 + 30 + 10 = 400 um
-Height, 2 partitions, spine, 5 um edge rows         270 + 60 + 10 = 340 um
+Height, 2 partitions, spine, 5 um edge rows         270 + 80 + 10 = 360 um
 ==================================================  =========================
 
-The spine has 22,400 um\ :sup:`2` outside the keep-out and its halo. The nine
+The spine has 30,400 um\ :sup:`2` outside the keep-out and its halo. The nine
 lines of storage in section 4.1 hold 4,608 flops, and the read and response
 queues 1,632 more (32 entries of 48 bits and 32 of 3 bits), 6,240 in all.
 The synthesized top has 34,014 cells and 5,282 um\ :sup:`2` of cell area
 (run ``top-synth-4``), with 9,996 flops. That is above the plan of 24,000
-cells and within the ceiling of 36,000, and the spine is about 24% used
+cells and within the ceiling of 36,000, and the spine is about 17% used
 before placement.
+
+The top's cells are placed at a target density of 0.40, against 0.62 in the
+partitions, so that they spread along the whole spine.
 
 Column i of the floorplan carries fabric bits 128i to 128i+127 from the north
 edge and memory bits from the south edge across the partitions on M6 and M7.
@@ -923,10 +926,15 @@ Each column takes 256 data bits over a partition 90 um wide, against about
 --------------------
 
 The chip's process and thermal monitor, 30 by 30 um, is centred at 35% of
-the width and half the height, at (140, 170) um. The block places no cells
-and no M1 to M5 inside it or its 5 um halo, which spans x from 120 to 160 um
-and y from 150 to 190 um. The halo lies inside the spine over column 1,
-with 10 um of spine above and below it. Routes across it use M6 and M7.
+the width and half the height, at (140.3, 181.4) um. The block places no
+cells and no M1 to M5 inside it or its 5 um halo, which spans x from 120.3
+to 160.3 um and y from 161.4 to 201.4 um. The halo lies inside the spine
+over column 1, with 20.5 um of spine below it and 18.9 um above. Routes across it use M6 and M7.
+
+The pins of partitions 1 and 5 that lie under the halo leave through the
+strips above and below it. With a spine of 60 um and strips of 10 um, the
+top's global routing overflowed there on 9,832 GCell edges, 9,233 of them
+on M6 (run ``top-global-route-1``), so the spine was raised to 80 um.
 
 9.4 Pins
 --------
@@ -995,9 +1003,9 @@ line storage and the read queue. The chains are stitched by the flow.
 Spare cells take 3% of the cell area in each partition and in the top. They
 stand in groups on a 25 um grid, with three rows in the spine that pass
 through the strips above and below the monitor, so that each flop is within
-25 um of a group. Each group holds scan flops, clocked and on a chain from
-the start, and tied NAND, NOR, AND-OR-invert, XOR, multiplexer, inverter and
-buffer cells.
+25 um of a group in a straight line. Each group holds scan flops, clocked
+and on a chain from the start, and tied NAND, NOR, AND-OR-invert, XOR,
+multiplexer, inverter and buffer cells.
 
 10.3 Revision A1
 ----------------

@@ -13,7 +13,7 @@ export FLOW_HOME
 # later stages follow the routed partition and take more.
 PARTITION_THREADS := 6
 TOP_THREADS       := 6
-TOP_LATE_THREADS  := 10
+TOP_LATE_THREADS  := 8
 FLOW_THREADS       = 4
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 OPENROAD      = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
@@ -44,13 +44,15 @@ $(PARTITION)/stamps/%: FLOW_THREADS = $(PARTITION_THREADS)
 # The partition's cell area grew 17% from global placement to routing
 # (partition-final-2), and the top's 34% to its tree (top-cts-1), so the
 # spares start at 4% and 4.5% to end above 3%.
-PARTITION_SPARES := 0.04
-PARTITION_STAGE  := ORFS_VARS=$(PARTITION_VARS) MODE_SDC=$(PARTITION_SDC) \
-                    CORE_CLOCK=clk SCAN_CHAINS='{clk 4 0}' SPARE_FRACTION=$(PARTITION_SPARES)
+PARTITION_SPARES  := 0.04
+PARTITION_DENSITY := 0.62
+PARTITION_STAGE   := ORFS_VARS=$(PARTITION_VARS) MODE_SDC=$(PARTITION_SDC) \
+                     CORE_CLOCK=clk SCAN_CHAINS='{clk 4 0}' SPARE_FRACTION=$(PARTITION_SPARES) \
+                     TARGET_DENSITY=$(PARTITION_DENSITY)
 
 partition_synth_key     := $(call content_key,$(PARTITION_RTL) flow/mee_partition/config.mk $(PARTITION_SDC),$(DONT_USE))
 partition_floorplan_key := $(call content_key,flow/scripts/partition_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/read_libraries.tcl,$(partition_synth_key))
-partition_global_key    := $(call content_key,flow/scripts/global_place.tcl $(PARTITION_SDC),$(partition_floorplan_key) $(PARTITION_SPARES))
+partition_global_key    := $(call content_key,flow/scripts/global_place.tcl $(PARTITION_SDC),$(partition_floorplan_key) $(PARTITION_SPARES) $(PARTITION_DENSITY))
 partition_place_key     := $(call content_key,flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl,$(partition_global_key))
 partition_cts_key       := $(call content_key,flow/scripts/clock_tree.tcl flow/scripts/summary.tcl,$(partition_place_key))
 partition_groute_key    := $(call content_key,flow/scripts/global_route.tcl,$(partition_cts_key))
@@ -203,9 +205,14 @@ TOP_VARS  := $(TOP)/orfs/objects/asap7/nutria_mee/base/vars.tcl
 TOP_RTL   := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv))
 TOP_SDC   := flow/sdc/nutria_mee_func.sdc
 TOP_SPARES := 0.045
+# The placer finds the top's cells at 19% of the area that the partitions
+# leave free (GPL-0019 in top-place-10). At the partition's density of 0.62
+# it packed them around the monitor keep-out and left the spine's east half
+# empty, so the top spreads them further.
+TOP_DENSITY := 0.40
 TOP_STAGE := ORFS_VARS=$(TOP_VARS) MODE_SDC=$(TOP_SDC) CORE_CLOCK=clk \
              SCAN_CHAINS='{clk 12 32} {ring_clk 1 44}' SCAN_ORDER=west SCAN_EXCLUDE='*_sync.capture* partition_scan_stage* partition_scan_in*' \
-             SPARE_FRACTION=$(TOP_SPARES)
+             SPARE_FRACTION=$(TOP_SPARES) TARGET_DENSITY=$(TOP_DENSITY)
 # The top is placed while the partition is routed: its floorplan and global
 # placement read the views of the partition's global placement, and its
 # detailed placement and repair those of the placed partition (pins and
@@ -219,7 +226,7 @@ $(TOP)/stamps/cts.% $(TOP)/stamps/global_route.% $(TOP)/stamps/route.% $(TOP)/st
 
 top_synth_key     := $(call content_key,$(TOP_RTL) flow/nutria_mee/config.mk flow/scripts/synth_clock_gates.tcl $(TOP_SDC),$(DONT_USE))
 top_floorplan_key := $(call content_key,flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/read_libraries.tcl,$(top_synth_key) $(partition_global_key))
-top_global_key    := $(call content_key,flow/scripts/global_place.tcl $(TOP_SDC),$(top_floorplan_key) $(TOP_SPARES))
+top_global_key    := $(call content_key,flow/scripts/global_place.tcl $(TOP_SDC),$(top_floorplan_key) $(TOP_SPARES) $(TOP_DENSITY))
 top_place_key     := $(call content_key,flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl,$(top_global_key) $(partition_place_key))
 
 # The top's netlist is all that is wanted from ORFS here: its 1_synth.odb

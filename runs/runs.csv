@@ -60,3 +60,8 @@ top-cts-3,nutria_mee,clock tree,-228.0,-45583.0,3.8,,,8437.2
 top-synth-6,nutria_mee,synthesis,,,,,,5260.0
 top-place-10,nutria_mee,detailed placement,0.1,0.0,-140.8,,,6811.6
 top-cts-4,nutria_mee,clock tree,-335.3,-41206.4,-2.8,,,8280.0
+top-synth-7,nutria_mee,synthesis,,,,,,5300.0
+top-synth-8,nutria_mee,synthesis,,,,,,5286.1
+top-place-11,nutria_mee,detailed placement,-0.0,-0.0,-140.8,,,6845.6
+top-place-12,nutria_mee,detailed placement,0.5,0.0,-140.8,,,6858.7
+top-cts-5,nutria_mee,clock tree,-95.8,-30598.4,4.0,,,8375.4

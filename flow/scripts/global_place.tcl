@@ -17,8 +17,13 @@ set block [ord::get_db_block]
 # Global placement
 # ------------------------------------------------------------------------------
 # The placer's own repair is not kept, because it strings the loads of
-# scan_en along a single chain of buffers.
-global_placement -density 0.62 -timing_driven -routability_driven -keep_resize_below_overflow 0
+# scan_en along a single chain of buffers. Each level names its target
+# density (env TARGET_DENSITY). ORFS sets PLACE_DENSITY itself.
+set density $::env(TARGET_DENSITY)
+if {![string is double -strict $density] || $density <= 0.0 || $density > 1.0} {
+  error "TARGET_DENSITY must be a fraction, not $density"
+}
+global_placement -density $density -timing_driven -routability_driven -keep_resize_below_overflow 0
 
 # The partial blockages at the macros' pin sides serve the global placer only.
 # The detailed placer takes any blockage as hard and would reject the taps

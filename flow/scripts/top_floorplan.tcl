@@ -44,15 +44,18 @@ remove_buffers
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# Four columns of two partitions with 10 um channels, a 60 um spine between
+# Four columns of two partitions with 10 um channels, an 80 um spine between
 # the rows, and strips of about 8 um along the north and south edges for the
 # port buffers. The step of 0.432 um is common to the sites and the M5
-# tracks, so every partition lands on both.
+# tracks, so every partition lands on both. The spine leaves about 20 um
+# above and below the monitor keep-out. With 10 um, the spine's horizontal
+# layers overflowed beside the keep-out and along the partitions' pin edges
+# (top-global-route-1).
 set partition_master [$db findMaster mee_partition]
 set partition_width  [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
 set channel     10.0
-set spine       60.0
+set spine       80.0
 set margin      2.16
 set edge_x      9.072
 set edge_y      10.8
@@ -105,15 +108,17 @@ foreach layer {M1 M2 M3 M4 M5} {
 # ------------------------------------------------------------------------------
 # The top's flops lie in the spine, in the strips along the north and south
 # edges beside the port pins, and in the channels. Spare groups stand every
-# 25 um along three rows of the spine (through the strips below and above
-# the keep-out and along the middle), along the middle of each edge strip,
-# and down the middle of each channel and of the west and east edges.
+# 25 um along three rows of the spine (through the middle of the strips
+# below and above the keep-out, and along the spine's middle), along the
+# middle of each edge strip, and down the middle of each channel and of the
+# west and east edges.
 set spine_low  [expr {$edge_y + $partition_height}]
 set core_right [expr {$die_width - $margin}]
 set core_top   [expr {$die_height - $margin}]
+set strip      [expr {($upper_y - $spine_low - 40.0) / 2}]
 set rows [list \
   [expr {($margin + $edge_y) / 2}] \
-  [expr {$spine_low + 5}] [expr {$spine_low + $spine / 2}] [expr {$upper_y - 5}] \
+  [expr {$spine_low + $strip / 2}] [expr {($spine_low + $upper_y) / 2}] [expr {$upper_y - $strip / 2}] \
   [expr {($upper_y + $partition_height + $core_top) / 2}]]
 set columns [expr {int(ceil(($core_right - $margin) / 25.0))}]
 set spare_points {}

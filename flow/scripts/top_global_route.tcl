@@ -2,10 +2,14 @@
 # top_global_route.tcl  the top's global route: the level's stage without
 #                       setup repair
 # ==============================================================================
-# The top runs the global route stage of both levels with one difference:
-# setup repair is left out, as after its tree (see top_clock_tree.tcl). One
+# The top runs the global route stage of both levels with two differences.
+# Setup repair is left out, as after its tree (see top_clock_tree.tcl). One
 # repair iteration re-times the whole top, over 15 s each, and its misses
 # come from the RTL's structure. Electrical and hold repair run as they are.
+# And the routes are kept when overflow remains after the congestion
+# iterations: the spine's horizontal layers beside the partitions' pin edges
+# are full (top-global-route-1 ran 67 iterations in 101 minutes without
+# converging), and the detailed router and sign-off then show what is left.
 
 rename repair_timing repair_timing_stage
 proc repair_timing {args} {
@@ -14,6 +18,14 @@ proc repair_timing {args} {
     return
   }
   repair_timing_stage {*}$args
+}
+
+rename global_route global_route_stage
+proc global_route {args} {
+  if {"-start_incremental" ni $args} {
+    lappend args -allow_congestion
+  }
+  global_route_stage {*}$args
 }
 
 source flow/scripts/global_route.tcl

@@ -109,8 +109,7 @@ module mee_mc_issue (
   // once instead of waiting for the table, which keeps a tag hit at seven
   // cycles from acceptance to the memory port. Its stale bit is taken at the
   // pointer, which equals the result's entry whenever the hit counts. The
-  // result's entry then meets only a compare on its way to the clock gate of
-  // the memory request register.
+  // result's entry then meets only a compare on its way to the valid bit.
   assign early_hit   = result_lookup && !stale && result_entry == index && result_hit && !result_error &&
                        !is_write;
   assign early_match = result_owner == key;
@@ -171,12 +170,19 @@ module mee_mc_issue (
     end
   end
 
+  // The payload loads in every cycle in which the register is empty, so its
+  // clock gate enable is the register's own empty flag and the issue decision
+  // reaches only the valid bit. The entry at the issue pointer fills it: the
+  // line, and for a write the ciphertext from the arriving blocks or from the
+  // line buffer port while the port serves the write. The port can serve a
+  // read's plaintext, which must never reach the memory pins, so port_line
+  // also needs port_write. A read carries zero data.
   always_ff @(posedge clk) begin
-    if (read_issue || issue_write) begin
-      mc_req_write <= issue_write;
+    if (memory_free) begin
+      mc_req_write <= is_write;
       mc_req_addr  <= line;
-      mc_req_data  <= ({512{issue_write && write_head_arriving}} & merged_line) |
-                      ({512{issue_write && !write_head_arriving}} & port_line);
+      mc_req_data  <= ({512{is_write && write_head_arriving}} & merged_line) |
+                      ({512{is_write && !write_head_arriving && port_write}} & port_line);
     end
   end
 

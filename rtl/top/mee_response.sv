@@ -154,9 +154,14 @@ module mee_response (
   end
 
   // A line that leaves the partitions in this cycle goes straight into the
-  // response register when it is the next one to answer.
+  // response register when it is the next one to answer. The payload loads
+  // in every cycle in which the register is empty, so its clock gate enable
+  // is the register's own empty flag and the queue decision reaches only the
+  // valid bit. A response that cannot leave yet loads the queue head's flags
+  // and zero, or the head read's own line, or write ciphertext at the line
+  // buffer port; none counts until fab_rsp_valid rises.
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
+    if (out_free) begin
       fab_rsp_write  <= queue_write[0];
       fab_rsp_poison <= queue_poison[0];
       fab_rsp_error  <= queue_error[0];

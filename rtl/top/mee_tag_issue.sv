@@ -178,14 +178,16 @@ module mee_tag_issue (
 
   // The fields go to every bank. Column c has its own copy for partitions c
   // and c+4, since one register cannot reach the banks of all four columns
-  // in time.
+  // in time. The copies load in every cycle in which no bank request is
+  // valid, so their clock gates take the empty flag alone and the selection
+  // reaches only the valid bits. The fields count only with a valid bit.
   assign next_request = {next_op, next_id, next_line[12:5], next_line[41:13], next_way,
                          next_line[1:0], next_owner, fill_owners, fill_dirty, next_pin};
 
   for (genvar c = 0; c < 4; c++) begin : g_column
     mee_copy_load_reg #(.WIDTH(REQUEST_BITS)) u_request (
       .clk  (clk),
-      .load (issue_load),
+      .load (issue_free),
       .d    (next_request),
       .q    (request[c])
     );

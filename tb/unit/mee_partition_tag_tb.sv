@@ -918,6 +918,55 @@ module mee_partition_tag_tb;
     check_contents("victim cases");
   endtask
 
+  // Sixteen pins at once, the most that a bank holds, one way in each of
+  // sixteen sets. Each set then takes two fills, so that the victim bit names
+  // the pinned way at one of them, and both must evict the unpinned way. Once
+  // the updates have removed the pins, two more fills per set follow the
+  // victim bit. Then sixteen pins on one way, which stays pinned until its
+  // last release.
+  task automatic pin_capacity_cases();
+    for (int n = 0; n < 16; n++) begin
+      send(fill(16 + n, 29'h200 + 29'(n), 24'h000001, 1'b0));
+      send(fill(16 + n, 29'h300 + 29'(n), 24'h000002, 1'b1));
+    end
+    for (int n = 0; n < 16; n++) begin
+      send(lookup(16 + n, n % 2 == 0 ? 29'h200 + 29'(n) : 29'h300 + 29'(n), 0, 1'b1));
+    end
+    for (int n = 0; n < 16; n++) begin
+      send(fill(16 + n, 29'h400 + 29'(n), 24'h000003, 1'b1));
+      send(fill(16 + n, 29'h500 + 29'(n), 24'h000004, 1'b0));
+    end
+    for (int n = 0; n < 16; n++) begin
+      send(change(OP_UPDATE, 16 + n, n % 2, 1, 6'd5));
+    end
+
+    // No pin is left, so the victim bit chooses again
+    for (int n = 0; n < 16; n++) begin
+      send(fill(16 + n, 29'h600 + 29'(n), 24'h000005, 1'b0));
+      send(fill(16 + n, 29'h700 + 29'(n), 24'h000006, 1'b0));
+    end
+    drain();
+    check_contents("sixteen pinned sets");
+
+    // One way, sixteen pins
+    send(fill(32, 29'h210, 24'h000001, 1'b0));
+    send(fill(32, 29'h310, 24'h000002, 1'b0));
+    for (int n = 0; n < 16; n++) begin
+      send(lookup(32, 29'h210, 0, 1'b1));
+    end
+    for (int n = 0; n < 16; n++) begin
+      send(fill(32, 29'h800 + 29'(n), 24'h000006, 1'b0));
+      send(change(OP_RELEASE, 32, 0, 0, 6'd0));
+    end
+    send(fill(32, 29'h900, 24'h000007, 1'b0));
+    send(fill(32, 29'h901, 24'h000007, 1'b0));
+    drain();
+    check_contents("sixteen pins on one way");
+    if (model_pin_total != 0) begin
+      fail("pins left after the capacity cases");
+    end
+  endtask
+
   // A single-bit error is corrected, scrubbed once, and the scrub costs one
   // cycle of ready, followed by the write
   task automatic scrub_cases();
@@ -1437,6 +1486,7 @@ module mee_partition_tag_tb;
     random_traffic(RANDOM_OPERATIONS);
     reset_partition(16);
     victim_cases();
+    pin_capacity_cases();
     scrub_cases();
     scrub_cancel_cases();
     scrub_collision_cases();
