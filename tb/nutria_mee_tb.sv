@@ -384,6 +384,9 @@ module nutria_mee_tb;
   longint  accepted_count;
   longint  responded_count;
 
+  // Blocks of every plaintext line accepted or expected, kept over resets
+  bit      plaintext_blocks [logic [127:0]];
+
   // Run totals for the summary line
   longint  total_requests;
   longint  total_reads;
@@ -437,6 +440,29 @@ module nutria_mee_tb;
     return {entry.tag, 8'(set), 3'(bank)};
   endfunction
 
+  function automatic void note_plaintext(logic [511:0] line);
+    for (int i = 0; i < 4; i++)
+      if (line[128 * i +: 128] != '0)
+        plaintext_blocks[line[128 * i +: 128]] = 1'b1;
+  endfunction
+
+  // Whether a line holds a plaintext block that is in neither of two lines
+  function automatic bit other_plaintext(logic [511:0] line, logic [511:0] first,
+                                         logic [511:0] second);
+    for (int i = 0; i < 4; i++) begin
+      logic [127:0] block;
+      bit           known;
+      block = line[128 * i +: 128];
+      known = 1'b0;
+      for (int j = 0; j < 4; j++)
+        if (block == first[128 * j +: 128] || block == second[128 * j +: 128])
+          known = 1'b1;
+      if (block != '0 && !known && plaintext_blocks.exists(block))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void expect_response(int id, logic write, logic poison, logic error,
                                           logic [511:0] data);
     response_t response;
@@ -449,6 +475,7 @@ module nutria_mee_tb;
     response.data        = data;
     response.first_valid = 0;
     expected_responses.push_back(response);
+    note_plaintext(data);
     if (poison)
       total_poisoned++;
     if (error)
@@ -740,6 +767,8 @@ module nutria_mee_tb;
       total_writes++;
     else
       total_reads++;
+    if (request.write)
+      note_plaintext(request.data);
     pending_model.push_back(request);
     run_model();
   endfunction
@@ -1146,10 +1175,15 @@ module nutria_mee_tb;
   longint       fab_rsp_first_valid;
   longint       mc_req_first_valid;
 
+  // Payload rules while valid is low
+  logic [511:0] last_response_data;
+  longint       idle_response_cycles [logic [511:0]];
+
   function automatic void flush_core();
     // Match what left the engine before the reset acted, then forget the rest
     match_scoreboard();
     reset_model();
+    idle_response_cycles.delete();
     core_reset_seen     = 1'b1;
     last_progress_cycle = core_cycle;
   endfunction
@@ -1210,6 +1244,36 @@ module nutria_mee_tb;
     end
   endfunction
 
+  // Plaintext is looked up block by block, so that one block leaked into a
+  // line of ciphertext is found too. While fab_rsp_valid is low, a payload
+  // with plaintext that the model cannot place yet waits for the next
+  // transfer.
+  function automatic void check_payloads();
+    int next;
+    if (!core_reset_seen)
+      return;
+
+    // Memory request data, valid or not
+    if (other_plaintext(mc_req_data, '0, '0))
+      fail($sformatf("mc_req_data carries plaintext %s with mc_req_valid %0b",
+                     short_hex(mc_req_data), mc_req_valid));
+    if (mc_req_valid === 1'b1 && mc_req_write === 1'b0 && mc_req_data !== '0)
+      fail("mc_req_data is not zero for a read");
+
+    // Response data while valid is low
+    if (fab_rsp_valid === 1'b1 || !other_plaintext(fab_rsp_data, last_response_data, '0))
+      return;
+    next = observed_responses.size();
+    if (expected_responses.size() > next) begin
+      if (other_plaintext(fab_rsp_data, last_response_data, expected_responses[next].data))
+        fail($sformatf("fab_rsp_data %s with fab_rsp_valid low, the last response %s, the next %s",
+                       short_hex(fab_rsp_data), short_hex(last_response_data),
+                       short_hex(expected_responses[next].data)));
+    end
+    else if (!idle_response_cycles.exists(fab_rsp_data))
+      idle_response_cycles[fab_rsp_data] = core_cycle;
+  endfunction
+
   function automatic void sample_core();
     bit fab_rsp_transfer;
     bit mc_req_transfer;
@@ -1246,6 +1310,8 @@ module nutria_mee_tb;
     else if (cycles_since_write < 100)
       cycles_since_write++;
 
+    check_payloads();
+
     // Fabric response
     fab_rsp_transfer = 1'b0;
     if (core_reset_seen && fab_rsp_valid === 1'b1) begin
@@ -1260,6 +1326,13 @@ module nutria_mee_tb;
         response.data        = fab_rsp_data;
         response.first_valid = fab_rsp_first_valid;
         observed_responses.push_back(response);
+        foreach (idle_response_cycles[value])
+          if (other_plaintext(value, last_response_data, fab_rsp_data))
+            fail($sformatf("fab_rsp_data %s in cycle %0d with fab_rsp_valid low, the last response %s, the next %s",
+                           short_hex(value), idle_response_cycles[value],
+                           short_hex(last_response_data), short_hex(fab_rsp_data)));
+        idle_response_cycles.delete();
+        last_response_data = fab_rsp_data;
         if (trace)
           $display("%0d fab_rsp write %0b poison %0b error %0b", core_cycle, fab_rsp_write,
                    fab_rsp_poison, fab_rsp_error);
@@ -1297,8 +1370,6 @@ module nutria_mee_tb;
         else begin
           memory_return_t item;
           int             latency;
-          if (mc_req_data !== '0)
-            fail("mc_req_data is not zero for a read");
           latency = (hold_next_read > 0) ? hold_next_read : controller_latency(memory_latency_fixed);
           hold_next_read   = 0;
           item.ready_cycle = core_cycle + latency;
@@ -4102,6 +4173,7 @@ module nutria_mee_tb;
     drain_ready_seen       = 1'b0;
     drain_ready_cycles     = 0;
     held_fab_rsp           = 1'b0;
+    last_response_data     = '0;
     held_mc_req            = 1'b0;
     held_tf_req            = 1'b0;
     previous_fab_rsp_valid = 1'b0;
@@ -4192,6 +4264,9 @@ module nutria_mee_tb;
     for (int t = 0; t < 4; t++)
       if (ring_tag_busy[t])
         fail($sformatf("ring request with tag %0d was never answered", t));
+    foreach (idle_response_cycles[value])
+      fail($sformatf("fab_rsp_data %s in cycle %0d with fab_rsp_valid low, the last response %s, and no response followed",
+                     short_hex(value), idle_response_cycles[value], short_hex(last_response_data)));
     print_summary();
     if (!failed)
       $display("BENCH PASS");
