@@ -895,7 +895,9 @@ channels between neighbouring partitions are 10 um, within the limit of
 12 um. The spine, 80 um high, runs between the rows and holds the top logic.
 It is the top's logic region and not a channel, because the monitor
 keep-out cannot fit in a channel of 12 um. Thin rows along the north and
-south edges hold the port buffers and no flops. The ring node, the clock and
+south edges hold the port buffers, a row of spare groups, and the port
+registers that placement draws to the pins (``top-place-10`` placed the tag
+fetch port's registers there). The ring node, the clock and
 the scan ports sit at the west end of the spine. The die size follows from
 the following table.
 

@@ -269,7 +269,7 @@ top_cts_key    := $(call content_key,flow/scripts/top_clock_tree.tcl flow/script
 top_groute_key := $(call content_key,flow/scripts/top_global_route.tcl flow/scripts/global_route.tcl,$(top_cts_key))
 top_route_key  := $(call content_key,flow/scripts/detail_route.tcl,$(top_groute_key))
 top_eco_key    := $(call content_key,flow/scripts/eco.tcl,$(top_route_key))
-top_final_key  := $(call content_key,flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_eco_key) $(partition_final_key))
+top_final_key  := $(call content_key,flow/scripts/top_final.tcl flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_eco_key) $(partition_final_key))
 
 $(TOP)/stamps/cts.$(top_cts_key): $(TOP)/stamps/place.$(top_place_key) \
                                   $(PARTITION)/stamps/abstract.$(partition_abstract_key)
@@ -303,7 +303,7 @@ $(TOP)/stamps/final.$(top_final_key): $(TOP)/stamps/eco.$(top_eco_key) \
                                       $(PARTITION)/stamps/final.$(partition_final_key)
 	rm -f $(TOP)/stamps/final.* $(TOP)/6_final.*
 	$(TOP_STAGE) INPUT=$(TOP)/5_eco.odb OUTPUT=$(TOP) REPORTS=$(TOP)/reports/final \
-	  $(call run_stage,flow/scripts/final.tcl,$(TOP)/logs/final.log)
+	  $(call run_stage,flow/scripts/top_final.tcl,$(TOP)/logs/final.log)
 	ORFS_VARS=$(TOP_VARS) BLOCK_GDS=$(PARTITION)/6_final.gds INPUT=$(TOP)/6_final.def OUTPUT=$(TOP)/6_final.gds \
 	  $(call run_stage,flow/scripts/stream.tcl,$(TOP)/logs/stream.log)
 	INPUT=$(TOP)/6_final.odb OUTPUT=$(TOP)/reports/final/layout.png QT_QPA_PLATFORM=offscreen \

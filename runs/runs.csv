@@ -65,3 +65,7 @@ top-synth-8,nutria_mee,synthesis,,,,,,5286.1
 top-place-11,nutria_mee,detailed placement,-0.0,-0.0,-140.8,,,6845.6
 top-place-12,nutria_mee,detailed placement,0.5,0.0,-140.8,,,6858.7
 top-cts-5,nutria_mee,clock tree,-95.8,-30598.4,4.0,,,8375.4
+top-global-route-2,nutria_mee,global route,-182.8,-66268.9,14.2,0,,8588.2
+top-route-1,nutria_mee,detailed routing,,,,,1,8588.2
+top-eco-1,nutria_mee,ECO (skipped),-195.3,-68507.1,-21.2,,1,8588.2
+top-final-1,nutria_mee,final,-195.3,-70171.1,-23.1,,1,8588.2

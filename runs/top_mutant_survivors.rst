@@ -1,10 +1,12 @@
 Top mutant survivors 20 and 92
 ==============================
 
-The mutant check of ``nutria_mee`` on the RTL of 64396c1, in which the memory
-request payload, the response payload and the tag request copies load in
-every cycle in which they are empty, drew the same two survivors as on
-fe4b420:
+The mutant check of ``nutria_mee`` on the RTL in which the memory request
+payload, the response payload and the tag request copies load in every
+cycle in which they are empty drew the same two survivors as on fe4b420.
+The figures below come from a run before the memory request data took
+``port_write``; the CI run of 00bcb9e, which has it, drew the same
+survivors at both levels:
 
 .. code-block:: text
 

@@ -141,3 +141,86 @@ ends in a report, not a stopped run.
    Total          9850692       2086370           21.18%             0 /  0 /  0
    wns max -184.0
    worst slack min -26.9
+
+5. Detailed routing
+===================
+
+``top-route-1`` (eight threads) routed ``top-global-route-2`` in 2 hours.
+The first pass took 38 minutes and left 19,602 violations, most of them on
+M2, and the count then fell quickly.
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0   1966     95    633     29    363     64    431
+   eolKeepOut           0   4563      0    772      0    671      0    139
+
+=========  ===========
+Iteration  Violations
+=========  ===========
+0          19,602
+1          2,547
+2          1,524
+3          34
+4          4
+7 to 63    1
+=========  ===========
+
+One violation is left: an M2 spacing between ``net21383`` and the keep-out's
+routing obstruction at (120.30, 186.34) um, on the keep-out's west edge.
+The antenna check finds no violation, so no repair round ran.
+
+6. Final views, sign-off and own checks
+=======================================
+
+The ECO stage timed the routed database on its extracted parasitics and
+passed it on unchanged, since 1,092 endpoints missed.
+
+.. code-block:: text
+
+   setup_wns_ps     -195.3
+   setup_failing    1088
+   hold_wns_ps      -21.2
+   eco_state        skipped, 1092 endpoints miss
+
+The first final stage (``top-final-1``) wrote a netlist that Yosys could not
+read, and the sign-off run on it was stopped.
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\partition_clock_branch_0' because a signal with
+   the same name was already created
+
+The partition clock tree names each H-tree buffer after the net it drives,
+and Verilog keeps one name space for nets and instances. The top's final
+stage (``top_final.tcl``) now renames such nets with the suffix ``_net``
+(six nets), and the final stage ran again on the same routed database.
+
+Timing across the hierarchy (``scripts/flat_timing.sh``: both final
+netlists, each partition with its own parasitics) gave the following
+figures, against the hierarchical sign-off's -195.3 ps of setup and
+-27.4 ps of hold at SS.
+
+=======  ======  ==========  ===========  ===========
+Mode     Corner  Setup WNS   Setup fails  Hold WNS
+=======  ======  ==========  ===========  ===========
+func     slow    -195.3 ps   1,097        -17.9 ps
+func     fast    +74.0 ps    0            -23.3 ps
+shift    slow    +123.5 ps   0            +29.5 ps
+shift    fast    +520.9 ps   0            +3.7 ps
+=======  ======  ==========  ===========  ===========
+
+The project's own checks on ``top-final-1`` gave:
+
+* SLVT share 13.1% of 56,038 cells, spares 3.10% of the cell area in 140
+  groups, scan shift through all 45 chains (32 partition chains and the
+  top's 13), and the keep-out, channels and pins of the floorplan check.
+* Clock insertion of ``clk`` from 455.7 to 607.2 ps at SS (skew 151.5 ps)
+  and from 292.9 to 417.6 ps at FF (124.7 ps), ``ring_clk`` 22.0 and 11.4 ps
+  of skew.
+* The floorplan check first failed on every top chain with "mixes clocks",
+  since it compared the clock nets at the flops, which after the tree are
+  leaf nets and gate copies. It now traces each flop's clock up through the
+  tree's buffers and gates to the clock port. It passes on ``top-final-1``,
+  and on a copy with one flop of a core chain moved to ``ring_clk`` it
+  fails: ``chain 41 mixes clocks ['clk', 'ring_clk']``.

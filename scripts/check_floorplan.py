@@ -139,7 +139,19 @@ def trace_chains(block):
 
 
 def clock_of(inst):
+    """The clock port behind a flop, traced up through the tree's buffers and gates."""
     net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None or net.getBTerms():
+            break
+        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if driver is None:
+            break
+        cell = driver.getInst()
+        source = cell.findITerm("CLK" if cell.getMaster().getName().startswith("ICG") else "A")
+        if source is None or source.getNet() is None:
+            break
+        net = source.getNet()
     return net.getName() if net is not None else None
 
 

@@ -77,6 +77,15 @@ from   = ["u_ring.u_request_fifo.entry", "u_ring.u_response_fifo.entry"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 # ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["fab_req_addr[0]", "fab_req_addr[1]", "fab_req_addr[2]", "fab_req_addr[3]",
+          "fab_req_addr[4]", "fab_req_addr[5]"]
+reason = "requests are whole lines, so the byte offset in fab_req_addr[5:0] is ignored (Nutria-MEE Interface, section 1.2)"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]

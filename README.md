@@ -11,23 +11,23 @@ round unit, one key RAM and one tag-cache bank each) and the top level
 the register ring. The specification is `doc/specification.rst`, the port and
 register reference `doc/interface.rst`.
 
-![Top level after detailed placement, cell density (top-place-10)](runs/nutria_mee_placed.png)
+![Top level routed, with cell density (top-final-1)](runs/nutria_mee_routed.png)
 
 ## Status
 
 Revision A0 is not signed off. The partition is signed off: its third pass,
 with timing repaired on the routed database, gave SIGNOFF PASS
-(`partition-signoff-4`, RTL of 3ef21bc). The top has been placed again and
-its clock tree built with the clock gates copied to the leaves, but setup
-misses after the tree, and the global route of the earlier RTL did not
-converge, with its overflow packed at the west side of the monitor
-keep-out. The top therefore has no routing, GDS or sign-off run yet. Register
-copies on the broadcast tag request fields and the block data select
-(fe4b420) took those paths off the list; the memory request register's
-clock gate enable, 335 ps short, is now the worst path. Three traffic
-patterns still miss the rate (design review, rows T12 to T14). Every check
-that the sign-off command cannot judge yet, or that fails, stands in
-`signoff/pending` with its figure and reason.
+(`partition-signoff-4`, RTL of 3ef21bc). The top has been taken to GDS once
+(`top-final-1`, RTL of 00bcb9e) and judged by the sign-off command
+(`top-signoff-1`). Its payload registers now load while empty, so their
+clock gates no longer wait for the issue decisions, and its spine is 80 um
+high with the top's cells placed at a density of 0.40, which let its global
+route converge. Its setup misses by 195.3 ps at SS: the line buffer port's
+selection, formed from the issue pointer, reaches 654 bits of the two
+payload registers and must come from a register. RTL freeze is therefore
+not declared. Three traffic patterns still miss the rate (design review,
+rows T12 to T14). Every check that the sign-off command cannot judge yet,
+or that fails, stands in `signoff/pending` with its figure and reason.
 
 The table compares the targets of the specification with the figures
 measured so far. Figures name the run that made them (records in `runs/`)
@@ -39,9 +39,9 @@ and the commit whose sources they came from.
 | Tag hit to `mc_req` | 8 cycles | 8 | bench `test=workload`, 95af21c |
 | Ciphertext to plaintext | 27 cycles | 24 | bench `test=workload`, 95af21c |
 | Partition count | 6 to 8 | 8 | bench `test=workload`, 95af21c |
-| Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, 95af21c |
+| Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, e649adb |
 | Line and branch coverage | 90% | passed at both levels | `signoff run --only coverage`, 3ef21bc |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 and 18 at each level | `signoff run --only mutants`, fe4b420 (CI) |
+| Mutants caught | 26 of 30 and 14 of 20 | partition 30 and 18 (survivors 90, 93), top 29 and 19 (survivors 20, 92) | `signoff run --only mutants`, 00bcb9e (CI) |
 | Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS | `partition-signoff-4`, RTL of 3ef21bc, flow of 73069d2 |
 | Partition setup and hold, routed and extracted | 0 ps | setup +18.9 ps at SS, hold +5.7 ps at FF | `partition-signoff-4` |
 | Partition DRC, LVS, IR drop | none, match, 1.5% | 0, match, 0.68% | `partition-signoff-4` |
@@ -49,12 +49,16 @@ and the commit whose sources they came from.
 | Partition utilization | 52% | 53.7% placed, 56.7% routed | `partition-place-10`, `partition-eco-2` |
 | Partition spares | 3% of cell area | 3.38% in 24 groups | `make own-checks`, `partition-eco-2` |
 | Partition cells (size check) | 52,000 planned, 78,000 ceiling | 17,048 | `partition-signoff-4` |
-| Top cells (synthesized, buffers and ties counted) | 24,000 planned, 36,000 ceiling | 33,220, with 81 clock gates | `top-synth-6`, fe4b420 |
+| Top cells (synthesized, buffers and ties counted) | 24,000 planned, 36,000 ceiling | 33,616, with 81 clock gates | `top-synth-8`, RTL of 00bcb9e |
 | All levels, eight partitions | about 220,000 | about 170,000 | from the two rows above |
-| SLVT share of cells | 32% | 18.3% partition (routed), 12.6% top (tree built) | `partition-eco-2`, `top-cts-4` |
-| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.1 ps | `top-place-10`, RTL of fe4b420 |
-| Top setup and hold after the tree | 0 ps | setup -335.3 ps (894 endpoints), hold -2.8 ps (2 endpoints) | `top-cts-4`, RTL of fe4b420 |
-| Top setup and hold after routing, IR drop, DRC, LVS | see limits | not judged yet, global route did not converge | `top-global-route-1`, RTL of 3ef21bc |
+| SLVT share of cells | 32% | 18.3% partition (routed), 13.1% top (globally routed) | `partition-eco-2`, `top-global-route-2` |
+| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.5 ps | `top-place-12`, RTL of 00bcb9e |
+| Top setup and hold after the tree | 0 ps | setup -95.8 ps (879 endpoints), hold +4.0 ps | `top-cts-5`, RTL of 00bcb9e |
+| Top setup and hold after global routing | 0 ps | setup -182.8 ps (1,079 endpoints), hold +14.2 ps, no overflow | `top-global-route-2`, RTL of 00bcb9e |
+| Top setup and hold, routed and extracted | 0 ps | setup -195.3 ps at SS (931 endpoints), hold -27.4 ps at SS and -22.9 ps at FF (2 to 5 endpoints) | `top-signoff-1`, RTL of 00bcb9e |
+| Top setup and hold, flat across both levels | 0 ps | setup -195.3 ps at SS, hold -23.3 ps at FF | `scripts/flat_timing.sh` on `top-final-1` |
+| Top IR drop, LVS, gate-level runs | 1.5%, match, all pass | 0.75% VDD and 0.99% VSS, match, pass | `top-signoff-1` |
+| Top spares, SLVT, clock skew | 3%, 32%, none | 3.10% in 140 groups, 13.1%, 151.5 ps at SS | `make own-checks`, `top-final-1` |
 
 ## Tools
 
