@@ -224,3 +224,26 @@ The project's own checks on ``top-final-1`` gave:
   tree's buffers and gates to the clock port. It passes on ``top-final-1``,
   and on a copy with one flop of a core chain moved to ``ring_clk`` it
   fails: ``chain 41 mixes clocks ['clk', 'ring_clk']``.
+
+The sign-off run (``top-signoff-1``, ten jobs) was stopped after 46
+minutes in the DRC deck, with 98 of its 304 windows done, to leave time to
+record it. Its checks up to then gave the following verdicts.
+
+=====================================================  ==================================================
+Checks                                                 Result
+=====================================================  ==================================================
+lock, design, size, bench, coverage, mutants           pass
+gatesim, equiv, rtl, crossings                         pass
+placement, grid, antenna, power, ir, lvs               pass (IR drop 0.75% on VDD, 0.99% on VSS)
+corners, parasitics, sdc, constrained, exceptions      pass
+structure                                              six unread bits of ``fab_req_addr``, now allowed
+macros                                                 11 LEF differences for ``mee_partition``
+routing                                                one M2 spacing at the keep-out's edge
+electrical                                             slew on 259 pins at SS, worst 0.552 ns
+slack                                                  setup -195.3 ps at SS, hold -27.4 ps at SS
+clocks                                                 port register skew 75.8 ps at SS, clock slew 67.2 ps
+drc                                                    stopped; 54,498 markers in 98 of 304 windows
+=====================================================  ==================================================
+
+A run of the structure check alone with the new ``[[allow]]`` entry passed.
+The level has no complete run and no row in ``runs/signoff.csv``.

@@ -19,7 +19,7 @@ Revision A0 is not signed off. The partition is signed off: its third pass,
 with timing repaired on the routed database, gave SIGNOFF PASS
 (`partition-signoff-4`, RTL of 3ef21bc). The top has been taken to GDS once
 (`top-final-1`, RTL of 00bcb9e) and judged by the sign-off command
-(`top-signoff-1`). Its payload registers now load while empty, so their
+(`top-signoff-1`), whose DRC deck was stopped unfinished. Its payload registers now load while empty, so their
 clock gates no longer wait for the issue decisions, and its spine is 80 um
 high with the top's cells placed at a density of 0.40, which let its global
 route converge. Its setup misses by 195.3 ps at SS: the line buffer port's
@@ -59,6 +59,7 @@ and the commit whose sources they came from.
 | Top setup and hold, flat across both levels | 0 ps | setup -195.3 ps at SS, hold -23.3 ps at FF | `scripts/flat_timing.sh` on `top-final-1` |
 | Top IR drop, LVS, gate-level runs | 1.5%, match, all pass | 0.75% VDD and 0.99% VSS, match, pass | `top-signoff-1` |
 | Top spares, SLVT, clock skew | 3%, 32%, none | 3.10% in 140 groups, 13.1%, 151.5 ps at SS | `make own-checks`, `top-final-1` |
+| Top DRC | no class beyond a stock block's | not judged: the run was stopped with 98 of 304 windows checked (54,498 markers) | `top-signoff-1` |
 
 ## Tools
 
