@@ -21,12 +21,9 @@ module mee_line_buffer (
   input  logic [7:0][127:0] blk_out_data,
   output logic [511:0]      merged_line,
 
-  // Shared read port
-  input  logic              write_wanted,
-  input  logic              read_wanted,
-  input  logic              memory_busy,
-  output logic              port_write,
-  output logic [511:0]      port_line,
+  // Read ports, one for each direction
+  output logic [511:0]      write_line,
+  output logic [511:0]      read_line,
 
   // Write ciphertext in write order
   output logic              write_head_valid,
@@ -69,7 +66,8 @@ module mee_line_buffer (
   logic [2:0]              write_index;
   logic                    read_direct;
   logic [2:0]              read_index;
-  logic [LINES-1:0]        port_select;
+  logic [LINES-1:0]        write_select;
+  logic [LINES-1:0]        read_select;
 
   // ---------------------------------------------------------------------------
   //  Reservation
@@ -130,27 +128,29 @@ module mee_line_buffer (
                               (read_direct ? arrive_direct : arrive_index == read_index);
 
   // ---------------------------------------------------------------------------
-  //  Shared read port
+  //  Read ports
   // ---------------------------------------------------------------------------
 
-  // The port serves the write at the memory issue point unless the memory
-  // request register is occupied and a read waits for its line.
-  assign port_write = write_wanted && write_head_valid && write_head_ready &&
-                      !(memory_busy && read_wanted && read_head_valid && read_head_ready);
-
+  // Each direction has a port of its own, selected by its queue head alone,
+  // so that the selects come from registers through a few gates: they fan
+  // out to 512 bits across the spine, and the issue and response decisions
+  // reach none of them. A port reads zero unless its head's line holds that
+  // head's result. The write port therefore shows only the oldest waiting
+  // write's ciphertext, never a read's plaintext, and the read port only the
+  // oldest waiting read's plaintext.
   always_comb begin
-    port_select = '0;
-    if (port_write) begin
-      port_select[write_index] = 1'b1;
-    end else if (read_head_valid && read_head_ready) begin
-      port_select[read_index] = 1'b1;
+    for (int i = 0; i < LINES; i++) begin
+      write_select[i] = write_head_valid && write_index == 3'(i) && line_ready[i];
+      read_select[i]  = read_head_valid && !read_direct && read_index == 3'(i) && line_ready[i];
     end
   end
 
   always_comb begin
-    port_line = '0;
+    write_line = '0;
+    read_line  = '0;
     for (int i = 0; i < LINES; i++) begin
-      port_line = port_line | ({512{port_select[i]}} & line_data[i]);
+      write_line = write_line | ({512{write_select[i]}} & line_data[i]);
+      read_line  = read_line  | ({512{read_select[i]}}  & line_data[i]);
     end
   end
 

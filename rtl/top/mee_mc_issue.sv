@@ -9,6 +9,10 @@ module mee_mc_issue (
   input  logic [4:0]        tail,
   output logic [4:0]        issue_pointer,
 
+  // Acceptance into the table's tail entry in this cycle
+  input  logic              accept,
+  input  logic              accept_write,
+
   input  logic [15:0]       entry_write,
   input  logic [15:0][5:0]  entry_key,
   input  logic [15:0][41:0] entry_line,
@@ -26,13 +30,11 @@ module mee_mc_issue (
   input  logic              result_error,
   input  logic [5:0]        result_owner,
 
-  // Write ciphertext through the shared line buffer port
+  // Write ciphertext from the line buffer's write port
   input  logic              write_head_valid,
   input  logic              write_head_ready,
   input  logic              write_head_arriving,
-  output logic              write_wanted,
-  input  logic              port_write,
-  input  logic [511:0]      port_line,
+  input  logic [511:0]      write_line,
   input  logic [511:0]      merged_line,
   output logic              write_pop,
 
@@ -64,6 +66,11 @@ module mee_mc_issue (
   logic [41:0] line;
   logic        present;
   logic        is_write;
+  logic        payload_write;
+  logic        same_write;
+  logic        next_write;
+  logic [3:0]  next_index;
+  logic        write_wanted;
   logic        key_error;
   logic        resolved;
   logic        tag_error;
@@ -132,7 +139,7 @@ module mee_mc_issue (
   // A write with an inactive key or an uncorrectable tag word waits for its
   // ciphertext and then drops it.
   assign write_wanted = present && is_write && !key_error && resolved && !tag_error;
-  assign write_go     = write_wanted && (port_write || write_head_arriving);
+  assign write_go     = write_wanted && write_head_valid && (write_head_ready || write_head_arriving);
   assign write_drop = present && is_write && resolved && (key_error || tag_error) &&
                       write_head_valid && (write_head_ready || write_head_arriving);
 
@@ -174,15 +181,32 @@ module mee_mc_issue (
   // clock gate enable is the register's own empty flag and the issue decision
   // reaches only the valid bit. The entry at the issue pointer fills it: the
   // line, and for a write the ciphertext from the arriving blocks or from the
-  // line buffer port while the port serves the write. The port can serve a
-  // read's plaintext, which must never reach the memory pins, so port_line
-  // also needs port_write. A read carries zero data.
+  // line buffer's write port, which reads zero or the oldest waiting write's
+  // ciphertext. A read carries zero data. The selects reach 512 flops across
+  // the spine, so the write flag that gates them comes from a register of its
+  // own (payload_write), not through the issue pointer's select.
   always_ff @(posedge clk) begin
     if (memory_free) begin
       mc_req_write <= is_write;
       mc_req_addr  <= line;
-      mc_req_data  <= ({512{is_write && write_head_arriving}} & merged_line) |
-                      ({512{is_write && !write_head_arriving && port_write}} & port_line);
+      mc_req_data  <= ({512{payload_write && write_head_arriving}} & merged_line) |
+                      ({512{payload_write && !write_head_arriving}} & write_line);
+    end
+  end
+
+  // payload_write equals the write flag of the entry at the issue pointer
+  // whenever an entry is there. It is formed a cycle ahead from the pointer's
+  // entry and the next one, either of which the table may be allocating in
+  // this cycle; the table writes an entry's flag only at its allocation.
+  assign next_index = index + 4'd1;
+  assign same_write = accept && tail[3:0] == index      ? accept_write : entry_write[index];
+  assign next_write = accept && tail[3:0] == next_index ? accept_write : entry_write[next_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      payload_write <= 1'b0;
+    end else begin
+      payload_write <= advance ? next_write : same_write;
     end
   end
 
@@ -208,5 +232,25 @@ module mee_mc_issue (
   end
 
   assign read_sent_line = mc_req_addr;
+
+  // ---------------------------------------------------------------------------
+  //  Checks
+  // ---------------------------------------------------------------------------
+
+  // Checks start once reset has acted, since every flop powers up unknown
+  bit checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
+      assert (!present || payload_write == is_write)
+        else $error("payload write flag differs from the entry at the issue pointer");
+    end
+  end
 
 endmodule

@@ -49,12 +49,13 @@ module mee_miss_handler (
   input  logic [63:0] tf_rsp_data
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     ADDRESS,
     FETCH,
     WAIT,
     DECODE,
+    CARRY,
     SCREEN,
     FILL,
     ANSWER
@@ -72,6 +73,8 @@ module mee_miss_handler (
   logic             decoded_uncorrectable;
   logic [23:0]      owners;
   logic             uncorrectable;
+  logic [23:0]      carried_owners;
+  logic             carried_uncorrectable;
   logic [23:0]      screened_owners;
   logic             screened_dirty;
 
@@ -106,9 +109,10 @@ module mee_miss_handler (
         ADDRESS: state <= FETCH;
         FETCH:   if (fetch_load) state <= WAIT;
         WAIT:    if (word_taken) state <= DECODE;
-        DECODE:  state <= SCREEN;
+        DECODE:  state <= CARRY;
+        CARRY:   state <= SCREEN;
         SCREEN: begin
-          if (uncorrectable) begin
+          if (carried_uncorrectable) begin
             state <= IDLE;
           end else begin
             state <= FILL;
@@ -150,7 +154,7 @@ module mee_miss_handler (
     end
   end
 
-  assign miss_error  = state == SCREEN && uncorrectable;
+  assign miss_error  = state == SCREEN && carried_uncorrectable;
   assign fetch_error = miss_error;
 
   // ---------------------------------------------------------------------------
@@ -171,6 +175,17 @@ module mee_miss_handler (
     end
   end
 
+  // The word is fetched and decoded beside the tag-fetch pins on the south
+  // edge, and screened beside the key state in the spine. The owners take a
+  // cycle of their own to cross the partition row between them
+  // (top-final-1: 132 ps short at SS as one cycle with the screen).
+  always_ff @(posedge clk) begin
+    if (state == CARRY) begin
+      carried_owners        <= owners;
+      carried_uncorrectable <= uncorrectable;
+    end
+  end
+
   // Owners naming a key that is not active are cleared, and the entry is
   // then dirty so that the cleared owners reach memory at eviction. A key
   // being retired still counts as the owner until its walk starts, because
@@ -178,12 +193,12 @@ module mee_miss_handler (
   always_comb begin
     screened_dirty = 1'b0;
     for (int f = 0; f < 4; f++) begin
-      if (owners[6*f +: 6] != 6'd0 && !key_active[owners[6*f +: 6]] &&
-          !(retire_waiting && owners[6*f +: 6] == retire_key)) begin
+      if (carried_owners[6*f +: 6] != 6'd0 && !key_active[carried_owners[6*f +: 6]] &&
+          !(retire_waiting && carried_owners[6*f +: 6] == retire_key)) begin
         screened_owners[6*f +: 6] = 6'd0;
         screened_dirty            = 1'b1;
       end else begin
-        screened_owners[6*f +: 6] = owners[6*f +: 6];
+        screened_owners[6*f +: 6] = carried_owners[6*f +: 6];
       end
     end
   end

@@ -22,8 +22,7 @@ module mee_response (
   input  logic         read_head_valid,
   input  logic         read_head_ready,
   input  logic         read_head_arriving,
-  input  logic         port_write,
-  input  logic [511:0] port_line,
+  input  logic [511:0] read_line,
   input  logic [511:0] merged_line,
   output logic         read_wanted,
   output logic         read_pop,
@@ -126,7 +125,7 @@ module mee_response (
   // ---------------------------------------------------------------------------
 
   assign read_wanted = queued != '0 && !queue_write[0] && !queue_error[0] && !queue_poison[0];
-  assign data_ready  = read_head_valid && ((read_head_ready && !port_write) || read_head_arriving);
+  assign data_ready  = read_head_valid && (read_head_ready || read_head_arriving);
 
   assign done = queued != '0 && (!read_wanted || data_ready);
 
@@ -158,15 +157,15 @@ module mee_response (
   // in every cycle in which the register is empty, so its clock gate enable
   // is the register's own empty flag and the queue decision reaches only the
   // valid bit. A response that cannot leave yet loads the queue head's flags
-  // and zero, or the head read's own line, or write ciphertext at the line
-  // buffer port; none counts until fab_rsp_valid rises.
+  // and zero, or the head read's own line from the blocks or from the line
+  // buffer's read port; none counts until fab_rsp_valid rises.
   always_ff @(posedge clk) begin
     if (out_free) begin
       fab_rsp_write  <= queue_write[0];
       fab_rsp_poison <= queue_poison[0];
       fab_rsp_error  <= queue_error[0];
       fab_rsp_data <= ({512{read_wanted && read_head_arriving}} & merged_line) |
-                      ({512{read_wanted && !read_head_arriving}} & port_line);
+                      ({512{read_wanted && !read_head_arriving}} & read_line);
     end
   end
 

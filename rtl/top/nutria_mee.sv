@@ -199,10 +199,9 @@ module nutria_mee (
   logic [31:0]                  partition_scan_stage;
   logic [31:0]                  partition_scan_in;
   logic [511:0]                 merged_line;
-  logic                         write_wanted;
   logic                         read_wanted;
-  logic                         port_write;
-  logic [511:0]                 port_line;
+  logic [511:0]                 write_line;
+  logic [511:0]                 read_line;
   logic                         write_head_valid;
   logic                         write_head_ready;
   logic                         write_head_arriving;
@@ -604,11 +603,8 @@ module nutria_mee (
     .blk_out_valid       (blk_out_valid),
     .blk_out_data        (blk_out_data),
     .merged_line         (merged_line),
-    .write_wanted        (write_wanted),
-    .read_wanted         (read_wanted),
-    .memory_busy         (mc_req_valid),
-    .port_write          (port_write),
-    .port_line           (port_line),
+    .write_line          (write_line),
+    .read_line           (read_line),
     .write_head_valid    (write_head_valid),
     .write_head_ready    (write_head_ready),
     .write_head_arriving (write_head_arriving),
@@ -624,6 +620,8 @@ module nutria_mee (
     .rst_n               (core_rst_n),
     .tail                (tail),
     .issue_pointer       (issue_pointer),
+    .accept              (accept),
+    .accept_write        (accept_write),
     .entry_write         (entry_write),
     .entry_key           (entry_key),
     .entry_line          (entry_line),
@@ -641,9 +639,7 @@ module nutria_mee (
     .write_head_valid    (write_head_valid),
     .write_head_ready    (write_head_ready),
     .write_head_arriving (write_head_arriving),
-    .write_wanted        (write_wanted),
-    .port_write          (port_write),
-    .port_line           (port_line),
+    .write_line          (write_line),
     .merged_line         (merged_line),
     .write_pop           (write_pop),
     .write_owner         (write_owner),
@@ -683,8 +679,7 @@ module nutria_mee (
     .read_head_valid      (read_head_valid),
     .read_head_ready      (read_head_ready),
     .read_head_arriving   (read_head_arriving),
-    .port_write           (port_write),
-    .port_line            (port_line),
+    .read_line            (read_line),
     .merged_line          (merged_line),
     .read_wanted          (read_wanted),
     .read_pop             (read_pop),
