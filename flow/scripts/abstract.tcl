@@ -53,4 +53,33 @@ if {$corner eq "slow"} {
     }
   }
   write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)/mee_partition.lef
+
+  # The bloat covers the bounding box of each layer's shapes, which left
+  # strips of up to 2.1 um open along the west, east and south edges of the
+  # routed partition (0.229 to 86.099 by 1.957 to 130.14 um of an 88.182 by
+  # 130.14 um outline), while sign-off derives obstructions over the whole
+  # outline from the layout (top-signoff-1, macros). Every obstruction of the
+  # view therefore covers the outline.
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die   [[ord::get_db_block] getDieArea]
+  set box   [format "RECT %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] \
+               [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] \
+               [expr {double([$die yMax]) / $dbu}]]
+  set file  [open $::env(OUTPUT)/mee_partition.lef]
+  set text  [read $file]
+  close $file
+  set start [string first "\n  OBS\n" $text]
+  set end   [string first "\n  END\nEND mee_partition" $text]
+  if {$start < 0 || $end < $start} {
+    error "no obstruction section in $::env(OUTPUT)/mee_partition.lef"
+  }
+  set obstructions [string range $text $start $end]
+  set count [regsub -all {RECT[^;]*;} $obstructions $box obstructions]
+  if {$count == 0} {
+    error "no obstruction in $::env(OUTPUT)/mee_partition.lef"
+  }
+  set file [open $::env(OUTPUT)/mee_partition.lef w]
+  puts -nonewline $file "[string range $text 0 [expr {$start - 1}]]$obstructions[string range $text [expr {$end + 1}] end]"
+  close $file
+  puts "abstract: $count obstructions cover the outline, $box"
 }
