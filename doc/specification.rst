@@ -424,7 +424,13 @@ register                                                    merge, transfer
 ================  =======  ===============================  ==================
 
 The sizes of the line buffer and of the two queues are derived in section
-8.2.
+8.2. The line buffer has a read port for each direction, so that a write
+can issue and a read can answer in the same cycle. The write port reads the
+oldest waiting write's ciphertext, and the read port the oldest waiting
+read's plaintext, each only once that line has arrived and zero otherwise.
+Each port is selected by its queue head alone, because its select reaches
+512 bits along the spine; the issue and response decisions reach only the
+valid bits.
 
 4.2 Tag hit
 -----------
@@ -516,9 +522,10 @@ lookup misses, the following steps are taken:
    result is discarded, a write whose lookup pinned a way sends RELEASE, and
    its lookup is sent again later.
 2. The group's tag word is fetched on ``tf_req``.
-3. The fetched word is decoded. An uncorrectable word is not filled, the
-   missing request completes with ``fab_rsp_error``, and the top counts the
-   word in FETCH_ERRORS.
+3. The fetched word is decoded beside the south pins, and its owner fields
+   take a cycle of their own to cross the partition row to the spine. An
+   uncorrectable word is not filled, the missing request completes with
+   ``fab_rsp_error``, and the top counts the word in FETCH_ERRORS.
 4. Owner fields that name a retired or retiring key ID are replaced by 0
    (section 5.3), and FILL is sent to the home bank.
 5. While both ways of the set are pinned, the FILL is retried. Only writes
@@ -972,7 +979,9 @@ macros are assumed at 5 mW per ``fakeram_256x64`` and 4 mW per
 
 ``clk`` enters at the west end of the spine. The top's tree is balanced to
 the eight partition clock pins, each in the middle of its partition's north
-edge, and allows for each partition's own insertion delay. ``ring_clk``
+edge, and allows for each partition's own insertion delay. The registers
+in the strip below the south partition row have a branch of their own from
+the clock pin, balanced to the spine's registers. ``ring_clk``
 clocks only the ring node and the ring side of the crossing.
 
 10 Test and late changes

@@ -146,12 +146,70 @@ if {[llength $partition_pins] != 8} {
   error "found [llength $partition_pins] partition clock pins, not 8"
 }
 
-# Trees are built on the nets of the clock ports only. Every register's clock
-# pin must be on one of them or on a gate copy's net.
+# ------------------------------------------------------------------------------
+# South strip
+# ------------------------------------------------------------------------------
+# The tag-fetch port's registers lie in the strip below the south partition
+# row, 130 um from the spine. On one tree with the spine's registers they saw
+# the clock 60 to 80 ps after the rest (top-final-1: 318 registers, up to
+# 560 ps at SS against 440 to 500 ps for most), since the branch to them
+# crosses the row on repeaters that the builder's balancing does not see, and
+# 77 port registers there fell outside the clock-arrival window. They get a
+# tree of their own, fed down the west channel from a buffer beside the clock
+# pin, and the two trees are balanced at their roots below.
+set strip_top [tcl::mathfunc::min {*}[lmap pin $partition_pins {[[$pin getInst] getBBox] yMin}]]
+set clock_pin_box [[$block findBTerm clk] getBBox]
+set south_net [odb::dbNet_create $block clock_south]
+$south_net setSigType CLOCK
+set south_root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] south_clock_root]
+[$south_root findITerm A] connect $clock_net
+[$south_root findITerm Y] connect $south_net
+$south_root setLocation [expr {[$clock_pin_box xMax] + [ord::microns_to_dbu 2.0]}] [$clock_pin_box yMin]
+$south_root setPlacementStatus PLACED
+set south_registers {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $south_root || ![$iterm isInputSignal]} {
+    continue
+  }
+  if {[lindex [$inst getLocation] 1] < $strip_top} {
+    $iterm disconnect
+    $iterm connect $south_net
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend south_registers "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+# The gated registers of the strip follow their gate copies, which stand at
+# their centre and so moved with them.
+foreach net_name $gated_nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [[[$driver findITerm CLK] getNet] getName] eq "clock_south"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend south_registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {[llength $south_registers] == 0} {
+  error "no register lies below the partitions' south row at [ord::dbu_to_microns $strip_top] um"
+}
+puts "clock: [llength $south_registers] registers below [ord::dbu_to_microns $strip_top] um on clock_south"
+
+# Trees are built on the nets of the clock ports and of the south strip only.
+# Every register's clock pin must be on one of them or on a gate copy's net.
 set root_nets {}
 foreach clock_port {clk ring_clk} {
   lappend root_nets [[[$block findBTerm $clock_port] getNet] getName]
 }
+lappend root_nets clock_south
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [string match ICG* [$master getName]]} {
@@ -174,12 +232,38 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
-# The register tree's roots are what the clock pin's net drives now, before
-# the partition tree joins it.
+# The builder takes the south root's input for a sink of the spine's tree and
+# hangs it on a leaf (330 ps late in a trial), so it goes back onto the clock
+# pin's net. A leaf buffer left driving nothing goes.
+set south_input [$south_root findITerm A]
+set leaf_net [$south_input getNet]
+if {$leaf_net ne $clock_net} {
+  $south_input disconnect
+  $south_input connect $clock_net
+  set loads [lsearch -all -inline -not [lmap term [$leaf_net getITerms] {$term isInputSignal}] 0]
+  if {[llength $loads] == 0} {
+    foreach term [$leaf_net getITerms] {
+      if {[$term isOutputSignal]} {
+        set leaf_buffer [$term getInst]
+        puts "clock: [$leaf_buffer getName] drove only the south root, removed"
+        odb::dbInst_destroy $leaf_buffer
+      }
+    }
+    odb::dbNet_destroy $leaf_net
+  }
+}
+
+# The register trees' roots are what the clock pin's net drives now, before
+# the partition tree joins it: the spine's tree and the south strip's root.
 set register_roots {}
+set spine_roots {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} {
-    lappend register_roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend register_roots $name
+    if {$name ne "south_clock_root/A"} {
+      lappend spine_roots $name
+    }
   }
 }
 
@@ -267,6 +351,66 @@ proc partition_pin_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# Mean latest rising arrival of clk at a list of register clock pins, in ps
+proc register_arrival {names} {
+  set times {}
+  foreach name $names {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at $name"
+    }
+    lappend times $arrival
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Puts one small buffer ahead of an input pin, and returns the buffer's input
+# pin. insert_buffer appends a number to the name that it is given.
+proc delay_ahead {pin buffer_name} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+  insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $pin] \
+    -buffer_cell BUFx2_ASAP7_75t_L -buffer_name $buffer_name
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      return "[[$term getInst] getName]/A"
+    }
+  }
+  error "no buffer ahead of $pin after inserting $buffer_name"
+}
+
+
+# The south strip's tree against the mean of all registers: the early one
+# gets one small buffer more ahead of its root in each step, until they lie
+# within 12 ps or the sign changes.
+set south_offset [expr {[register_arrival $south_registers] - [mean_clock_arrival clk slow]}]
+puts [format "clock: south strip %.1f ps from the registers' mean" $south_offset]
+if {[llength $spine_roots] != 1} {
+  error "the clock pin's net drives [llength $spine_roots] roots of the spine's tree, not 1"
+}
+set south_head south_clock_root/A
+set spine_head [lindex $spine_roots 0]
+set south_steps 0
+while {abs($south_offset) > 12.0 && $south_steps < 16} {
+  set before $south_offset
+  if {$south_offset < 0} {
+    set south_head [delay_ahead $south_head south_clock_delay_$south_steps]
+  } else {
+    set spine_head [delay_ahead $spine_head spine_clock_delay_$south_steps]
+  }
+  estimate_parasitics -placement
+  set south_offset [expr {[register_arrival $south_registers] - [mean_clock_arrival clk slow]}]
+  puts [format "clock: south step %d, offset %.1f ps" $south_steps $south_offset]
+  incr south_steps
+  if {$before * $south_offset < 0} {
+    break
+  }
+}
+
+# The clock pin's repeaters may feed the two register trees from different
+# nets, so each gets its own delay below.
+set register_roots [list $spine_head $south_head]
+
 set top_mean       [mean_clock_arrival clk slow]
 set partition_mean [partition_pin_arrival $partition_pins]
 set offset [expr {$top_mean - $partition_insertion - $partition_mean}]
@@ -276,8 +420,6 @@ puts [format "clock: top registers %.1f ps, partition pins %.1f ps, partition in
 # Each step puts one more small buffer ahead of the root buffer of the early
 # tree, so that it drives that one input only, until the offset is within
 # 12 ps or changes sign, which leaves it within one buffer's delay.
-set root_name [lindex $register_roots 0]
-set root_iterm [[$block findInst [file dirname $root_name]] findITerm [file tail $root_name]]
 set steps 0
 while {abs($offset) > 12.0 && $steps < 16} {
   set before $offset
@@ -286,8 +428,9 @@ while {abs($offset) > 12.0 && $steps < 16} {
     insert_buffer -net [[$root_input getNet] getName] -load_pins [get_pins partition_clock_root/A] \
       -buffer_cell BUFx2_ASAP7_75t_L -buffer_name partition_clock_delay_$steps
   } else {
-    insert_buffer -net [[$root_iterm getNet] getName] -load_pins [get_pins $register_roots] \
-      -buffer_cell BUFx2_ASAP7_75t_L -buffer_name register_clock_delay_$steps
+    set register_roots [lmap root $register_roots tree {spine south} {
+      delay_ahead $root register_clock_delay_${tree}_$steps
+    }]
   }
   estimate_parasitics -placement
   set top_mean       [mean_clock_arrival clk slow]
@@ -360,7 +503,8 @@ foreach inst [$block getInsts] {
   }
 }
 write_summary $::env(REPORTS)/summary.txt [list clock_buffers $clock_buffers \
-  partition_offset_ps [format %.1f $offset] partition_delay_steps $steps]
+  partition_offset_ps [format %.1f $offset] partition_delay_steps $steps \
+  south_registers [llength $south_registers] south_offset_ps [format %.1f $south_offset] south_delay_steps $south_steps]
 
 # ------------------------------------------------------------------------------
 # Database
