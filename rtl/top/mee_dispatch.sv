@@ -45,6 +45,7 @@ module mee_dispatch (
   output logic              allocate_write,
   output logic              allocate_direct,
   output logic [1:0]        arrival,
+  output logic [1:0]        arrival_next,
 
   // Partition block ports
   output logic [7:0]        blk_in_key_valid,
@@ -295,7 +296,8 @@ module mee_dispatch (
   assign allocate_write  = block_write;
   assign allocate_direct = !block_write && block_direct;
 
-  assign arrival = {history_upper[21], history_lower[21]};
+  assign arrival      = {history_upper[21], history_lower[21]};
+  assign arrival_next = {history_upper[20], history_lower[20]};
 
   assign block_valid_next = key_valid | fire;
 

@@ -17,6 +17,7 @@ module mee_line_buffer (
   // Partition block outputs, and the cycle in which each group's blocks
   // leave as counted from dispatch
   input  logic [1:0]        arrival,
+  input  logic [1:0]        arrival_next,
   input  logic [7:0]        blk_out_valid,
   input  logic [7:0][127:0] blk_out_data,
   output logic [511:0]      merged_line,
@@ -69,6 +70,36 @@ module mee_line_buffer (
   logic [LINES-1:0]        write_select;
   logic [LINES-1:0]        read_select;
 
+  // Next-cycle forms of the port selects and of the arrival matches
+  logic [7:0][4:0]         arrival_queue_next;
+  logic [7:0][2:0]         write_queue_next;
+  logic [7:0][3:0]         read_queue_next;
+  logic [3:0]              write_tail_next;
+  logic [3:0]              read_tail_next;
+  logic [4:0]              arrival_entry_next;
+  logic [2:0]              write_index_stay;
+  logic [2:0]              write_index_pop;
+  logic                    write_valid_stay;
+  logic                    write_valid_pop;
+  logic [3:0]              read_entry_stay;
+  logic [3:0]              read_entry_pop;
+  logic                    read_valid_stay;
+  logic                    read_valid_pop;
+  logic [LINES-1:0]        write_select_stay;
+  logic [LINES-1:0]        write_select_pop;
+  logic [LINES-1:0]        read_select_stay;
+  logic [LINES-1:0]        read_select_pop;
+  logic                    arrive_next;
+  logic                    write_arriving_stay;
+  logic                    write_arriving_pop;
+  logic                    read_arriving_stay;
+  logic                    read_arriving_pop;
+  logic [LINES-1:0]        ready_next;
+  logic [LINES-1:0]        write_select_comb;
+  logic [LINES-1:0]        read_select_comb;
+  logic                    write_arriving_comb;
+  logic                    read_arriving_comb;
+
   // ---------------------------------------------------------------------------
   //  Reservation
   // ---------------------------------------------------------------------------
@@ -116,7 +147,7 @@ module mee_line_buffer (
   assign write_head_valid = write_head != write_tail;
   assign write_head_ready = line_ready[write_index];
 
-  assign write_head_arriving = arrive && arrive_write && write_head_valid &&
+  assign write_arriving_comb = arrive && arrive_write && write_head_valid &&
                                arrive_index == write_index;
 
   assign read_entry      = read_queue[read_head[2:0]];
@@ -124,24 +155,102 @@ module mee_line_buffer (
   assign read_index      = read_entry[2:0];
   assign read_head_valid = read_head != read_tail;
   assign read_head_ready = !read_direct && line_ready[read_index];
-  assign read_head_arriving = arrive && !arrive_write &&
+  assign read_arriving_comb = arrive && !arrive_write && read_head_valid &&
                               (read_direct ? arrive_direct : arrive_index == read_index);
 
   // ---------------------------------------------------------------------------
   //  Read ports
   // ---------------------------------------------------------------------------
 
-  // Each direction has a port of its own, selected by its queue head alone,
-  // so that the selects come from registers through a few gates: they fan
-  // out to 512 bits across the spine, and the issue and response decisions
-  // reach none of them. A port reads zero unless its head's line holds that
-  // head's result. The write port therefore shows only the oldest waiting
-  // write's ciphertext, never a read's plaintext, and the read port only the
-  // oldest waiting read's plaintext.
+  // Each direction has a port of its own, selected by its queue head alone.
+  // A port reads zero unless its head's line holds that head's result, so the
+  // write port shows only the oldest waiting write's ciphertext, never a
+  // read's plaintext, and the read port only the oldest waiting read's
+  // plaintext. The selects, and the matches that tell whether the head's
+  // line is arriving from the partitions, fan out to 512 bits across the
+  // spine, so each comes from a register of its own. That register is loaded
+  // with the value that the heads, queues and lines will give in the next
+  // cycle: one form for a head that stays and one for a head that is popped,
+  // chosen by the pop at the end, so that the issue and response decisions
+  // reach only that last multiplexer.
   always_comb begin
     for (int i = 0; i < LINES; i++) begin
-      write_select[i] = write_head_valid && write_index == 3'(i) && line_ready[i];
-      read_select[i]  = read_head_valid && !read_direct && read_index == 3'(i) && line_ready[i];
+      write_select_comb[i] = write_head_valid && write_index == 3'(i) && line_ready[i];
+      read_select_comb[i]  = read_head_valid && !read_direct && read_index == 3'(i) && line_ready[i];
+    end
+  end
+
+  // Queues after this cycle's allocation. A line that arrives in this cycle
+  // is ready in the next. A pop clears only the popped head's own line, which
+  // neither form of the next head uses: a line serves one entry of one queue
+  // until that entry's pop.
+  always_comb begin
+    arrival_queue_next = arrival_queue;
+    write_queue_next   = write_queue;
+    read_queue_next    = read_queue;
+    if (allocate_valid) begin
+      arrival_queue_next[arrival_tail[2:0]] = {allocate_write, allocate_direct, allocate_index};
+    end
+    if (allocate_valid && allocate_write) begin
+      write_queue_next[write_tail[2:0]] = allocate_index;
+    end
+    if (allocate_valid && !allocate_write) begin
+      read_queue_next[read_tail[2:0]] = {allocate_direct, allocate_index};
+    end
+    for (int i = 0; i < LINES; i++) begin
+      ready_next[i] = line_ready[i] || (arrive && !arrive_direct && arrive_index == 3'(i));
+    end
+  end
+
+  assign write_tail_next    = write_tail + 4'(allocate_valid && allocate_write);
+  assign read_tail_next     = read_tail + 4'(allocate_valid && !allocate_write);
+  assign arrival_entry_next = arrival_queue_next[arrival_head[2:0] + 3'(arrive)];
+
+  // The head that stays and the head after a pop
+  assign write_index_stay = write_queue_next[write_head[2:0]];
+  assign write_index_pop  = write_queue_next[write_head[2:0] + 3'd1];
+  assign write_valid_stay = write_head != write_tail_next;
+  assign write_valid_pop  = write_head + 4'd1 != write_tail_next;
+  assign read_entry_stay  = read_queue_next[read_head[2:0]];
+  assign read_entry_pop   = read_queue_next[read_head[2:0] + 3'd1];
+  assign read_valid_stay  = read_head != read_tail_next;
+  assign read_valid_pop   = read_head + 4'd1 != read_tail_next;
+
+  always_comb begin
+    for (int i = 0; i < LINES; i++) begin
+      write_select_stay[i] = write_valid_stay && write_index_stay == 3'(i) && ready_next[i];
+      write_select_pop[i]  = write_valid_pop && write_index_pop == 3'(i) && ready_next[i];
+      read_select_stay[i]  = read_valid_stay && !read_entry_stay[3] && read_entry_stay[2:0] == 3'(i) &&
+                             ready_next[i];
+      read_select_pop[i]   = read_valid_pop && !read_entry_pop[3] && read_entry_pop[2:0] == 3'(i) &&
+                             ready_next[i];
+    end
+  end
+
+  assign arrive_next = |arrival_next;
+
+  assign write_arriving_stay = arrive_next && arrival_entry_next[4] && write_valid_stay &&
+                               arrival_entry_next[2:0] == write_index_stay;
+  assign write_arriving_pop  = arrive_next && arrival_entry_next[4] && write_valid_pop &&
+                               arrival_entry_next[2:0] == write_index_pop;
+  assign read_arriving_stay  = arrive_next && !arrival_entry_next[4] && read_valid_stay &&
+                               (read_entry_stay[3] ? arrival_entry_next[3] :
+                                                     arrival_entry_next[2:0] == read_entry_stay[2:0]);
+  assign read_arriving_pop   = arrive_next && !arrival_entry_next[4] && read_valid_pop &&
+                               (read_entry_pop[3] ? arrival_entry_next[3] :
+                                                    arrival_entry_next[2:0] == read_entry_pop[2:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select        <= '0;
+      read_select         <= '0;
+      write_head_arriving <= 1'b0;
+      read_head_arriving  <= 1'b0;
+    end else begin
+      write_select        <= write_pop ? write_select_pop   : write_select_stay;
+      read_select         <= read_pop  ? read_select_pop    : read_select_stay;
+      write_head_arriving <= write_pop ? write_arriving_pop : write_arriving_stay;
+      read_head_arriving  <= read_pop  ? read_arriving_pop  : read_arriving_stay;
     end
   end
 
@@ -274,6 +383,10 @@ module mee_line_buffer (
         else $error("direct read line not taken on arrival");
       assert (!(arrive && arrive_direct && !arrive_write && !read_pop))
         else $error("direct read line lost");
+      assert (write_select == write_select_comb && read_select == read_select_comb)
+        else $error("registered port select differs from the queue heads");
+      assert (write_head_arriving == write_arriving_comb && read_head_arriving == read_arriving_comb)
+        else $error("registered arrival match differs from the queue heads");
     end
   end
 

@@ -195,6 +195,7 @@ module nutria_mee (
   logic                         allocate_write;
   logic                         allocate_direct;
   logic [1:0]                   arrival;
+  logic [1:0]                   arrival_next;
   logic [31:0]                  partition_scan_out;
   logic [31:0]                  partition_scan_stage;
   logic [31:0]                  partition_scan_in;
@@ -582,6 +583,7 @@ module nutria_mee (
     .allocate_write   (allocate_write),
     .allocate_direct  (allocate_direct),
     .arrival          (arrival),
+    .arrival_next     (arrival_next),
     .blk_in_key_valid (blk_in_key_valid),
     .blk_in_key_id    (blk_in_key_id),
     .blk_in_valid     (blk_in_valid),
@@ -600,6 +602,7 @@ module nutria_mee (
     .allocate_write      (allocate_write),
     .allocate_direct     (allocate_direct),
     .arrival             (arrival),
+    .arrival_next        (arrival_next),
     .blk_out_valid       (blk_out_valid),
     .blk_out_data        (blk_out_data),
     .merged_line         (merged_line),
