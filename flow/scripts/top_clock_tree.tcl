@@ -467,12 +467,15 @@ report_worst_slack -min -digits 1
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-# Setup repair is left out at the top. On that placement, after the tree,
-# 1,727 endpoints missed by up to 260.7 ps, and one repair iteration took
-# over 15 s, since each re-times the whole level; 100 iterations had not
-# ended after 26 minutes. The misses come from the structure (the block data
-# select drives over 500 multiplexers from one register, and the memory
-# request register's enable is nine gates deep) and go back to the RTL.
+# Setup repair follows the tree. It was left out while the misses came from
+# the RTL's structure (after the tree on top-place-8: 1,727 endpoints down
+# to -260.7 ps, 100 iterations not ended after 26 minutes). After the tree of
+# top-cts-6 (RTL of 00a6d42), 635 endpoints missed by up to 92.0 ps, mostly
+# on wires that electrical repair had buffered with BUFx2 and on gates with
+# fanouts of 16 to 50. In a trial on that database, one thread took it to
+# -23.6 ps in 230 iterations and 13 minutes, the rest being output ports
+# whose registers stand in the spine.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
 # Ring paths carry 150 ps of hold uncertainty, so thousands of them need
 # delay. The hold-buffer cells (HB*), which the platform bars with the other
 # *xp* cells, give it in fewer cells, and the buffer allowance is raised.

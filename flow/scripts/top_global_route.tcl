@@ -3,9 +3,9 @@
 #                       setup repair
 # ==============================================================================
 # The top runs the global route stage of both levels with two differences.
-# Setup repair is left out, as after its tree (see top_clock_tree.tcl). One
-# repair iteration re-times the whole top, over 15 s each, and its misses
-# come from the RTL's structure. Electrical and hold repair run as they are.
+# Setup repair is left out: it runs after the tree (top_clock_tree.tcl),
+# where a trial took 13 minutes on one thread, and here each of its moves
+# also reroutes globally. Electrical and hold repair run as they are.
 # And the routes are kept when overflow remains after the congestion
 # iterations: the spine's horizontal layers beside the partitions' pin edges
 # are full (top-global-route-1 ran 67 iterations in 101 minutes without
