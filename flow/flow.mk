@@ -60,6 +60,8 @@ partition_route_key     := $(call content_key,flow/scripts/detail_route.tcl,$(pa
 partition_eco_key       := $(call content_key,flow/scripts/eco.tcl,$(partition_route_key))
 partition_final_key     := $(call content_key,flow/scripts/final.tcl flow/scripts/stream.tcl flow/scripts/route_image.tcl,$(partition_eco_key))
 partition_abstract_key  := $(call content_key,flow/scripts/abstract.tcl,$(partition_final_key))
+partition_early_key     := $(call content_key,flow/scripts/abstract.tcl,$(partition_global_key))
+partition_placed_key    := $(call content_key,flow/scripts/abstract.tcl,$(partition_place_key))
 
 $(PARTITION)/stamps/synth.$(partition_synth_key):
 	rm -rf $(PARTITION)/orfs $(PARTITION)/stamps/synth.*
@@ -151,7 +153,7 @@ $(PARTITION)/stamps/abstract.$(partition_abstract_key): $(PARTITION)/stamps/fina
 
 # Views of the globally placed partition, for the top's early sign-off run in
 # CI, which stops before detailed placement.
-$(PARTITION)/stamps/abstract_early.$(partition_global_key): $(PARTITION)/stamps/global_place.$(partition_global_key)
+$(PARTITION)/stamps/abstract_early.$(partition_early_key): $(PARTITION)/stamps/global_place.$(partition_global_key)
 	rm -f $(PARTITION)/stamps/abstract_early.*
 	mkdir -p $(PARTITION)/abstract_early
 	for corner in slow typical fast; do \
@@ -163,7 +165,7 @@ $(PARTITION)/stamps/abstract_early.$(partition_global_key): $(PARTITION)/stamps/
 # Views of the placed and repaired partition, for the top's detailed
 # placement. The globally placed partition's input trees are not buffered
 # yet, so its views ask for up to 1.2 ns more at pins such as blk_in_decrypt.
-$(PARTITION)/stamps/abstract_placed.$(partition_place_key): $(PARTITION)/stamps/place.$(partition_place_key)
+$(PARTITION)/stamps/abstract_placed.$(partition_placed_key): $(PARTITION)/stamps/place.$(partition_place_key)
 	rm -rf $(PARTITION)/stamps/abstract_placed.* $(PARTITION)/abstract_placed
 	mkdir -p $(PARTITION)/abstract_placed
 	for corner in slow typical fast; do \
@@ -172,8 +174,8 @@ $(PARTITION)/stamps/abstract_placed.$(partition_place_key): $(PARTITION)/stamps/
 	done
 	touch $@
 
-partition-abstract-early:  $(PARTITION)/stamps/abstract_early.$(partition_global_key)
-partition-abstract-placed: $(PARTITION)/stamps/abstract_placed.$(partition_place_key)
+partition-abstract-early:  $(PARTITION)/stamps/abstract_early.$(partition_early_key)
+partition-abstract-placed: $(PARTITION)/stamps/abstract_placed.$(partition_placed_key)
 
 partition-synth:        $(PARTITION)/stamps/synth.$(partition_synth_key)
 partition-floorplan:    $(PARTITION)/stamps/floorplan.$(partition_floorplan_key)
@@ -225,9 +227,9 @@ $(TOP)/stamps/%: FLOW_THREADS = $(TOP_THREADS)
 $(TOP)/stamps/cts.% $(TOP)/stamps/global_route.% $(TOP)/stamps/route.% $(TOP)/stamps/eco.% $(TOP)/stamps/final.%: FLOW_THREADS = $(TOP_LATE_THREADS)
 
 top_synth_key     := $(call content_key,$(TOP_RTL) flow/nutria_mee/config.mk flow/scripts/synth_clock_gates.tcl $(TOP_SDC),$(DONT_USE))
-top_floorplan_key := $(call content_key,flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/read_libraries.tcl,$(top_synth_key) $(partition_global_key))
+top_floorplan_key := $(call content_key,flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/read_libraries.tcl,$(top_synth_key) $(partition_early_key))
 top_global_key    := $(call content_key,flow/scripts/global_place.tcl $(TOP_SDC),$(top_floorplan_key) $(TOP_SPARES) $(TOP_DENSITY))
-top_place_key     := $(call content_key,flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl,$(top_global_key) $(partition_place_key))
+top_place_key     := $(call content_key,flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl,$(top_global_key) $(partition_placed_key))
 
 # The top's netlist is all that is wanted from ORFS here: its 1_synth.odb
 # would need the partition's LEF.
@@ -241,7 +243,7 @@ $(TOP)/stamps/synth.$(top_synth_key):
 	touch $@
 
 $(TOP)/stamps/floorplan.$(top_floorplan_key): $(TOP)/stamps/synth.$(top_synth_key) \
-                                              $(PARTITION)/stamps/abstract_early.$(partition_global_key)
+                                              $(PARTITION)/stamps/abstract_early.$(partition_early_key)
 	rm -f $(TOP)/stamps/floorplan.*
 	$(TOP_STAGE) $(TOP_EARLY) NETLIST=$(TOP)/1_synth.v OUTPUT=$(TOP)/2_floorplan.odb \
 	  $(call run_stage,flow/scripts/top_floorplan.tcl,$(TOP)/logs/floorplan.log)
@@ -254,7 +256,7 @@ $(TOP)/stamps/global_place.$(top_global_key): $(TOP)/stamps/floorplan.$(top_floo
 	touch $@
 
 $(TOP)/stamps/place.$(top_place_key): $(TOP)/stamps/global_place.$(top_global_key) \
-                                    $(PARTITION)/stamps/abstract_placed.$(partition_place_key)
+                                    $(PARTITION)/stamps/abstract_placed.$(partition_placed_key)
 	rm -f $(TOP)/stamps/place.*
 	$(TOP_STAGE) $(TOP_PLACED) INPUT=$(TOP)/3_global_place.odb OUTPUT=$(TOP)/3_place.odb REPORTS=$(TOP)/reports \
 	  $(call run_stage,flow/scripts/detail_place.tcl,$(TOP)/logs/detail_place.log)

@@ -15,3 +15,21 @@ mee_partition,setup_slack_ns,0.018881
 mee_partition,synth_cells,18055
 mee_partition,timed_endpoints,11068
 mee_partition,wire_length_um,141058
+nutria_mee,bench_cycles_per_line,5.381
+nutria_mee,bench_decrypt_cycles,24
+nutria_mee,bench_partitions,8
+nutria_mee,bench_tag_hit_cycles,8
+nutria_mee,cell_area_um2,8594.43
+nutria_mee,core_area_um2,142196
+nutria_mee,die_area_um2,145477
+nutria_mee,excepted_endpoints,564
+nutria_mee,exceptions,18
+nutria_mee,hold_slack_ns,-0.027369
+nutria_mee,line_cycles_at_eight_partitions,5.381
+nutria_mee,max_delays_ns,15.909
+nutria_mee,period_ns,0.909
+nutria_mee,power_mw,20.5084
+nutria_mee,setup_slack_ns,-0.195261
+nutria_mee,synth_cells,33608
+nutria_mee,timed_endpoints,51322
+nutria_mee,wire_length_um,1.20072e+06
