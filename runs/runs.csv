@@ -69,3 +69,6 @@ top-global-route-2,nutria_mee,global route,-182.8,-66268.9,14.2,0,,8588.2
 top-route-1,nutria_mee,detailed routing,,,,,1,8588.2
 top-eco-1,nutria_mee,ECO (skipped),-195.3,-68507.1,-21.2,,1,8588.2
 top-final-1,nutria_mee,final,-195.3,-70171.1,-23.1,,1,8588.2
+top-synth-9,nutria_mee,synthesis,,,,,,5539.7
+top-place-13,nutria_mee,detailed placement,-7.5,-12.5,-140.7,,,7044.3
+top-cts-6,nutria_mee,clock tree,-92.0,-17610.0,8.0,,,8523.6
