@@ -72,3 +72,6 @@ top-final-1,nutria_mee,final,-195.3,-70171.1,-23.1,,1,8588.2
 top-synth-9,nutria_mee,synthesis,,,,,,5539.7
 top-place-13,nutria_mee,detailed placement,-7.5,-12.5,-140.7,,,7044.3
 top-cts-6,nutria_mee,clock tree,-92.0,-17610.0,8.0,,,8523.6
+top-synth-10,nutria_mee,synthesis,,,,,,5619.2
+top-place-14,nutria_mee,detailed placement,0.7,0.0,-140.8,,,7125.4
+top-cts-7,nutria_mee,clock tree,-15.7,-30.1,9.4,,,8575.9

@@ -1,5 +1,5 @@
-Top mutant survivors 20 and 92
-==============================
+Top mutant survivors 20 and 92, later 18, 92 and 109
+====================================================
 
 The mutant check of ``nutria_mee`` on the RTL in which the memory request
 payload, the response payload and the tag request copies load in every
@@ -79,3 +79,45 @@ Bank with partition 90           passes unit bench      fails unit bench
 The top's bench and coverage (``--only lock,design,bench,coverage``) passed
 after the change, in 138 s and 172 s. The partition's mutant check on the
 same RTL caught 30 of 30 and 18 of 20, with survivors 90 and 93.
+
+Draw on the two-port line buffer
+================================
+
+On the RTL with a line buffer port for each direction (00a6d42, and again on
+5fee328 with the registered port selects), the top's mutant check drew three
+survivors. Survivor 18 is the mutant that was 20 before (bank 5's retry bit
+in the tag issue's retry term) and 92 is unchanged; their analysis above
+stands. Survivor 109 is new.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+     all      29 of 30 caught (1 others proved equivalent)
+     control  18 of 20 caught
+     note: survivor 109 (control): rtl/partition/mee_tag_bank.sv:392: bit 0 of
+       a constant inverted in 'else if (way_pinned[0] && way_pinned[1]) begin',
+       in the logic of u_partition_3.u_tag_bank.fill_way
+
+Mutant 109 turns the "both ways pinned" test of the fill rule into "way 1
+pinned". A FILL that finds way 1 pinned and way 0 free is then retried
+instead of filling way 0. The top sends the same FILL again after each
+retry, so the fill still happens once way 1's pin is released, later and
+possibly into the other way. At the ports that changes only when a line's
+lookup hits and which tag words are written back, which the top-level bench
+does not predict cycle by cycle. The specification's fill rule (section 4.5,
+step 5) retries only while both ways are pinned, so the mutant breaks it.
+
+The tag bank unit bench catches it. A copy of the bank with the mutation
+fails its random operations at seed 1, with a retried FILL where the model
+expects a fill of way 0:
+
+.. code-block:: text
+
+   ERROR cycle 13795: op 3 set 255 accepted in cycle 13791: response id 17
+     hit 0 way 0 owner 0 error 0 retry 1 wb 0 ..., expected id 17 hit 0 way 0
+     owner 0 error 0 retry 0 wb 1 ...
+   tag: FAIL (seed 1)
+
+As with partition 90 and 93, sign-off runs only the top-level bench, so its
+count does not change. The partition's own draw was not run again; its RTL
+is unchanged since the run above.
