@@ -18,16 +18,42 @@ register reference `doc/interface.rst`.
 Revision A0 is not signed off. The partition is signed off: its third pass,
 with timing repaired on the routed database, gave SIGNOFF PASS
 (`partition-signoff-4`, RTL of 3ef21bc). The top has been taken to GDS once
-(`top-final-1`, RTL of 00bcb9e) and judged by the sign-off command
-(`top-signoff-1`), whose DRC deck was stopped unfinished. Its payload registers now load while empty, so their
-clock gates no longer wait for the issue decisions, and its spine is 80 um
-high with the top's cells placed at a density of 0.40, which let its global
-route converge. Its setup misses by 195.3 ps at SS: the line buffer port's
-selection, formed from the issue pointer, reaches 654 bits of the two
-payload registers and must come from a register. RTL freeze is therefore
-not declared. Three traffic patterns still miss the rate (design review,
-rows T12 to T14). Every check that the sign-off command cannot judge yet,
-or that fails, stands in `signoff/pending` with its figure and reason.
+(`top-final-1`, RTL of 00bcb9e) and judged whole by the sign-off command
+(`top-signoff-2`). Its DRC passes; setup missed by 195.3 ps, because the
+line buffer's shared port took its select from the issue decision. The RTL
+now gives each direction a port of its own, with selects from registers,
+the strip below the south partition row has a clock tree of its own, and
+the top repairs setup after the tree, which left -15.7 ps at SS on two
+endpoints (`top-cts-7`, RTL of 5fee328). That design is being routed; no
+top on it has been judged yet. `make signoff` was started once from a clean
+clone of 43f79e6 and has not finished. Three traffic patterns still miss
+the rate (design review, rows T12 to T14). Every check that the sign-off
+command cannot judge yet, or that fails, stands in `signoff/pending` with
+its figure and reason.
+
+## RTL freeze
+
+The RTL is frozen at commit 5fee328. Later RTL changes need a reason from a
+report, a review or a failing test. The synthesized levels and the outlines
+that 52% utilization (cells and macros over the core) gives are listed in
+the following table. Cell counts include buffers and ties, and areas are
+the cells' own, without the macros.
+
+| Item | Partition (`mee_partition`) | Top (`nutria_mee`) |
+|---|---|---|
+| RTL | unchanged since 3ef21bc | 5fee328 |
+| Synthesized cells | 18,055 and 3 SRAM macros | 36,940 (32,648 without buffers and ties), 81 clock gates, 10,283 flops |
+| Cell area | 2,425.8 um2, and 2,960.6 um2 of macros | 5,619.2 um2 |
+| Core at 52% | 10,358.5 um2, 83.10 x 124.65 um at 1:1.5 | spine set by routing, see below |
+| Die at 52% | 87.42 x 128.97 um (now 88.182 x 130.14) | 397.9 x 360.5 um = 143,440 um2 (now 400.896 x 362.880 = 145,477) |
+
+The top's die follows from four partitions across and two high, with the
+present channels (9.9 um), edge strips (9.1 to 12.4 um) and 79.4 um spine.
+At 52% the top's own cells would fill a spine of about 31 um beside the
+monitor keep-out, but the keep-out and its halo are 40 um high, and a 60 um
+spine overflowed in global routing (`top-global-route-1`). The die-area goal
+is therefore 143,440 um2 at the 52% partition outline, and 145,477 um2 as
+built. Synthesis runs: `partition-synth` of 3ef21bc and `top-synth-10`.
 
 The table compares the targets of the specification with the figures
 measured so far. Figures name the run that made them (records in `runs/`)
@@ -39,9 +65,9 @@ and the commit whose sources they came from.
 | Tag hit to `mc_req` | 8 cycles | 8 | bench `test=workload`, 95af21c |
 | Ciphertext to plaintext | 27 cycles | 24 | bench `test=workload`, 95af21c |
 | Partition count | 6 to 8 | 8 | bench `test=workload`, 95af21c |
-| Bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, e649adb |
+| Bench runs | all pass | 16 of 16, 5.318 cycles per line | `signoff run --only lock,design,bench`, 5fee328 |
 | Line and branch coverage | 90% | passed at both levels | `signoff run --only coverage`, 3ef21bc |
-| Mutants caught | 26 of 30 and 14 of 20 | partition 30 and 18 (survivors 90, 93), top 29 and 19 (survivors 20, 92) | `signoff run --only mutants`, 00bcb9e (CI) |
+| Mutants caught | 26 of 30 and 14 of 20 | partition 30 and 18 (survivors 90, 93) on 00bcb9e (CI), top 29 and 18 (survivors 18, 92, 109) on 5fee328 | `signoff run --only mutants` |
 | Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS | `partition-signoff-4`, RTL of 3ef21bc, flow of 73069d2 |
 | Partition setup and hold, routed and extracted | 0 ps | setup +18.9 ps at SS, hold +5.7 ps at FF | `partition-signoff-4` |
 | Partition DRC, LVS, IR drop | none, match, 1.5% | 0, match, 0.68% | `partition-signoff-4` |
@@ -49,17 +75,17 @@ and the commit whose sources they came from.
 | Partition utilization | 52% | 53.7% placed, 56.7% routed | `partition-place-10`, `partition-eco-2` |
 | Partition spares | 3% of cell area | 3.38% in 24 groups | `make own-checks`, `partition-eco-2` |
 | Partition cells (size check) | 52,000 planned, 78,000 ceiling | 17,048 | `partition-signoff-4` |
-| Top cells (synthesized, buffers and ties counted) | 24,000 planned, 36,000 ceiling | 33,616, with 81 clock gates | `top-synth-8`, RTL of 00bcb9e |
+| Top cells (size check, buffers and ties aside) | 24,000 planned, 36,000 ceiling | 32,648 (36,940 with buffers and ties), 81 clock gates | `top-synth-10`, RTL of 5fee328 |
 | All levels, eight partitions | about 220,000 | about 170,000 | from the two rows above |
 | SLVT share of cells | 32% | 18.3% partition (routed), 13.1% top (globally routed) | `partition-eco-2`, `top-global-route-2` |
-| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.5 ps | `top-place-12`, RTL of 00bcb9e |
-| Top setup and hold after the tree | 0 ps | setup -95.8 ps (879 endpoints), hold +4.0 ps | `top-cts-5`, RTL of 00bcb9e |
+| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.7 ps | `top-place-14`, RTL of 5fee328 |
+| Top setup and hold after the tree | 0 ps | setup -15.7 ps (2 endpoints), hold +9.4 ps | `top-cts-7`, RTL of 5fee328, flow of 7bf20b2 |
 | Top setup and hold after global routing | 0 ps | setup -182.8 ps (1,079 endpoints), hold +14.2 ps, no overflow | `top-global-route-2`, RTL of 00bcb9e |
-| Top setup and hold, routed and extracted | 0 ps | setup -195.3 ps at SS (931 endpoints), hold -27.4 ps at SS and -22.9 ps at FF (2 to 5 endpoints) | `top-signoff-1`, RTL of 00bcb9e |
+| Top setup and hold, routed and extracted | 0 ps | setup -195.3 ps at SS (931 endpoints), hold -27.4 ps at SS and -22.9 ps at FF (2 to 5 endpoints) | `top-signoff-2`, RTL of 00bcb9e |
 | Top setup and hold, flat across both levels | 0 ps | setup -195.3 ps at SS, hold -23.3 ps at FF | `scripts/flat_timing.sh` on `top-final-1` |
-| Top IR drop, LVS, gate-level runs | 1.5%, match, all pass | 0.75% VDD and 0.99% VSS, match, pass | `top-signoff-1` |
+| Top IR drop, LVS, gate-level runs | 1.5%, match, all pass | 0.75% VDD and 0.99% VSS, match, pass | `top-signoff-2` |
 | Top spares, SLVT, clock skew | 3%, 32%, none | 3.10% in 140 groups, 13.1%, 151.5 ps at SS | `make own-checks`, `top-final-1` |
-| Top DRC | no class beyond a stock block's | not judged: the run was stopped with 98 of 304 windows checked (54,498 markers) | `top-signoff-1` |
+| Top DRC | no class beyond a stock block's | passes: 96,621 markers in 304 of 1,517 windows, all in 16 rules that stock blocks break | `top-signoff-2` |
 
 ## Tools
 
@@ -91,8 +117,8 @@ the bank pipeline, outside CI); the flow stages of each level,
 shift simulation, spare cells, SLVT share, clock insertion and skew); and
 `make signoff`, which builds both levels to GDS from the checkout and runs
 the sign-off command on each, timing across the hierarchy
-(`scripts/flat_timing.sh`) and the project's own checks. It takes hours and
-has not been run whole yet.
+(`scripts/flat_timing.sh`) and the project's own checks. It takes hours; a
+run from a clean clone of 43f79e6 was started and has not finished.
 
 ## Layout of the repository
 
