@@ -199,3 +199,8 @@ On the global routes of ``top-cts-7`` setup read -115.7 ps before repair,
 and the top's global route stage left setup repair out. That run was
 stopped, and the stage now repairs setup as the partition's does
 (9822389).
+
+The density picture of ``top-place-14`` (RTL of 5fee328) is
+``nutria_mee_placed_5fee328.png``. The top's cells fill the spine west of
+the keep-out and around it, between partitions 0 and 2, and the spine east
+of partition 2's west edge is nearly empty.
