@@ -201,6 +201,6 @@ stopped, and the stage now repairs setup as the partition's does
 (9822389).
 
 The density picture of ``top-place-14`` (RTL of 5fee328) is
-``nutria_mee_placed_5fee328.png``. The top's cells fill the spine west of
-the keep-out and around it, between partitions 0 and 2, and the spine east
-of partition 2's west edge is nearly empty.
+``nutria_mee_placed_5fee328.png``. The top's cells fill the western 60% of
+the spine, around the keep-out, and the spine between partitions 3 and 7
+is nearly empty.
