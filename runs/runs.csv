@@ -75,3 +75,4 @@ top-cts-6,nutria_mee,clock tree,-92.0,-17610.0,8.0,,,8523.6
 top-synth-10,nutria_mee,synthesis,,,,,,5619.2
 top-place-14,nutria_mee,detailed placement,0.7,0.0,-140.8,,,7125.4
 top-cts-7,nutria_mee,clock tree,-15.7,-30.1,9.4,,,8575.9
+top-global-route-3,nutria_mee,global route,-117.8,-218.8,-17.3,0,,8891.8

@@ -200,6 +200,55 @@ and the top's global route stage left setup repair out. That run was
 stopped, and the stage now repairs setup as the partition's does
 (9822389).
 
+7. Global route of the frozen RTL
+=================================
+
+``top-global-route-3`` (eight threads) took 1 hour 55 minutes. Setup repair
+took the 758 failing endpoints from -115.7 to +24.2 ps in 1,400 iterations
+(about 30 minutes). Hold repair then found 3,611 endpoints, most of them
+ring paths with their 150 ps of hold uncertainty, and inserted 1,608
+buffers. It took about 75 minutes, because each buffer routes its nets
+again globally. The routes converged with no overflow.
+
+.. code-block:: text
+
+   final |  1 | 1358 | 39 | 7 | 12 | +0.0% |  24.176 | ... |  5 | fab_rsp_data[447]
+   [INFO RSZ-0032] Inserted 1608 hold buffers.
+   setup_wns_ps     -117.8
+   setup_failing    5
+   hold_wns_ps      -17.3
+   hold_failing     2
+   congested_tiles  0
+
+The five setup misses are all at the memory request outputs, and the two
+hold misses are fabric inputs into the intake register:
+
+=================================================  ========
+Path                                               Slack
+=================================================  ========
+``mc_req_data[210]`` register to its pin           -117.8
+``mc_req_addr`` register to its pin                -52.4
+``mc_req_data`` registers to their pins, two more  -44.3
+``fab_req_data[142]`` to the intake register       -17.3
+=================================================  ========
+
+On the worst, an INVx1 after the register drives 27 fF of wire at a slew of
+306 ps, followed by four BUFx2 repeaters to the output buffer. These paths
+were repaired before the hold buffers went in, and hold repair and
+legalization moved them. Detailed routing started at once. The ECO stage
+that follows is skipped while setup misses by more than 60 ps, however few
+endpoints miss. A repair of these few endpoints on the routed database is
+the next step.
+
+=====================  =========  ==========  =========  ========
+Run                    Setup      Endpoints   Hold       Overflow
+=====================  =========  ==========  =========  ========
+top-global-route-2     -182.8 ps  1,079       +14.2 ps   0
+(RTL of 00bcb9e)
+top-global-route-3     -117.8 ps  5           -17.3 ps   0
+(RTL of 5fee328)
+=====================  =========  ==========  =========  ========
+
 The density picture of ``top-place-14`` (RTL of 5fee328) is
 ``nutria_mee_placed_5fee328.png``. The top's cells fill the western 60% of
 the spine, around the keep-out, and the spine between partitions 3 and 7

@@ -24,8 +24,10 @@ line buffer's shared port took its select from the issue decision. The RTL
 now gives each direction a port of its own, with selects from registers,
 the strip below the south partition row has a clock tree of its own, and
 the top repairs setup after the tree, which left -15.7 ps at SS on two
-endpoints (`top-cts-7`, RTL of 5fee328). That design is being routed; no
-top on it has been judged yet. `make signoff` was started once from a clean
+endpoints (`top-cts-7`, RTL of 5fee328). Its global route converged with
+five setup misses, all at the memory request outputs (-117.8 ps at worst),
+and two hold misses at fabric inputs (`top-global-route-3`). It is being
+routed in detail; no top on that RTL has been judged yet. `make signoff` was started once from a clean
 clone of 43f79e6 and has not finished. Three traffic patterns still miss
 the rate (design review, rows T12 to T14). Every check that the sign-off
 command cannot judge yet, or that fails, stands in `signoff/pending` with
@@ -80,7 +82,7 @@ and the commit whose sources they came from.
 | SLVT share of cells | 32% | 18.3% partition (routed), 13.1% top (globally routed) | `partition-eco-2`, `top-global-route-2` |
 | Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.7 ps | `top-place-14`, RTL of 5fee328 |
 | Top setup and hold after the tree | 0 ps | setup -15.7 ps (2 endpoints), hold +9.4 ps | `top-cts-7`, RTL of 5fee328, flow of 7bf20b2 |
-| Top setup and hold after global routing | 0 ps | setup -182.8 ps (1,079 endpoints), hold +14.2 ps, no overflow | `top-global-route-2`, RTL of 00bcb9e |
+| Top setup and hold after global routing | 0 ps | setup -117.8 ps (5 endpoints, all memory request outputs), hold -17.3 ps (2 fabric inputs), no overflow | `top-global-route-3`, RTL of 5fee328, flow of 9822389 |
 | Top setup and hold, routed and extracted | 0 ps | setup -195.3 ps at SS (931 endpoints), hold -27.4 ps at SS and -22.9 ps at FF (2 to 5 endpoints) | `top-signoff-2`, RTL of 00bcb9e |
 | Top setup and hold, flat across both levels | 0 ps | setup -195.3 ps at SS, hold -23.3 ps at FF | `scripts/flat_timing.sh` on `top-final-1` |
 | Top IR drop, LVS, gate-level runs | 1.5%, match, all pass | 0.75% VDD and 0.99% VSS, match, pass | `top-signoff-2` |
