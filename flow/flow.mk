@@ -270,7 +270,11 @@ $(TOP)/stamps/place.$(top_place_key): $(TOP)/stamps/global_place.$(top_global_ke
 top_cts_key    := $(call content_key,flow/scripts/top_clock_tree.tcl flow/scripts/summary.tcl,$(top_place_key) $(partition_abstract_key))
 top_groute_key := $(call content_key,flow/scripts/top_global_route.tcl flow/scripts/global_route.tcl,$(top_cts_key))
 top_route_key  := $(call content_key,flow/scripts/detail_route.tcl,$(top_groute_key))
-top_eco_key    := $(call content_key,flow/scripts/eco.tcl,$(top_route_key))
+# The top's misses after global routing are a few output paths with
+# undersized drivers (top-global-route-3: 5 endpoints, down to -117.8 ps), so
+# its ECO repairs however far setup misses, as long as few endpoints do.
+TOP_ECO_SETUP_MISS := 1000
+top_eco_key    := $(call content_key,flow/scripts/eco.tcl,$(top_route_key) $(TOP_ECO_SETUP_MISS))
 top_final_key  := $(call content_key,flow/scripts/top_final.tcl flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_eco_key) $(partition_final_key))
 
 $(TOP)/stamps/cts.$(top_cts_key): $(TOP)/stamps/place.$(top_place_key) \
@@ -295,7 +299,7 @@ $(TOP)/stamps/route.$(top_route_key): $(TOP)/stamps/global_route.$(top_groute_ke
 
 $(TOP)/stamps/eco.$(top_eco_key): $(TOP)/stamps/route.$(top_route_key)
 	rm -f $(TOP)/stamps/eco.*
-	$(TOP_STAGE) INPUT=$(TOP)/5_route.odb OUTPUT=$(TOP)/5_eco.odb REPORTS=$(TOP)/reports/eco \
+	$(TOP_STAGE) ECO_MAX_SETUP_MISS=$(TOP_ECO_SETUP_MISS) INPUT=$(TOP)/5_route.odb OUTPUT=$(TOP)/5_eco.odb REPORTS=$(TOP)/reports/eco \
 	  $(call run_stage,flow/scripts/eco.tcl,$(TOP)/logs/eco.log)
 	cat $(TOP)/reports/eco/summary.txt
 	touch $@
