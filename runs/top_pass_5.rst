@@ -237,8 +237,9 @@ On the worst, an INVx1 after the register drives 27 fF of wire at a slew of
 were repaired before the hold buffers went in, and hold repair and
 legalization moved them. Detailed routing started at once. The ECO stage
 that follows is skipped while setup misses by more than 60 ps, however few
-endpoints miss. A repair of these few endpoints on the routed database is
-the next step.
+endpoints miss. The top's ECO now keeps only the bound of 300 endpoints
+(0e69547); the run in progress was started before that change and will pass
+its routed database on unrepaired, so its ECO stage must run again.
 
 =====================  =========  ==========  =========  ========
 Run                    Setup      Endpoints   Hold       Overflow
