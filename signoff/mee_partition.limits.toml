@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.030]
 name           = ["*"]
 modes          = ["func"]
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the 1.5:1 core at 52% utilization, with its edge margins
+[[goal]]
+figure = "die_area_um2"
+min    = 11200
+max    = 11500

@@ -116,3 +116,9 @@ max    = 8
 [[goal]]
 figure = "bench_decrypt_cycles"
 max    = 27
+
+# Outline at RTL freeze: four partition columns and two rows, channels of at
+# most 12 um, the spine and the edge strips
+[[goal]]
+figure = "die_area_um2"
+max    = 148000
