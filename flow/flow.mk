@@ -20,6 +20,11 @@ OPENROAD      = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 content_key = $(shell { cat $(1); echo '$(2)'; } | sha256sum | cut -c1-16)
 
+# Synthesis is keyed on the A0 source as the preprocessor leaves it, without
+# comments and blank lines, so that an edit to comments or to code behind
+# MEE_REVISION_A1 keeps A0's stages.
+source_key = $(shell bash -o pipefail -c "verilator -E -P $(1) | grep -v '^[[:space:]]*$$' | sha256sum | cut -c1-16" || echo failed)
+
 # ORFS runs synthesis only, in a clean work folder of its own.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
@@ -50,7 +55,9 @@ PARTITION_STAGE   := ORFS_VARS=$(PARTITION_VARS) MODE_SDC=$(PARTITION_SDC) \
                      CORE_CLOCK=clk SCAN_CHAINS='{clk 4 0}' SPARE_FRACTION=$(PARTITION_SPARES) \
                      TARGET_DENSITY=$(PARTITION_DENSITY)
 
-partition_synth_key     := $(call content_key,$(PARTITION_RTL) flow/mee_partition/config.mk $(PARTITION_SDC),$(DONT_USE))
+partition_source_key    := $(call source_key,$(PARTITION_RTL))
+$(if $(filter failed,$(partition_source_key)),$(error the partition's RTL does not preprocess))
+partition_synth_key     := $(call content_key,flow/mee_partition/config.mk $(PARTITION_SDC),$(DONT_USE) $(partition_source_key))
 partition_floorplan_key := $(call content_key,flow/scripts/partition_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/read_libraries.tcl,$(partition_synth_key))
 partition_global_key    := $(call content_key,flow/scripts/global_place.tcl $(PARTITION_SDC),$(partition_floorplan_key) $(PARTITION_SPARES) $(PARTITION_DENSITY))
 partition_place_key     := $(call content_key,flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl,$(partition_global_key))
@@ -226,7 +233,9 @@ TOP_PLACED := BLOCK_VIEWS=$(PARTITION)/abstract_placed
 $(TOP)/stamps/%: FLOW_THREADS = $(TOP_THREADS)
 $(TOP)/stamps/cts.% $(TOP)/stamps/global_route.% $(TOP)/stamps/route.% $(TOP)/stamps/eco.% $(TOP)/stamps/final.%: FLOW_THREADS = $(TOP_LATE_THREADS)
 
-top_synth_key     := $(call content_key,$(TOP_RTL) flow/nutria_mee/config.mk flow/scripts/synth_clock_gates.tcl $(TOP_SDC),$(DONT_USE))
+top_source_key    := $(call source_key,$(TOP_RTL))
+$(if $(filter failed,$(top_source_key)),$(error the top's RTL does not preprocess))
+top_synth_key     := $(call content_key,flow/nutria_mee/config.mk flow/scripts/synth_clock_gates.tcl $(TOP_SDC),$(DONT_USE) $(top_source_key))
 top_floorplan_key := $(call content_key,flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/read_libraries.tcl,$(top_synth_key) $(partition_early_key))
 top_global_key    := $(call content_key,flow/scripts/global_place.tcl $(TOP_SDC),$(top_floorplan_key) $(TOP_SPARES) $(TOP_DENSITY))
 top_place_key     := $(call content_key,flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl,$(top_global_key) $(partition_placed_key))
