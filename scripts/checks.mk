@@ -9,7 +9,7 @@ LEVEL_VARS    ?= $(BUILD)/$(LEVEL)/orfs/objects/asap7/$(LEVEL)/base/vars.tcl
 PARTITION_ODB ?= $(BUILD)/mee_partition/3_place.odb
 CHECKS_OUT    ?= $(BUILD)/checks/$(LEVEL)
 
-.PHONY: own-checks check-vt check-spares check-scan-shift check-clock-tree
+.PHONY: own-checks check-vt check-spares check-scan-shift check-clock-tree layout-xor
 
 # Every check runs, and the target fails if any of them does.
 own-checks:
@@ -36,3 +36,16 @@ check-clock-tree:
 	  grep -E "^($$corner |FAIL|check_clock_tree)" $(CHECKS_OUT)/clock_tree_$$corner.log \
 	    || tail -20 $(CHECKS_OUT)/clock_tree_$$corner.log; \
 	done; exit $$status
+
+# Release step, outside CI.
+# make layout-xor LEVEL=nutria_mee A0=a0/nutria_mee/6_final.gds A1=build/nutria_mee/6_final.gds
+# The top's GDS carries the keep-out's placement blockage on 31/0, a number
+# that the stream writer gives to the flow's unmapped PLACEMENT_BLK layer.
+PYTHON_EXE ?= python3
+A0         ?= $(BUILD)/a0/$(LEVEL)/6_final.gds
+A1         ?= $(BUILD)/$(LEVEL)/6_final.gds
+OUT        ?= $(BUILD)/xor/$(LEVEL).rpt
+
+layout-xor:
+	$(PYTHON_EXE) scripts/layout_xor.py --level $(LEVEL) --a0 $(A0) --a1 $(A1) --out $(OUT) --threads 2 \
+	  $(if $(filter nutria_mee,$(LEVEL)),--extra-layer 31/0=PLACEMENT_BLK)
