@@ -196,5 +196,5 @@ Liberty           timing model of the routed block at each corner
 Netlist           Verilog netlist with the scan chains stitched
 SPEF              extracted parasitics at each corner
 SDC               constraints for the ``func`` and ``shift`` modes
-Layout XOR        A1 against A0 below M1, which must be clean
+Layout XOR        report of ``make layout-xor``, A1 against A0, clean below M1
 ================  ============================================================
