@@ -55,8 +55,8 @@ def read_layer_map(folder, extra_layers):
         label = re.sub(r"^\s*\d+\s*/\s*\d+\s*", "", entry.findtext("name") or "").strip()
         names[(int(source.group(1)), int(source.group(2)))] = label
 
-    # The technology file adds the DEF layers (V0.LABEL, COMP, DIEAREA) that
-    # the property file does not list.
+    # The technology file's DEF map adds V0.LABEL (29/0) and the name of
+    # DIEAREA (235/0), which the property file lacks.
     for mapping in ElementTree.parse(technology).getroot().iter("layer-map"):
         for name, layer, datatype in re.findall(r"'([^':]+?)\s*:\s*(\d+)/(\d+)'", mapping.text or ""):
             key = (int(layer), int(datatype))
