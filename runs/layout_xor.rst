@@ -112,6 +112,7 @@ Run                       A1 input                  Exit code  Time         Memo
 ``xor-top-1``             A0 itself, 31/0 unnamed   2          12 s         0.5 GB
 ``xor-top-2``             A0 itself                 0          1,077 s      2.0 GB
 ``xor-top-3``             A0, NAND2x1 moved         1          1,220 s      2.0 GB
+``xor-top-4``             A0 itself, 50 um tiles    0          1,215 s      2.0 GB
 ========================  ========================  =========  ===========  ========
 
 The failing runs ``xor-partition-2`` and ``xor-top-3`` are the check's
@@ -126,7 +127,8 @@ failing cases. Runs 4 to 6 gave these lines:
 Limits of the check
 -------------------
 
-* The top takes about 18 to 20 minutes on two threads. The tiles are 25 um.
+* The top takes about 18 to 20 minutes on two threads. Tiles of 50 um
+  (``xor-top-4``) gave no gain over the 25 um of the other runs.
 * A swap of two cells whose layers below M1 are the same, or a move onto a
   spot with exactly the same shapes, gives no XOR and no count difference.
   Placement is compared only for the empty fakeram cells.
