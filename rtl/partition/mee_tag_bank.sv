@@ -572,19 +572,36 @@ module mee_tag_bank (
   // Scrub
   // ---------------------------------------------------------------------------
 
+  localparam int QUEUE_DEPTH = 3;
+
   logic       scrub_valid;
   logic       scrub_claimed;
   logic       scrub_invalidate;
   logic [1:0] scrub_need;
+  logic [1:0] invalidation_need;
   logic       scrub_conflict;
   logic       scrub_open;
   logic       scrub_capture;
   logic       scrub_idle;
   logic       scrub_cancel;
   logic       scrub_claim;
+  logic       scrub_held_invalidation;
   logic       address_writes;
+  logic       found_uncorrectable;
 
-  assign scrub_need = check_reads ? way_fixed & ~written : 2'b00;
+  logic       queue_valid      [QUEUE_DEPTH];
+  logic [7:0] queue_set        [QUEUE_DEPTH];
+  logic [1:0] queue_mask       [QUEUE_DEPTH];
+  logic       queue_next_valid [QUEUE_DEPTH];
+  logic [7:0] queue_next_set   [QUEUE_DEPTH];
+  logic [1:0] queue_next_mask  [QUEUE_DEPTH];
+  logic       queue_busy;
+  logic       queue_push;
+  logic       queue_pop;
+
+  assign scrub_need          = check_reads ? way_fixed & ~written : 2'b00;
+  assign invalidation_need   = scrub_need & way_uncorrectable;
+  assign found_uncorrectable = check_reads && way_uncorrectable != 2'b00;
 
   // A read-modify-write of the set accepted after this operation writes
   // corrected data itself, and a scrub written after it would undo its
@@ -596,9 +613,14 @@ module mee_tag_bank (
                        || (capture_valid && writes_ram(capture_request.op) && capture_request.set == check_request.set);
 
   // An invalidation replaces a held correction, which is made again on that
-  // word's next read. Another invalidation is dropped until the held one is
-  // being written.
-  assign scrub_open = !scrub_valid || way_uncorrectable != 2'b00 && (!scrub_invalidate || scrub_writing);
+  // word's next read. An invalidation that finds another one held, or the
+  // queue in use, joins the queue. Corrections are dropped meanwhile.
+  assign scrub_held_invalidation = scrub_valid && scrub_invalidate && !scrub_writing;
+  assign queue_busy              = queue_valid[0];
+
+  assign scrub_open = !queue_busy && (!scrub_valid || way_uncorrectable != 2'b00 && (!scrub_invalidate || scrub_writing));
+  assign queue_push = invalidation_need != 2'b00 && !scrub_conflict && (queue_busy || scrub_held_invalidation);
+  assign queue_pop  = queue_busy && (!scrub_valid || scrub_writing);
 
   // The words are captured on any error so that the late write decision
   // reaches only the two mask bits.
@@ -615,7 +637,12 @@ module mee_tag_bank (
       scrub_writing <= 1'b0;
     end
     else begin
-      scrub_valid   <= scrub_capture ? scrub_need != 2'b00 : scrub_valid && !scrub_cancel && !scrub_writing;
+      if (scrub_capture) begin
+        scrub_valid <= scrub_need != 2'b00;
+      end
+      else begin
+        scrub_valid <= queue_pop || scrub_valid && !scrub_cancel && !scrub_writing;
+      end
       scrub_claimed <= scrub_claim;
       scrub_writing <= scrub_claimed;
     end
@@ -625,10 +652,62 @@ module mee_tag_bank (
     if (scrub_capture) begin
       scrub_set        <= check_request.set;
       scrub_mask       <= scrub_need;
-      scrub_invalidate <= (scrub_need & way_uncorrectable) != 2'b00;
-      for (int w = 0; w < 2; w++) begin
-        scrub_word[w] <= way_uncorrectable[w] ? 64'd0 : fixed_word[w];
+      scrub_invalidate <= invalidation_need != 2'b00;
+    end
+    else if (queue_pop) begin
+      scrub_set        <= queue_set[0];
+      scrub_mask       <= queue_mask[0];
+      scrub_invalidate <= 1'b1;
+    end
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : gen_scrub_word
+    always_ff @(posedge clk) begin
+      if (scrub_capture || queue_pop) begin
+        scrub_word[w] <= scrub_capture && !way_uncorrectable[w] ? fixed_word[w] : 64'd0;
       end
+    end
+  end
+
+  // Invalidation queue
+  // The bank input stalls from the cycle after an uncorrectable word is
+  // found until the queue is empty and no invalidation is held, so only the
+  // three operations already behind the first one can join. No operation is
+  // accepted in a cycle that pushes, which leaves the queue entries without a
+  // cancel rule of their own.
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_pop) begin
+        queue_next_valid[i] = i + 1 < QUEUE_DEPTH && queue_valid[(i + 1) % QUEUE_DEPTH];
+        queue_next_set[i]   = queue_set[(i + 1) % QUEUE_DEPTH];
+        queue_next_mask[i]  = queue_mask[(i + 1) % QUEUE_DEPTH];
+      end
+      else begin
+        queue_next_valid[i] = queue_valid[i];
+        queue_next_set[i]   = queue_set[i];
+        queue_next_mask[i]  = queue_mask[i];
+      end
+      if (queue_push && !queue_next_valid[i] && !taken) begin
+        queue_next_valid[i] = 1'b1;
+        queue_next_set[i]   = check_request.set;
+        queue_next_mask[i]  = invalidation_need;
+        taken               = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (!rst_n) begin
+        queue_valid[i] <= 1'b0;
+      end
+      else begin
+        queue_valid[i] <= queue_next_valid[i];
+      end
+      queue_set[i]  <= queue_next_set[i];
+      queue_mask[i] <= queue_next_mask[i];
     end
   end
 
@@ -644,7 +723,10 @@ module mee_tag_bank (
       tag_req_ready <= !clear_next
                     && !(accept && writes_ram(tag_req_op))
                     && !address_writes
-                    && !scrub_claim;
+                    && !scrub_claim
+                    && !found_uncorrectable
+                    && !scrub_held_invalidation
+                    && !queue_busy;
     end
   end
 

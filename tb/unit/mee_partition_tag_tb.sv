@@ -1191,8 +1191,8 @@ module mee_partition_tag_tb;
       if (stored_word(w1, s) !== 64'd0) begin
         fail($sformatf("gap %0d: first invalidation lost", gap));
       end
-      // The documented drop leaves the second word broken until it is read again
       if (stored_word(w2, s + 1) !== 64'd0) begin
+        fail($sformatf("gap %0d: second invalidation lost", gap));
         model_bad[w2][s + 1] = 1'b1;
       end
       if (gap % 2 == 0) begin
@@ -1217,6 +1217,7 @@ module mee_partition_tag_tb;
     $display("tag: both ways broken: way 0 %h, way 1 %h", stored_word(0, s), stored_word(1, s));
     for (int v = 0; v < 2; v++) begin
       if (stored_word(v, s) !== 64'd0) begin
+        fail($sformatf("both ways broken: way %0d not invalidated", v));
         model_bad[v][s] = 1'b1;
       end
     end
@@ -1225,6 +1226,77 @@ module mee_partition_tag_tb;
     send(lookup(s, 29'hF01, 0, 1'b0));
     drain();
     check_contents("both ways broken");
+    check_status(32'd1);
+    register_access(1'b1, INDEX_STATUS, 32'd1, 1'b0, 32'd0);
+    model_status = 1'b0;
+  endtask
+
+  // Four operations back to back, each finding an uncorrectable word in a
+  // set of its own, so that three invalidations wait behind the first. The
+  // fourth is a LOOKUP, or an UPDATE, FILL or WALK that writes way 0 while
+  // way 1 is broken. A FILL of a queued set follows once ready returns.
+  task automatic invalidation_burst_cases();
+    logic [63:0] two = (64'd1 << 44) | (64'd1 << 45);
+    int          broken [4];
+    int          base;
+    int          w;
+    for (int kind = 0; kind < 4; kind++) begin
+      base = 72 + 4 * kind;
+      for (int n = 0; n < 3; n++) begin
+        fill_with_flip(base + n, 29'h2A0 + 29'(4 * kind + n), 24'h000021, 1'b1, two, broken[n]);
+      end
+      case (kind)
+        0: begin
+          fill_with_flip(base + 3, 29'h2B0, 24'h000022, 1'b0, two, broken[3]);
+        end
+        1: begin
+          send(fill(base + 3, 29'h2B1, 24'h000023, 1'b0));
+          send(lookup(base + 3, 29'h2B1, 0, 1'b1));
+          drain();
+          fill_with_flip(base + 3, 29'h2C1, 24'h000024, 1'b1, two, broken[3]);
+        end
+        2: begin
+          send(fill(base + 3, 29'h2B2, 24'h000025, 1'b0));
+          send(fill(base + 3, 29'h2C2, 24'h000026, 1'b0));
+          drain();
+          break_way(base + 3, 29'h2B2, 0);
+          break_way(base + 3, 29'h2C2, 1);
+          broken[3] = 1;
+        end
+        default: begin
+          send(fill(base + 3, 29'h2B3, 24'h000027, 1'b1));
+          drain();
+          fill_with_flip(base + 3, 29'h2C3, 24'h000028, 1'b1, two, broken[3]);
+        end
+      endcase
+      if (kind != 0 && broken[3] != 1) begin
+        fail($sformatf("burst kind %0d: broken word not in way 1", kind));
+      end
+
+      for (int n = 0; n < 3; n++) begin
+        send(lookup(base + n, 29'h2A0 + 29'(4 * kind + n), 0, 1'b0));
+      end
+      case (kind)
+        0:       send(lookup(base + 3, 29'h2B0, 0, 1'b0));
+        1:       send(change(OP_UPDATE, base + 3, 0, 2, 6'd33));
+        2:       send(fill(base + 3, 29'h2D2, 24'h000029, 1'b0));
+        default: send(change(OP_WALK, base + 3, 0, 0, 6'd1));
+      endcase
+      if (pending.size() != 4 || pending[3].cycle - pending[0].cycle != 3) begin
+        fail($sformatf("burst kind %0d: operations not back to back", kind));
+      end
+      send(fill(base + 1, 29'h2E0 + 29'(kind), 24'h00002A, 1'b0));
+      drain();
+      for (int n = 0; n < 4; n++) begin
+        w = n == 3 && kind != 0 ? 1 : broken[n];
+        if (n != 1 && stored_word(w, base + n) !== 64'd0) begin
+          fail($sformatf("burst kind %0d: invalidation %0d lost, way %0d holds %h", kind, n, w,
+                         stored_word(w, base + n)));
+          model_bad[w][base + n] = 1'b1;
+        end
+      end
+      check_contents($sformatf("invalidation burst kind %0d", kind));
+    end
     check_status(32'd1);
     register_access(1'b1, INDEX_STATUS, 32'd1, 1'b0, 32'd0);
     model_status = 1'b0;
@@ -1494,6 +1566,7 @@ module mee_partition_tag_tb;
     scrub_displace_cases();
     invalidation_race_cases();
     double_invalidation_cases();
+    invalidation_burst_cases();
     replaced_race_cases();
     uncorrectable_cases();
     station_cases();
