@@ -17,6 +17,7 @@
     "rtl/partition/mee_secded_decode.sv",
     "rtl/partition/mee_secded_encode.sv",
     "rtl/partition/mee_tag_bank.sv",
+    "rtl/partition/mee_tie_low.sv",
     "rtl/partition/mee_tweak.sv"
   ],
   "defines": [

@@ -19,6 +19,7 @@
     "rtl/partition/mee_secded_decode.sv",
     "rtl/partition/mee_secded_encode.sv",
     "rtl/partition/mee_tag_bank.sv",
+    "rtl/partition/mee_tie_low.sv",
     "rtl/partition/mee_tweak.sv",
     "rtl/top/mee_copy_load_reg.sv",
     "rtl/top/mee_copy_reg.sv",

@@ -70,12 +70,15 @@ module mee_partition (
   // These nets carry their names through synthesis so that the metal-only
   // A1 change can reach them. The reserved status bit is a real read path:
   // the register station keeps its hierarchy in synthesis, so the constant
-  // stops at its pin as a tie cell.
+  // stops at its pin. A plain constant there would share the scan outputs'
+  // tie net, so the bit gets a tie cell of its own on the named net.
   (* keep *) wire status_write;
   (* keep *) wire status_reserved_bit;
   (* keep *) wire tag_corrected;
 
-  assign status_reserved_bit = 1'b0;
+  mee_tie_low u_status_tie (
+    .low (status_reserved_bit)
+  );
 
   // ---------------------------------------------------------------------------
   // Reset
