@@ -340,12 +340,14 @@ class TagBank:
         self.pins = {}
         self.victim = 0
         self.uncorrectable = False
+        self.corrected = False
         self.corrections = 0
 
     def _read(self, set_number, way):
         data, status = secded_decode(self.words[way][set_number])
         if status is Decode.CORRECTED:
             self.corrections += 1
+            self.corrected = True
             self.words[way][set_number] = secded_encode(data)
         if status is Decode.UNCORRECTABLE:
             self.uncorrectable = True
@@ -544,6 +546,22 @@ class NutriaMee:
 
     def clear_status(self, partition):
         self.banks[partition].uncorrectable = False
+
+    def status(self, partition):
+        """STATUS of a partition: bit 0 UNCORRECTABLE, bit 1 CORRECTED in A1."""
+        bank = self.banks[partition]
+        value = int(bank.uncorrectable)
+        if self.revision == "A1":
+            value |= int(bank.corrected) << 1
+        return value
+
+    def write_status(self, partition, value):
+        """Write 1 to clear. Bit 1 is reserved in A0 and ignores writes."""
+        bank = self.banks[partition]
+        if value & 1:
+            bank.uncorrectable = False
+        if value & 2 and self.revision == "A1":
+            bank.corrected = False
 
     # --- fault injection -----------------------------------------------------
 

@@ -253,6 +253,39 @@ def test_correctable_cached_word(engine):
     assert engine.banks[model.home_bank(address)].corrections == 1
 
 
+@pytest.mark.parametrize("revision", ["A0", "A1"])
+def test_status_corrected_bit(revision):
+    mee = model.NutriaMee(revision=revision)
+    mee.activate(1)
+    address = _address(0x310, 1)
+    bank = model.home_bank(address)
+    mee.request(address, 1, write=True, data=12)
+    assert mee.status(bank) == 0
+    assert mee.corrupt_cached_word(address, 1 << 17)
+    mee.request(address, 1, write=False)
+    corrected = 2 if revision == "A1" else 0
+    assert mee.status(bank) == corrected
+
+    # Held across reads, untouched by a write of bit 0, cleared by a write of bit 1
+    mee.request(address, 1, write=False)
+    assert mee.status(bank) == corrected
+    mee.write_status(bank, 1)
+    assert mee.status(bank) == corrected
+    mee.write_status(bank, 2)
+    assert mee.status(bank) == 0
+
+    # Both bits together
+    assert mee.corrupt_cached_word(address, 1 << 3)
+    mee.request(address, 1, write=False)
+    other = _address(0x310 | 1 << 11, 1)
+    mee.request(other, 1, write=True, data=13)
+    assert mee.corrupt_cached_word(other, 0b11 << 20)
+    mee.request(other, 1, write=False)
+    assert mee.status(bank) == corrected | 1
+    mee.write_status(bank, 3)
+    assert mee.status(bank) == 0
+
+
 def test_uncorrectable_fetched_word(engine):
     engine.corrupt_tag_memory(0x500, 0b101)
     assert engine.request(_address(0x500, 0), 1, write=True, data=1).error

@@ -120,6 +120,14 @@ module nutria_mee_tb;
   localparam int  QUIET_CYCLES       = 32;
   localparam real RING_PERIOD_NS     = 5.0;
   localparam real SETTLE_NS          = 0.05;
+  localparam int  STATUS_RACE_LIMIT  = 256;
+
+  // STATUS bit 1 is the sticky corrected-tag-error bit in A1 and reads 0 in A0
+`ifdef MEE_REVISION_A1
+  localparam bit  REVISION_A1        = 1'b1;
+`else
+  localparam bit  REVISION_A1        = 1'b0;
+`endif
 
   localparam int  EXPECT_OK          = 0;
   localparam int  EXPECT_ERROR       = 1;
@@ -275,6 +283,7 @@ module nutria_mee_tb;
 
   // Registers
   bit            status_uncorrectable [8];
+  bit            status_corrected     [8];
   longint        fetch_error_count;
   logic [31:0]   staged_words   [8][4];
   bit            staged_known   [8][4];
@@ -568,6 +577,10 @@ module nutria_mee_tb;
       if (owner != request.key) begin
         cache_ways[bank][set][way].owners[field] = request.key;
         cache_ways[bank][set][way].dirty         = DIRTY;
+        if (hook_pending && hook_set == set) begin
+          cache_ways[bank][set][way].fault = hook_kind;
+          hook_pending                     = 1'b0;
+        end
       end
       expect_response(request.id, 1'b1, 1'b0, 1'b0, '0);
     end
@@ -648,6 +661,8 @@ module nutria_mee_tb;
           uncorrectable_seen         = 1'b1;
           continue;
         end
+        if (cache_ways[bank][set][w].fault == FAULT_SINGLE)
+          status_corrected[bank] = 1'b1;
         cache_ways[bank][set][w].fault = FAULT_NONE;
         if (cache_ways[bank][set][w].tag == tag)
           hit_way = w;
@@ -783,6 +798,11 @@ module nutria_mee_tb;
           entry = cache_ways[bank][set][way];
           if (!entry.valid)
             continue;
+          if (entry.fault == FAULT_SINGLE) begin
+            status_corrected[bank]           = 1'b1;
+            entry.fault                      = FAULT_NONE;
+            cache_ways[bank][set][way].fault = FAULT_NONE;
+          end
           named = 1'b0;
           for (int f = 0; f < 4; f++)
             if (entry.owners[f] == key) begin
@@ -878,6 +898,7 @@ module nutria_mee_tb;
       victim_known[bank]         = 1'b0;
       victim_bit[bank]           = 1'b0;
       status_uncorrectable[bank] = 1'b0;
+      status_corrected[bank]     = 1'b0;
       for (int i = 0; i < 4; i++)
         staged_known[bank][i] = 1'b0;
     end
@@ -1643,6 +1664,12 @@ module nutria_mee_tb;
       flush_ring();
   endfunction
 
+  realtime last_ring_edge;
+
+  always @(posedge ring_clk) begin
+    last_ring_edge = $realtime;
+  end
+
   always @(negedge ring_clk) begin
     ring_cycle++;
     drive_ring();
@@ -1857,7 +1884,8 @@ module nutria_mee_tb;
 
     static task check_status_registers();
       for (int p = 0; p < 8; p++)
-        ring_read_check(4'(p), STATION_STATUS, {31'b0, status_uncorrectable[p]}, 32'hFFFF_FFFF);
+        ring_read_check(4'(p), STATION_STATUS,
+                        {30'b0, REVISION_A1 && status_corrected[p], status_uncorrectable[p]}, 32'hFFFF_FFFF);
     endtask
 
     static task check_fetch_errors();
@@ -2530,6 +2558,19 @@ module nutria_mee_tb;
       end
       check_status_registers();
 
+      // The corrected bit holds across reads and clears only when 1 is
+      // written to it, in A0 it reads 0 throughout
+      check_status_registers();
+      ring_write(4'd0, STATION_STATUS, 32'h1, EXPECT_OK);
+      check_status_registers();
+      ring_write(4'd0, STATION_STATUS, 32'h2, EXPECT_OK);
+      status_corrected[0] = 1'b0;
+      check_status_registers();
+      ring_write(TARGET_BROADCAST, STATION_STATUS, 32'h2, EXPECT_OK);
+      for (int p = 0; p < 8; p++)
+        status_corrected[p] = 1'b0;
+      check_status_registers();
+
       // Two bits in error fail the request and set the status bit, in every bank
       for (int i = 0; i < 8; i++) begin
         logic [63:0] mask;
@@ -2542,6 +2583,7 @@ module nutria_mee_tb;
         check_status_registers();
         if (i == 7) begin
           ring_write(4'(bank), STATION_STATUS, 32'h2, EXPECT_OK);
+          status_corrected[bank] = 1'b0;
           check_status_registers();
           ring_write(TARGET_BROADCAST, STATION_STATUS, 32'h1, EXPECT_OK);
         end
@@ -2575,10 +2617,103 @@ module nutria_mee_tb;
       single(group_address(group, 2'd0), 6'd0, 1'b0);
       check_status_registers();
       ring_write(TARGET_BROADCAST, STATION_STATUS, 32'hFFFF_FFFF, EXPECT_OK);
-      for (int p = 0; p < 8; p++)
+      for (int p = 0; p < 8; p++) begin
         status_uncorrectable[p] = 1'b0;
+        status_corrected[p]     = 1'b0;
+      end
       check_status_registers();
       check_fetch_errors();
+      status_clear_race(random_below(8));
+    endtask
+
+    // Waits for a core edge 5% to 45% of a core period after a rising ring
+    // edge. A crossing started there takes the same number of core cycles
+    // each time, because no later ring edge of the crossing falls within 5%
+    // of a core edge while the two phases drift apart by 1 ps per 10 ns.
+    static task align_clock_phase();
+      forever begin
+        @(posedge clk);
+        if ($realtime - last_ring_edge >= 0.05 * period_ns && $realtime - last_ring_edge <= 0.45 * period_ns)
+          break;
+      end
+    endtask
+
+    // One trial of the clear race: a cached line of the bank gets a single or
+    // double-bit error through its owner update, then a STATUS write of 3
+    // and, the given number of core cycles later, a read of the line. Returns
+    // the status bit of that error, after checking that the other bit stayed
+    // clear.
+    static task status_race_trial(int bank, bit single_error, int distance, output bit survived);
+      logic [39:0]   group;
+      logic [47:0]   address;
+      logic [31:0]   value;
+      ring_operation clear;
+      group   = fresh_group(bank);
+      address = group_address(group, 2'd0);
+      single(address, 6'd1, 1'b0);
+      arm_fault(int'(group[10:3]), single_error ? 64'd1 << 21 : (64'd1 << 21) | (64'd1 << 50));
+      single(address, 6'd1, 1'b1);
+      check_fault_used();
+
+      align_clock_phase();
+      clear     = ring_post(1'b1, 4'(bank), STATION_STATUS, 32'h3, EXPECT_OK);
+      clear.gap = 0;
+      wait_cycles(distance);
+      void'(send_read(address, 6'd1, 0));
+      ring_wait(clear);
+      wait_quiet();
+      ring_read(4'(bank), STATION_STATUS, value);
+
+      survived = single_error ? value[1] : value[0];
+      if (value[31:2] != 30'd0 || (single_error ? value[0] : value[1]) != 1'b0)
+        fail($sformatf("status race, %0s error at distance %0d: STATUS %h", single_error ? "single" : "double",
+                       distance, value));
+      if (single_error && !REVISION_A1 && value[1])
+        fail($sformatf("status race: A0 STATUS bit 1 set at distance %0d", distance));
+      status_uncorrectable[bank] = value[0];
+      status_corrected[bank]     = value[1];
+      ring_write(4'(bank), STATION_STATUS, 32'h3, EXPECT_OK);
+      status_uncorrectable[bank] = 1'b0;
+      status_corrected[bank]     = 1'b0;
+    endtask
+
+    // An error found in the cycle of a STATUS clear sets its bit again. The
+    // uncorrectable bit, whose pulse comes from the same bank stage as the
+    // correction pulse, finds the distance at which the pulse meets the
+    // clear: the first distance at which it survives. The corrected bit must
+    // survive there in A1, and not one cycle earlier.
+    static task status_clear_race(int bank);
+      int low;
+      int high;
+      bit survived;
+      low  = 0;
+      high = STATUS_RACE_LIMIT;
+      status_race_trial(bank, 1'b0, low, survived);
+      if (survived)
+        fail("status race: an uncorrectable word read before the clear survived it");
+      status_race_trial(bank, 1'b0, high, survived);
+      if (!survived)
+        fail($sformatf("status race: no clear within %0d cycles", STATUS_RACE_LIMIT));
+      while (high - low > 1) begin
+        int middle;
+        middle = (low + high) / 2;
+        status_race_trial(bank, 1'b0, middle, survived);
+        if (survived)
+          high = middle;
+        else
+          low = middle;
+      end
+      $display("status race: bank %0d, an error read at distance %0d meets the clear", bank, high);
+
+      status_race_trial(bank, 1'b1, high, survived);
+      if (survived !== REVISION_A1)
+        fail($sformatf("status race: corrected bit %0d after a correction in the cycle of its clear", survived));
+      status_race_trial(bank, 1'b1, low, survived);
+      if (survived)
+        fail("status race: a correction one cycle before the clear survived it");
+      status_race_trial(bank, 1'b1, high + 1, survived);
+      if (survived !== REVISION_A1)
+        fail("status race: a correction one cycle after the clear was lost");
     endtask
 
     // --------------------------------------------------------------------------

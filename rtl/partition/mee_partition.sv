@@ -76,10 +76,6 @@ module mee_partition (
   (* keep *) wire status_reserved_bit;
   (* keep *) wire tag_corrected;
 
-  mee_tie_low u_status_tie (
-    .low (status_reserved_bit)
-  );
-
   // ---------------------------------------------------------------------------
   // Reset
   // ---------------------------------------------------------------------------
@@ -185,5 +181,34 @@ module mee_partition (
     .status_reserved_bit (status_reserved_bit),
     .status_write        (status_write)
   );
+
+  // ---------------------------------------------------------------------------
+  // Reserved status bit
+  // ---------------------------------------------------------------------------
+
+`ifdef MEE_REVISION_A1
+
+  // Sticky corrected-tag-error bit, write 1 to clear, a correction in the
+  // cycle of the clear sets it again
+  logic corrected_bit;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      corrected_bit <= 1'b0;
+    end
+    else begin
+      corrected_bit <= tag_corrected || corrected_bit && !(status_write && reg_in_data[1]);
+    end
+  end
+
+  assign status_reserved_bit = corrected_bit;
+
+`else
+
+  mee_tie_low u_status_tie (
+    .low (status_reserved_bit)
+  );
+
+`endif
 
 endmodule
