@@ -24,6 +24,13 @@ const
   -- an RMW op.  That fails, because the scrub write then meets the RMW write.
   SCRUB_SHARES_HOLD    : false;
 
+  -- Set false to drop an invalidation that finds another one held, as the
+  -- bank first did.  Two upsets then lose one.  By default it waits in a queue
+  -- of QUEUE_DEPTH entries, and the input stalls from the cycle after any
+  -- uncorrectable word is found until no invalidation is held.
+  QUEUE_INVALIDATIONS : true;
+  QUEUE_DEPTH         : 3;
+
 type
   Set      : scalarset(SETS);
   Tag      : scalarset(TAGS);
@@ -63,12 +70,22 @@ type
     data  : array [Way] of Word;
   end;
 
+  WayMask : array [Way] of boolean;
+
+  -- A correction holds one way and its view, an invalidation a way mask
   Scrub : record
     state      : ScrubState;
+    fresh      : boolean;
     invalidate : boolean;
     set        : Set;
+    mask       : WayMask;
     way        : Way;
     view       : View;
+  end;
+
+  Queued : record
+    set  : Set;
+    mask : WayMask;
   end;
 
 var
@@ -79,6 +96,9 @@ var
   decode_stage : Stage;
   hold         : 0 .. 2;
   scrub        : Scrub;
+  queue        : array [0 .. QUEUE_DEPTH - 1] of Queued;
+  queued       : 0 .. QUEUE_DEPTH;
+  stall        : boolean;
   pins         : array [Set] of array [Way] of PinCount;
   victim       : Way;
   owed         : array [Set] of array [Way] of PinCount;
@@ -132,7 +152,7 @@ end;
 
 function Ready() : boolean;
 begin
-  return hold = 0 & scrub.state != SCRUB_HOLD;
+  return hold = 0 & scrub.state != SCRUB_HOLD & !stall;
 end;
 
 function IsRmw(kind : OpKind) : boolean;
@@ -169,6 +189,18 @@ begin
          (decode_stage.valid & decode_stage.op.set = s);
 end;
 
+function InQueue(s : Set) : boolean;
+begin
+  for i : 0 .. QUEUE_DEPTH - 1 do
+    if i < queued then
+      if queue[i].set = s then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 function FillInFlight(s : Set; t : Tag) : boolean;
 begin
   return (input_stage.valid & input_stage.op.kind = FILL &
@@ -183,44 +215,106 @@ end;
 -- Decode stage
 -- -----------------------------------------------------------------------------
 
-procedure LoadScrub(invalidate : boolean; s : Set; w : Way; view : View);
+procedure LoadCorrection(s : Set; w : Way; view : View);
 begin
-  if scrub.state != SCRUB_IDLE then
-    if scrub.invalidate & scrub.set = s & scrub.way = w & invalidate then
-      return;
-    endif;
-    if !invalidate then
-      cover "correction dropped while the scrub register was busy" true;
-      return;
-    endif;
-    if FIRST_SCRUB_RULES | scrub.invalidate then
-      error "invalidation of an uncorrectable word dropped";
-    endif;
+  if scrub.state != SCRUB_IDLE | queued > 0 then
+    cover "correction dropped while the scrub register was busy" true;
+    return;
   endif;
   scrub.state := SCRUB_PENDING;
-  scrub.invalidate := invalidate;
+  scrub.fresh := true;
+  scrub.invalidate := false;
   scrub.set := s;
+  for v : Way do
+    scrub.mask[v] := v = w;
+  endfor;
   scrub.way := w;
   scrub.view := view;
 end;
 
+procedure LoadInvalidation(s : Set; mask : WayMask);
+var
+  covered : boolean;
+begin
+  if queued > 0 | (scrub.state != SCRUB_IDLE & scrub.invalidate) then
+    if !QUEUE_INVALIDATIONS then
+      covered := scrub.state != SCRUB_IDLE & scrub.set = s;
+      if covered then
+        for w : Way do
+          if mask[w] & !scrub.mask[w] then
+            covered := false;
+          endif;
+        endfor;
+      endif;
+      if !covered then
+        error "invalidation of an uncorrectable word dropped";
+      endif;
+      return;
+    endif;
+    if queued = QUEUE_DEPTH then
+      error "invalidation queue overflow";
+    endif;
+    queue[queued].set := s;
+    queue[queued].mask := mask;
+    queued := queued + 1;
+    cover "invalidation queued behind a held one" true;
+    cover "invalidation queue full" queued = QUEUE_DEPTH;
+    return;
+  endif;
+  if scrub.state != SCRUB_IDLE & FIRST_SCRUB_RULES then
+    error "invalidation of an uncorrectable word dropped";
+  endif;
+  undefine scrub;
+  scrub.state := SCRUB_PENDING;
+  scrub.fresh := true;
+  scrub.invalidate := true;
+  scrub.set := s;
+  scrub.mask := mask;
+end;
+
 procedure CancelScrub(s : Set; w : Way);
+var
+  kept : 0 .. QUEUE_DEPTH;
 begin
   if scrub.state != SCRUB_IDLE then
-    if scrub.set = s & scrub.way = w then
+    if scrub.set = s & scrub.mask[w] then
       cover "scrub cancelled by a write of its way" true;
-      undefine scrub;
-      scrub.state := SCRUB_IDLE;
+      scrub.mask[w] := false;
+      if !scrub.mask[0] & !scrub.mask[1] then
+        undefine scrub;
+        scrub.state := SCRUB_IDLE;
+      endif;
     endif;
   endif;
+
+  kept := 0;
+  for i : 0 .. QUEUE_DEPTH - 1 do
+    if i < queued then
+      if queue[i].set = s then
+        queue[i].mask[w] := false;
+      endif;
+      if queue[i].mask[0] | queue[i].mask[1] then
+        queue[kept] := queue[i];
+        kept := kept + 1;
+      endif;
+    endif;
+  endfor;
+  for i : 0 .. QUEUE_DEPTH - 1 do
+    if i >= kept then
+      undefine queue[i];
+    endif;
+  endfor;
+  queued := kept;
 end;
 
 -- Returns the way written, or 2 for none
-procedure Decode(var written : 0 .. 2; var new : View);
+procedure Decode(var written : 0 .. 2; var new : View; var found : boolean);
 var
-  data   : array [Way] of View;
-  chosen : 0 .. 2;
-  hit    : 0 .. 2;
+  data    : array [Way] of View;
+  chosen  : 0 .. 2;
+  hit     : 0 .. 2;
+  invalid : WayMask;
+  correct : 0 .. 2;
 begin
   alias op : decode_stage.op do
     if op.kind != RELEASE then
@@ -240,11 +334,6 @@ begin
             if data[w].tag = op.tag then
               hit := w;
             endif;
-          endif;
-          if decode_stage.data[w].fault = SINGLE then
-            LoadScrub(false, op.set, w, data[w]);
-          elsif decode_stage.data[w].fault = DOUBLE then
-            LoadScrub(true, op.set, w, Empty());
           endif;
         endfor;
         if hit < 2 & op.pin then
@@ -313,6 +402,26 @@ begin
         endif;
         written := op.way;
     endswitch;
+
+    -- Every op that reads scrubs the ways that it does not write
+    found := false;
+    if op.kind != RELEASE then
+      correct := 2;
+      for w : Way do
+        invalid[w] := false;
+        if decode_stage.data[w].fault = DOUBLE then
+          found := true;
+          invalid[w] := w != written;
+        elsif decode_stage.data[w].fault = SINGLE & w != written & correct = 2 then
+          correct := w;
+        endif;
+      endfor;
+      if invalid[0] | invalid[1] then
+        LoadInvalidation(op.set, invalid);
+      elsif correct < 2 then
+        LoadCorrection(op.set, correct, data[correct]);
+      endif;
+    endif;
   endalias;
 end;
 
@@ -329,6 +438,8 @@ var
   read       : array [Way] of Word;
   port       : array [Way] of 0 .. 3;
   committed  : Scrub;
+  found      : boolean;
+  waiting    : boolean;
 begin
   accepted := present & Ready();
   if accepted then
@@ -339,6 +450,7 @@ begin
 
   -- Scrub write of this cycle
   committed := scrub;
+  waiting := queued > 0;
   if scrub.state = SCRUB_WRITE then
     undefine scrub;
     scrub.state := SCRUB_IDLE;
@@ -354,15 +466,20 @@ begin
     endfor;
   endif;
   if committed.state = SCRUB_WRITE then
-    port[committed.way] := port[committed.way] + 1;
+    for w : Way do
+      if committed.mask[w] then
+        port[w] := port[w] + 1;
+      endif;
+    endfor;
   endif;
 
   -- Decode stage
   written := 2;
+  found := false;
   undefine new;
   if decode_stage.valid then
     decode_set := decode_stage.op.set;
-    Decode(written, new);
+    Decode(written, new, found);
     if written < 2 then
       port[written] := port[written] + 1;
       if !FIRST_SCRUB_RULES then
@@ -382,17 +499,23 @@ begin
   endif;
 
   if committed.state = SCRUB_WRITE then
-    alias target : ram[committed.set][committed.way] do
-      if committed.invalidate then
-        assert target.fault = DOUBLE | !target.view.valid
-          "invalidation overwrites a word that was rewritten after the lookup";
-      else
-        assert SameView(Decoded(target), committed.view)
-          "scrub overwrites a word that was rewritten after the lookup";
+    for w : Way do
+      if committed.mask[w] then
+        alias target : ram[committed.set][w] do
+          if committed.invalidate then
+            assert target.fault = DOUBLE | !target.view.valid
+              "invalidation overwrites a word that was rewritten after the lookup";
+            target := Clean(Empty());
+            reference[committed.set][w] := Empty();
+          else
+            assert SameView(Decoded(target), committed.view)
+              "scrub overwrites a word that was rewritten after the lookup";
+            target := Clean(committed.view);
+            reference[committed.set][w] := committed.view;
+          endif;
+        endalias;
       endif;
-      target := Clean(committed.view);
-    endalias;
-    reference[committed.set][committed.way] := committed.view;
+    endfor;
     cover "uncorrectable word invalidated" committed.invalidate;
     cover "corrected word written back" !committed.invalidate;
   endif;
@@ -431,13 +554,34 @@ begin
     hold := hold - 1;
   endif;
 
+  -- The bank claims the cycle after the scrub register loads
   if scrub.state = SCRUB_HOLD then
     scrub.state := SCRUB_WRITE;
   elsif scrub.state = SCRUB_PENDING then
-    if hold = 0 | SCRUB_SHARES_HOLD then
+    if (hold = 0 | SCRUB_SHARES_HOLD) & !scrub.fresh then
       scrub.state := SCRUB_HOLD;
     endif;
+    scrub.fresh := false;
   endif;
+
+  -- Queue head into a free scrub register
+  if scrub.state = SCRUB_IDLE & queued > 0 then
+    undefine scrub;
+    scrub.state := SCRUB_PENDING;
+    scrub.fresh := false;
+    scrub.invalidate := true;
+    scrub.set := queue[0].set;
+    scrub.mask := queue[0].mask;
+    for i : 0 .. QUEUE_DEPTH - 2 do
+      queue[i] := queue[i + 1];
+    endfor;
+    undefine queue[QUEUE_DEPTH - 1];
+    queued := queued - 1;
+  endif;
+
+  stall := QUEUE_INVALIDATIONS &
+           (found | waiting |
+            ((committed.state = SCRUB_PENDING | committed.state = SCRUB_HOLD) & committed.invalidate));
 end;
 
 -- -----------------------------------------------------------------------------
@@ -539,7 +683,7 @@ endruleset;
 ruleset s : Set; w : Way; double : boolean do
   rule "upset"
     faults > 0 & !InFlight(s) & ram[s][w].fault = CLEAN & ram[s][w].view.valid &
-    (scrub.state = SCRUB_IDLE | scrub.set != s) & (!double | pins[s][w] = 0)
+    (scrub.state = SCRUB_IDLE | scrub.set != s) & !InQueue(s) & (!double | pins[s][w] = 0)
   ==>
   begin
     faults := faults - 1;
@@ -575,6 +719,9 @@ begin
   hold := 0;
   undefine scrub;
   scrub.state := SCRUB_IDLE;
+  undefine queue;
+  queued := 0;
+  stall := false;
   victim := 0;
   faults := FAULTS;
   budget := WORKLOAD;
@@ -587,7 +734,7 @@ endstartstate;
 
 rule "workload ends"
   budget = 0 & !input_stage.valid & !read_stage.valid & !decode_stage.valid &
-  scrub.state = SCRUB_IDLE
+  scrub.state = SCRUB_IDLE & queued = 0 & !stall
 ==>
 begin
   Reset();
