@@ -1349,15 +1349,21 @@ module mee_partition_tag_tb;
   task automatic uncorrectable_cases();
     int w;
     int other;
+    int start_low;
     logic [63:0] two = (64'd1 << 30) | (64'd1 << 31);
 
-    // Lookup of the only copy: error, invalidated, status set and cleared
+    // Lookup of the only copy: error, invalidated with ready low for three
+    // cycles, status set and cleared
     check_status(32'd0);
     fill_with_flip(170, 29'h900, 24'h000005, 1'b1, two, w);
+    start_low = ready_low_count;
     send(lookup(170, 29'h900, 0, 1'b0));
     drain();
     if (stored_word(w, 170) !== 64'd0) begin
       fail("uncorrectable word not invalidated");
+    end
+    if (ready_low_count - start_low != 3) begin
+      fail($sformatf("invalidation held ready low for %0d cycles", ready_low_count - start_low));
     end
     check_status(32'd1);
     register_access(1'b1, INDEX_STATUS, 32'd0, 1'b0, 32'd0);
