@@ -273,12 +273,16 @@ the testbench and the mutant check on the RTL. Each row gives the fix taken.
      - An invalidation that finds the scrub register busy is dropped, and
        the uncorrectable word keeps answering with errors.
      - low
-     - An invalidation replaces a correction held in the scrub register,
-       and the correction is made again on its word's next read. An
-       invalidation that finds another one held is still dropped, and that
-       word is invalidated by the next operation that reads it.
-     - tag bank unit bench; ``tag_pipeline`` holds the rule, but its one
-       upset per run cannot reach the case
+     - Fixed. An invalidation replaces a correction held in the scrub
+       register, and the correction is made again on its word's next read.
+       An invalidation that finds another one held waits in a queue of
+       three entries, and the bank input stalls from the cycle after an
+       uncorrectable word is found until none is held or queued, so at most
+       three more can arrive.
+     - tag bank unit bench (two invalidations 0 to 3 cycles apart, four
+       back to back with a LOOKUP, UPDATE, FILL or WALK last, which fails
+       on the RTL before the fix); ``tag_pipeline`` with the queue, whose
+       duplicate finds of one upset fill it, and which reports an overflow
    * - M6
      - A read accepted in the cycle a write to its line enters ``mc_req``
        sent its lookup from the port ahead of the write's owner update and

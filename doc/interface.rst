@@ -426,10 +426,9 @@ the reset column.
 Index      Name         Access               Reset        Bits
 =========  ===========  ===================  ===========  ===================
 0x00       STATUS       read, write 1 to     0            [0] UNCORRECTABLE,
-                        clear                             sticky. [1] reserved
-                                                          for the A1
-                                                          corrected-error bit,
-                                                          0 in A0
+                        clear                             sticky. [1]
+                                                          CORRECTED, sticky
+                                                          in A1, 0 in A0
 0x01       KEY_LOAD     write, reads 0       0            [5:0] key ID
 0x04       KEY_WORD0    read, write          not reset    key[127:96]
 0x05       KEY_WORD1    read, write          not reset    key[95:64]
@@ -438,7 +437,9 @@ Index      Name         Access               Reset        Bits
 =========  ===========  ===================  ===========  ===================
 
 Unlisted bits read 0. UNCORRECTABLE is set when the bank finds an
-uncorrectable word in the cache or in a fill. A write of KEY_LOAD starts the
+uncorrectable word in the cache or in a fill, and CORRECTED (A1) when it
+corrects a single-bit error in a cached word. A bit that is set in the
+cycle in which a write clears it stays set. A write of KEY_LOAD starts the
 key load of the staged key into the named key ID's word.
 
 5.4 Top registers
@@ -572,6 +573,10 @@ Cause                                          Ready low
 =============================================  ==============================
 UPDATE, FILL or WALK transferred in cycle c    in cycles c+1 and c+2
 Scrub write of a corrected word                one cycle
+Uncorrectable word read by an operation        from cycle c+4 until its
+transferred in cycle c                         invalidation and those queued
+                                               behind it are written, three
+                                               cycles for one invalidation
 Clear after reset                              257 cycles after ``rst_n``
                                                rises (the partition registers
                                                the pin), and from the cycle

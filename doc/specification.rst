@@ -261,11 +261,13 @@ FILL writes nothing and answers with retry.
 A LOOKUP that corrects a single-bit error uses the corrected word and writes
 it back through the scrub register, which holds one entry. The bank holds
 ``tag_req_ready`` low for one cycle and writes the word in the next cycle,
-when no operation reads the RAM. The scrub is dropped when the register is
-busy (the word is corrected again on its next read) or when an UPDATE, FILL
-or WALK of the same set was accepted after the LOOKUP, because that
-operation writes corrected data itself. The correction also pulses the
-bank's ``tag_corrected`` signal.
+when no operation reads the RAM. The scrub is dropped when the register or
+the invalidation queue below is busy (the word is corrected again on its
+next read) or when an UPDATE, FILL or WALK of the same set was accepted
+after the LOOKUP, because that operation writes corrected data itself. An
+UPDATE, FILL or WALK writes only its own way and scrubs the other way in
+the same manner. Every correction pulses the bank's ``tag_corrected``
+signal.
 
 A way whose word is uncorrectable never hits. It is written to the all-zero
 word through the scrub path and sets the partition's sticky
@@ -276,10 +278,15 @@ since its last write-back.
 
 An invalidation that finds a correction in the scrub register replaces it,
 and the correction is dropped unless it is being written in that cycle. An
-invalidation that finds another invalidation waiting to be written is
-dropped, so its word answers with error until an operation reads it again,
-and a FILL treats it as invalid meanwhile. This needs two uncorrectable
-words within a few cycles.
+invalidation that finds another invalidation held in the register, or finds
+the queue in use, waits in an invalidation queue of three entries (set and
+way mask) and is written after the ones ahead of it. From the cycle after
+the bank finds an uncorrectable word, ``tag_req_ready`` stays low until no
+invalidation is held or queued. Only the three operations already behind
+the one that found it can then find further uncorrectable words, so the
+queue never overflows and no invalidation is lost. An operation that reads a word
+before its invalidation is written still answers with error, and a FILL
+treats the word as invalid.
 
 After its reset the bank writes the all-zero word to both ways of all 256
 sets, one set per cycle, with ``tag_req_ready`` low. The macros are not
@@ -348,10 +355,24 @@ tag from the address, sets valid and sets dirty by the fill rule of section
 --------------------
 
 Each partition has one station on the inner register ring. It holds the
-STATUS register with the sticky UNCORRECTABLE bit, the KEY_LOAD command and
-the four KEY_WORD staging registers. A KEY_LOAD holds its flit in the
-station until the key RAM write is done. The registers are given in the
-Nutria-MEE Interface, section 5.3.
+STATUS register, the KEY_LOAD command and the four KEY_WORD staging
+registers. A KEY_LOAD holds its flit in the station until the key RAM write
+is done. The registers are given in the Nutria-MEE Interface, section 5.3.
+
+The STATUS bits of the two revisions are listed in the following table. A
+STATUS write clears each bit written as 1, and a pulse in the cycle of the
+write sets its bit again.
+
+=====  ==============  ======================  ==============================
+Bit    Name            A0                      A1
+=====  ==============  ======================  ==============================
+0      UNCORRECTABLE   sticky, set by the      as A0
+                       bank's uncorrectable
+                       pulse
+1      CORRECTED       reads 0, writes are     sticky, set by
+                       ignored                 ``tag_corrected``
+31:2   reserved        0                       0
+=====  ==============  ======================  ==============================
 
 4 Top
 =====
@@ -1033,7 +1054,7 @@ two changes:
   dropped. It makes no memory access, its owner update becomes a RELEASE,
   and it completes with ``fab_rsp_error``.
 * A sticky corrected-tag-error bit in STATUS bit 1 of each partition, set by
-  the bank's correction pulse and cleared by writing 1.
+  the bank's correction pulse and cleared by writing 1 (section 3.6).
 
 A0 keeps the nets that A1 reaches, listed in the following table, with a
 keep attribute so that they survive synthesis.
@@ -1047,6 +1068,18 @@ Partition  ``status_write``           STATUS write strobe
 Partition  ``status_reserved_bit``    read path of STATUS bit 1, 0 in A0
 Partition  ``tag_corrected``          bank correction pulse
 =========  =========================  =======================================
+
+In A0 ``status_reserved_bit`` is driven by a tie cell of its own
+(``u_status_tie``, a module kept in synthesis), and its only load is the
+station's read-path gate. A plain constant would share the scan outputs'
+tie, and after the floorplan removes the synthesis buffers no net would
+keep the name. The A1 change can therefore find its pins by the net's name
+(``findNet status_reserved_bit`` on the database), move the net from the tie
+to a spare flop, and take the set and clear logic from spare gates. In the A1 RTL
+(``MEE_REVISION_A1``) that logic is one flop, an AO21, an AOI21 and an
+inverter. The synthesized A1 partition has 25 cells more than A0 (runs
+``partition-synth-a1-1`` and ``partition-synth-4``), the rest of the
+difference being remapping by ABC.
 
 11 Verification
 ===============

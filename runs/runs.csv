@@ -86,3 +86,8 @@ make-signoff-1,nutria_mee,ECO (skipped),-277.6,-17486.1,-41.6,,1,8878.1
 make-signoff-1,nutria_mee,final,-253.9,-13405.7,-24.7,,1,8878.1
 make-signoff-1,mee_partition,sign-off,18.9,0.0,5.7,,0,3027.8
 make-signoff-1,nutria_mee,sign-off,-254.2,,-24.0,,1,8884.3
+partition-synth-2,mee_partition,synthesis,,,,,,2419.2
+partition-synth-3,mee_partition,synthesis,,,,,,2458.3
+partition-synth-4,mee_partition,synthesis,,,,,,2476.6
+partition-synth-a1-1,mee_partition,synthesis,,,,,,2465.8
+partition-place-11,mee_partition,detailed placement,0.4,0.0,-6.4,,,2763.4
