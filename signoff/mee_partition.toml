@@ -80,6 +80,17 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+# The top sends a bank one operation every two cycles at most, which leaves
+# at most one invalidation in the queue. This bench drives the tag port at
+# full rate and fills all three entries.
+[[extra_bench]]
+top      = "mee_partition_tb"
+files    = ["sim/mee_sim_pkg.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv", "tb/mee_partition_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]

@@ -2623,31 +2623,45 @@ module nutria_mee_tb;
       end
       check_status_registers();
       check_fetch_errors();
-      invalidation_burst(random_below(8));
+      bank = random_below(8);
+      invalidation_burst(bank, 1);
+      invalidation_burst(bank, 0);
       status_clear_race(random_below(8));
     endtask
 
     // Four cached lines of one bank, in sets of their own, get a double-bit
-    // error through their owner updates and are read back to back. The top
-    // sends their lookups three cycles apart, so each finds its word as the
-    // invalidation before it is written. Every word must be invalidated, so
-    // that the next read of each line misses and fills again.
-    static task invalidation_burst(int bank);
-      logic [47:0] addresses [4];
+    // error through their owner updates and are read back to back. The bank
+    // stalls after the first find, and a later find then joins the
+    // invalidation queue. Each set also holds a good line in its other way,
+    // which a wrong way mask in the queue would invalidate. Every broken word
+    // must be invalidated, so that the next read of its line misses and
+    // fills again, while the good lines still hit.
+    static task invalidation_burst(int bank, int broken_way);
+      logic [47:0] broken [4];
+      logic [47:0] good   [4];
       for (int n = 0; n < 4; n++) begin
         logic [39:0] group;
-        group        = fresh_group(bank);
-        addresses[n] = group_address(group, 2'(n));
-        single(addresses[n], 6'd2, 1'b0);
+        logic [39:0] other;
+        group     = fresh_group(bank);
+        other     = make_group(bank, int'(group[10:3]), random_tag());
+        broken[n] = group_address(group, 2'(n));
+        good[n]   = group_address(other, 2'(n));
+        if (broken_way == 1)
+          single(good[n], 6'd2, 1'b0);
+        single(broken[n], 6'd2, 1'b0);
+        if (broken_way == 0)
+          single(good[n], 6'd2, 1'b0);
         arm_fault(int'(group[10:3]), (64'd1 << 12) | (64'd1 << 43));
-        single(addresses[n], 6'd2, 1'b1);
+        single(broken[n], 6'd2, 1'b1);
         check_fault_used();
       end
       for (int n = 0; n < 4; n++)
-        void'(send_read(addresses[n], 6'd2, 0));
+        void'(send_read(broken[n], 6'd2, 0));
       wait_responses(PROGRESS_LIMIT, "invalidation burst");
-      for (int n = 0; n < 4; n++)
-        single(addresses[n], 6'd2, 1'b0);
+      for (int n = 0; n < 4; n++) begin
+        single(broken[n], 6'd2, 1'b0);
+        single(good[n], 6'd2, 1'b0);
+      end
       check_status_registers();
       ring_write(4'(bank), STATION_STATUS, 32'h1, EXPECT_OK);
       status_uncorrectable[bank] = 1'b0;
