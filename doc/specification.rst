@@ -362,11 +362,19 @@ Nutria-MEE Interface, section 5.3.
 An accepted request enters the request table, which keeps 16 requests in
 acceptance order until they have issued. Tag operations for all banks leave
 through one issue point, at most one every two cycles, and lookups leave in
-acceptance order. A request waits before its lookup while an older write to
-the same line has not sent its UPDATE or RELEASE, so each request sees the
-owner left by the writes before it. A request whose key ID is not active at
-acceptance makes no lookup and no memory access and completes with
-``fab_rsp_error``.
+acceptance order. A request whose key ID is not active at acceptance makes
+no lookup and no memory access and completes with ``fab_rsp_error``.
+
+A request to the line of an older write whose UPDATE or RELEASE has not yet
+left sends its lookup all the same, and its owner comes from that write. In
+the cycle after the write issues, the owner that its update leaves (its key
+ID, or the owner it found when it sends RELEASE) replaces the bank's owner in
+every younger request to the line whose lookup has left. A younger request
+that has not sent its lookup by then waits until the update has left, and
+then reads the bank. A write also waits at the memory issue until the older
+write's update has left, so that owner updates to one line leave in
+acceptance order. Each request therefore sees the owner left by the writes
+before it (Nutria-MEE Design Review, rows R3, T12 and T13).
 
 A write waits in the intake register until a group of partitions and a
 line-buffer entry are free and at most 32 reads accepted before it are still

@@ -399,6 +399,13 @@ module nutria_mee_tb;
   longint  total_core_resets;
   longint  total_ring_resets;
 
+  // Ciphertext of writes with an inactive key, never to be seen on mc_req_data
+  bit            inactive_ciphertext [logic [511:0]];
+  logic [511:0]  last_mc_req_data;
+
+  // Writes dropped by the A1 write rule
+  longint        total_dropped;
+
   // Set while the controller holds mc_req, so every older write keeps its pin
   bit      pins_held;
 
@@ -560,6 +567,15 @@ module nutria_mee_tb;
     line  = request.addr[47:6];
     field = int'(request.addr[7:6]);
     owner = cache_ways[bank][set][way].owners[field];
+`ifdef MEE_REVISION_A1
+    // A1 write rule: a write to a line that another key owns is dropped
+    if (request.write && owner != 6'd0 && owner != request.key) begin
+      set_outstanding_flags(request.id, 1'b0, 1'b1);
+      expect_response(request.id, 1'b1, 1'b0, 1'b1, '0);
+      total_dropped++;
+      return;
+    end
+`endif
     if (request.write) begin
       ciphertext = encrypt_line(aes_tables, key_value[request.key], line, request.data);
       expect_memory(request.id, 1'b1, line, ciphertext);
@@ -629,6 +645,9 @@ module nutria_mee_tb;
     set   = int'(request.addr[18:11]);
 
     if (key_state[request.key] != KEY_ACTIVE) begin
+      if (request.write)
+        inactive_ciphertext[encrypt_line(aes_tables, key_value[request.key], request.addr[47:6],
+                                         request.data)] = 1'b1;
       expect_response(request.id, request.write, 1'b0, 1'b1, '0);
       return;
     end
@@ -1259,6 +1278,10 @@ module nutria_mee_tb;
                      short_hex(mc_req_data), mc_req_valid));
     if (mc_req_valid === 1'b1 && mc_req_write === 1'b0 && mc_req_data !== '0)
       fail("mc_req_data is not zero for a read");
+    if (mc_req_data !== last_mc_req_data && inactive_ciphertext.exists(mc_req_data))
+      fail($sformatf("mc_req_data carries ciphertext %s of a write with an inactive key, mc_req_valid %0b",
+                     short_hex(mc_req_data), mc_req_valid));
+    last_mc_req_data = mc_req_data;
 
     // Response data while valid is low
     if (fab_rsp_valid === 1'b1 || !other_plaintext(fab_rsp_data, last_response_data, '0))
@@ -2137,7 +2160,7 @@ module nutria_mee_tb;
       longint      worst_tag_hit;
       longint      worst_decrypt;
       real         worst_cycles_per_line;
-      int          mixes [5];
+      int          mixes [7];
 
       fab_rsp_ready_percent = 100;
       mc_req_ready_percent  = 100;
@@ -2185,27 +2208,37 @@ module nutria_mee_tb;
       end
       wait_quiet();
 
-      // Full-rate mixes (percent reads). The last one sends its reads in runs
-      // of 22, each followed by 4 writes.
-      mixes = '{100, 0, 50, 25, 85};
+      // Full-rate mixes (percent reads). The fifth sends its reads in runs of
+      // 22, each followed by 4 writes. The sixth sends each write followed by
+      // a read of its line, and the last sends writes to one line back to
+      // back, both with the line's owner.
+      mixes = '{100, 0, 50, 25, 85, 50, 0};
       worst_cycles_per_line = 0.0;
       foreach (mixes[m]) begin
         longint accepted_at [$];
         longint start_count;
         int     total;
         int     line;
+        bit     read;
         real    cycles_per_line;
         total       = 320;
         start_count = accepted_count;
         line        = random_below(256);
         for (int n = 0; n < total; n++) begin
           logic [47:0] address;
-          line    = (line + 37) % 256;
+          case (m)
+            4:       read = n % 26 < 22;
+            5:       read = n % 2 == 1;
+            6:       read = 1'b0;
+            default: read = chance(mixes[m]);
+          endcase
+          if (!(m == 5 && read) && !(m == 6 && n > 0))
+            line = (line + 37) % 256;
           address = group_address(groups[line / 4], 2'(line % 4));
-          if (m == 4 ? n % 26 < 22 : chance(mixes[m]))
+          if (read)
             void'(send_read(address, line_owner[line], 0));
           else begin
-            if (chance(25))
+            if (m < 5 && chance(25))
               line_owner[line] = 6'(random_range(1, 4));
             void'(send_write(address, line_owner[line], 0));
           end
@@ -2218,10 +2251,16 @@ module nutria_mee_tb;
             accepted_at.push_back(core_cycle);
         end
         cycles_per_line = real'(accepted_at[total - 33] - accepted_at[64]) / real'(total - 97);
-        if (m == 4)
-          $display("mix %0d%% reads in runs of 22 and 4: %.3f cycles per line", mixes[m], cycles_per_line);
-        else
-          $display("mix %0d%% reads: %.3f cycles per line", mixes[m], cycles_per_line);
+        case (m)
+          4:       $display("mix %0d%% reads in runs of 22 and 4: %.3f cycles per line", mixes[m],
+                            cycles_per_line);
+          5:       $display("mix of writes each followed by a read of its line: %.3f cycles per line",
+                            cycles_per_line);
+          6:       $display("mix of writes to one line: %.3f cycles per line", cycles_per_line);
+          default: $display("mix %0d%% reads: %.3f cycles per line", mixes[m], cycles_per_line);
+        endcase
+        if (cycles_per_line > 6.0)
+          fail($sformatf("mix %0d: %.3f cycles per line, above the required 6.0", m, cycles_per_line));
         if (cycles_per_line > worst_cycles_per_line)
           worst_cycles_per_line = cycles_per_line;
         wait_quiet();
@@ -2718,6 +2757,9 @@ module nutria_mee_tb;
         single(group_address(group, 2'(i)), spread_keys[i], 1'b0);
         single(group_address(group, 2'(i)), spread_keys[i], 1'b1);
         single(group_address(group, 2'(i)), 6'd0, 1'b0);
+        // The walk left the line unowned, so another key's write takes it
+        single(group_address(group, 2'(i)), 6'd1, 1'b1);
+        single(group_address(group, 2'(i)), 6'd1, 1'b0);
         foreach (spread_keys[j])
           single(group_address(group, 2'(j)), spread_keys[j], 1'b0);
       end
@@ -2765,7 +2807,8 @@ module nutria_mee_tb;
       ordering_round(group);
       ordering_round(group);
 
-      // Two keys write an unowned line back to back, and the second owns it
+      // Two keys write an unowned line back to back. The second owns it, or
+      // under A1 is dropped and the first keeps it.
       for (int n = 0; n < 2; n++) begin
         line = group_address(fresh_group(-1), 2'(n));
         if (n == 1)
@@ -2787,6 +2830,29 @@ module nutria_mee_tb;
         void'(send_read(line, 6'd0, 0));
         wait_quiet();
       end
+
+      // A second write to the line at every distance behind a write, by the
+      // same key and by another, then reads by both keys
+      for (int gap = 0; gap <= 40; gap++) begin
+        for (int other = 0; other < 2; other++) begin
+          line = group_address(fresh_group(-1), 2'(gap % 4));
+          single(line, 6'd0, 1'b0);
+          void'(send_write(line, 6'd1, 0));
+          void'(send_write(line, 6'(1 + other), gap));
+          void'(send_read(line, 6'd2, 0));
+          void'(send_read(line, 6'd1, 0));
+          wait_quiet();
+        end
+      end
+
+      // Write rule cases one at a time: an unowned line, the owner's key and
+      // another key
+      line = group_address(fresh_group(-1), 2'd3);
+      single(line, 6'd1, 1'b1);
+      single(line, 6'd1, 1'b1);
+      single(line, 6'd2, 1'b1);
+      single(line, 6'd1, 1'b0);
+      single(line, 6'd2, 1'b0);
 
       // Mixed back-to-back sequence on one line
       line = group_address(fresh_group(-1), 2'd2);
@@ -4110,6 +4176,9 @@ module nutria_mee_tb;
              test_name, seed, total_requests, total_reads, total_writes, total_poisoned,
              total_errors, total_fetches, total_writebacks, total_ring_operations,
              total_core_resets, total_ring_resets, core_cycle);
+`ifdef MEE_REVISION_A1
+    $display("A1 write rule: %0d writes dropped", total_dropped);
+`endif
   endtask
 
   initial begin
@@ -4193,6 +4262,8 @@ module nutria_mee_tb;
     total_writebacks       = 0;
     total_poisoned         = 0;
     total_errors           = 0;
+    total_dropped          = 0;
+    last_mc_req_data       = '0;
     total_ring_operations  = 0;
     total_core_resets      = 1;
     total_ring_resets      = 1;

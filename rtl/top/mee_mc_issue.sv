@@ -22,6 +22,9 @@ module mee_mc_issue (
   input  logic [15:0]       entry_owner_match,
   input  logic [15:0][5:0]  entry_owner,
   input  logic [15:0]       entry_stale,
+  input  logic [15:0]       entry_depends,
+  input  logic [15:0]       entry_forward,
+  input  logic [15:0]       entry_forwarded,
 
   // Lookup result of this cycle
   input  logic              result_lookup,
@@ -46,6 +49,7 @@ module mee_mc_issue (
   output logic              issue_write,
   output logic [3:0]        issue_entry,
   output logic              issue_release,
+  output logic [5:0]        issue_owner,
   input  logic              read_space,
   output logic              read_skip,
   output logic              read_sent,
@@ -67,8 +71,11 @@ module mee_mc_issue (
   logic        present;
   logic        is_write;
   logic        payload_write;
+  logic        payload_key_ok;
   logic        same_write;
   logic        next_write;
+  logic        same_key_ok;
+  logic        next_key_ok;
   logic [3:0]  next_index;
   logic        write_wanted;
   logic        key_error;
@@ -76,6 +83,9 @@ module mee_mc_issue (
   logic        tag_error;
   logic        owner_match;
   logic        stale;
+  logic        depends;
+  logic        owner_waiting;
+  logic        owner_passed;
   logic        early_hit;
   logic        early_match;
   logic        memory_free;
@@ -112,13 +122,21 @@ module mee_mc_issue (
   assign owner_match = |(select & entry_owner_match);
   assign stale       = |(select & entry_stale);
 
+  // A request whose lookup left ahead of an older write's owner update gets
+  // its owner from that write one cycle after the write issues. A write also
+  // waits for that update to leave, so that owner updates to one line leave
+  // in acceptance order.
+  assign depends       = |(select & entry_depends);
+  assign owner_waiting = |(select & entry_forward);
+  assign owner_passed  = |(select & entry_forwarded);
+
   // A read hit arriving this cycle for the entry at the pointer issues at
   // once instead of waiting for the table, which keeps a tag hit at seven
   // cycles from acceptance to the memory port. Its stale bit is taken at the
   // pointer, which equals the result's entry whenever the hit counts. The
   // result's entry then meets only a compare on its way to the valid bit.
   assign early_hit   = result_lookup && !stale && result_entry == index && result_hit && !result_error &&
-                       !is_write;
+                       !is_write && !owner_waiting && !owner_passed;
   assign early_match = result_owner == key;
 
   // ---------------------------------------------------------------------------
@@ -130,15 +148,15 @@ module mee_mc_issue (
   assign memory_free = !mc_req_valid;
 
   assign read_go   = present && !is_write &&
-                     ((resolved && !key_error && !tag_error && owner_match) ||
+                     ((resolved && !owner_waiting && !key_error && !tag_error && owner_match) ||
                       (early_hit && early_match));
   assign read_skip = present && !is_write &&
-                     ((resolved && (key_error || tag_error || !owner_match)) ||
+                     ((resolved && !owner_waiting && (key_error || tag_error || !owner_match)) ||
                       (early_hit && !early_match));
 
   // A write with an inactive key or an uncorrectable tag word waits for its
   // ciphertext and then drops it.
-  assign write_wanted = present && is_write && !key_error && resolved && !tag_error;
+  assign write_wanted = present && is_write && !key_error && resolved && !tag_error && !depends;
   assign write_go     = write_wanted && write_head_valid && (write_head_ready || write_head_arriving);
   assign write_drop = present && is_write && resolved && (key_error || tag_error) &&
                       write_head_valid && (write_head_ready || write_head_arriving);
@@ -151,6 +169,9 @@ module mee_mc_issue (
   assign issue_write   = write_go && memory_free;
   assign issue_entry   = index;
   assign issue_release = write_release;
+
+  // Owner of the line once this write's UPDATE or RELEASE has taken effect
+  assign issue_owner = issue_release ? write_owner : write_key;
   assign write_pop     = issue_write || write_drop;
 
   assign advance = read_issue || read_skip || issue_write || write_drop;
@@ -182,15 +203,17 @@ module mee_mc_issue (
   // reaches only the valid bit. The entry at the issue pointer fills it: the
   // line, and for a write the ciphertext from the arriving blocks or from the
   // line buffer's write port, which reads zero or the oldest waiting write's
-  // ciphertext. A read carries zero data. The selects reach 512 flops across
-  // the spine, so the write flag that gates them comes from a register of its
-  // own (payload_write), not through the issue pointer's select.
+  // ciphertext. A read carries zero data, and so does a write whose key ID
+  // was not active at acceptance, because its ciphertext is under a key that
+  // no owner loaded. The selects reach 512 flops across the spine, so the
+  // flags that gate them come from registers of their own (payload_write,
+  // payload_key_ok), not through the issue pointer's select.
   always_ff @(posedge clk) begin
     if (memory_free) begin
       mc_req_write <= is_write;
       mc_req_addr  <= line;
-      mc_req_data  <= ({512{payload_write && write_head_arriving}} & merged_line) |
-                      ({512{payload_write && !write_head_arriving}} & write_line);
+      mc_req_data  <= ({512{payload_write && payload_key_ok && write_head_arriving}} & merged_line) |
+                      ({512{payload_write && payload_key_ok && !write_head_arriving}} & write_line);
     end
   end
 
@@ -202,11 +225,19 @@ module mee_mc_issue (
   assign same_write = accept && tail[3:0] == index      ? accept_write : entry_write[index];
   assign next_write = accept && tail[3:0] == next_index ? accept_write : entry_write[next_index];
 
+  // The key bit of an entry is written a cycle after its allocation, long
+  // before its ciphertext can arrive, so the key flag needs no form for an
+  // entry allocated in this cycle.
+  assign same_key_ok = !entry_key_error[index];
+  assign next_key_ok = !entry_key_error[next_index];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      payload_write <= 1'b0;
+      payload_write  <= 1'b0;
+      payload_key_ok <= 1'b0;
     end else begin
-      payload_write <= advance ? next_write : same_write;
+      payload_write  <= advance ? next_write : same_write;
+      payload_key_ok <= advance ? next_key_ok : same_key_ok;
     end
   end
 
@@ -250,6 +281,9 @@ module mee_mc_issue (
     if (rst_n && checked) begin
       assert (!present || payload_write == is_write)
         else $error("payload write flag differs from the entry at the issue pointer");
+      assert (!(present && is_write && write_head_valid && (write_head_ready || write_head_arriving)) ||
+              payload_key_ok == !key_error)
+        else $error("payload key flag differs from the entry at the issue pointer");
     end
   end
 

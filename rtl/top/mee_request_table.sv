@@ -53,6 +53,7 @@ module mee_request_table (
   input  logic              issue_write,
   input  logic [3:0]        issue_entry,
   input  logic              issue_release,
+  input  logic [5:0]        issue_owner,
 
   input  logic              table_pop,
 
@@ -67,7 +68,10 @@ module mee_request_table (
   output logic [15:0]       entry_owner_pending,
   output logic [15:0]       entry_update_pending,
   output logic [15:0]       entry_inflight,
-  output logic [15:0]       entry_stale
+  output logic [15:0]       entry_stale,
+  output logic [15:0]       entry_depends,
+  output logic [15:0]       entry_forward,
+  output logic [15:0]       entry_forwarded
 );
 
   logic [4:0]       lookup_pointer;
@@ -75,8 +79,8 @@ module mee_request_table (
 
   logic [15:0]      entry_valid;
   logic [15:0]      entry_checked;
-  logic [15:0]      entry_depends;
   logic [15:0][3:0] entry_depend_index;
+  logic [15:0]      entry_late;
   logic [15:0]      entry_superseded;
   logic [15:0]      entry_way;
   logic [15:0]      entry_update_final;
@@ -91,7 +95,15 @@ module mee_request_table (
   logic             check_inflight;
   logic             check_blocked;
   logic             check_raced;
+  logic             check_issued;
+  logic             check_restart;
   logic [3:0]       check_index;
+
+  // Owner of the line after a write that issued in the last cycle
+  logic             passed_valid;
+  logic [3:0]       passed_entry;
+  logic [5:0]       passed_owner;
+  logic [15:0]      passed_to;
 
   logic [15:0]      owner_clear;
   logic [3:0]       head_index;
@@ -103,6 +115,7 @@ module mee_request_table (
   logic             result_stale;
   logic             result_current;
   logic             result_error_now;
+  logic             result_passed;
   logic [15:0]      update_pick;
   logic [3:0]       update_entry;
   logic [15:0]      lookup_select;
@@ -150,6 +163,10 @@ module mee_request_table (
   assign result_current   = result_lookup && !result_stale;
   assign result_error_now = result_current && result_error;
 
+  // The owner of a lookup that left ahead of an older write's owner update
+  // comes from that write, not from the bank.
+  assign result_passed = |(result_select & (entry_forward | entry_forwarded));
+
   always_comb begin
     owner_clear = '0;
     if (update_taken) begin
@@ -190,11 +207,20 @@ module mee_request_table (
   assign check_inflight = |(check_select & entry_inflight);
   assign check_blocked  = check_valid && check_key_ok && |check_match;
 
+  // A matched write that has issued passes its owner on no more, so the new
+  // request looks up only after that write's UPDATE or RELEASE.
+  assign check_issued = |(check_match & entry_update_pending & entry_update_final);
+
   // A lookup sent from the port in the acceptance cycle left ahead of an
   // owner update that leaves only now, so its result is stale even though
   // nothing remains to wait for.
   assign check_raced = check_valid && check_key_ok && check_inflight &&
                        |(check_leaving & owner_clear);
+
+  // A port lookup ahead of a write that has not issued takes that write's
+  // owner later. Any other port lookup that an older write can still change
+  // is discarded and sent again.
+  assign check_restart = check_inflight && (check_raced || (check_blocked && check_issued));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,6 +238,34 @@ module mee_request_table (
   end
 
   // ---------------------------------------------------------------------------
+  //  Owner passed on at the write issue
+  // ---------------------------------------------------------------------------
+
+  // A younger request to the line of an issued write takes that write's
+  // owner in the next cycle if its lookup left before the write's UPDATE or
+  // RELEASE. A request that has not sent its lookup by then waits for that
+  // update. The registers load in every cycle, so the issue decision reaches
+  // only the valid bit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed_valid <= 1'b0;
+    end else begin
+      passed_valid <= issue_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    passed_entry <= issue_entry;
+    passed_owner <= issue_owner;
+  end
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      passed_to[j] = passed_valid && entry_depends[j] && entry_depend_index[j] == passed_entry;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   //  Lookup candidate
   // ---------------------------------------------------------------------------
 
@@ -223,7 +277,7 @@ module mee_request_table (
   assign lookup_skip    = lookup_present && |(lookup_select & entry_resolved) && !lookup_hold;
 
   assign lookup_valid = lookup_present && !(|(lookup_select & (entry_resolved | ~entry_checked |
-                        entry_depends | entry_inflight | entry_update_pending))) &&
+                        entry_late | entry_inflight | entry_update_pending))) &&
                         !miss_active && !miss_start && !lookup_hold;
 
   always_comb begin
@@ -312,7 +366,7 @@ module mee_request_table (
       // request found after its speculative lookup restarts them at itself.
       if (miss_start) begin
         lookup_pointer <= pointer_of(result_entry);
-      end else if ((check_blocked || check_raced) && check_inflight) begin
+      end else if (check_restart) begin
         lookup_pointer <= pointer_of(check_entry);
       end else if (lookup_taken || lookup_skip || bypass_taken) begin
         lookup_pointer <= lookup_pointer + 5'd1;
@@ -329,6 +383,9 @@ module mee_request_table (
       entry_valid          <= '0;
       entry_checked        <= '0;
       entry_depends        <= '0;
+      entry_late           <= '0;
+      entry_forward        <= '0;
+      entry_forwarded      <= '0;
       entry_superseded     <= '0;
       entry_inflight       <= '0;
       entry_stale          <= '0;
@@ -339,10 +396,31 @@ module mee_request_table (
       entry_update_final   <= '0;
     end else begin
 
+      // Owners passed on by the write that issued in the last cycle
+      for (int e = 0; e < 16; e++) begin
+        if (passed_to[e]) begin
+          entry_late[e] <= 1'b1;
+          if (entry_forward[e]) begin
+            entry_forward[e]   <= 1'b0;
+            entry_forwarded[e] <= 1'b1;
+          end
+        end
+      end
+
+      // A lookup that leaves while an older write to its line has not issued
+      // takes that write's owner. A lookup sent again after a discard reads
+      // the bank anew.
+      if (lookup_taken) begin
+        entry_forward[lookup_index]   <= entry_depends[lookup_index];
+        entry_forwarded[lookup_index] <= 1'b0;
+      end
+
       // Dependences end with the owner effect they wait for
       for (int e = 0; e < 16; e++) begin
         if (entry_depends[e] && owner_clear[entry_depend_index[e]]) begin
           entry_depends[e] <= 1'b0;
+          entry_late[e]    <= 1'b0;
+          entry_forward[e] <= 1'b0;
         end
       end
       entry_owner_pending <= entry_owner_pending & ~owner_clear;
@@ -356,13 +434,16 @@ module mee_request_table (
           entry_resolved[check_entry]      <= 1'b1;
           entry_owner_pending[check_entry] <= 1'b0;
         end
-        if (check_blocked || check_raced || !check_key_ok) begin
-          if (check_inflight) begin
-            entry_stale[check_entry] <= 1'b1;
-          end
+        if (check_restart || (!check_key_ok && check_inflight)) begin
+          entry_stale[check_entry] <= 1'b1;
         end
         if (check_blocked) begin
           entry_depends[check_entry] <= 1'b1;
+          if (check_issued) begin
+            entry_late[check_entry] <= 1'b1;
+          end else if (check_inflight) begin
+            entry_forward[check_entry] <= 1'b1;
+          end
         end
         if (check_key_ok && |(check_select & entry_write)) begin
           entry_superseded <= entry_superseded | check_match;
@@ -424,6 +505,9 @@ module mee_request_table (
         entry_valid[tail_index]          <= 1'b1;
         entry_checked[tail_index]        <= 1'b0;
         entry_depends[tail_index]        <= 1'b0;
+        entry_late[tail_index]           <= 1'b0;
+        entry_forward[tail_index]        <= 1'b0;
+        entry_forwarded[tail_index]      <= 1'b0;
         entry_superseded[tail_index]     <= 1'b0;
         entry_inflight[tail_index]       <= bypass_taken;
         entry_stale[tail_index]          <= 1'b0;
@@ -454,9 +538,16 @@ module mee_request_table (
 
     if (result_lookup && result_hit) begin
       entry_way[result_entry] <= result_way;
-      if (!result_stale) begin
+      if (!result_stale && !result_passed) begin
         entry_owner[result_entry]       <= result_owner;
         entry_owner_match[result_entry] <= result_owner == result_key;
+      end
+    end
+
+    for (int e = 0; e < 16; e++) begin
+      if (passed_to[e] && entry_forward[e]) begin
+        entry_owner[e]       <= passed_owner;
+        entry_owner_match[e] <= passed_owner == entry_key[e];
       end
     end
 
@@ -508,6 +599,8 @@ module mee_request_table (
         else $error("request table underflow");
       assert (!(result_lookup && !(|(result_select & entry_inflight))))
         else $error("lookup result for an entry without a lookup in flight");
+      assert (!(passed_valid && (lookup_taken || bypass_taken)))
+        else $error("lookup taken while an issued write passes on its owner");
     end
   end
 

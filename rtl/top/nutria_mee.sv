@@ -124,6 +124,9 @@ module nutria_mee (
   logic [15:0]                  entry_update_pending;
   logic [15:0]                  entry_inflight;
   logic [15:0]                  entry_stale;
+  logic [15:0]                  entry_depends;
+  logic [15:0]                  entry_forward;
+  logic [15:0]                  entry_forwarded;
   logic                         table_pop;
   logic [5:0]                   queued;
 
@@ -180,6 +183,7 @@ module nutria_mee (
   logic                         issue_write;
   logic [3:0]                   issue_entry;
   logic                         issue_release;
+  logic [5:0]                   issue_owner;
   logic                         read_space;
   logic                         read_skip;
   logic                         read_sent;
@@ -392,6 +396,7 @@ module nutria_mee (
     .issue_write          (issue_write),
     .issue_entry          (issue_entry),
     .issue_release        (issue_release),
+    .issue_owner          (issue_owner),
     .table_pop            (table_pop),
     .entry_write          (entry_write),
     .entry_key            (entry_key),
@@ -404,7 +409,10 @@ module nutria_mee (
     .entry_owner_pending  (entry_owner_pending),
     .entry_update_pending (entry_update_pending),
     .entry_inflight       (entry_inflight),
-    .entry_stale          (entry_stale)
+    .entry_stale          (entry_stale),
+    .entry_depends        (entry_depends),
+    .entry_forward        (entry_forward),
+    .entry_forwarded      (entry_forwarded)
   );
 
   // ---------------------------------------------------------------------------
@@ -634,6 +642,9 @@ module nutria_mee (
     .entry_owner_match   (entry_owner_match),
     .entry_owner         (entry_owner),
     .entry_stale         (entry_stale),
+    .entry_depends       (entry_depends),
+    .entry_forward       (entry_forward),
+    .entry_forwarded     (entry_forwarded),
     .result_lookup       (result_lookup),
     .result_entry        (result_entry),
     .result_hit          (result_hit),
@@ -651,6 +662,7 @@ module nutria_mee (
     .issue_write         (issue_write),
     .issue_entry         (issue_entry),
     .issue_release       (issue_release),
+    .issue_owner         (issue_owner),
     .read_space          (read_space),
     .read_skip           (read_skip),
     .read_sent           (read_sent),
