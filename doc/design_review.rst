@@ -52,9 +52,12 @@ in the following table.
        poisoned. Under A1, writes by A and then B to an unowned line both
        see owner 0, and B's write is not dropped.
      - high
-     - A request waits before its lookup while an older write to the same
-       line has not sent its update or release.
-     - ``tag_protocol``, ordering
+     - A request whose lookup leaves before an older write to the line has
+       issued takes its owner from that write, in the cycle after the write
+       issues. One whose lookup has not left by then waits for the write's
+       update or release (rows T12 and T13). The ``tag_protocol`` model
+       still checks the earlier rule, in which every such request waited.
+     - ordering, ``tag_protocol`` (earlier rule)
    * - R4
      - A key write collides with a block's key read on the single-port key
        RAM. A key written in cycle t+11 meets a block whose key is read in
@@ -429,18 +432,26 @@ runs. The results are listed in the following table.
        pace of the stream: 6.059 cycles per line at L = 10 and 6.006 at 150.
        The RTL before the queues gave 6.004 at L = 10.
      - low
-     - Open. It was there before the change.
-     - ``mix`` with ``+run_reads=1 +run_writes=1 +reread=1`` (fails)
+     - Fixed. A request behind a write to its line sends its lookup at once,
+       and the write passes on the owner that its update leaves in the cycle
+       after it issues. Only a request whose lookup has not left by then
+       waits for the update. The pattern gives 5.074 to 5.118 cycles per
+       line at L = 10 to 150.
+     - workload (sixth mix), ``mix`` with ``+run_reads=1 +run_writes=1
+       +reread=1``, ``throughput-patterns-3``
    * - T13
      - Writes to one line back to back. Each write's lookup waits for the
        previous write's RELEASE, so they issue one every 10 cycles: 10.0
        cycles per line at L = 30, as before the change. Writes rotating over
        two to eight lines run at 5.0.
      - medium
-     - Open. It was there before the change. The requirement names any
-       read/write mix, and this address pattern is outside every mix the
-       specification measures.
-     - ``mix`` with ``+run_reads=0 +run_writes=1 +reread=1 +reread_all`` (fails, 10.000 in throughput-patterns-2)
+     - Fixed with row T12. Each write takes the owner of the write before
+       it, and waits at the memory issue only until that write's update has
+       left, so owner updates to the line keep their order. The pattern
+       gives 5.000 cycles per line at L = 10 to 150.
+     - workload (last mix), ordering (second write at every distance),
+       ``mix`` with ``+run_reads=0 +run_writes=1 +reread=1 +reread_all``,
+       ``throughput-patterns-3``
    * - T14
      - Section 8.2 assumes one latency L for every read. Beats return in
        order, so a slow read stalls those behind it, and once the read queue

@@ -92,10 +92,9 @@ transfer. The bound holds for every read, not only on average: beats return
 in order, so one slow read stalls the reads behind it, and with 2% of reads
 at 300 cycles the rate fell to 6.86 cycles per line. Beyond 150 cycles the
 read queue sets the rate, and runs of just over 32 reads followed by writes
-are the first to miss it (Nutria-MEE Specification, section 8.2). Two
-address patterns miss the rate at any latency: writes to one line back to
-back (one every 10 cycles) and a write followed by a read of the same line
-(6.06 cycles per line).
+are the first to miss it (Nutria-MEE Specification, section 8.2). Writes
+to one line back to back and a write followed by a read of the same line
+keep the rate at every latency measured, up to 150 cycles.
 
 5 Fabric
 ========
