@@ -31,7 +31,8 @@ after a transfer, and each port carries at most one transfer every two
 cycles. While ``fab_rsp_valid`` or ``mc_req_valid`` is low, the payload of
 that port can change from cycle to cycle and carries no meaning. The
 payload of ``mc_req`` then holds zero or the ciphertext of a write whose key
-ID was active, never plaintext, and a read there carries all-zero data. The payload of ``fab_rsp`` then holds no
+ID was active, never plaintext, and a read there carries all-zero data. In
+A1 that includes the ciphertext of a write that the write rule drops. The payload of ``fab_rsp`` then holds no
 plaintext other than that of the response just transferred or of the next
 one. The clock gates of these payloads, and of the tag request fields, open
 in every cycle in which their register is empty, so about 1,390 flops are

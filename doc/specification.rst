@@ -1043,8 +1043,15 @@ two changes:
 * A sticky corrected-tag-error bit in STATUS bit 1 of each partition, set by
   the bank's correction pulse and cleared by writing 1.
 
-A0 keeps the nets that A1 reaches, listed in the following table, with a
-keep attribute so that they survive synthesis.
+The RTL of both revisions is one set of files, and the define
+``MEE_REVISION_A1`` selects A1. The write rule acts at the write issue on
+``write_owner`` and ``write_release``. A nonzero owner that differs from the
+key ID selects RELEASE, keeps ``mc_req_valid`` low and sets the entry's
+error bit, which the response copies to ``fab_rsp_error``. The owner that
+such a write passes on to younger requests on its line (section 4.1) is the
+owner it found, so a later write by a third key ID is judged against that
+owner. A0 keeps the nets that A1 reaches, listed in the following table,
+with a keep attribute so that they survive synthesis.
 
 =========  =========================  =======================================
 Level      Net                        Function in A0

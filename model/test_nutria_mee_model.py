@@ -196,6 +196,32 @@ def test_revision_a1_drops_a_foreign_write():
     assert mee.request(address, 1, write=False).data == 5
 
 
+@pytest.mark.parametrize("revision", ["A0", "A1"])
+def test_write_rule_cases(revision):
+    mee = model.NutriaMee(revision=revision)
+    for key_id, key in ((1, KEY_A), (2, KEY_B), (3, KEY_A ^ KEY_B)):
+        assert mee.load_key(key_id, key) and mee.activate(key_id)
+    address = _address(0x81, 2)
+    dropped = revision == "A1"
+
+    # Unowned line, then the owner's own key
+    assert mee.request(address, 1, write=True, data=5) == model.Response(True)
+    assert mee.request(address, 1, write=True, data=6) == model.Response(True)
+
+    # Another key: written in A0, dropped with the error bit in A1
+    writes = len(mee.memory_requests)
+    assert mee.request(address, 2, write=True, data=7) == model.Response(True, error=dropped)
+    assert len(mee.memory_requests) == writes + (0 if dropped else 1)
+    assert mee.request(address, 1, write=False) == (model.Response(False, data=6) if dropped
+                                                    else model.Response(False, poison=True))
+
+    # The retirement leaves the line unowned, so another key's write takes it
+    owner = 1 if dropped else 2
+    assert mee.retire(owner)
+    assert mee.request(address, 3, write=True, data=8) == model.Response(True)
+    assert mee.request(address, 3, write=False) == model.Response(False, data=8)
+
+
 def test_retirement_writes_back_and_fill_rule_clears_owner(engine):
     near = _address(0x40, 0)
     far = _address(0x40 | 1 << 11, 0)

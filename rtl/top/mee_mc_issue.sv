@@ -50,6 +50,9 @@ module mee_mc_issue (
   output logic [3:0]        issue_entry,
   output logic              issue_release,
   output logic [5:0]        issue_owner,
+`ifdef MEE_REVISION_A1
+  output logic              issue_dropped,
+`endif
   input  logic              read_space,
   output logic              read_skip,
   output logic              read_sent,
@@ -168,7 +171,17 @@ module mee_mc_issue (
   assign read_issue    = read_go && memory_free && read_space;
   assign issue_write   = write_go && memory_free;
   assign issue_entry   = index;
+`ifdef MEE_REVISION_A1
+  // A1 write rule: a write to a line that another key ID owns sends RELEASE,
+  // makes no memory access and completes with the error bit
+  logic owner_foreign;
+
+  assign owner_foreign = |write_owner && !write_release;
+  assign issue_release = write_release || owner_foreign;
+  assign issue_dropped = issue_write && owner_foreign;
+`else
   assign issue_release = write_release;
+`endif
 
   // Owner of the line once this write's UPDATE or RELEASE has taken effect
   assign issue_owner = issue_release ? write_owner : write_key;
@@ -191,7 +204,11 @@ module mee_mc_issue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mc_req_valid <= 1'b0;
+`ifdef MEE_REVISION_A1
+    end else if (read_issue || (issue_write && !owner_foreign)) begin
+`else
     end else if (read_issue || issue_write) begin
+`endif
       mc_req_valid <= 1'b1;
     end else if (mc_req_ready) begin
       mc_req_valid <= 1'b0;

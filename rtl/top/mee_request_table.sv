@@ -54,6 +54,9 @@ module mee_request_table (
   input  logic [3:0]        issue_entry,
   input  logic              issue_release,
   input  logic [5:0]        issue_owner,
+`ifdef MEE_REVISION_A1
+  input  logic              issue_dropped,
+`endif
 
   input  logic              table_pop,
 
@@ -484,6 +487,13 @@ module mee_request_table (
         entry_resolved[miss_entry]  <= 1'b1;
         entry_tag_error[miss_entry] <= 1'b1;
       end
+
+`ifdef MEE_REVISION_A1
+      // A write dropped by the A1 write rule answers with the error bit
+      if (issue_dropped) begin
+        entry_tag_error[issue_entry] <= 1'b1;
+      end
+`endif
 
       // Owner update or release of an issued write
       if (issue_write) begin

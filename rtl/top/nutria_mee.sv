@@ -184,6 +184,9 @@ module nutria_mee (
   logic [3:0]                   issue_entry;
   logic                         issue_release;
   logic [5:0]                   issue_owner;
+`ifdef MEE_REVISION_A1
+  logic                         issue_dropped;
+`endif
   logic                         read_space;
   logic                         read_skip;
   logic                         read_sent;
@@ -397,6 +400,9 @@ module nutria_mee (
     .issue_entry          (issue_entry),
     .issue_release        (issue_release),
     .issue_owner          (issue_owner),
+`ifdef MEE_REVISION_A1
+    .issue_dropped        (issue_dropped),
+`endif
     .table_pop            (table_pop),
     .entry_write          (entry_write),
     .entry_key            (entry_key),
@@ -663,6 +669,9 @@ module nutria_mee (
     .issue_entry         (issue_entry),
     .issue_release       (issue_release),
     .issue_owner         (issue_owner),
+`ifdef MEE_REVISION_A1
+    .issue_dropped       (issue_dropped),
+`endif
     .read_space          (read_space),
     .read_skip           (read_skip),
     .read_sent           (read_sent),
