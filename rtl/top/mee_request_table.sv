@@ -97,7 +97,6 @@ module mee_request_table (
   logic [15:0]      check_leaving;
   logic             check_inflight;
   logic             check_blocked;
-  logic             check_raced;
   logic             check_issued;
   logic             check_restart;
   logic [3:0]       check_index;
@@ -212,18 +211,15 @@ module mee_request_table (
 
   // A matched write that has issued passes its owner on no more, so the new
   // request looks up only after that write's UPDATE or RELEASE.
-  assign check_issued = |(check_match & entry_update_pending & entry_update_final);
-
-  // A lookup sent from the port in the acceptance cycle left ahead of an
-  // owner update that leaves only now, so its result is stale even though
-  // nothing remains to wait for.
-  assign check_raced = check_valid && check_key_ok && check_inflight &&
-                       |(check_leaving & owner_clear);
+  assign check_issued = |(check_leaving & entry_update_pending & entry_update_final);
 
   // A port lookup ahead of a write that has not issued takes that write's
-  // owner later. Any other port lookup that an older write can still change
-  // is discarded and sent again.
-  assign check_restart = check_inflight && (check_raced || (check_blocked && check_issued));
+  // owner later. A port lookup ahead of an issued write, or of an owner
+  // update that leaves only now, is discarded and sent again. At most one
+  // older write to the line is unsuperseded, so the terms can be taken
+  // before this cycle's owner effects, which keeps the result path short.
+  assign check_restart = check_valid && check_key_ok && check_inflight &&
+                         |(check_leaving & (owner_clear | (entry_update_pending & entry_update_final)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
