@@ -83,7 +83,6 @@ module mee_request_table (
   logic [15:0]      entry_valid;
   logic [15:0]      entry_checked;
   logic [15:0][3:0] entry_depend_index;
-  logic [15:0]      entry_late;
   logic [15:0]      entry_superseded;
   logic [15:0]      entry_way;
   logic [15:0]      entry_update_final;
@@ -97,7 +96,6 @@ module mee_request_table (
   logic [15:0]      check_leaving;
   logic             check_inflight;
   logic             check_blocked;
-  logic             check_issued;
   logic             check_restart;
   logic [3:0]       check_index;
 
@@ -209,10 +207,6 @@ module mee_request_table (
   assign check_inflight = |(check_select & entry_inflight);
   assign check_blocked  = check_valid && check_key_ok && |check_match;
 
-  // A matched write that has issued passes its owner on no more, so the new
-  // request looks up only after that write's UPDATE or RELEASE.
-  assign check_issued = |(check_leaving & entry_update_pending & entry_update_final);
-
   // A port lookup ahead of a write that has not issued takes that write's
   // owner later. A port lookup ahead of an issued write, or of an owner
   // update that leaves only now, is discarded and sent again. At most one
@@ -242,9 +236,10 @@ module mee_request_table (
 
   // A younger request to the line of an issued write takes that write's
   // owner in the next cycle if its lookup left before the write's UPDATE or
-  // RELEASE. A request that has not sent its lookup by then waits for that
-  // update. The registers load in every cycle, so the issue decision reaches
-  // only the valid bit.
+  // RELEASE. A lookup that has not left by then reads the bank after that
+  // update, because the issue point takes owner updates ahead of lookups
+  // and the update is pending from the next cycle. The registers load in
+  // every cycle, so the issue decision reaches only the valid bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       passed_valid <= 1'b0;
@@ -276,7 +271,7 @@ module mee_request_table (
   assign lookup_skip    = lookup_present && |(lookup_select & entry_resolved) && !lookup_hold;
 
   assign lookup_valid = lookup_present && !(|(lookup_select & (entry_resolved | ~entry_checked |
-                        entry_late | entry_inflight | entry_update_pending))) &&
+                        entry_inflight | entry_update_pending))) &&
                         !miss_active && !miss_start && !lookup_hold;
 
   always_comb begin
@@ -382,7 +377,6 @@ module mee_request_table (
       entry_valid          <= '0;
       entry_checked        <= '0;
       entry_depends        <= '0;
-      entry_late           <= '0;
       entry_forward        <= '0;
       entry_forwarded      <= '0;
       entry_superseded     <= '0;
@@ -397,12 +391,9 @@ module mee_request_table (
 
       // Owners passed on by the write that issued in the last cycle
       for (int e = 0; e < 16; e++) begin
-        if (passed_to[e]) begin
-          entry_late[e] <= 1'b1;
-          if (entry_forward[e]) begin
-            entry_forward[e]   <= 1'b0;
-            entry_forwarded[e] <= 1'b1;
-          end
+        if (passed_to[e] && entry_forward[e]) begin
+          entry_forward[e]   <= 1'b0;
+          entry_forwarded[e] <= 1'b1;
         end
       end
 
@@ -418,7 +409,6 @@ module mee_request_table (
       for (int e = 0; e < 16; e++) begin
         if (entry_depends[e] && owner_clear[entry_depend_index[e]]) begin
           entry_depends[e] <= 1'b0;
-          entry_late[e]    <= 1'b0;
           entry_forward[e] <= 1'b0;
         end
       end
@@ -438,9 +428,7 @@ module mee_request_table (
         end
         if (check_blocked) begin
           entry_depends[check_entry] <= 1'b1;
-          if (check_issued) begin
-            entry_late[check_entry] <= 1'b1;
-          end else if (check_inflight) begin
+          if (check_inflight && !check_restart) begin
             entry_forward[check_entry] <= 1'b1;
           end
         end
@@ -511,7 +499,6 @@ module mee_request_table (
         entry_valid[tail_index]          <= 1'b1;
         entry_checked[tail_index]        <= 1'b0;
         entry_depends[tail_index]        <= 1'b0;
-        entry_late[tail_index]           <= 1'b0;
         entry_forward[tail_index]        <= 1'b0;
         entry_forwarded[tail_index]      <= 1'b0;
         entry_superseded[tail_index]     <= 1'b0;
@@ -605,8 +592,8 @@ module mee_request_table (
         else $error("request table underflow");
       assert (!(result_lookup && !(|(result_select & entry_inflight))))
         else $error("lookup result for an entry without a lookup in flight");
-      assert (!(passed_valid && (lookup_taken || bypass_taken)))
-        else $error("lookup taken while an issued write passes on its owner");
+      assert (!((lookup_taken || bypass_taken) && update_valid))
+        else $error("lookup taken while an owner update waits");
     end
   end
 
