@@ -32,6 +32,12 @@ const
   -- that request can follow the next ACTIVATE and keep the stale owner.
   ACCESS_AT_RESPONSE   : true;
 
+  -- A lookup goes ahead of an older write to its line and takes the owner
+  -- that the write passes on when it issues.  Set false to let the lookup
+  -- keep the bank's owner, which fails, because that owner predates the
+  -- write (design review row R3).
+  PASS_OWNER           : true;
+
 type
   Key      : 1 .. KEYS;
   Owner    : 0 .. KEYS;
@@ -66,6 +72,8 @@ type
     before_retire : boolean;
     expect        : Outcome;
     expect_owner  : Owner;
+    passing       : boolean;
+    passed        : boolean;
   end;
 
   Op : record
@@ -190,6 +198,24 @@ begin
   return requests[i].group = requests[j].group & requests[i].field = requests[j].field;
 end;
 
+-- The youngest older write to the line of request i, or REQUESTS if none
+function NearestWrite(i : Slot) : Count;
+var
+  n : Count;
+begin
+  n := REQUESTS;
+  for j : Slot do
+    if j < i then
+      if requests[j].expect != REFUSED then
+        if requests[j].write & SameLine(i, j) then
+          n := j;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
 function OlderPassed(i : Slot) : boolean;
 begin
   return forall j : Slot do
@@ -207,8 +233,7 @@ begin
   endif;
   return forall j : Slot do
     j < i ->
-      (requests[j].phase != WAIT & requests[j].phase != MISS & !requests[j].squashed &
-       !(requests[j].phase != DONE & requests[j].write & SameLine(i, j)))
+      (requests[j].phase != WAIT & requests[j].phase != MISS & !requests[j].squashed)
   endforall;
 end;
 
@@ -274,6 +299,8 @@ begin
     r.pinned := false;
     r.release := false;
     r.before_retire := false;
+    r.passing := false;
+    r.passed := false;
 
     if key_state[k] != ACTIVE then
       cover "request refused for a key that is not active" key_state[k] = RETIRING;
@@ -285,6 +312,8 @@ begin
       r.pinned := false;
       r.release := false;
       r.before_retire := false;
+      r.passing := false;
+      r.passed := false;
     else
       r.phase := WAIT;
       r.expect_owner := shadow_owner[g][f];
@@ -361,6 +390,42 @@ begin
 endrule;
 
 -- -----------------------------------------------------------------------------
+-- Top: owner passed on by an issued write
+-- -----------------------------------------------------------------------------
+
+-- The owner that the write's update leaves replaces the bank's owner in each
+-- younger request to its line whose lookup left before the issue.
+procedure PassOwner(i : Slot);
+begin
+  for n : Slot do
+    if n > i & n < count then
+      alias r : requests[n] do
+        if r.passing & NearestWrite(n) = i then
+          r.passing := false;
+          r.passed := true;
+          r.owner := requests[i].key;
+          if r.phase = HIT then
+            cover "owner passed on after the lookup result" true;
+            assert r.owner = r.expect_owner "passed owner other than the one left by older writes";
+            undefine r.expect_owner;
+            r.passed := false;
+            if !r.write then
+              if r.owner != r.key then
+                r.outcome := POISON;
+                r.phase := DONE;
+              endif;
+              undefine r.owner;
+            endif;
+          else
+            cover "owner passed on before the lookup result" r.phase = LOOKUP & !r.squashed;
+          endif;
+        endif;
+      endalias;
+    endif;
+  endfor;
+end;
+
+-- -----------------------------------------------------------------------------
 -- Top: lookups, issue on mc_req, owner updates
 -- -----------------------------------------------------------------------------
 
@@ -379,6 +444,12 @@ ruleset i : Slot do
     op.pin := requests[i].write;
     SendOp(op);
     requests[i].phase := LOOKUP;
+    requests[i].passing := false;
+    if PASS_OWNER & NearestWrite(i) < REQUESTS then
+      requests[i].passing := requests[NearestWrite(i)].phase != DONE;
+    endif;
+    requests[i].passed := false;
+    undefine requests[i].owner;
   endrule;
 
   rule "squashed write releases its pin"
@@ -422,7 +493,11 @@ ruleset i : Slot do
         undefine r.way;
         undefine r.owner;
       endif;
+      r.passed := false;
     endalias;
+    if requests[i].write then
+      PassOwner(i);
+    endif;
   endrule;
 endruleset;
 
@@ -470,18 +545,30 @@ begin
       endfor;
 
     else
-      assert result.owner = r.expect_owner "lookup saw an owner other than the one left by older writes";
-      undefine r.expect_owner;
       if r.write then
-        r.owner := result.owner;
         r.way := result.way;
         r.pinned := true;
-        r.phase := HIT;
-      elsif result.owner = r.key then
+      endif;
+      if r.passing then
+        cover "lookup result ahead of the older write's issue" true;
         r.phase := HIT;
       else
-        r.outcome := POISON;
-        r.phase := DONE;
+        if !r.passed then
+          r.owner := result.owner;
+        endif;
+        r.passed := false;
+        assert r.owner = r.expect_owner "lookup saw an owner other than the one left by older writes";
+        undefine r.expect_owner;
+        if r.write then
+          r.phase := HIT;
+        elsif r.owner = r.key then
+          r.phase := HIT;
+          undefine r.owner;
+        else
+          r.outcome := POISON;
+          r.phase := DONE;
+          undefine r.owner;
+        endif;
       endif;
     endif;
   endalias;
