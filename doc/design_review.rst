@@ -55,9 +55,8 @@ in the following table.
      - A request whose lookup leaves before an older write to the line has
        issued takes its owner from that write, in the cycle after the write
        issues. One whose lookup has not left by then waits for the write's
-       update or release (rows T12 and T13). The ``tag_protocol`` model
-       still checks the earlier rule, in which every such request waited.
-     - ordering, ``tag_protocol`` (earlier rule)
+       update or release (rows T12 and T13).
+     - ordering, ``tag_protocol``
    * - R4
      - A key write collides with a block's key read on the single-port key
        RAM. A key written in cycle t+11 meets a block whose key is read in

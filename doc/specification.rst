@@ -370,8 +370,8 @@ left sends its lookup all the same, and its owner comes from that write. In
 the cycle after the write issues, the owner that its update leaves (its key
 ID, or the owner it found when it sends RELEASE) replaces the bank's owner in
 every younger request to the line whose lookup has left. A younger request
-that has not sent its lookup by then waits until the update has left, and
-then reads the bank. A write also waits at the memory issue until the older
+that has not sent its lookup by then reads the bank after the update,
+because the issue point takes owner updates ahead of lookups. A write also waits at the memory issue until the older
 write's update has left, so that owner updates to one line leave in
 acceptance order. Each request therefore sees the owner left by the writes
 before it (Nutria-MEE Design Review, rows R3, T12 and T13).
@@ -867,6 +867,9 @@ L        Runs of reads    Random mixes     Workload
 190      6.882            6.070            5.996
 =======  ===============  ===============  ===============
 
+Two address patterns are phases of the workload run: a write followed by a
+read of its line gives 5.074 to 5.118 cycles per line at L = 10 to 150, and
+writes to one line back to back give 5.000 (run ``throughput-patterns-3``).
 The required rate therefore holds up to a controller latency of 150 cycles
 for every pattern measured. The first misses, at 160 cycles, are runs of 33
 reads. An LPDDR5X controller at 1.1 GHz typically answers in 60 to 120
@@ -933,6 +936,8 @@ queues 1,632 more (32 entries of 48 bits and 32 of 3 bits), 6,240 in all.
 The synthesized top of the frozen RTL has 36,940 cells (32,648 without
 buffers and ties, against the plan of 24,000 and the ceiling of 36,000) and
 5,619 um\ :sup:`2` of cell area, with 10,283 flops (run ``top-synth-10``).
+The owner passing of section 4.1 adds 44 flops, and the top then has 36,401
+cells and 5,609 um\ :sup:`2` (run ``top-synth-14``).
 The spine is about 18% used before placement.
 
 The top's cells are placed at a target density of 0.40, against 0.62 in the

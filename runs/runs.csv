@@ -86,3 +86,9 @@ make-signoff-1,nutria_mee,ECO (skipped),-277.6,-17486.1,-41.6,,1,8878.1
 make-signoff-1,nutria_mee,final,-253.9,-13405.7,-24.7,,1,8878.1
 make-signoff-1,mee_partition,sign-off,18.9,0.0,5.7,,0,3027.8
 make-signoff-1,nutria_mee,sign-off,-254.2,,-24.0,,1,8884.3
+top-synth-11,nutria_mee,synthesis,,,,,,5645.6
+top-synth-12,nutria_mee,synthesis,,,,,,5645.6
+top-synth-13,nutria_mee,synthesis,,,,,,5615.3
+a1-top-synth-1,nutria_mee,synthesis,,,,,,5629.6
+top-synth-14,nutria_mee,synthesis,,,,,,5609.3
+a1-top-synth-2,nutria_mee,synthesis,,,,,,5621.0

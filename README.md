@@ -30,9 +30,9 @@ the clock tree's among them (`runs/top_pass_6.rst`). That commit's top repaired 
 route. Since 900ee16 the tree stage repairs on the parasitics of a global
 route, which took the top's global route from 115 to 28 minutes and left
 setup at -19.1 ps on three endpoints and hold at +4.3 ps
-(`top-global-route-5`); that flow has not been routed in detail yet. Three
-traffic patterns still miss the rate (design review, rows T12 to T14,
-re-measured in `throughput-patterns-2`). Every check that the sign-off
+(`top-global-route-5`); that flow has not been routed in detail yet. One
+traffic pattern still misses the rate (design review, row T14). Rows T12 and
+T13 are fixed in the top's RTL after the freeze (`throughput-patterns-3`). Every check that the sign-off
 command cannot judge yet, or that fails, stands in `signoff/pending` with
 its figure and reason.
 
