@@ -368,13 +368,14 @@ no lookup and no memory access and completes with ``fab_rsp_error``.
 A request to the line of an older write whose UPDATE or RELEASE has not yet
 left sends its lookup all the same, and its owner comes from that write. In
 the cycle after the write issues, the owner that its update leaves (its key
-ID, or the owner it found when it sends RELEASE) replaces the bank's owner in
-every younger request to the line whose lookup has left. A younger request
-that has not sent its lookup by then reads the bank after the update,
-because the issue point takes owner updates ahead of lookups. A write also waits at the memory issue until the older
-write's update has left, so that owner updates to one line leave in
-acceptance order. Each request therefore sees the owner left by the writes
-before it (Nutria-MEE Design Review, rows R3, T12 and T13).
+ID, or the owner it found when it sends RELEASE) replaces the bank's owner
+in every younger request to the line whose lookup has left. A younger
+request that has not sent its lookup by then reads the bank after the
+update, because the issue point takes owner updates ahead of lookups. A
+write also waits at the memory issue until the older write's update has
+left, so that owner updates to one line leave in acceptance order. Each
+request therefore sees the owner left by the writes before it (Nutria-MEE
+Design Review, rows R3, T12 and T13).
 
 A write waits in the intake register until a group of partitions and a
 line-buffer entry are free and at most 32 reads accepted before it are still

@@ -4,7 +4,8 @@ Throughput patterns 3: owner passed on at the write issue
 Run ``throughput-patterns-3`` measured the traffic patterns of design review
 rows T12 to T14 on commit 2cce8a9, which passes the owner of an issued write
 to the younger requests on its line, and again on the frozen RTL (5fee328)
-with the same bench. Rows T12 and T13 now keep the rate. Row T14 is
+with the same bench. Commit 4f65d67, the last form of the change, gave the
+same figures in every case. Rows T12 and T13 now keep the rate. Row T14 is
 unchanged.
 
 1. Cause and fix
@@ -21,7 +22,8 @@ The request now sends its lookup at once and marks it as waiting for the
 older write's owner. In the cycle after the write issues, the request table
 loads the owner that the write's update leaves into each such request, in
 place of the bank's owner. That owner is the write's key ID, or the owner
-that it found when it sends RELEASE (section 4.1 of the specification). A
+that it found when it sends RELEASE (Nutria-MEE Specification, section
+4.1). A
 lookup that has not left by then follows the update, because the issue
 point takes owner updates ahead of lookups. A port lookup that an issued
 write can still change is discarded and sent again. A write waits at the
@@ -98,13 +100,13 @@ Runs of 22 and 4   6.547  6.245  6.790  6.402
 3. Checks and size
 ==================
 
-The twelve standard runs pass on 2cce8a9 and on 4f65d67 and take about
-22 s of simulation in all, and the fifteen review runs outside them pass as well. The ordering
-run now sends a second write to the line at every distance from 0 to 40
-cycles behind a write, by the same key and by another, and then reads by
-both keys. That covers a second write whose lookup leaves before, in and
-after the first write's issue cycle. The sign-off command's function checks
-(lock, design, bench, coverage and mutants) passed at both levels on
+The twelve standard runs pass on 2cce8a9 and on 4f65d67 and take about 22 s
+of simulation in all, and the fifteen review runs outside them pass as well.
+The ordering run now sends a second write to the line at every distance from
+0 to 40 cycles behind a write, by the same key and by another, and then
+reads by both keys. That covers a second write whose lookup leaves before,
+in and after the first write's issue cycle. The sign-off command's function
+checks (lock, design, bench, coverage and mutants) passed at both levels on
 2cce8a9 (``top-function-1``, ``partition-function-1``) and on 4f65d67
 (``top-function-3``, ``partition-function-3``), with the top's mutant
 survivors 18, 92 and 109 and the partition's 90 and 93, the same as on the
@@ -115,7 +117,6 @@ line and passes the write's owner on at its issue. It passed with 5,344,504
 states in 163 s on two threads (``tag-protocol-1``). With the passing turned
 off by its constant, so that the lookup keeps the bank's owner, it failed
 after 6,279 states on a second write to a line whose lookup read owner 0.
-
 
 The change took three steps. The first form (2cce8a9) judged a port lookup
 behind an issued write after this cycle's owner effects, which lengthened
