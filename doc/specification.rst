@@ -383,11 +383,20 @@ Bit    Name            A0                      A1
 An accepted request enters the request table, which keeps 16 requests in
 acceptance order until they have issued. Tag operations for all banks leave
 through one issue point, at most one every two cycles, and lookups leave in
-acceptance order. A request waits before its lookup while an older write to
-the same line has not sent its UPDATE or RELEASE, so each request sees the
-owner left by the writes before it. A request whose key ID is not active at
-acceptance makes no lookup and no memory access and completes with
-``fab_rsp_error``.
+acceptance order. A request whose key ID is not active at acceptance makes
+no lookup and no memory access and completes with ``fab_rsp_error``.
+
+A request to the line of an older write whose UPDATE or RELEASE has not yet
+left sends its lookup all the same, and its owner comes from that write. In
+the cycle after the write issues, the owner that its update leaves (its key
+ID, or the owner it found when it sends RELEASE) replaces the bank's owner
+in every younger request to the line whose lookup has left. A younger
+request that has not sent its lookup by then reads the bank after the
+update, because the issue point takes owner updates ahead of lookups. A
+write also waits at the memory issue until the older write's update has
+left, so that owner updates to one line leave in acceptance order. Each
+request therefore sees the owner left by the writes before it (Nutria-MEE
+Design Review, rows R3, T12 and T13).
 
 A write waits in the intake register until a group of partitions and a
 line-buffer entry are free and at most 32 reads accepted before it are still
@@ -880,6 +889,9 @@ L        Runs of reads    Random mixes     Workload
 190      6.882            6.070            5.996
 =======  ===============  ===============  ===============
 
+Two address patterns are phases of the workload run: a write followed by a
+read of its line gives 5.074 to 5.118 cycles per line at L = 10 to 150, and
+writes to one line back to back give 5.000 (run ``throughput-patterns-3``).
 The required rate therefore holds up to a controller latency of 150 cycles
 for every pattern measured. The first misses, at 160 cycles, are runs of 33
 reads. An LPDDR5X controller at 1.1 GHz typically answers in 60 to 120
@@ -946,6 +958,8 @@ queues 1,632 more (32 entries of 48 bits and 32 of 3 bits), 6,240 in all.
 The synthesized top of the frozen RTL has 36,940 cells (32,648 without
 buffers and ties, against the plan of 24,000 and the ceiling of 36,000) and
 5,619 um\ :sup:`2` of cell area, with 10,283 flops (run ``top-synth-10``).
+The owner passing of section 4.1 adds 44 flops, and the top then has 36,401
+cells and 5,609 um\ :sup:`2` (run ``top-synth-14``).
 The spine is about 18% used before placement.
 
 The top's cells are placed at a target density of 0.40, against 0.62 in the
@@ -1056,8 +1070,15 @@ two changes:
 * A sticky corrected-tag-error bit in STATUS bit 1 of each partition, set by
   the bank's correction pulse and cleared by writing 1 (section 3.6).
 
-A0 keeps the nets that A1 reaches, listed in the following table, with a
-keep attribute so that they survive synthesis.
+The RTL of both revisions is one set of files, and the define
+``MEE_REVISION_A1`` selects A1. The write rule acts at the write issue on
+``write_owner`` and ``write_release``. A nonzero owner that differs from the
+key ID selects RELEASE, keeps ``mc_req_valid`` low and sets the entry's
+error bit, which the response copies to ``fab_rsp_error``. The owner that
+such a write passes on to younger requests on its line (section 4.1) is the
+owner it found, so a later write by a third key ID is judged against that
+owner. A0 keeps the nets that A1 reaches, listed in the following table,
+with a keep attribute so that they survive synthesis.
 
 =========  =========================  =======================================
 Level      Net                        Function in A0

@@ -91,3 +91,9 @@ partition-synth-3,mee_partition,synthesis,,,,,,2458.3
 partition-synth-4,mee_partition,synthesis,,,,,,2476.6
 partition-synth-a1-1,mee_partition,synthesis,,,,,,2465.8
 partition-place-11,mee_partition,detailed placement,0.4,0.0,-6.4,,,2763.4
+top-synth-11,nutria_mee,synthesis,,,,,,5645.6
+top-synth-12,nutria_mee,synthesis,,,,,,5645.6
+top-synth-13,nutria_mee,synthesis,,,,,,5615.3
+a1-top-synth-1,nutria_mee,synthesis,,,,,,5629.6
+top-synth-14,nutria_mee,synthesis,,,,,,5609.3
+a1-top-synth-2,nutria_mee,synthesis,,,,,,5621.0
