@@ -70,6 +70,7 @@ signoff: partition-abstract top-final
 	  PARTITION_ODB=$(BUILD)/mee_partition/6_final.odb || status=1; \
 	for level in $(LEVELS); do \
 	  python3 scripts/check_floorplan.py --level $$level --odb $(BUILD)/$$level/6_final.odb \
+	    --placed-odb $(BUILD)/$$level/3_place.odb \
 	    --vars $(BUILD)/$$level/orfs/objects/asap7/$$level/base/vars.tcl || status=1; \
 	done; \
 	bash scripts/check_x_after_reset.sh $(BUILD)/x_reset || status=1; \

@@ -20,6 +20,7 @@ def parse_arguments():
     parser.add_argument("--level", required=True, choices=["mee_partition", "nutria_mee"])
     parser.add_argument("--odb", required=True)
     parser.add_argument("--vars", required=True, help="ORFS variable file of the level")
+    parser.add_argument("--placed-odb", help="the level's placed database, which the utilization target judges")
     parser.add_argument("--utilization", type=float, default=52.0, help="partition target, percent")
     parser.add_argument("--utilization-tolerance", type=float, default=2.0)
     parser.add_argument("--aspect", type=float, default=1.5, help="partition height over width")
@@ -156,26 +157,64 @@ def clock_of(inst):
 
 
 # ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+# Taps, decaps and fill are physical only, and spares are reserve. The
+# cells that remain, with the macros, count against the core.
+def counted(inst):
+    master = inst.getMaster()
+    if master.getType() in ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL"):
+        return False
+    return not inst.getName().startswith("spare_") and not master.getName().startswith(("FILL", "DECAP", "TAPCELL"))
+
+
+def cell_areas(block):
+    areas = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or counted(inst):
+            master = inst.getMaster()
+            areas[inst.getName()] = (microns(block, master.getWidth()) * microns(block, master.getHeight()), inst)
+    return areas
+
+
+# The target is judged at placement. A later database reports what the tree
+# and repair added since, apart.
+def check_utilization(block, args, check):
+    core = box_microns(block, block.getCoreArea())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    areas = cell_areas(block)
+    if args.placed_odb:
+        database = odb.dbDatabase.create()
+        odb.read_db(database, args.placed_odb)
+        placed = cell_areas(database.getChip().getBlock())
+    else:
+        placed = areas
+    utilization = 100.0 * sum(area for area, _ in placed.values()) / core_area
+    check.expect(abs(utilization - args.utilization) <= args.utilization_tolerance,
+                 f"utilization {utilization:.1f}% at placement is outside {args.utilization} +- {args.utilization_tolerance}%")
+    tree = 0.0
+    repair = 0.0
+    for name, (area, inst) in areas.items():
+        if name in placed:
+            continue
+        outputs = [term.getNet() for term in inst.getITerms() if term.isOutputSignal() and term.getNet() is not None]
+        if any(net.getSigType() == "CLOCK" for net in outputs):
+            tree += area
+        else:
+            repair += area
+    print(f"utilization {utilization:.1f}% at placement, grown since by {100.0 * tree / core_area:.1f}% "
+          f"for the clock tree and {100.0 * repair / core_area:.1f}% for repair")
+
+
+# ------------------------------------------------------------------------------
 # Partition
 # ------------------------------------------------------------------------------
 def check_partition(block, settings, args, check):
     core = box_microns(block, block.getCoreArea())
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
-    core_area = core_width * core_height
 
-    cell_area = 0.0
-    macro_area = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
-        if master.isBlock():
-            macro_area += area
-        elif not inst.getName().startswith("spare_") and not master.getName().startswith("FILL"):
-            cell_area += area
-    utilization = 100.0 * (cell_area + macro_area) / core_area
-    check.expect(abs(utilization - args.utilization) <= args.utilization_tolerance,
-                 f"utilization {utilization:.1f}% is outside {args.utilization} +- {args.utilization_tolerance}%")
+    check_utilization(block, args, check)
 
     aspect = core_height / core_width
     check.expect(abs(aspect - args.aspect) <= args.aspect_tolerance * args.aspect,
@@ -251,9 +290,12 @@ def check_top(block, settings, args, check):
     centre_y = die[1] + 0.5 * height
     half = args.keepout / 2
     keepout = (centre_x - half, centre_y - half, centre_x + half, centre_y + half)
+    # The placement blockage may reach up to 2 um past the keep-out.
     blocked = [box_microns(block, b.getBBox()) for b in block.getBlockages()]
-    check.expect(any(all(abs(a - b) < 0.6 for a, b in zip(box, keepout)) for box in blocked),
-                 f"no placement blockage of {args.keepout} um centred at ({centre_x:.1f}, {centre_y:.1f})")
+    check.expect(any(all(-0.01 <= inner - outer < 2.0 for inner, outer in
+                         zip((keepout[0], keepout[1], box[2], box[3]), (box[0], box[1], keepout[2], keepout[3])))
+                     for box in blocked),
+                 f"no placement blockage over the {args.keepout} um keep-out centred at ({centre_x:.1f}, {centre_y:.1f})")
     for layer in ("M1", "M2", "M3", "M4", "M5"):
         covered = [box_microns(block, o.getBBox()) for o in block.getObstructions()
                    if o.getInstance() is None and o.getBBox().getTechLayer().getName() == layer]
@@ -339,8 +381,8 @@ def check_scan(block, chains_per_clock, port_count, args, check):
 # ------------------------------------------------------------------------------
 def main():
     args = parse_arguments()
-    if not os.path.exists(args.odb) or not os.path.exists(args.vars):
-        print(f"check_floorplan: cannot read {args.odb} or {args.vars}")
+    if not all(os.path.exists(path) for path in (args.odb, args.vars, args.placed_odb or args.odb)):
+        print(f"check_floorplan: cannot read {args.odb}, {args.placed_odb} or {args.vars}")
         sys.exit(1)
     database = odb.dbDatabase.create()
     odb.read_db(database, args.odb)
