@@ -97,7 +97,13 @@ set keepout_x [expr {0.35 * $die_width}]
 set keepout_y [expr {0.5 * $die_height}]
 set keepout   [list [expr {$keepout_x - 20}] [expr {$keepout_y - 20}] \
                     [expr {$keepout_x + 20}] [expr {$keepout_y + 20}]]
-create_blockage -region $keepout
+# The placement blockage reaches one site row past the routing obstruction
+# on every side. With one outline for both, cells stood against the
+# obstruction and a pin's wire left an M2 spacing error at its west edge
+# (make-signoff-1, net26581 at 120.306, 181.359 um).
+set keepout_cells [list [expr {[lindex $keepout 0] - 0.54}] [expr {[lindex $keepout 1] - 0.54}] \
+                        [expr {[lindex $keepout 2] + 0.54}] [expr {[lindex $keepout 3] + 0.54}]]
+create_blockage -region $keepout_cells
 foreach layer {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
     {*}[lmap value $keepout {ord::microns_to_dbu $value}]
@@ -224,7 +230,7 @@ place_pin_row [concat [bus_bits $buses {ring_in_* ring_out_*}] [bus_bits $buses 
 # ------------------------------------------------------------------------------
 # Rows through the keep-out are cut, so neither cells nor the M1 and M2 rails
 # that follow the rows enter it.
-lassign [lmap value $keepout {ord::microns_to_dbu $value}] keep_left keep_bottom keep_right keep_top
+lassign [lmap value $keepout_cells {ord::microns_to_dbu $value}] keep_left keep_bottom keep_right keep_top
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -257,6 +263,143 @@ tapcell \
   -halo_width_y    2.16
 
 # ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+# A register that takes a fabric, memory or tag-fetch input straight from its
+# pin, or drives such an output directly or through one inverter, stands in
+# the edge strip beside its pin. Placed freely, the memory request registers
+# followed their multiplexers into the spine and drove the south pins across
+# the partition row (make-signoff-1: -254.2 ps at mc_req_data). They are
+# fixed for global placement only.
+proc port_registers {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set sinks [$net getITerms]
+    if {[llength $sinks] != 1} {
+      return {}
+    }
+    set iterm [lindex $sinks 0]
+    set inst  [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+      return [list $inst]
+    }
+    return {}
+  }
+  set chain {}
+  while {[llength $chain] < 2} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      return {}
+    }
+    lappend chain $driver
+    if {[[$driver getMaster] isSequential]} {
+      return $chain
+    }
+    if {![string match INV* [[$driver getMaster] getName]]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# Rows of each strip, nearest the die edge first, leaving the outermost four
+# rows to the port buffers
+set strip_rows [dict create south {} north {}]
+set north_floor [expr {$upper_y + $partition_height}]
+foreach row [$block getRows] {
+  set y [ord::dbu_to_microns [[$row getBBox] yMin]]
+  if {$y < $edge_y} {
+    dict lappend strip_rows south [list $y $row]
+  } elseif {$y >= $north_floor} {
+    dict lappend strip_rows north [list $y $row]
+  }
+}
+dict set strip_rows south [lrange [lsort -real -index 0 [dict get $strip_rows south]] 4 15]
+dict set strip_rows north [lrange [lsort -real -decreasing -index 0 [dict get $strip_rows north]] 4 15]
+
+# Sites taken in a row by fixed cells (taps and end caps), as {left right}
+proc row_blocked {row} {
+  set box [$row getBBox]
+  set taken {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inst_box [$inst getBBox]
+    if {[$inst_box yMin] < [$box yMax] && [$inst_box yMax] > [$box yMin]} {
+      lappend taken [list [$inst_box xMin] [$inst_box xMax]]
+    }
+  }
+  return [lsort -integer -index 0 $taken]
+}
+
+set registers [dict create south {} north {}]
+set placed_registers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(fab|mc|tf)_} $name prefix]} {
+    continue
+  }
+  set chain [port_registers $bterm]
+  if {$chain eq ""} {
+    continue
+  }
+  set edge [expr {$prefix eq "fab_" ? "north" : "south"}]
+  set pin_x [[$bterm getBBox] xCenter]
+  dict lappend registers $edge [list $pin_x $chain]
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+dict for {edge entries} $registers {
+  set rows [dict get $strip_rows $edge]
+  set row_count [llength $rows]
+  set cursors {}
+  set blocked {}
+  foreach entry $rows {
+    set row [lindex $entry 1]
+    lappend cursors [[$row getBBox] xMin]
+    lappend blocked [row_blocked $row]
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $entries] {
+    lassign $entry pin_x chain
+    foreach inst $chain {
+      set slot   [expr {$index % $row_count}]
+      set row    [lindex $rows $slot 1]
+      set origin [[$row getBBox] xMin]
+      set width  [[$inst getMaster] getWidth]
+      set x [expr {max([lindex $cursors $slot], $pin_x - $width / 2)}]
+      set x [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
+      foreach span [lindex $blocked $slot] {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set x [expr {$origin + (([lindex $span 1] - $origin + $site_width - 1) / $site_width) * $site_width}]
+        }
+      }
+      if {$x + $width > [[$row getBBox] xMax]} {
+        error "port registers overflow the $edge strip at [$inst getName]"
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      lset cursors $slot [expr {$x + $width}]
+      lappend placed_registers [$inst getName]
+      incr index
+    }
+  }
+  puts "port registers: [llength $entries] pins of the $edge edge, $index cells in $row_count rows"
+}
+odb::dbStringProperty_create $block port_registers $placed_registers
+
+# ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
 # The top's rows take M1 and M2 rails and M5 straps, as in the partitions.
@@ -274,6 +417,15 @@ add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Static drop analysis draws a partition's current from its supply pins
+# along their middle row, about 3 mA on each of its 16 VDD straps at TT. A
+# wide M6 pair crosses both partition rows there, so that current reaches the
+# top's grid without running along the 0.12 um M5 straps.
+set center_low   [expr {$edge_y + $partition_height / 2}]
+set center_pitch [expr {$upper_y - $edge_y}]
+add_pdn_stripe  -grid core -layer M6 -width 0.864 -spacing 0.096 -pitch $center_pitch \
+  -offset [expr {$center_low - 0.432 - $margin}]
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
