@@ -147,134 +147,20 @@ if {[llength $partition_pins] != 8} {
 }
 
 # ------------------------------------------------------------------------------
-# South strip
+# Tree plan
 # ------------------------------------------------------------------------------
-# The tag-fetch port's registers lie in the strip below the south partition
-# row, 130 um from the spine. On one tree with the spine's registers they saw
-# the clock 60 to 80 ps after the rest (top-final-1: 318 registers, up to
-# 560 ps at SS against 440 to 500 ps for most), since the branch to them
-# crosses the row on repeaters that the builder's balancing does not see, and
-# 77 port registers there fell outside the clock-arrival window. They get a
-# tree of their own, fed down the west channel from a buffer beside the clock
-# pin, and the two trees are balanced at their roots below.
-set strip_top [tcl::mathfunc::min {*}[lmap pin $partition_pins {[[$pin getInst] getBBox] yMin}]]
-set clock_pin_box [[$block findBTerm clk] getBBox]
-set south_net [odb::dbNet_create $block clock_south]
-$south_net setSigType CLOCK
-set south_root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] south_clock_root]
-[$south_root findITerm A] connect $clock_net
-[$south_root findITerm Y] connect $south_net
-$south_root setLocation [expr {[$clock_pin_box xMax] + [ord::microns_to_dbu 2.0]}] [$clock_pin_box yMin]
-$south_root setPlacementStatus PLACED
-set south_registers {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {$inst eq $south_root || ![$iterm isInputSignal]} {
-    continue
-  }
-  if {[lindex [$inst getLocation] 1] < $strip_top} {
-    $iterm disconnect
-    $iterm connect $south_net
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      lappend south_registers "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-# The gated registers of the strip follow their gate copies, which stand at
-# their centre and so moved with them.
-foreach net_name $gated_nets {
-  set net [$block findNet $net_name]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver ne "" && [[[$driver findITerm CLK] getNet] getName] eq "clock_south"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend south_registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-}
-if {[llength $south_registers] == 0} {
-  error "no register lies below the partitions' south row at [ord::dbu_to_microns $strip_top] um"
-}
-puts "clock: [llength $south_registers] registers below [ord::dbu_to_microns $strip_top] um on clock_south"
-
-# Trees are built on the nets of the clock ports and of the south strip only.
-# Every register's clock pin must be on one of them or on a gate copy's net.
-set root_nets {}
-foreach clock_port {clk ring_clk} {
-  lappend root_nets [[[$block findBTerm $clock_port] getNet] getName]
-}
-lappend root_nets clock_south
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [string match ICG* [$master getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  if {[lsearch -exact $root_nets $name] < 0 && [lsearch -exact $gated_nets $name] < 0} {
-    error "[$inst getName]/CLK is on $name, neither a clock port's net nor a gate's"
-  }
+# One tree from the clock pin serves every register and the eight partition
+# pins. Two trunks run along the spine, one below and one above the monitor
+# keep-out, each an H of buffers from the west end to a tap in every column.
+# A column's tap feeds its partition's clock pin and the heads of its
+# regions: the strip beyond the partition, reached over it on M6 and M7, and
+# its half of the spine. The tree builder grows each region from its head.
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
 }
 
-clock_tree_synthesis \
-  -clk_nets $root_nets \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable \
-  -repair_clock_nets
-
-# The builder takes the south root's input for a sink of the spine's tree and
-# hangs it on a leaf (330 ps late in a trial), so it goes back onto the clock
-# pin's net. A leaf buffer left driving nothing goes.
-set south_input [$south_root findITerm A]
-set leaf_net [$south_input getNet]
-if {$leaf_net ne $clock_net} {
-  $south_input disconnect
-  $south_input connect $clock_net
-  set loads [lsearch -all -inline -not [lmap term [$leaf_net getITerms] {$term isInputSignal}] 0]
-  if {[llength $loads] == 0} {
-    foreach term [$leaf_net getITerms] {
-      if {[$term isOutputSignal]} {
-        set leaf_buffer [$term getInst]
-        puts "clock: [$leaf_buffer getName] drove only the south root, removed"
-        odb::dbInst_destroy $leaf_buffer
-      }
-    }
-    odb::dbNet_destroy $leaf_net
-  }
-}
-
-# The register trees' roots are what the clock pin's net drives now, before
-# the partition tree joins it: the spine's tree and the south strip's root.
-set register_roots {}
-set spine_roots {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    lappend register_roots $name
-    if {$name ne "south_clock_root/A"} {
-      lappend spine_roots $name
-    }
-  }
-}
-
-# ------------------------------------------------------------------------------
-# Partition clock tree
-# ------------------------------------------------------------------------------
-# Partitions i and i + 4 face each other across the spine, their clock pins
-# in the middle of column i. The eight pins hang on an H-tree in the spine:
-# a trunk from the clock pin to a root buffer at the die's centre, two branch
-# buffers between columns 0 and 1 and between 2 and 3, and one buffer per
-# column between its two pins. Every pin then sees the same path.
 proc place_buffer {name net_in net_out x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
@@ -285,84 +171,234 @@ proc place_buffer {name net_in net_out x y} {
   return $inst
 }
 
-proc new_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
+set core [$block getCoreArea]
+set lower_top    0
+set upper_bottom [$core yMax]
+set lower_bottom [$core yMax]
+set upper_top    0
+foreach pin $partition_pins {
+  set box [[$pin getInst] getBBox]
+  if {[$box yMin] < [$core yMax] / 2} {
+    set lower_top    [expr {max($lower_top, [$box yMax])}]
+    set lower_bottom [expr {min($lower_bottom, [$box yMin])}]
+  } else {
+    set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
+    set upper_top    [expr {max($upper_top, [$box yMax])}]
+  }
+}
+set lower_top    [ord::dbu_to_microns $lower_top]
+set lower_bottom [ord::dbu_to_microns $lower_bottom]
+set upper_bottom [ord::dbu_to_microns $upper_bottom]
+set upper_top    [ord::dbu_to_microns $upper_top]
+set spine_middle [expr {($lower_top + $upper_bottom) / 2}]
+
+# The keep-out is the routing obstruction on M1.
+set keepout {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M1"} {
+    set keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+  }
+}
+if {$keepout eq ""} {
+  error "no keep-out obstruction on M1"
+}
+lassign $keepout keep_left keep_bottom keep_right keep_top
+
+set trunk_low  [expr {$lower_top + 5.4}]
+set trunk_high [expr {$upper_bottom - 5.4}]
+if {$trunk_low > $keep_bottom - 2.0 || $trunk_high < $keep_top + 2.0} {
+  error "the trunks at $trunk_low and $trunk_high um do not clear the keep-out"
 }
 
-set columns {}
+# Column centres from the partitions' clock pins. A column whose centre lies
+# over the keep-out takes its branches past the keep-out's east edge.
+set column_pins {}
 foreach pin $partition_pins {
   set box [$pin getBBox]
-  dict lappend columns [expr {round([ord::dbu_to_microns [$box xCenter]])}] $pin
+  dict lappend column_pins [expr {round([ord::dbu_to_microns [$box xCenter]] * 1000)}] $pin
 }
-if {[dict size $columns] != 4} {
-  error "partition clock pins stand in [dict size $columns] columns, not 4"
+if {[dict size $column_pins] != 4} {
+  error "partition clock pins stand in [dict size $column_pins] columns, not 4"
 }
-set column_x [lsort -real [dict keys $columns]]
-set spine_y {}
-foreach pin $partition_pins {
-  lappend spine_y [ord::dbu_to_microns [[$pin getBBox] yCenter]]
-}
-set spine_y [expr {([tcl::mathfunc::min {*}$spine_y] + [tcl::mathfunc::max {*}$spine_y]) / 2.0}]
-
-set trunk [new_clock_net partition_clock_trunk]
-set root_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2.0}]
-place_buffer partition_clock_root $clock_net $trunk $root_x [expr {$spine_y - 4.0}]
-foreach side {0 1} {
-  set left  [lindex $column_x [expr {2 * $side}]]
-  set right [lindex $column_x [expr {2 * $side + 1}]]
-  set branch [new_clock_net partition_clock_branch_$side]
-  place_buffer partition_clock_branch_$side $trunk $branch [expr {($left + $right) / 2.0}] [expr {$spine_y - 4.0}]
-  foreach x [list $left $right] {
-    set column [lsearch -real $column_x $x]
-    set leaf [new_clock_net partition_clock_column_$column]
-    place_buffer partition_clock_column_$column $branch $leaf $x $spine_y
-    foreach pin [dict get $columns $x] {
-      $pin connect $leaf
-    }
+set column_x {}
+set branch_x {}
+foreach key [lsort -integer [dict keys $column_pins]] {
+  set x [expr {$key / 1000.0}]
+  lappend column_x $x
+  if {$x > $keep_left - 5.0 && $x < $keep_right + 5.0} {
+    lappend branch_x [expr {$keep_right + 5.0}]
+  } else {
+    lappend branch_x $x
   }
 }
 
-# The net from the clock pin to the root crosses half the spine, so it gets
-# repeaters like any clock net.
-repair_clock_nets
+# ------------------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------------------
+# Every clock pin on clk, registers and gate copies, joins the region of its
+# column and zone. Channel registers join the strip or the spine half that
+# lies nearer.
+set zones {south spine_low spine_high north}
+proc zone_of {y} {
+  upvar lower_bottom lower_bottom lower_top lower_top upper_bottom upper_bottom upper_top upper_top \
+    spine_middle spine_middle
+  if {$y < ($lower_bottom + $lower_top) / 2} {
+    return south
+  } elseif {$y < $spine_middle} {
+    return spine_low
+  } elseif {$y < ($upper_bottom + $upper_top) / 2} {
+    return spine_high
+  }
+  return north
+}
+
+set region_sinks [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set column 0
+  for {set index 1} {$index < 4} {incr index} {
+    if {abs($x - [lindex $column_x $index]) < abs($x - [lindex $column_x $column])} {
+      set column $index
+    }
+  }
+  dict lappend region_sinks "[zone_of $y] $column" [list $iterm $x $y]
+}
+
+set region_nets {}
+set region_heads [dict create]
+foreach zone $zones {
+  for {set column 0} {$column < 4} {incr column} {
+    if {![dict exists $region_sinks "$zone $column"]} {
+      continue
+    }
+    set sinks [dict get $region_sinks "$zone $column"]
+    set net [new_clock_net clock_${zone}_$column]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set head_x [expr {$sum_x / [llength $sinks]}]
+    set head_y [expr {$sum_y / [llength $sinks]}]
+    if {$head_x > $keep_left - 2.0 && $head_x < $keep_right + 2.0 && $head_y > $keep_bottom - 2.0 && $head_y < $keep_top + 2.0} {
+      set head_x [lindex $branch_x $column]
+    }
+    dict set region_heads "$zone $column" [list clock_head_${zone}_$column $net $head_x $head_y [llength $sinks]]
+    lappend region_nets [$net getName]
+  }
+}
+if {[llength [lsearch -all -inline [lmap term [$clock_net getITerms] {$term isInputSignal}] 1]] != 0} {
+  error "clock pins left on clk after the regions took theirs"
+}
+
+# ------------------------------------------------------------------------------
+# Trunks and column taps
+# ------------------------------------------------------------------------------
+set clock_pin_box [[$block findBTerm clk] getBBox]
+set west_x [expr {[ord::dbu_to_microns [$core xMin]] + 3.0}]
+set root_net [new_clock_net clock_root]
+place_buffer clock_root_buffer $clock_net $root_net [expr {[ord::dbu_to_microns [$clock_pin_box xMax]] + 2.0}] \
+  [ord::dbu_to_microns [$clock_pin_box yMin]]
+set center_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
+set partition_leaves {}
+foreach side {low high} trunk_y [list $trunk_low $trunk_high] {
+  set trunk [new_clock_net clock_trunk_$side]
+  place_buffer clock_west_$side $root_net $trunk $west_x $trunk_y
+  set center [new_clock_net clock_center_$side]
+  place_buffer clock_center_buffer_$side $trunk $center $center_x $trunk_y
+  foreach half {0 1} {
+    set left  [lindex $column_x [expr {2 * $half}]]
+    set right [lindex $column_x [expr {2 * $half + 1}]]
+    set half_net [new_clock_net clock_half_${side}_$half]
+    place_buffer clock_half_buffer_${side}_$half $center $half_net [expr {($left + $right) / 2}] $trunk_y
+    foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+      set tap [new_clock_net clock_tap_${side}_$column]
+      place_buffer clock_tap_buffer_${side}_$column $half_net $tap [lindex $branch_x $column] $trunk_y
+      set zones_here [expr {$side eq "low" ? {south spine_low} : {spine_high north}}]
+      foreach zone $zones_here {
+        if {[dict exists $region_heads "$zone $column"]} {
+          lassign [dict get $region_heads "$zone $column"] name net x y
+          place_buffer $name $tap $net $x $y
+        }
+      }
+      foreach pin [dict get $column_pins [expr {round([lindex $column_x $column] * 1000)}]] {
+        set pin_y [ord::dbu_to_microns [[$pin getBBox] yCenter]]
+        if {($side eq "low") == ($pin_y < $spine_middle)} {
+          $pin connect $tap
+          lappend partition_leaves $pin
+        }
+      }
+    }
+  }
+}
+if {[llength $partition_leaves] != 8} {
+  error "the column taps took [llength $partition_leaves] partition clock pins, not 8"
+}
 detailed_placement
 
 # ------------------------------------------------------------------------------
-# Partition insertion
+# Region trees
 # ------------------------------------------------------------------------------
-# The partitions' registers must see the clock at the mean of the top's
-# registers. Their pins therefore need the clock earlier by the partition's
-# own insertion, and whichever tree is early gets delay at its root.
+# Leaf clusters span at most 20 um, so a spare group far from other flops
+# gets a leaf of its own instead of a long wire (make-signoff-1: 135.2 ps of
+# clock slew at TT on spare_7_0_flop_0/CLK).
+clock_tree_synthesis \
+  -clk_nets [concat $region_nets [[[$block findBTerm ring_clk] getNet] getName]] \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -sink_clustering_max_diameter 20 \
+  -obstruction_aware
+detailed_placement
+
+# A gate copy is a sink of its region's tree, and its flops follow one gate
+# further down. Each copy moves up to the net above its leaf buffer, so that
+# gated and free flops of one region see the same number of stages.
+set gates_raised 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  if {[lsearch -exact $region_nets [$leaf getName]] >= 0} {
+    continue
+  }
+  foreach term [$leaf getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$driver findITerm A] getNet]
+  incr gates_raised
+  if {[llength [$leaf getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+  }
+}
+puts "clock: $gates_raised gate copies moved up one stage"
+
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc partition_pin_arrival {pins} {
-  set times {}
-  foreach pin $pins {
-    set name "[[$pin getInst] getName]/clk"
-    set vertex [lindex [[sta::get_port_pin_error pin $name] vertices] 0]
-    set arrival [::clock_arrival::at_vertex $vertex rise 1]
-    lappend times [sta::time_sta_ui [dict get $arrival clk slow]]
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Mean latest rising arrival of clk at a list of register clock pins, in ps
-proc register_arrival {names} {
-  set times {}
-  foreach name $names {
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      error "no clock arrival at $name"
-    }
-    lappend times $arrival
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
 
 # Puts one small buffer ahead of an input pin, and returns the buffer's input
 # pin. insert_buffer appends a number to the name that it is given.
@@ -379,70 +415,117 @@ proc delay_ahead {pin buffer_name} {
   error "no buffer ahead of $pin after inserting $buffer_name"
 }
 
-
-# The south strip's tree against the mean of all registers: the early one
-# gets one small buffer more ahead of its root in each step, until they lie
-# within 12 ps or the sign changes.
-set south_offset [expr {[register_arrival $south_registers] - [mean_clock_arrival clk slow]}]
-puts [format "clock: south strip %.1f ps from the registers' mean" $south_offset]
-if {[llength $spine_roots] != 1} {
-  error "the clock pin's net drives [llength $spine_roots] roots of the spine's tree, not 1"
-}
-set south_head south_clock_root/A
-set spine_head [lindex $spine_roots 0]
-set south_steps 0
-while {abs($south_offset) > 12.0 && $south_steps < 16} {
-  set before $south_offset
-  if {$south_offset < 0} {
-    set south_head [delay_ahead $south_head south_clock_delay_$south_steps]
-  } else {
-    set spine_head [delay_ahead $spine_head spine_clock_delay_$south_steps]
+# Mean latest rising arrival of clk at the register clock pins below a net's
+# tree, in ps, at one corner
+proc tree_arrival {net_name corner} {
+  set times {}
+  set nets [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          set vertex [lindex [[sta::get_port_pin_error pin "[$inst getName]/[[$iterm getMTerm] getName]"] vertices] 0]
+          set arrival [::clock_arrival::at_vertex $vertex rise 1]
+          lappend times [sta::time_sta_ui [dict get $arrival clk $corner]]
+        } else {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
   }
-  estimate_parasitics -placement
-  set south_offset [expr {[register_arrival $south_registers] - [mean_clock_arrival clk slow]}]
-  puts [format "clock: south step %d, offset %.1f ps" $south_steps $south_offset]
-  incr south_steps
-  if {$before * $south_offset < 0} {
+  if {[llength $times] == 0} {
+    error "no register below $net_name"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc partition_pin_arrival {pins corner} {
+  set times {}
+  foreach pin $pins {
+    set vertex [lindex [[sta::get_port_pin_error pin "[[$pin getInst] getName]/clk"] vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex rise 1]
+    lappend times [sta::time_sta_ui [dict get $arrival clk $corner]]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The early regions take one small buffer more ahead of their head in each
+# round, until every region lies within 8 ps of the latest.
+set heads [dict create]
+dict for {key head} $region_heads {
+  dict set heads $key "[lindex $head 0]/A"
+}
+set balance_rounds 0
+while {$balance_rounds < 12} {
+  set arrivals [dict create]
+  dict for {key head} $region_heads {
+    dict set arrivals $key [tree_arrival [[lindex $head 1] getName] slow]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set early [dict filter $arrivals script {key value} {expr {$latest - $value > 8.0}}]
+  puts [format "clock: balance round %d, regions from %.1f to %.1f ps, %d early" $balance_rounds \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] $latest [dict size $early]]
+  if {[dict size $early] == 0} {
     break
   }
+  dict for {key value} $early {
+    dict set heads $key [delay_ahead [dict get $heads $key] "clock_delay_[join $key _]_$balance_rounds"]
+  }
+  estimate_parasitics -placement
+  incr balance_rounds
 }
 
-# The clock pin's repeaters may feed the two register trees from different
-# nets, so each gets its own delay below.
-set register_roots [list $spine_head $south_head]
-
-set top_mean       [mean_clock_arrival clk slow]
-set partition_mean [partition_pin_arrival $partition_pins]
-set offset [expr {$top_mean - $partition_insertion - $partition_mean}]
-puts [format "clock: top registers %.1f ps, partition pins %.1f ps, partition inside %.1f ps, offset %.1f ps" \
-  $top_mean $partition_mean $partition_insertion $offset]
-
-# Each step puts one more small buffer ahead of the root buffer of the early
-# tree, so that it drives that one input only, until the offset is within
-# 12 ps or changes sign, which leaves it within one buffer's delay.
+# The partitions' registers must see the clock at the mean of the top's
+# registers, so their pins need it earlier by the partition's own insertion.
+# Whichever side is early gets delay: each partition pin alone, or every
+# region head.
 set steps 0
-while {abs($offset) > 12.0 && $steps < 16} {
+while {$steps < 16} {
+  set top_mean       [mean_clock_arrival clk slow]
+  set partition_mean [partition_pin_arrival $partition_leaves slow]
+  set offset [expr {$top_mean - $partition_insertion - $partition_mean}]
+  puts [format "clock: step %d, top registers %.1f ps, partition pins %.1f ps, offset %.1f ps" \
+    $steps $top_mean $partition_mean $offset]
+  if {abs($offset) <= 12.0 || ($steps > 0 && $before * $offset < 0)} {
+    break
+  }
   set before $offset
   if {$offset > 0} {
-    set root_input [[$block findInst partition_clock_root] findITerm A]
-    insert_buffer -net [[$root_input getNet] getName] -load_pins [get_pins partition_clock_root/A] \
-      -buffer_cell BUFx2_ASAP7_75t_L -buffer_name partition_clock_delay_$steps
+    foreach pin $partition_leaves {
+      delay_ahead "[[$pin getInst] getName]/clk" "clock_delay_[[$pin getInst] getName]_$steps"
+    }
   } else {
-    set register_roots [lmap root $register_roots tree {spine south} {
-      delay_ahead $root register_clock_delay_${tree}_$steps
-    }]
+    dict for {key pin} $heads {
+      dict set heads $key [delay_ahead $pin "clock_delay_[join $key _]_partition_$steps"]
+    }
   }
   estimate_parasitics -placement
-  set top_mean       [mean_clock_arrival clk slow]
-  set partition_mean [partition_pin_arrival $partition_pins]
-  set offset [expr {$top_mean - $partition_insertion - $partition_mean}]
-  puts [format "clock: step %d, partition pins %.1f ps, offset %.1f ps" $steps $partition_mean $offset]
   incr steps
-  if {$before * $offset < 0} {
-    break
-  }
 }
 detailed_placement
+
+# Insertion of every region at both corners
+set file [open $::env(REPORTS)/regions.txt w]
+puts $file [format "%-16s %6s %10s %10s" region sinks slow_ps fast_ps]
+dict for {key head} $region_heads {
+  set net_name [[lindex $head 1] getName]
+  puts $file [format "%-16s %6d %10.1f %10.1f" [join $key _] [lindex $head 4] \
+    [tree_arrival $net_name slow] [tree_arrival $net_name fast]]
+}
+puts $file [format "%-16s %6d %10.1f %10.1f" partition_pins 8 \
+  [partition_pin_arrival $partition_leaves slow] [partition_pin_arrival $partition_leaves fast]]
+close $file
 
 report_clock_latency -clocks clk -scenes slow -include_internal_latency > $::env(REPORTS)/latency_slow.txt
 report_clock_latency -clocks clk -scenes fast -include_internal_latency > $::env(REPORTS)/latency_fast.txt
@@ -524,13 +607,13 @@ report_clock_skew -hold -scenes fast >> $::env(REPORTS)/skew_fast.txt
 
 set clock_buffers 0
 foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] || [string match *_clock_* [$inst getName]]} {
+  if {[string match clkbuf* [$inst getName]] || [string match clock_* [$inst getName]]} {
     incr clock_buffers
   }
 }
 write_summary $::env(REPORTS)/summary.txt [list clock_buffers $clock_buffers \
   partition_offset_ps [format %.1f $offset] partition_delay_steps $steps \
-  south_registers [llength $south_registers] south_offset_ps [format %.1f $south_offset] south_delay_steps $south_steps]
+  balance_rounds $balance_rounds gates_raised $gates_raised]
 
 # ------------------------------------------------------------------------------
 # Database
