@@ -237,7 +237,7 @@ top_source_key    := $(call source_key,$(TOP_RTL))
 $(if $(filter failed,$(top_source_key)),$(error the top's RTL does not preprocess))
 top_synth_key     := $(call content_key,flow/nutria_mee/config.mk flow/scripts/synth_clock_gates.tcl $(TOP_SDC),$(DONT_USE) $(top_source_key))
 top_floorplan_key := $(call content_key,flow/scripts/top_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/read_libraries.tcl,$(top_synth_key) $(partition_early_key))
-top_global_key    := $(call content_key,flow/scripts/global_place.tcl $(TOP_SDC),$(top_floorplan_key) $(TOP_SPARES) $(TOP_DENSITY))
+top_global_key    := $(call content_key,flow/scripts/top_global_place.tcl flow/scripts/global_place.tcl $(TOP_SDC),$(top_floorplan_key) $(TOP_SPARES) $(TOP_DENSITY))
 top_place_key     := $(call content_key,flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl,$(top_global_key) $(partition_placed_key))
 
 # The top's netlist is all that is wanted from ORFS here: its 1_synth.odb
@@ -261,7 +261,7 @@ $(TOP)/stamps/floorplan.$(top_floorplan_key): $(TOP)/stamps/synth.$(top_synth_ke
 $(TOP)/stamps/global_place.$(top_global_key): $(TOP)/stamps/floorplan.$(top_floorplan_key)
 	rm -f $(TOP)/stamps/global_place.*
 	$(TOP_STAGE) $(TOP_EARLY) INPUT=$(TOP)/2_floorplan.odb OUTPUT=$(TOP)/3_global_place.odb \
-	  $(call run_stage,flow/scripts/global_place.tcl,$(TOP)/logs/global_place.log)
+	  $(call run_stage,flow/scripts/top_global_place.tcl,$(TOP)/logs/global_place.log)
 	touch $@
 
 $(TOP)/stamps/place.$(top_place_key): $(TOP)/stamps/global_place.$(top_global_key) \

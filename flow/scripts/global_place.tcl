@@ -25,15 +25,6 @@ if {![string is double -strict $density] || $density <= 0.0 || $density > 1.0} {
 }
 global_placement -density $density -timing_driven -routability_driven -keep_resize_below_overflow 0
 
-# The top's floorplan fixes its port registers beside their pins for the
-# global placer alone.
-set port_registers [odb::dbStringProperty_find $block port_registers]
-if {$port_registers ne "NULL"} {
-  foreach name [$port_registers getValue] {
-    [$block findInst $name] setPlacementStatus PLACED
-  }
-}
-
 # The partial blockages at the macros' pin sides serve the global placer only.
 # The detailed placer takes any blockage as hard and would reject the taps
 # under them.
