@@ -236,9 +236,12 @@ foreach key [lsort -integer [dict keys $column_pins]] {
 # ------------------------------------------------------------------------------
 # Regions
 # ------------------------------------------------------------------------------
-# Every clock pin on clk, registers and gate copies, joins the region of its
-# column and zone. Channel registers join the strip or the spine half that
-# lies nearer.
+# Every clock pin on clk joins the region of its column and zone, and
+# channel registers join the strip or the spine half that lies nearer. Gate
+# copies form regions apart from the registers, because the tree builder
+# grows them as a tree of their own and their flops saw the clock 10 to 50 ps
+# after the free ones of the same place. The balance below then evens out
+# the two kinds as it does the places.
 set zones {south spine_low spine_high north}
 proc zone_of {y} {
   upvar lower_bottom lower_bottom lower_top lower_top upper_bottom upper_bottom upper_top upper_top \
@@ -267,34 +270,37 @@ foreach iterm [$clock_net getITerms] {
       set column $index
     }
   }
-  dict lappend region_sinks "[zone_of $y] $column" [list $iterm $x $y]
+  set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers"}]
+  dict lappend region_sinks "[zone_of $y] $column $kind" [list $iterm $x $y]
 }
 
 set region_nets {}
 set region_heads [dict create]
 foreach zone $zones {
   for {set column 0} {$column < 4} {incr column} {
-    if {![dict exists $region_sinks "$zone $column"]} {
-      continue
+    foreach kind {registers gates} {
+      if {![dict exists $region_sinks "$zone $column $kind"]} {
+        continue
+      }
+      set sinks [dict get $region_sinks "$zone $column $kind"]
+      set net [new_clock_net clock_${zone}_${column}_$kind]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set head_x [expr {$sum_x / [llength $sinks]}]
+      set head_y [expr {$sum_y / [llength $sinks]}]
+      if {$head_x > $keep_left - 2.0 && $head_x < $keep_right + 2.0 && $head_y > $keep_bottom - 2.0 && $head_y < $keep_top + 2.0} {
+        set head_x [lindex $branch_x $column]
+      }
+      dict set region_heads "$zone $column $kind" [list clock_head_${zone}_${column}_$kind $net $head_x $head_y [llength $sinks]]
+      lappend region_nets [$net getName]
     }
-    set sinks [dict get $region_sinks "$zone $column"]
-    set net [new_clock_net clock_${zone}_$column]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $sinks {
-      lassign $sink iterm x y
-      $iterm disconnect
-      $iterm connect $net
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set head_x [expr {$sum_x / [llength $sinks]}]
-    set head_y [expr {$sum_y / [llength $sinks]}]
-    if {$head_x > $keep_left - 2.0 && $head_x < $keep_right + 2.0 && $head_y > $keep_bottom - 2.0 && $head_y < $keep_top + 2.0} {
-      set head_x [lindex $branch_x $column]
-    }
-    dict set region_heads "$zone $column" [list clock_head_${zone}_$column $net $head_x $head_y [llength $sinks]]
-    lappend region_nets [$net getName]
   }
 }
 if {[llength [lsearch -all -inline [lmap term [$clock_net getITerms] {$term isInputSignal}] 1]] != 0} {
@@ -310,25 +316,44 @@ set root_net [new_clock_net clock_root]
 place_buffer clock_root_buffer $clock_net $root_net [expr {[ord::dbu_to_microns [$clock_pin_box xMax]] + 2.0}] \
   [ord::dbu_to_microns [$clock_pin_box yMin]]
 set center_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
+
+# A trunk segment longer than 70 um gets repeaters at equal steps, since a
+# BUFx12 across 194 um of wire took 60 ps and passed a slow edge on. Returns
+# the net at the far end.
+proc trunk_segment {name net_in x_from x_to y} {
+  set steps [expr {int(ceil(abs($x_to - $x_from) / 70.0))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set net [new_clock_net ${name}_repeated_$step]
+    place_buffer ${name}_repeater_$step $net_in $net [expr {$x_from + ($x_to - $x_from) * $step / $steps}] $y
+    set net_in $net
+  }
+  return $net_in
+}
+
 set partition_leaves {}
 foreach side {low high} trunk_y [list $trunk_low $trunk_high] {
   set trunk [new_clock_net clock_trunk_$side]
   place_buffer clock_west_$side $root_net $trunk $west_x $trunk_y
+  set trunk [trunk_segment clock_trunk_$side $trunk $west_x $center_x $trunk_y]
   set center [new_clock_net clock_center_$side]
   place_buffer clock_center_buffer_$side $trunk $center $center_x $trunk_y
   foreach half {0 1} {
-    set left  [lindex $column_x [expr {2 * $half}]]
-    set right [lindex $column_x [expr {2 * $half + 1}]]
+    set left   [lindex $column_x [expr {2 * $half}]]
+    set right  [lindex $column_x [expr {2 * $half + 1}]]
+    set half_x [expr {($left + $right) / 2}]
+    set half_in [trunk_segment clock_center_${side}_$half $center $center_x $half_x $trunk_y]
     set half_net [new_clock_net clock_half_${side}_$half]
-    place_buffer clock_half_buffer_${side}_$half $center $half_net [expr {($left + $right) / 2}] $trunk_y
+    place_buffer clock_half_buffer_${side}_$half $half_in $half_net $half_x $trunk_y
     foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
       set tap [new_clock_net clock_tap_${side}_$column]
       place_buffer clock_tap_buffer_${side}_$column $half_net $tap [lindex $branch_x $column] $trunk_y
       set zones_here [expr {$side eq "low" ? {south spine_low} : {spine_high north}}]
       foreach zone $zones_here {
-        if {[dict exists $region_heads "$zone $column"]} {
-          lassign [dict get $region_heads "$zone $column"] name net x y
-          place_buffer $name $tap $net $x $y
+        foreach kind {registers gates} {
+          if {[dict exists $region_heads "$zone $column $kind"]} {
+            lassign [dict get $region_heads "$zone $column $kind"] name net x y
+            place_buffer $name $tap $net $x $y
+          }
         }
       }
       foreach pin [dict get $column_pins [expr {round([lindex $column_x $column] * 1000)}]] {
@@ -361,37 +386,6 @@ clock_tree_synthesis \
   -obstruction_aware
 detailed_placement
 
-# A gate copy is a sink of its region's tree, and its flops follow one gate
-# further down. Each copy moves up to the net above its leaf buffer, so that
-# gated and free flops of one region see the same number of stages.
-set gates_raised 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set leaf [$clock_pin getNet]
-  if {[lsearch -exact $region_nets [$leaf getName]] >= 0} {
-    continue
-  }
-  foreach term [$leaf getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    }
-  }
-  if {![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect [[$driver findITerm A] getNet]
-  incr gates_raised
-  if {[llength [$leaf getITerms]] == 1} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $leaf
-  }
-}
-puts "clock: $gates_raised gate copies moved up one stage"
-
 # ------------------------------------------------------------------------------
 # Balance
 # ------------------------------------------------------------------------------
@@ -418,6 +412,7 @@ proc delay_ahead {pin buffer_name} {
 # Mean latest rising arrival of clk at the register clock pins below a net's
 # tree, in ps, at one corner
 proc tree_arrival {net_name corner} {
+  sta::worst_slack_cmd max
   set times {}
   set nets [list [[ord::get_db_block] findNet $net_name]]
   while {[llength $nets] > 0} {
@@ -432,7 +427,9 @@ proc tree_arrival {net_name corner} {
         if {[$master isSequential] && ![string match ICG* [$master getName]]} {
           set vertex [lindex [[sta::get_port_pin_error pin "[$inst getName]/[[$iterm getMTerm] getName]"] vertices] 0]
           set arrival [::clock_arrival::at_vertex $vertex rise 1]
-          lappend times [sta::time_sta_ui [dict get $arrival clk $corner]]
+          if {[dict exists $arrival clk $corner]} {
+            lappend times [sta::time_sta_ui [dict get $arrival clk $corner]]
+          }
         } else {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -451,6 +448,7 @@ proc tree_arrival {net_name corner} {
 }
 
 proc partition_pin_arrival {pins corner} {
+  sta::worst_slack_cmd max
   set times {}
   foreach pin $pins {
     set vertex [lindex [[sta::get_port_pin_error pin "[[$pin getInst] getName]/clk"] vertices] 0]
@@ -460,54 +458,71 @@ proc partition_pin_arrival {pins corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# The early regions take one small buffer more ahead of their head in each
-# round, until every region lies within 8 ps of the latest.
+# Each early region takes a chain of small buffers ahead of its head, as many
+# as its distance to the latest region needs at about 17 ps each, and up to
+# two more rounds add one where a region is still over 9 ps early. The
+# target stays the first latest arrival, so a region that lands past it
+# raises no other.
 set heads [dict create]
 dict for {key head} $region_heads {
   dict set heads $key "[lindex $head 0]/A"
 }
-set balance_rounds 0
-while {$balance_rounds < 12} {
+proc region_arrivals {region_heads} {
   set arrivals [dict create]
   dict for {key head} $region_heads {
     dict set arrivals $key [tree_arrival [[lindex $head 1] getName] slow]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set early [dict filter $arrivals script {key value} {expr {$latest - $value > 8.0}}]
-  puts [format "clock: balance round %d, regions from %.1f to %.1f ps, %d early" $balance_rounds \
-    [tcl::mathfunc::min {*}[dict values $arrivals]] $latest [dict size $early]]
-  if {[dict size $early] == 0} {
+  return $arrivals
+}
+set arrivals [region_arrivals $region_heads]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set balance_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  puts [format "clock: balance round %d, regions from %.1f to %.1f ps against %.1f ps" $round \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target]
+  set added 0
+  dict for {key arrival} $arrivals {
+    set count [expr {$round == 0 ? int(round(($target - $arrival) / 17.0)) : ($target - $arrival > 9.0 ? 1 : 0)}]
+    for {set index 0} {$index < $count} {incr index} {
+      dict set heads $key [delay_ahead [dict get $heads $key] "clock_delay_[join $key _]_${round}_$index"]
+      incr added
+    }
+  }
+  if {$added == 0} {
     break
   }
-  dict for {key value} $early {
-    dict set heads $key [delay_ahead [dict get $heads $key] "clock_delay_[join $key _]_$balance_rounds"]
-  }
+  incr balance_buffers $added
   estimate_parasitics -placement
-  incr balance_rounds
+  set arrivals [region_arrivals $region_heads]
 }
+set balance_rounds $round
 
 # The partitions' registers must see the clock at the mean of the top's
 # registers, so their pins need it earlier by the partition's own insertion.
-# Whichever side is early gets delay: each partition pin alone, or every
-# region head.
+# Whichever side is early gets delay, on each partition pin alone or on every
+# region head: first as many small buffers as the offset needs at about 21 ps
+# each, then one at a time.
 set steps 0
-while {$steps < 16} {
+while {$steps < 5} {
   set top_mean       [mean_clock_arrival clk slow]
   set partition_mean [partition_pin_arrival $partition_leaves slow]
   set offset [expr {$top_mean - $partition_insertion - $partition_mean}]
   puts [format "clock: step %d, top registers %.1f ps, partition pins %.1f ps, offset %.1f ps" \
     $steps $top_mean $partition_mean $offset]
-  if {abs($offset) <= 12.0 || ($steps > 0 && $before * $offset < 0)} {
+  if {abs($offset) <= 12.0 || ($steps > 0 && $before * $offset < 0 && abs($offset) <= 21.0)} {
     break
   }
   set before $offset
-  if {$offset > 0} {
-    foreach pin $partition_leaves {
-      delay_ahead "[[$pin getInst] getName]/clk" "clock_delay_[[$pin getInst] getName]_$steps"
-    }
-  } else {
-    dict for {key pin} $heads {
-      dict set heads $key [delay_ahead $pin "clock_delay_[join $key _]_partition_$steps"]
+  set count [expr {$steps == 0 ? max(1, int(round(abs($offset) / 21.0))) : 1}]
+  for {set index 0} {$index < $count} {incr index} {
+    if {$offset > 0} {
+      foreach pin $partition_leaves {
+        delay_ahead "[[$pin getInst] getName]/clk" "clock_delay_[[$pin getInst] getName]_${steps}_$index"
+      }
+    } else {
+      dict for {key pin} $heads {
+        dict set heads $key [delay_ahead $pin "clock_delay_[join $key _]_partition_${steps}_$index"]
+      }
     }
   }
   estimate_parasitics -placement
@@ -613,7 +628,7 @@ foreach inst [$block getInsts] {
 }
 write_summary $::env(REPORTS)/summary.txt [list clock_buffers $clock_buffers \
   partition_offset_ps [format %.1f $offset] partition_delay_steps $steps \
-  balance_rounds $balance_rounds gates_raised $gates_raised]
+  balance_rounds $balance_rounds balance_buffers $balance_buffers]
 
 # ------------------------------------------------------------------------------
 # Database
