@@ -280,12 +280,13 @@ the testbench and the mutant check on the RTL. Each row gives the fix taken.
        uncorrectable word is found until none is held or queued, so at most
        three more can arrive.
      - tag bank unit bench (two invalidations 0 to 3 cycles apart, four
-       back to back with a LOOKUP, UPDATE, FILL or WALK last, which fails
-       on the RTL before the fix); ``tag_pipeline`` with the queue, whose
+       back to back with a LOOKUP, UPDATE, FILL or WALK last) and the
+       partition's tag-port bench, which fills all three entries; both fail
+       on the RTL before the fix. ``tag_pipeline`` with the queue, whose
        duplicate finds of one upset fill it, and which reports an overflow.
-       The top sends a bank's lookups three cycles apart, so tag_errors,
-       which reads four broken lines back to back, passes on the old bank
-       too.
+       The top sends a bank one operation every two cycles at most, so
+       tag_errors, whose bursts of broken lines queue one invalidation,
+       passes on the old bank too.
    * - M6
      - A read accepted in the cycle a write to its line enters ``mc_req``
        sent its lookup from the port ahead of the write's owner update and

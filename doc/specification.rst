@@ -1096,7 +1096,9 @@ Run            Purpose
 =============  ==============================================================
 workload       sustained traffic over read/write mixes, figures and activity
 misses         misses, fills, evictions and write-backs
-tag_errors     single-bit and double-bit errors in cached and fetched words
+tag_errors     single-bit and double-bit errors in cached and fetched words,
+               bursts of uncorrectable words, and STATUS bits set, held,
+               cleared, and set again by an error in the cycle of the clear
 keys           key loading, activation and retirement under traffic
 ordering       requests that meet on one line, group or set
 backpressure   every ready held low, all slots busy when read data returns
@@ -1111,9 +1113,13 @@ random         random traffic, commands and resets
 The workload run prints ``FIGURE cycles_per_line``, ``FIGURE partitions``,
 ``FIGURE tag_hit_cycles`` and ``FIGURE decrypt_cycles``.
 
-The partition level has no bench of its own. It is tested where it stands,
-by the top-level bench, which drives all eight copies; its sign-off runs name
-``u_partition_0`` as the instance whose activity gives the partition's power.
+The partition level is tested where it stands, by the top-level bench,
+which drives all eight copies; its sign-off runs name ``u_partition_0`` as
+the instance whose activity gives the partition's power. The top sends a
+bank one operation every two cycles at most, so at most one invalidation
+waits in a bank's queue. A small bench of the partition's own tag port
+(``mee_partition_tb``), which sign-off runs beside the top-level bench,
+therefore sends LOOKUPs back to back to fill all three entries.
 Unit benches of the round unit, the tag bank and the ring node check those
 units alone, with the FIPS-197 known answers (Appendix C.1) and random
 operations against their own models. A four-state simulation of the top in

@@ -84,11 +84,56 @@ and ``scrub_word`` at +3.04 ps, which repair brings to just above zero like
 every other path. Placement repairs hold only after the tree. The setup
 figure at 909 ps is therefore not worse than before the change.
 
-4. Not checked
+4. Function checks
+==================
+
+The sign-off command judged the bench, coverage and mutants of both levels
+on ed74c89 in A0, and the bench alone in A1 from configurations that point
+at the A1 descriptions. The results are listed in the following table.
+
+==============================  =========  ===============  =====================
+Run                             Bench      Coverage         Mutants (survivors)
+==============================  =========  ===============  =====================
+mee_partition.function-4        pass       100% and 100%    30 of 30, 18 of 20
+                                                            (90, 93)
+nutria_mee.function-1           pass       99.8% and 99.2%  29 of 30, 18 of 20
+                                                            (18, 92, 98)
+mee_partition_a1.bench-1        pass
+nutria_mee_a1.bench-2           pass
+==============================  =========  ===============  =====================
+
+At the partition level the top-level bench alone catches 29 of 30. The
+one it misses is mutant 26, a push into a later queue entry that loses its
+way mask, because the top sends a bank one operation every two cycles at
+most and so never queues more than one invalidation. The partition's own
+tag-port bench, which sign-off runs as an extra bench, catches it, but an
+extra bench does not count at a release. At the top level, mutant 98 holds
+``!scrub_writing`` at 1 in the held-invalidation term of partition 3's
+bank. It adds one stall cycle after each invalidation write and queues a
+duplicate of an invalidation found in the write cycle, which is written
+while no operation can be accepted, so the ports see only later tag
+answers. It takes the place of survivor 109 of the earlier draw.
+
+The tag_errors run reads four broken lines of one bank back to back, twice,
+and passes on the bank before the queue as well (``nutria_mee.oldbank-2``),
+since only one invalidation waits there. Its STATUS race found the clear
+meeting the error at distances of 11 to 13 cycles, depending on the bank.
+
+.. code-block:: text
+
+   status race: bank 2, an error read at distance 11 meets the clear
+   BENCH FAIL cycle 27759: status race: corrected bit 0 after a correction in the cycle of its clear
+
+The second line is the A1 run with the flop made clear-wins, which the race
+was written to catch.
+
+5. Not checked
 ==============
 
 The clock tree, routing and sign-off of the new partition were not run, so
 the placed figures are the only timing evidence. No baseline placement of
 621c8bd on three threads was run, so the comparison crosses a change of
 thread count. The reserved pin was queried on the floorplan and globally
-placed databases only, not on a routed one.
+placed databases only, not on a routed one. Gate-level simulation was not
+run. A1 was synthesized from its RTL only; the metal-only change on the A0
+database with spare cells was not attempted.
