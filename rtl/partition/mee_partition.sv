@@ -188,8 +188,8 @@ module mee_partition (
 
 `ifdef MEE_REVISION_A1
 
-  // Sticky corrected-tag-error bit, write 1 to clear, a correction in the
-  // cycle of the clear sets it again
+  // Sticky corrected-tag-error bit. A correction in the cycle of a clear
+  // sets it again.
   logic corrected_bit;
 
   always_ff @(posedge clk) begin
