@@ -62,27 +62,34 @@ floorplan and globally placed databases of a538cf5 the net
 ============
 
 Run ``partition-place-11`` placed a538cf5 in A0 with the committed flow on
-three threads. The following table compares it with ``partition-place-10``,
-the last placement before the change, which ran on six threads.
+three threads, and ``partition-place-12`` placed 621c8bd, the RTL before
+the change, in the same way. The second gave exactly the figures of
+``partition-place-10``, which ran on six threads. The following table
+compares the two runs.
 
 =====================  ==================  ==================
-Figure                 partition-place-10  partition-place-11
+Figure                 partition-place-12  partition-place-11
 =====================  ==================  ==================
+RTL                    621c8bd             a538cf5
 Setup WNS at SS        -1.4 ps             +0.4 ps
 Setup TNS              -1.4 ps             0.0 ps
 Failing endpoints      1                   0
 Hold WNS at FF         -4.2 ps             -6.4 ps
 Cells                  18,582              18,738
 Cell area              2,705 um2           2,763 um2
-SLVT                                       21.6%
-Utilization                                53.8%
+SLVT                   19.6%               21.6%
+Utilization            53.7%               53.8%
 =====================  ==================  ==================
 
-The worst paths are the station's ``reg_in_index`` paths as before
-(+0.38 ps). The worst tag bank endpoints are the tag RAM inputs at +2.09 ps
-and ``scrub_word`` at +3.04 ps, which repair brings to just above zero like
-every other path. Placement repairs hold only after the tree. The setup
-figure at 909 ps is therefore not worse than before the change.
+Before the change the worst endpoint was the tag bank's
+``tag_rsp_word[2]`` at -1.36 ps, with a tag RAM input at +0.05 ps. After
+it the worst paths are the station's ``reg_in_index`` paths (+0.38 ps), and
+the worst tag bank endpoints are a tag RAM input at +2.09 ps and
+``scrub_word`` at +3.04 ps. Repair brings every path to just above zero,
+so the figures show that the queue and the stall term of the ready
+register did not make the bank harder to close at 909 ps. The cost is
+58 um2 of cell area and 2 points of SLVT. Placement repairs hold only after
+the tree.
 
 4. Function checks
 ==================
@@ -131,9 +138,7 @@ was written to catch.
 ==============
 
 The clock tree, routing and sign-off of the new partition were not run, so
-the placed figures are the only timing evidence. No baseline placement of
-621c8bd on three threads was run, so the comparison crosses a change of
-thread count. The reserved pin was queried on the floorplan and globally
+the placed figures are the only timing evidence. The reserved pin was queried on the floorplan and globally
 placed databases only, not on a routed one. Gate-level simulation was not
 run. A1 was synthesized from its RTL only; the metal-only change on the A0
 database with spare cells was not attempted.

@@ -91,3 +91,4 @@ partition-synth-3,mee_partition,synthesis,,,,,,2458.3
 partition-synth-4,mee_partition,synthesis,,,,,,2476.6
 partition-synth-a1-1,mee_partition,synthesis,,,,,,2465.8
 partition-place-11,mee_partition,detailed placement,0.4,0.0,-6.4,,,2763.4
+partition-place-12,mee_partition,detailed placement,-1.4,-1.4,-4.2,,,2705.4
