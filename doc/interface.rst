@@ -576,7 +576,7 @@ Scrub write of a corrected word                one cycle
 Uncorrectable word read by an operation        from cycle c+4 until its
 transferred in cycle c                         invalidation and those queued
                                                behind it are written, three
-                                               cycles for one invalidation
+                                               cycles for a lone one
 Clear after reset                              257 cycles after ``rst_n``
                                                rises (the partition registers
                                                the pin), and from the cycle
