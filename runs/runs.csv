@@ -97,3 +97,4 @@ top-synth-13,nutria_mee,synthesis,,,,,,5615.3
 a1-top-synth-1,nutria_mee,synthesis,,,,,,5629.6
 top-synth-14,nutria_mee,synthesis,,,,,,5609.3
 a1-top-synth-2,nutria_mee,synthesis,,,,,,5621.0
+partition-place-12,mee_partition,detailed placement,-1.4,-1.4,-4.2,,,2705.4
