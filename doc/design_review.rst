@@ -430,7 +430,8 @@ runs. The results are listed in the following table.
        The RTL before the queues gave 6.004 at L = 10.
      - low
      - Open. It was there before the change.
-     - ``mix`` with ``+run_reads=1 +run_writes=1 +reread=1`` (fails)
+     - bench run ``+test=mix +run_reads=1 +run_writes=1 +reread=1
+       +memory_latency=10``, which fails at 6.059 (review-rows-1)
    * - T13
      - Writes to one line back to back. Each write's lookup waits for the
        previous write's RELEASE, so they issue one every 10 cycles: 10.0
@@ -440,7 +441,9 @@ runs. The results are listed in the following table.
      - Open. It was there before the change. The requirement names any
        read/write mix, and this address pattern is outside every mix the
        specification measures.
-     - ``mix`` with ``+run_reads=0 +run_writes=1 +reread=1 +reread_all`` (fails, 10.000 in throughput-patterns-2)
+     - bench run ``+test=mix +run_reads=0 +run_writes=1 +reread=1
+       +reread_all +memory_latency=30``, which fails at 10.000
+       (review-rows-1)
    * - T14
      - Section 8.2 assumes one latency L for every read. Beats return in
        order, so a slow read stalls those behind it, and once the read queue
@@ -451,8 +454,9 @@ runs. The results are listed in the following table.
      - medium
      - Open. The integration notes bound every read's latency, not only
        its mean, at 150 cycles.
-     - ``mix`` with ``+latency_low``, ``+latency_high``, ``+tail_percent``
-       and ``+tail_latency``
+     - bench run ``+test=mix +memory_latency=0 +latency_low=60
+       +latency_high=120 +tail_percent=2 +tail_latency=300
+       +read_percent=100``, which fails at 6.628 (review-rows-1)
 
 Rows T9 to T11 come from a review of the change that fixed row T1, and rows
 T12 to T14 from a second review of the fixed change. Their bench runs
@@ -462,7 +466,9 @@ T12 to T14 from a second review of the fixed change. Their bench runs
 ``latency_scan``) are kept outside the twelve standard runs. The second
 review also added checks that run in every run: at most 32 reads wait for
 their beat, at most 49 accepted requests wait for a response, and
-``fab_req_ready`` follows the intake's write rule.
+``fab_req_ready`` follows the intake's write rule. Run ``review-rows-1``
+repeated the failing runs of rows T12 to T14 at seed 1 on the RTL and bench
+of 5fee328 and gave the figures named in the table.
 
 A bench run found one more fault during this change: a request with an
 inactive key at the retirement boundary let later lookups pass before the
