@@ -254,9 +254,11 @@ update or a release. A pin is counted per set and way, and a pinned way is
 never a victim. A bank holds at most 16 pins, because the top's request
 table holds 16 requests and a write leaves it only after its update or
 release. A FILL chooses the first invalid way (way 0 first), else the one
-unpinned way, else the way named by the bank's victim bit, which toggles
-after each fill that evicts a valid way. When both ways are pinned, the
-FILL writes nothing and answers with retry.
+unpinned way, else the way named by the bank's victim bit. The victim bit
+is 0 after the bank's reset and toggles after each fill that evicts a valid
+way, whichever rule chose that way. When both ways are pinned, the FILL
+writes nothing, leaves the victim bit unchanged and answers with retry and
+way 0.
 
 A LOOKUP that corrects a single-bit error uses the corrected word and writes
 it back through the scrub register, which holds one entry. The bank holds

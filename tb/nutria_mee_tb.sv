@@ -875,7 +875,7 @@ module nutria_mee_tb;
         cache_ways[bank][set][0] = '0;
         cache_ways[bank][set][1] = '0;
       end
-      victim_known[bank]         = 1'b0;
+      victim_known[bank]         = 1'b1;
       victim_bit[bank]           = 1'b0;
       status_uncorrectable[bank] = 1'b0;
       for (int i = 0; i < 4; i++)
