@@ -80,4 +80,5 @@ clean:
 
 -include flow/flow.mk
 -include model/model.mk
+-include formal/formal.mk
 -include scripts/checks.mk
