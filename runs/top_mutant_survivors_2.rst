@@ -189,8 +189,8 @@ Each level drew the same mutants with the same verdicts before and after,
 except that the top's mutant 8 was caught by ``+test=misses`` instead of
 ``+test=random``. Coverage was the same in both runs of each level: 99.784%
 of lines and 99.213% of branches at the top, and 100% of both in the
-partition. The bench checks took 199 s to 330 s with the build, on a shared
-machine.
+partition. The bench checks took 199 s to 330 s with the build, while other
+jobs loaded the machine.
 
 6. What was not done
 ====================
