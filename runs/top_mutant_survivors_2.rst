@@ -149,16 +149,16 @@ second gives FILL operations an identifier without bit 4, and
 4. Survivor 92
 ==============
 
-Survivor 92 leaves entry 7 out of the pin table's free search in partition
-6. When entries 0 to 6 hold pins and entry 7 is free, a new pin is written to
-entry 7 and to the next free entry, and the two copies count together. At
-most one such pair exists at a time, because both entries free together, so
-the bank loses a pin only when it holds 16 different set and way pins at
-once. The earlier record argued that a bank holds at most seven. Note also
-that the issue point takes every UPDATE and RELEASE ahead of lookups, so no
-new pin is sent while one of them waits. No proof was completed: the bound
-needs the intake, the line buffer and the request table, which the harness
-of section 3 does not hold.
+Survivor 92 leaves entry 7 out of the free search of partition 6's pin
+table. When entries 0 to 6 hold pins and entry 7 is free, a new pin is
+written to entry 7 and to the next free entry, and the two copies count
+together. At most one such pair exists at a time, because both entries
+free together, so the bank loses a pin only when it holds 16 different set
+and way pins at once. The earlier record argued that a bank holds at most
+seven. Note also that the issue point takes every UPDATE and RELEASE ahead
+of lookups, so no new pin is sent while one of them waits. No proof was
+completed, because the bound needs the intake, the line buffer and the
+request table, which the harness of section 3 does not hold.
 
 5. Results
 ==========
