@@ -51,21 +51,24 @@ The sign-off command describes survivor 109 as follows.
 
 The earlier record read this as a retry whenever way 1 is pinned, which
 would break the fill rule. The inverted constant is instead the way that
-the retry branch assigns to ``fill_way`` (0, now 1), since the condition
-itself holds no constant and the note names the logic of ``fill_way``. A
-retried FILL writes nothing, evicts nothing and leaves the victim bit
-alone, so the mutant changes only ``tag_rsp_way`` of a retried FILL, from 0
-to 1. Run ``m109-replay-1`` confirms this. With the mutant, the trace of
-``+test=misses`` matches the unmutated trace line for line, although that
-run retries FILLs in bank 3 and fills bank 3 beside a pinned way 0 and
-beside a pinned way 1. A copy of the RTL with the earlier
-reading in partition 3 (``way_pinned[1] && way_pinned[1]``) fails the same
-run with the bench as it stood:
+the retry branch assigns to ``fill_way`` (0, now 1), and the note names the
+logic of ``fill_way``. A retried FILL writes nothing, evicts nothing and
+leaves the victim bit alone, so the mutant changes only ``tag_rsp_way`` of
+a retried FILL, from 0 to 1. Run ``m109-replay-1`` confirms this. With the
+mutant, the trace of ``+test=misses`` matches the unmutated trace line for
+line, although that run retries FILLs in bank 3 and fills bank 3 beside a
+pinned way 0 and beside a pinned way 1. The two readings that invert an
+index of the condition fail the same run with the bench as it stood, in run
+``fill-rule-1``. The earlier reading (``way_pinned[1] && way_pinned[1]`` in
+partition 3) gives the first line below, and ``way_pinned[0] &&
+way_pinned[0]`` the second:
 
 .. code-block:: text
 
    BENCH FAIL cycle 34194: tf_req write-back of group bceb89f21b word
      1bceb89e80002006 with none expected
+   BENCH FAIL cycle 33506: tf_req write-back of group 60130c821b word
+     160130c900000145 with none expected
 
 The bench's model therefore already predicts the victim from the fill rule
 and checks every write-back on ``tf_req``. The top keeps the way of a tag
@@ -182,7 +185,7 @@ Top survivor 18                       argued                    proved unseen
 Top survivor 109                      read as the fill rule     proved unseen
 Top survivor 92                       argued                    argued, not proved
 Victim bit reset to 1 (partition 2)   passes twelve runs        fails ``+test=misses``
-Fill rule of the earlier reading      fails ``+test=misses``    not run
+Either index of the condition         fails ``+test=misses``    not run
 ====================================  ========================  ========================
 
 Each level drew the same mutants with the same verdicts before and after,
@@ -204,5 +207,5 @@ nothing still takes a ready cycle and the register.
 
 The proof ``tag_retry`` runs outside CI. It covers the tag issue and the
 miss handler with the rest of the top as free inputs, and it relies on the
-one assumption about misses above. The fill rule of the earlier reading was
-run with the old bench only, and netlists were not simulated.
+one assumption about misses above. The readings that break the fill rule
+were run with the old bench only, and netlists were not simulated.
