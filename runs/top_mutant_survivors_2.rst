@@ -164,7 +164,7 @@ completed, because the bound needs the intake, the line buffer and the
 request table, which the harness of section 3 does not hold. A trial on the
 whole top, with the same free RAM words and cut bank decisions, asked abc
 pdr for at most 13 pins per bank in the request table's own count. It was
-stopped undecided after 14 minutes at frame 14, and its harness is not kept.
+stopped undecided after 16 minutes at frame 14, and its harness is not kept.
 
 5. Results
 ==========
