@@ -81,5 +81,6 @@ clean:
 
 -include flow/flow.mk
 -include model/model.mk
+-include formal/formal.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk

@@ -469,8 +469,9 @@ runs. The results are listed in the following table.
      - medium
      - Open. The integration notes bound every read's latency, not only
        its mean, at 150 cycles.
-     - ``mix`` with ``+latency_low``, ``+latency_high``, ``+tail_percent``
-       and ``+tail_latency``
+     - bench run ``+test=mix +memory_latency=0 +latency_low=60
+       +latency_high=120 +tail_percent=2 +tail_latency=300
+       +read_percent=100``, which fails at 6.628 (review-rows-1)
 
 Rows T9 to T11 come from a review of the change that fixed row T1, and rows
 T12 to T14 from a second review of the fixed change. Their bench runs
@@ -480,7 +481,11 @@ T12 to T14 from a second review of the fixed change. Their bench runs
 ``latency_scan``) are kept outside the twelve standard runs. The second
 review also added checks that run in every run: at most 32 reads wait for
 their beat, at most 49 accepted requests wait for a response, and
-``fab_req_ready`` follows the intake's write rule.
+``fab_req_ready`` follows the intake's write rule. Run ``review-rows-1``
+repeated the failing runs of rows T12 to T14 at seed 1 on the RTL and bench
+of 5fee328 and gave 6.059, 10.000 and 6.628 cycles per line. Rows T12 and
+T13 pass since the owner passing (``throughput-patterns-3``), and row T14
+still fails as its table entry names.
 
 A bench run found one more fault during this change: a request with an
 inactive key at the retirement boundary let later lookups pass before the
