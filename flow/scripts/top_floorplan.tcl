@@ -266,8 +266,9 @@ tapcell \
 # Port registers
 # ------------------------------------------------------------------------------
 # A register that takes a fabric, memory or tag-fetch input straight from its
-# pin, or drives such an output directly or through one inverter, stands in
-# the edge strip beside its pin. Placed freely, the memory request registers
+# pin, or drives such an output directly or through one inverter of its own,
+# stands in the edge strip beside its pin. An output register may have other
+# loads (the memory address registers feed the line compares). Placed freely, the memory request registers
 # followed their multiplexers into the spine and drove the south pins across
 # the partition row (make-signoff-1: -254.2 ps at mc_req_data). They are
 # fixed for global placement only.
@@ -296,7 +297,7 @@ proc port_registers {bterm} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+    if {$driver eq "" || ([llength $chain] > 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] != 2)} {
       return {}
     }
     lappend chain $driver
