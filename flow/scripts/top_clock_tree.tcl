@@ -150,11 +150,15 @@ if {[llength $partition_pins] != 8} {
 # Tree plan
 # ------------------------------------------------------------------------------
 # One tree from the clock pin serves every register and the eight partition
-# pins. Two trunks run along the spine, one below and one above the monitor
-# keep-out, each an H of buffers from the west end to a tap in every column.
-# A column's tap feeds its partition's clock pin and the heads of its
-# regions: the strip beyond the partition, reached over it on M6 and M7, and
-# its half of the spine. The tree builder grows each region from its head.
+# pins. A trunk runs along the spine below the monitor keep-out, an H of
+# buffers from the west end to a low tap in every column, and each low tap
+# drives a high tap above the keep-out. A tap feeds its partition's clock pin
+# and the heads of its regions: the strip beyond the partition, reached over
+# it on M6 and M7, and its half of the spine. The tree builder grows each
+# region from its head. One trunk for both rows keeps the clock paths of
+# most register pairs common up to a column tap or the H, which the 5% of
+# OCV otherwise charges on both sides (two trunks parted at the root left
+# 4.4 ps of reconvergence credit on a path of 620 ps, top-cts-12).
 proc new_clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -331,23 +335,26 @@ proc trunk_segment {name net_in x_from x_to y} {
 }
 
 set partition_leaves {}
-foreach side {low high} trunk_y [list $trunk_low $trunk_high] {
-  set trunk [new_clock_net clock_trunk_$side]
-  place_buffer clock_west_$side $root_net $trunk $west_x $trunk_y
-  set trunk [trunk_segment clock_trunk_$side $trunk $west_x $center_x $trunk_y]
-  set center [new_clock_net clock_center_$side]
-  place_buffer clock_center_buffer_$side $trunk $center $center_x $trunk_y
-  foreach half {0 1} {
-    set left   [lindex $column_x [expr {2 * $half}]]
-    set right  [lindex $column_x [expr {2 * $half + 1}]]
-    set half_x [expr {($left + $right) / 2}]
-    set half_in [trunk_segment clock_center_${side}_$half $center $center_x $half_x $trunk_y]
-    set half_net [new_clock_net clock_half_${side}_$half]
-    place_buffer clock_half_buffer_${side}_$half $half_in $half_net $half_x $trunk_y
-    foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
-      set tap [new_clock_net clock_tap_${side}_$column]
-      place_buffer clock_tap_buffer_${side}_$column $half_net $tap [lindex $branch_x $column] $trunk_y
-      set zones_here [expr {$side eq "low" ? {south spine_low} : {spine_high north}}]
+set trunk [new_clock_net clock_trunk]
+place_buffer clock_west $root_net $trunk $west_x $trunk_low
+set trunk [trunk_segment clock_trunk $trunk $west_x $center_x $trunk_low]
+set center [new_clock_net clock_center]
+place_buffer clock_center_buffer $trunk $center $center_x $trunk_low
+foreach half {0 1} {
+  set left    [lindex $column_x [expr {2 * $half}]]
+  set right   [lindex $column_x [expr {2 * $half + 1}]]
+  set half_x  [expr {($left + $right) / 2}]
+  set half_in [trunk_segment clock_center_$half $center $center_x $half_x $trunk_low]
+  set half_net [new_clock_net clock_half_$half]
+  place_buffer clock_half_buffer_$half $half_in $half_net $half_x $trunk_low
+  foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+    set taps [dict create]
+    dict set taps low [new_clock_net clock_tap_low_$column]
+    place_buffer clock_tap_buffer_low_$column $half_net [dict get $taps low] [lindex $branch_x $column] $trunk_low
+    dict set taps high [new_clock_net clock_tap_high_$column]
+    place_buffer clock_tap_buffer_high_$column [dict get $taps low] [dict get $taps high] [lindex $branch_x $column] $trunk_high
+    foreach side {low high} zones_here {{south spine_low} {spine_high north}} {
+      set tap [dict get $taps $side]
       foreach zone $zones_here {
         foreach kind {registers gates} {
           if {[dict exists $region_heads "$zone $column $kind"]} {
@@ -458,15 +465,6 @@ proc partition_pin_arrival {pins corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Each early region takes a chain of small buffers ahead of its head, as many
-# as its distance to the latest region needs at about 17 ps each, and up to
-# two more rounds add one where a region is still over 9 ps early. The
-# target stays the first latest arrival, so a region that lands past it
-# raises no other.
-set heads [dict create]
-dict for {key head} $region_heads {
-  dict set heads $key "[lindex $head 0]/A"
-}
 proc region_arrivals {region_heads} {
   set arrivals [dict create]
   dict for {key head} $region_heads {
@@ -474,8 +472,27 @@ proc region_arrivals {region_heads} {
   }
   return $arrivals
 }
+
+proc pin_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin_error pin "[[$pin getInst] getName]/clk"] vertices] 0]
+  set arrival [::clock_arrival::at_vertex $vertex rise 1]
+  return [sta::time_sta_ui [dict get $arrival clk $corner]]
+}
+
+# The registers' target is the latest region, or later if a partition pin
+# is so late that its registers would follow the top's. Each early region
+# then takes a chain of small buffers ahead of its head, as many as its
+# distance to the target needs at about 17 ps each, and up to two more rounds
+# add one where a region is still over 9 ps early. The target stays fixed,
+# so a region that lands past it raises no other.
+set heads [dict create]
+dict for {key head} $region_heads {
+  dict set heads $key "[lindex $head 0]/A"
+}
 set arrivals [region_arrivals $region_heads]
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set latest_pin [tcl::mathfunc::max {*}[lmap pin $partition_leaves {pin_arrival $pin slow}]]
+set target [tcl::mathfunc::max {*}[dict values $arrivals] [expr {$latest_pin + $partition_insertion}]]
 set balance_buffers 0
 for {set round 0} {$round < 3} {incr round} {
   puts [format "clock: balance round %d, regions from %.1f to %.1f ps against %.1f ps" $round \
@@ -497,37 +514,32 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set balance_rounds $round
 
-# The partitions' registers must see the clock at the mean of the top's
-# registers, so their pins need it earlier by the partition's own insertion.
-# Whichever side is early gets delay, on each partition pin alone or on every
-# region head: first as many small buffers as the offset needs at about 21 ps
-# each, then one at a time.
-set steps 0
-while {$steps < 5} {
-  set top_mean       [mean_clock_arrival clk slow]
-  set partition_mean [partition_pin_arrival $partition_leaves slow]
-  set offset [expr {$top_mean - $partition_insertion - $partition_mean}]
-  puts [format "clock: step %d, top registers %.1f ps, partition pins %.1f ps, offset %.1f ps" \
-    $steps $top_mean $partition_mean $offset]
-  if {abs($offset) <= 12.0 || ($steps > 0 && $before * $offset < 0 && abs($offset) <= 21.0)} {
-    break
-  }
-  set before $offset
-  set count [expr {$steps == 0 ? max(1, int(round(abs($offset) / 21.0))) : 1}]
-  for {set index 0} {$index < $count} {incr index} {
-    if {$offset > 0} {
-      foreach pin $partition_leaves {
-        delay_ahead "[[$pin getInst] getName]/clk" "clock_delay_[[$pin getInst] getName]_${steps}_$index"
-      }
-    } else {
-      dict for {key pin} $heads {
-        dict set heads $key [delay_ahead $pin "clock_delay_[join $key _]_partition_${steps}_$index"]
-      }
+# Each partition pin then takes small buffers, about 21 ps each, until it
+# leads the top's registers by the partition's own insertion, in up to two
+# rounds.
+set pin_buffers 0
+for {set round 0} {$round < 2} {incr round} {
+  set top_mean [mean_clock_arrival clk slow]
+  set added 0
+  foreach pin $partition_leaves {
+    set offset [expr {$top_mean - $partition_insertion - [pin_arrival $pin slow]}]
+    set count [expr {$round == 0 ? int(round($offset / 21.0)) : ($offset > 11.0 ? 1 : 0)}]
+    for {set index 0} {$index < $count} {incr index} {
+      delay_ahead "[[$pin getInst] getName]/clk" "clock_delay_[[$pin getInst] getName]_${round}_$index"
+      incr added
     }
   }
+  if {$added == 0} {
+    break
+  }
+  incr pin_buffers $added
   estimate_parasitics -placement
-  incr steps
 }
+set top_mean       [mean_clock_arrival clk slow]
+set partition_mean [partition_pin_arrival $partition_leaves slow]
+set offset [expr {$top_mean - $partition_insertion - $partition_mean}]
+puts [format "clock: top registers %.1f ps, partition pins %.1f ps, offset %.1f ps, %d pin buffers" \
+  $top_mean $partition_mean $offset $pin_buffers]
 detailed_placement
 
 # Insertion of every region at both corners
@@ -627,7 +639,7 @@ foreach inst [$block getInsts] {
   }
 }
 write_summary $::env(REPORTS)/summary.txt [list clock_buffers $clock_buffers \
-  partition_offset_ps [format %.1f $offset] partition_delay_steps $steps \
+  partition_offset_ps [format %.1f $offset] partition_pin_buffers $pin_buffers \
   balance_rounds $balance_rounds balance_buffers $balance_buffers]
 
 # ------------------------------------------------------------------------------
