@@ -480,16 +480,39 @@ proc pin_arrival {pin corner} {
   return [sta::time_sta_ui [dict get $arrival clk $corner]]
 }
 
-# The registers' target is the latest region, or later if a partition pin
-# is so late that its registers would follow the top's. Each early region
-# then takes a chain of small buffers ahead of its head, as many as its
-# distance to the target needs at about 17 ps each, and up to two more rounds
-# add one where a region is still over 9 ps early. The target stays fixed,
-# so a region that lands past it raises no other.
+# Each partition pin must lead the top's registers by the partition's own
+# insertion. The pins take their small buffers first, about 21 ps each and
+# rounded down, aimed at the latest region, since a pin's chain also unloads
+# its tap and moved the strips on the same taps by up to 35 ps
+# (top-cts-14). Each early region then takes a chain of small buffers ahead
+# of its head, about 17 ps each, for its distance to the latest region, and
+# up to two more rounds add one where a region is still over 9 ps early. The
+# target stays fixed, so a region that lands past it raises no other. Every
+# round measures the legalized placement, and a last round adds one buffer
+# to a pin still over 11 ps early.
+proc pad_pins {pins target rounds} {
+  set added 0
+  foreach pin $pins {
+    set offset [expr {$target - $::partition_insertion - [pin_arrival $pin slow]}]
+    set count [expr {$rounds == 0 ? max(0, int($offset / 21.0)) : ($offset > 11.0 ? 1 : 0)}]
+    for {set index 0} {$index < $count} {incr index} {
+      delay_ahead "[[$pin getInst] getName]/clk" "clock_delay_[[$pin getInst] getName]_${rounds}_$index"
+      incr added
+    }
+  }
+  if {$added > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
 set heads [dict create]
 dict for {key head} $region_heads {
   dict set heads $key "[lindex $head 0]/A"
 }
+set arrivals [region_arrivals $region_heads]
+set pin_buffers [pad_pins $partition_leaves [tcl::mathfunc::max {*}[dict values $arrivals]] 0]
 set arrivals [region_arrivals $region_heads]
 set latest_pin [tcl::mathfunc::max {*}[lmap pin $partition_leaves {pin_arrival $pin slow}]]
 set target [tcl::mathfunc::max {*}[dict values $arrivals] [expr {$latest_pin + $partition_insertion}]]
@@ -509,32 +532,13 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   incr balance_buffers $added
+  detailed_placement
   estimate_parasitics -placement
   set arrivals [region_arrivals $region_heads]
 }
 set balance_rounds $round
+incr pin_buffers [pad_pins $partition_leaves [mean_clock_arrival clk slow] 1]
 
-# Each partition pin then takes small buffers, about 21 ps each, until it
-# leads the top's registers by the partition's own insertion, in up to two
-# rounds.
-set pin_buffers 0
-for {set round 0} {$round < 2} {incr round} {
-  set top_mean [mean_clock_arrival clk slow]
-  set added 0
-  foreach pin $partition_leaves {
-    set offset [expr {$top_mean - $partition_insertion - [pin_arrival $pin slow]}]
-    set count [expr {$round == 0 ? int(round($offset / 21.0)) : ($offset > 11.0 ? 1 : 0)}]
-    for {set index 0} {$index < $count} {incr index} {
-      delay_ahead "[[$pin getInst] getName]/clk" "clock_delay_[[$pin getInst] getName]_${round}_$index"
-      incr added
-    }
-  }
-  if {$added == 0} {
-    break
-  }
-  incr pin_buffers $added
-  estimate_parasitics -placement
-}
 set top_mean       [mean_clock_arrival clk slow]
 set partition_mean [partition_pin_arrival $partition_leaves slow]
 set offset [expr {$top_mean - $partition_insertion - $partition_mean}]
