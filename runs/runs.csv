@@ -98,3 +98,14 @@ a1-top-synth-1,nutria_mee,synthesis,,,,,,5629.6
 top-synth-14,nutria_mee,synthesis,,,,,,5609.3
 a1-top-synth-2,nutria_mee,synthesis,,,,,,5621.0
 partition-place-12,mee_partition,detailed placement,-1.4,-1.4,-4.2,,,2705.4
+top-ir-probe-1,nutria_mee,IR probe of the final database,,,,,,
+top-ir-probe-2,nutria_mee,IR probe of the floorplan,,,,,,
+top-place-15,nutria_mee,detailed placement,-2.1,-8.3,-140.8,,,7066.3
+top-ir-probe-3,nutria_mee,IR probe of the placement,,,,,,
+top-cts-10,nutria_mee,clock tree,-191.1,-1108.3,-49.6,,,8809.7
+top-cts-11,nutria_mee,clock tree (balance only),,,,,,
+top-cts-12,nutria_mee,clock tree,-90.2,-1033.4,-21.4,,,8837.2
+top-cts-13,nutria_mee,clock tree (balance only),,,,,,
+top-cts-14,nutria_mee,clock tree,-92.4,-160.1,-21.6,,,8837.4
+top-cts-15,nutria_mee,clock tree (balance only),,,,,,
+top-cts-16,nutria_mee,clock tree (balance only),,,,,,

@@ -15,40 +15,42 @@ register reference `doc/interface.rst`.
 
 ## Status
 
-Revision A0 is not signed off. The partition is signed off: its third pass,
-with timing repaired on the routed database, gave SIGNOFF PASS
-(`partition-signoff-4`, RTL of 3ef21bc). The top on the frozen RTL (5fee328) has been
-built to GDS and judged whole by `make signoff` from a clean clone of
-43f79e6 (`make-signoff-1`). It is not signed off. Its DRC, LVS, gate-level
-runs and mutants pass. Setup misses by 122.3 ps inside the top and by
-254.2 ps at the memory request outputs, hold by 24.0 ps at two to twelve
-fabric inputs. Port registers and clock slew miss their limits, and the
-static drop reaches 3.39% against 1.5% now that the partitions' own power
-is counted. The worst slew pins and the worst output and port register
-misses trace to nets that global routing takes round the monitor keep-out,
-the clock tree's among them (`runs/top_pass_6.rst`). That commit's top repaired no setup at global
-route. Since 900ee16 the tree stage repairs on the parasitics of a global
-route, which took the top's global route from 115 to 28 minutes and left
-setup at -19.1 ps on three endpoints and hold at +4.3 ps
-(`top-global-route-5`); that flow has not been routed in detail yet. One
-traffic pattern still misses the rate (design review, row T14). Rows T12 and
-T13 are fixed in the top's RTL after the freeze (`throughput-patterns-3`). Every check that the sign-off
-command cannot judge yet, or that fails, stands in `signoff/pending` with
-its figure and reason.
+Revision A0 is not signed off. The last whole sign-off, `make signoff`
+from a clean clone of 43f79e6 (`make-signoff-1`, RTL of 5fee328), passed
+the partition and failed the top on slack, clocks, slew, one routing marker
+and IR drop (3.39% against 1.5%). Its DRC, LVS, gate-level runs and
+mutants passed. Since then the RTL has changed for four review findings
+(below), and the top's floorplan and clock tree have been redone
+(`runs/top_pass_7.rst`): the grid has a wide M6 pair over the partitions'
+middle row, where the drop analysis draws their current (own probe 1.06%,
+`top-ir-probe-3`), the port registers stand in the edge strips beside
+their pins, and one designed clock tree serves the level, with its regions
+within 18 ps at SS on the placement estimate (`top-cts-16`). None of this
+has been routed or signed off yet. The next whole run (`make-signoff-2`)
+was started on these sources. Revision A1 exists as RTL behind the
+`MEE_REVISION_A1` define, with its bench runs. Every check that the
+sign-off command cannot judge yet, or that fails, stands in
+`signoff/pending` with its figure and reason.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5fee328. Later RTL changes need a reason from a
-report, a review or a failing test. The synthesized levels and the outlines
+The RTL was frozen at commit 5fee328. Later RTL changes need a reason from a
+report, a review or a failing test, and four have one: owner passing at the
+write issue for design review rows T12 and T13 (`throughput-patterns-3`),
+the memory payload gated by the entry's key state (pending row
+`inactive_key_ciphertext`), the tag bank's invalidation queue for row M5
+(`runs/partition_scrub_queue.rst`), and a kept tie on the reserved STATUS
+bit for A1. The A1 changes stand behind `MEE_REVISION_A1` and leave A0's
+netlists as they were. The synthesized levels and the outlines
 that 52% utilization (cells and macros over the core) gives are listed in
 the following table. Cell counts include buffers and ties, and areas are
 the cells' own, without the macros.
 
 | Item | Partition (`mee_partition`) | Top (`nutria_mee`) |
 |---|---|---|
-| RTL | unchanged since 3ef21bc | 5fee328 |
-| Synthesized cells | 18,055 and 3 SRAM macros | 36,940 (32,648 without buffers and ties), 81 clock gates, 10,283 flops |
-| Cell area | 2,425.8 um2, and 2,960.6 um2 of macros | 5,619.2 um2 |
+| RTL | scrub queue and reserved-bit tie of this session | owner passing and payload gate of this session |
+| Synthesized cells | 18,254 and 3 SRAM macros (18,055 at the freeze) | 36,401 (36,940 at the freeze) |
+| Cell area | 2,416.0 um2, and 2,960.6 um2 of macros | 5,609.3 um2 |
 | Core at 52% | 10,358.5 um2, 83.10 x 124.65 um at 1:1.5 | spine set by routing, see below |
 | Die at 52% | 87.42 x 128.97 um (now 88.182 x 130.14) | 397.9 x 360.5 um = 143,440 um2 (now 400.896 x 362.880 = 145,477) |
 
@@ -58,7 +60,7 @@ At 52% the top's own cells would fill a spine of about 31 um beside the
 monitor keep-out, but the keep-out and its halo are 40 um high, and a 60 um
 spine overflowed in global routing (`top-global-route-1`). The die-area goal
 is therefore 143,440 um2 at the 52% partition outline, and 145,477 um2 as
-built. Synthesis runs: `partition-synth` of 3ef21bc and `top-synth-10`.
+built. Synthesis runs: the stages of `make-signoff-2` (`top-synth-14` gave the same top).
 
 The table compares the targets of the specification with the figures
 measured so far. Figures name the run that made them (records in `runs/`)
@@ -66,29 +68,29 @@ and the commit whose sources they came from.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, worst read/write mix | 6.0 cycles per line | 5.381 at a controller latency of 30 cycles; at most 5.551 up to 150 cycles; three address and latency patterns miss (open, unchanged on 5fee328) | bench `test=workload`, `workload-latency-2`, 95af21c; `throughput-patterns-2` |
+| Throughput, worst read/write mix | 6.0 cycles per line | 5.318 in the workload run, whose mixes now include writes to one line (5.000) and a write then a read of one line (5.143); reads with 2% at 300 cycles miss (design review T14, open) | bench `test=workload`, `throughput-patterns-3`, 2cce8a9 |
 | Tag hit to `mc_req` | 8 cycles | 8 | bench `test=workload`, 95af21c |
 | Ciphertext to plaintext | 27 cycles | 24 | bench `test=workload`, 95af21c |
 | Partition count | 6 to 8 | 8 | bench `test=workload`, 95af21c |
-| Bench runs | all pass | 16 of 16, 5.318 cycles per line | `signoff run --only lock,design,bench`, 5fee328 |
+| Bench runs | all pass | 16 of 16 at the top, 15 of 15 in the partition, 5.318 cycles per line | CI of 5f03e3e |
 | Line and branch coverage | 90% | passed at both levels | `signoff run --only coverage`, 3ef21bc |
-| Mutants caught | 26 of 30 and 14 of 20 | partition 30 and 18 (survivors 90, 93) on 00bcb9e (CI), top 29 and 18 (survivors 18, 92, 109) on 5fee328 | `signoff run --only mutants` |
+| Mutants caught | 26 of 30 and 14 of 20 | partition 30 and 18 (survivors 90, 93), top 29 and 18 (survivors 18, 92, 98); 18 proved unseen by `make formal` | CI of 5f03e3e |
 | Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, again from a clean clone | `partition-signoff-4`, RTL of 3ef21bc, flow of 73069d2; `make-signoff-1` |
 | Partition setup and hold, routed and extracted | 0 ps | setup +18.9 ps at SS, hold +5.7 ps at FF | `partition-signoff-4` |
 | Partition DRC, LVS, IR drop | none, match, 1.5% | 0, match, 0.68% | `partition-signoff-4` |
 | Partition power, workload at TT | none | 33.8 mW | `partition-signoff-4` |
-| Partition utilization | 52% | 53.7% placed, 56.7% routed | `partition-place-10`, `partition-eco-2` |
+| Partition utilization | 52% at placement | 52.7% placed, grown by 0.5% for the tree and 2.4% for repair by the final database | floorplan check on `make-signoff-1` |
 | Partition spares | 3% of cell area | 3.38% in 24 groups | `make own-checks`, `partition-eco-2` |
 | Partition cells (size check) | 52,000 planned, 78,000 ceiling | 17,048 | `partition-signoff-4` |
 | Top cells (size check, buffers and ties aside) | 24,000 planned, 36,000 ceiling | 32,648 (36,940 with buffers and ties), 81 clock gates | `top-synth-10`, RTL of 5fee328 |
 | All levels, eight partitions | about 220,000 | about 170,000 | from the two rows above |
 | SLVT share of cells | 32% | 18.3% partition, 7.4% top (both routed) | `make own-checks` in `make-signoff-1` |
-| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.7 ps | `top-place-14`, RTL of 5fee328 |
-| Top setup and hold after the tree | 0 ps | setup -33.9 ps (3 endpoints), hold -23.4 ps (21 fabric inputs), read on a global route's parasitics | `top-cts-9`, RTL of 5fee328, flow of 0197fc6 |
+| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | -2.1 ps with the port registers in the strips (+0.7 ps before) | `top-place-15` (`top-place-14`), RTL of 5fee328 |
+| Top setup and hold after the tree | 0 ps | with the one designed tree, setup -92.4 ps (3 `mc_req_addr` outputs, now placed at their pins) and hold -21.6 ps (ring FIFO words), read on a global route's parasitics; before, -33.9 ps and -23.4 ps | `top-cts-14` on `top-place-15` (`top-cts-9`), RTL of 5fee328 |
 | Top setup and hold after global routing | 0 ps | setup -19.1 ps (3 endpoints), hold +4.3 ps, no overflow | `top-global-route-5`, RTL of 5fee328, flow of 0197fc6 |
 | Top setup and hold, routed and extracted | 0 ps | setup -122.3 ps at SS (302 endpoints) and -254.2 ps at the outputs (138), hold -15.2 ps at SS and -24.0 ps at FF (2 to 12 endpoints) | `make-signoff-1`, RTL of 5fee328, flow of 43f79e6 |
 | Top setup and hold, flat across both levels | 0 ps | setup -277.6 ps at SS (530 endpoints), hold -35.9 ps at SS and -37.1 ps at FF in function, -21.3 ps in shift | `scripts/flat_timing.sh` in `make-signoff-1` |
-| Top IR drop, LVS, gate-level runs | 1.5%, match, all pass | 3.39% VDD and 3.38% VSS with the partitions' power counted (fails), match, pass | `make-signoff-1` |
+| Top IR drop, LVS, gate-level runs | 1.5%, match, all pass | 3.39% VDD and 3.38% VSS with the partitions' power counted (fails), match, pass; own probe of the new grid 1.06% VDD and 0.90% VSS | `make-signoff-1`; `top-ir-probe-3` |
 | Top spares, SLVT, clock skew | 3%, 32%, none | 3.13% in 140 groups, 7.4%, 185.8 ps at SS | `make own-checks` in `make-signoff-1` |
 | Top DRC | no class beyond a stock block's | passes: 96,213 markers in 304 of 1,517 windows, all in 16 rules that stock blocks break | `make-signoff-1` |
 
