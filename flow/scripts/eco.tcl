@@ -87,7 +87,10 @@ if {$eco_state eq "repaired"} {
   source $::env(FASTROUTE_TCL)
   pin_access
   global_route -congestion_iterations 30 -allow_congestion
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+  # Buffer removal stopped repair on signal 11 in its first pass over the
+  # routed partition (make-signoff-2). Without it the same database went from
+  # -7.1 to +14.7 ps.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
