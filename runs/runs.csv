@@ -109,3 +109,6 @@ top-cts-13,nutria_mee,clock tree (balance only),,,,,,
 top-cts-14,nutria_mee,clock tree,-92.4,-160.1,-21.6,,,8837.4
 top-cts-15,nutria_mee,clock tree (balance only),,,,,,
 top-cts-16,nutria_mee,clock tree (balance only),,,,,,
+make-signoff-2,mee_partition,synthesis,,,,,,2416.0
+make-signoff-2,mee_partition,ECO (signal 11 in setup repair),-7.1,,10.0,,,
+make-signoff-2,nutria_mee,synthesis,,,,,,5609.3

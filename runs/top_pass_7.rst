@@ -201,5 +201,17 @@ domain.
 
 ``make-signoff-2`` builds this commit's sources in a build folder of its
 own: the partition with the scrub-queue and reserved-pin RTL from 12:46,
-the top from 13:27, then ``make signoff``. Its figures follow in the next
-record.
+the top from 13:27, then ``make signoff``. The partition's ECO stopped on
+signal 11 in the first move of its setup repair:
+
+.. code-block:: text
+
+   eco: before, setup -7.1 ps, hold 10.0 ps at fast and 34.4 ps at slow
+   [INFO RSZ-0094] Found 45 endpoints with setup violations.
+   Signal 11 received
+
+Two copies of the stage on the same routed database showed the cause.
+Without buffering it stopped the same way. Without buffer removal it ran
+through and took setup from -7.1 to +14.7 ps, so the ECO now repairs
+without buffer removal, and the partition's stages from the ECO on run
+again. The run's figures follow in the next record.
