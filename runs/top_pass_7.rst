@@ -196,7 +196,18 @@ places beside their pins. Hold repair in both runs stopped with
 ``RSZ-0064`` on the ring FIFO words and on scan enables of the ring
 domain.
 
-6. The next full run
+6. Floorplan check on final databases
+=====================================
+
+``scripts/check_floorplan.py`` now leaves out taps, decap and fill, judges
+the 52% target on the placed database that ``--placed-odb`` names, and
+reports what the tree and repair added since, apart. On the partition of
+``make-signoff-1`` it read 52.7% at placement, grown by 0.5% for the tree
+and 2.4% for repair by the final database, and passed. Given the final
+database alone it failed, as it must, at 55.8%. ``make signoff`` passes the
+placed database of each level.
+
+7. The next full run
 ====================
 
 ``make-signoff-2`` builds this commit's sources in a build folder of its
