@@ -965,7 +965,13 @@ cells and 5,609 um\ :sup:`2` (run ``top-synth-14``).
 The spine is about 18% used before placement.
 
 The top's cells are placed at a target density of 0.40, against 0.62 in the
-partitions, so that they spread along the whole spine.
+partitions, so that they spread along the whole spine. The port registers
+stand in the edge strips beside their pins, in twelve rows per strip: every
+register that takes a fabric, memory or tag-fetch input straight from its
+pin, and every register that drives such an output directly or through one
+inverter. The fabric registers are in the north strip, and the memory and
+tag-fetch registers in the south strip. They are fixed during global
+placement, and the logic between them and the spine is placed around them.
 
 Column i of the floorplan carries fabric bits 128i to 128i+127 from the north
 edge and memory bits from the south edge across the partitions on M6 and M7.
@@ -1010,7 +1016,10 @@ pin.
 
 The partitions have M1 and M2 rails and M5 straps, and the straps are their
 supply pins. The top adds M6 and M7 straps over the whole die and joins the
-partitions' M5 straps from M6. The static IR drop budget of 3% per rail is
+partitions' M5 straps from M6. A wide M6 pair (0.864 um for each net)
+crosses each partition row on the partitions' middle line, where the static
+drop analysis takes a partition's current from its M5 pins (about 3 mA for
+each of its 16 VDD straps at TT). The static IR drop budget of 3% per rail is
 split into 1.5% for each level, because the drops of the two levels add. The
 macros are assumed at 5 mW per ``fakeram_256x64`` and 4 mW per
 ``fakeram7_64x256`` (estimates), 14 mW per partition.
@@ -1018,12 +1027,19 @@ macros are assumed at 5 mW per ``fakeram_256x64`` and 4 mW per
 9.6 Clock tree
 --------------
 
-``clk`` enters at the west end of the spine. The top's tree is balanced to
-the eight partition clock pins, each in the middle of its partition's north
-edge, and allows for each partition's own insertion delay. The registers
-in the strip below the south partition row have a branch of their own from
-the clock pin, balanced to the spine's registers. ``ring_clk``
-clocks only the ring node and the ring side of the crossing.
+``clk`` enters at the west end of the spine. A trunk runs along the spine
+below the monitor keep-out, as an H of buffers from the west end to a low
+tap in the middle of each column, and each low tap drives a high tap near
+the spine's upper edge. Column 1 takes its taps past the keep-out's east
+edge. A tap drives the clock pin of its partition and the heads of its
+column's regions: the strip beyond the partition and its half of the spine,
+with the clock gates of a region on a head of their own. The regions' trees
+are grown from their heads with leaf clusters of at most 20 um, and the
+heads are delayed so that every region sees the clock at the same mean at
+SS. The partition pins lead the top's registers by each partition's own
+insertion delay, so that the partitions' registers see the clock at the
+same time as the top's. ``ring_clk`` clocks only the ring node and the ring
+side of the crossing.
 
 10 Test and late changes
 ========================
