@@ -986,6 +986,8 @@ the width and half the height, at (140.3, 181.4) um. The block places no
 cells and no M1 to M5 inside it or its 5 um halo, which spans x from 120.3
 to 160.3 um and y from 161.4 to 201.4 um. The halo lies inside the spine
 over column 1, with 20.5 um of spine below it and 18.9 um above. Routes across it use M6 and M7.
+The placement blockage reaches 0.54 um further on every side, so that no
+cell pin stands against the routing obstruction.
 
 The pins of partitions 1 and 5 that lie under the halo leave through the
 strips above and below it. With a spine of 60 um and strips of 10 um, the
