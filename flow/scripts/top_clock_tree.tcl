@@ -321,11 +321,12 @@ place_buffer clock_root_buffer $clock_net $root_net [expr {[ord::dbu_to_microns 
   [ord::dbu_to_microns [$clock_pin_box yMin]]
 set center_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
 
-# A trunk segment longer than 70 um gets repeaters at equal steps, since a
-# BUFx12 across 194 um of wire took 60 ps and passed a slow edge on. Returns
-# the net at the far end.
+# A trunk segment longer than 110 um gets repeaters at equal steps, since a
+# BUFx12 across 194 um of wire took 60 ps and passed a slow edge on, while a
+# repeater every 70 um made the trunk eight stages deep (top-cts-16: 330 ps
+# to a low tap). Returns the net at the far end.
 proc trunk_segment {name net_in x_from x_to y} {
-  set steps [expr {int(ceil(abs($x_to - $x_from) / 70.0))}]
+  set steps [expr {int(ceil(abs($x_to - $x_from) / 110.0))}]
   for {set step 1} {$step < $steps} {incr step} {
     set net [new_clock_net ${name}_repeated_$step]
     place_buffer ${name}_repeater_$step $net_in $net [expr {$x_from + ($x_to - $x_from) * $step / $steps}] $y
@@ -335,9 +336,7 @@ proc trunk_segment {name net_in x_from x_to y} {
 }
 
 set partition_leaves {}
-set trunk [new_clock_net clock_trunk]
-place_buffer clock_west $root_net $trunk $west_x $trunk_low
-set trunk [trunk_segment clock_trunk $trunk $west_x $center_x $trunk_low]
+set trunk [trunk_segment clock_trunk $root_net $west_x $center_x $trunk_low]
 set center [new_clock_net clock_center]
 place_buffer clock_center_buffer $trunk $center $center_x $trunk_low
 foreach half {0 1} {
@@ -481,20 +480,22 @@ proc pin_arrival {pin corner} {
 }
 
 # Each partition pin must lead the top's registers by the partition's own
-# insertion. The pins take their small buffers first, about 21 ps each and
-# rounded down, aimed at the latest region, since a pin's chain also unloads
-# its tap and moved the strips on the same taps by up to 35 ps
-# (top-cts-14). Each early region then takes a chain of small buffers ahead
-# of its head, about 17 ps each, for its distance to the latest region, and
-# up to two more rounds add one where a region is still over 9 ps early. The
-# target stays fixed, so a region that lands past it raises no other. Every
-# round measures the legalized placement, and a last round adds one buffer
-# to a pin still over 11 ps early.
+# insertion. The pins take their small buffers first, aimed at the latest
+# region, since a pin's chain also unloads its tap and moved the strips on
+# the same taps by up to 35 ps (top-cts-14). A chain takes one buffer for
+# each 35 ps it needs, rounded down, because the buffer that drives the pin
+# gives more than the 21 ps of the others, and two more rounds add one where
+# a pin is still over 15 ps early. Each early region then takes a chain of
+# small buffers ahead of its head, about 17 ps each, for its distance to the
+# latest region, and up to two more rounds add one where a region is still
+# over 9 ps early. The target stays fixed, so a region that lands past it
+# raises no other. Every round measures the legalized placement, and a last
+# round adds one buffer to a pin still over 15 ps early.
 proc pad_pins {pins target rounds} {
   set added 0
   foreach pin $pins {
     set offset [expr {$target - $::partition_insertion - [pin_arrival $pin slow]}]
-    set count [expr {$rounds == 0 ? max(0, int($offset / 21.0)) : ($offset > 11.0 ? 1 : 0)}]
+    set count [expr {$rounds == 0 ? max(0, int($offset / 35.0)) : ($offset > 15.0 ? 1 : 0)}]
     for {set index 0} {$index < $count} {incr index} {
       delay_ahead "[[$pin getInst] getName]/clk" "clock_delay_[[$pin getInst] getName]_${rounds}_$index"
       incr added
@@ -512,7 +513,10 @@ dict for {key head} $region_heads {
   dict set heads $key "[lindex $head 0]/A"
 }
 set arrivals [region_arrivals $region_heads]
-set pin_buffers [pad_pins $partition_leaves [tcl::mathfunc::max {*}[dict values $arrivals]] 0]
+set pin_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  incr pin_buffers [pad_pins $partition_leaves [tcl::mathfunc::max {*}[dict values $arrivals]] $round]
+}
 set arrivals [region_arrivals $region_heads]
 set latest_pin [tcl::mathfunc::max {*}[lmap pin $partition_leaves {pin_arrival $pin slow}]]
 set target [tcl::mathfunc::max {*}[dict values $arrivals] [expr {$latest_pin + $partition_insertion}]]
@@ -537,7 +541,7 @@ for {set round 0} {$round < 3} {incr round} {
   set arrivals [region_arrivals $region_heads]
 }
 set balance_rounds $round
-incr pin_buffers [pad_pins $partition_leaves [mean_clock_arrival clk slow] 1]
+incr pin_buffers [pad_pins $partition_leaves [mean_clock_arrival clk slow] 3]
 
 set top_mean       [mean_clock_arrival clk slow]
 set partition_mean [partition_pin_arrival $partition_leaves slow]
