@@ -112,3 +112,5 @@ top-cts-16,nutria_mee,clock tree (balance only),,,,,,
 make-signoff-2,mee_partition,synthesis,,,,,,2416.0
 make-signoff-2,mee_partition,ECO (signal 11 in setup repair),-7.1,,10.0,,,
 make-signoff-2,nutria_mee,synthesis,,,,,,5609.3
+top-cts-17,nutria_mee,clock tree (balance only),,,,,,
+top-cts-18,nutria_mee,clock tree (balance only),,,,,,

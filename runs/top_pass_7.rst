@@ -141,6 +141,8 @@ Run             Form                                        Regions, SS     Regi
 ``top-cts-13``  one trunk with risers                       572 to 621 ps   359 to 379 ps
 ``top-cts-15``  one trunk, pins padded first                622 to 642 ps   375 to 399 ps
 ``top-cts-16``  as 15, pin chains rounded down              616 to 634 ps   369 to 394 ps
+``top-cts-17``  as 16, trunk repeaters past 110 um only     580 to 598 ps   356 to 380 ps
+``top-cts-18``  as 17, pin chains at 35 ps a buffer         570 to 588 ps   350 to 375 ps
 ==============  ==========================================  ==============  ==============
 
 The regions' means hide the spread inside a region. In ``top-cts-10`` the
@@ -159,11 +161,15 @@ pins now go first.
 Two trunks parted at the root (``top-cts-12``) left 4.4 ps of reconvergence
 credit on a path of 620 ps between the rows, which the 5% of OCV charges on
 both sides. The one trunk keeps the clock paths of a column common up to
-its low tap, at about 40 ps more insertion for the upper half. The tree's
-insertion is now 616 to 634 ps at SS against a mean of 441 ps for the tree
-of ``make-signoff-1``, most of it in the trunk (about 330 ps to a low tap,
-in eight buffer stages) and in the balance chains. A shallower trunk is
-the next step.
+its low tap, at about 40 ps more insertion for the upper half. With a
+repeater every 70 um the trunk was eight stages deep (about 330 ps to a low
+tap in ``top-cts-16``), and repeaters only on segments over 110 um saved
+36 ps. The partition pins then set the target, since the buffer that drives
+a pin gives more than the others and the chains overshot, and chains
+counted at 35 ps a buffer with two refinement rounds brought the insertion
+to 570 to 588 ps at SS (``top-cts-18``), against a mean of 441 ps for the
+tree of ``make-signoff-1``. The balance chains are most of the difference,
+and a pin chain that measures its first buffer is the next step.
 
 5. The tree stage on the new placement
 ======================================
