@@ -25,7 +25,7 @@ mutants passed. Since then the RTL has changed for four review findings
 middle row, where the drop analysis draws their current (own probe 1.06%,
 `top-ir-probe-3`), the port registers stand in the edge strips beside
 their pins, and one designed clock tree serves the level, with its regions
-within 18 ps at SS on the placement estimate (`top-cts-16`). None of this
+within 17 ps at SS on the placement estimate (`top-cts-18`). None of this
 has been routed or signed off yet. The next whole run (`make-signoff-2`)
 was started on these sources. Revision A1 exists as RTL behind the
 `MEE_REVISION_A1` define, with its bench runs. Every check that the
