@@ -22,10 +22,14 @@ remove_buffers
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-set utilization 0.52
-set aspect      1.5
+# The core was sized at the RTL freeze for 52% utilization at 1.5:1 (83.862
+# by 125.820 um, a die of 11,476 um2 within the die-area goal of 11,200 to
+# 11,500 um2), and it stays so. Sized again from the later RTL's 2% more
+# cell area it gave 11,573 um2 (make-signoff-2), so the utilization that
+# the fixed core gives is only checked against 52 +- 2%.
+set core_width  83.862
+set core_height 125.820
 set site_width  0.054
-set row_height  0.270
 
 set cell_area  0.0
 set macro_area 0.0
@@ -39,11 +43,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_width  [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
+if {abs($utilization - 0.52) > 0.02} {
+  error [format "utilization %.1f%% of the frozen core is outside 52 +- 2%%" [expr {100.0 * $utilization}]]
+}
 
 # The margin is a multiple of both the row height and the M4 pitch, so a
 # macro placed on the M4 grid also starts on a row.
