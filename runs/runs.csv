@@ -114,3 +114,5 @@ make-signoff-2,mee_partition,ECO (signal 11 in setup repair),-7.1,,10.0,,,
 make-signoff-2,nutria_mee,synthesis,,,,,,5609.3
 top-cts-17,nutria_mee,clock tree (balance only),,,,,,
 top-cts-18,nutria_mee,clock tree (balance only),,,,,,
+make-signoff-2,mee_partition,ECO,0.3,0.0,10.1,,,3093.9
+make-signoff-2,mee_partition,sign-off (partition-signoff-5; die 11,573 um2 over the goal),0.3,0.0,10.1,,0,3095.0

@@ -230,5 +230,22 @@ signal 11 in the first move of its setup repair:
 Two copies of the stage on the same routed database showed the cause.
 Without buffering it stopped the same way. Without buffer removal it ran
 through and took setup from -7.1 to +14.7 ps, so the ECO now repairs
-without buffer removal, and the partition's stages from the ECO on run
-again. The run's figures follow in the next record.
+without buffer removal, and the partition's stages from the ECO on ran
+again. The partition then ended at setup +0.3 ps and hold +10.1 ps, and
+its sign-off run (``partition-signoff-5``, without ``--record``) passed 27
+checks, among them DRC, LVS, equivalence, IR drop (0.65%) and power
+(34.2 mW). It failed the die-area goal:
+
+.. code-block:: text
+
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail die_area_um2/max: 11573 (at most 11500)
+
+The floorplan had sized the core again from the cell area, which the scrub
+queue of design review row M5 raised by 2%. The core now stays at its size
+at the RTL freeze (83.862 by 125.820 um, a die of 11,476 um2), and the
+floorplan checks the utilization that this gives against 52 +- 2% (52.5%,
+and seen to fail at 59.6% on a core 10 um narrower). The top grew with the
+partitions to 402.192 by 365.040 um, and returns to 400.896 by 362.880 um.
+``make-signoff-2`` was started again from the partition's floorplan at
+15:31. Its figures follow in the next record.
