@@ -81,3 +81,4 @@ clean:
 -include flow/flow.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include flow/a1.mk

@@ -1,0 +1,95 @@
+# ==============================================================================
+# a1.mk  revision A1, metal-only ECO of each level
+# ==============================================================================
+# A1 starts from A0's final database of each level. Its RTL is the A0 files
+# with MEE_REVISION_A1 defined (A1_RTL names their folder), synthesized
+# exactly as A0 is, and the difference between the two netlists is mapped
+# onto A0's spare cells.
+
+A1_RTL            ?= rtl
+A1_DEFINES        := -DMEE_REVISION_A1
+PARTITION_A1      := $(BUILD)/mee_partition_a1
+TOP_A1            := $(BUILD)/nutria_mee_a1
+A1_THREADS        := 3
+PARTITION_A1_RTL  := $(sort $(wildcard $(A1_RTL)/common/*.sv $(A1_RTL)/partition/*.sv))
+TOP_A1_RTL        := $(sort $(wildcard $(A1_RTL)/common/*.sv $(A1_RTL)/partition/*.sv $(A1_RTL)/top/*.sv))
+A1_SCRIPTS        := flow/scripts/a1_patch.py flow/scripts/a1_eco.tcl
+
+# Synthesis runs in a work folder of its own, on the same settings as A0's.
+orfs_a1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2)/orfs \
+  NUM_CORES=$(A1_THREADS) DONT_USE_CELLS='$(DONT_USE)' BUILD=$(BUILD) \
+  VERILOG_FILES='$(3)' VERILOG_DEFINES='$(A1_DEFINES)'
+
+.PHONY: partition-a1-synth partition-a1 partition-a1-abstract top-a1-synth top-a1 a1
+
+partition_a1_synth_key := $(call content_key,$(PARTITION_A1_RTL) flow/mee_partition/config.mk $(PARTITION_SDC),$(DONT_USE) $(A1_DEFINES))
+top_a1_synth_key       := $(call content_key,$(TOP_A1_RTL) flow/nutria_mee/config.mk flow/scripts/synth_clock_gates.tcl $(TOP_SDC),$(DONT_USE) $(A1_DEFINES))
+
+# ------------------------------------------------------------------------------
+# Partition
+# ------------------------------------------------------------------------------
+$(PARTITION_A1)/stamps/synth.$(partition_a1_synth_key):
+	rm -rf $(PARTITION_A1)/orfs $(PARTITION_A1)/stamps/synth.*
+	mkdir -p $(PARTITION_A1)/logs $(PARTITION_A1)/stamps
+	$(call orfs_a1,mee_partition,$(PARTITION_A1),$(PARTITION_A1_RTL)) synth vars > $(PARTITION_A1)/logs/synth.log 2>&1 \
+	  || { tail -40 $(PARTITION_A1)/logs/synth.log; exit 1; }
+	cp $(PARTITION_A1)/orfs/results/asap7/mee_partition/base/1_2_yosys.v $(PARTITION_A1)/1_synth.v
+	grep -E "cells$$" $(PARTITION_A1)/orfs/reports/asap7/mee_partition/base/synth_stat.txt | tail -1
+	touch $@
+
+partition-a1-synth: $(PARTITION_A1)/stamps/synth.$(partition_a1_synth_key)
+
+# The spare masters, as global_place.tcl makes them
+A1_SPARES := nand=NAND2x1_ASAP7_75t_R,nor=NOR2x1_ASAP7_75t_R,aoi=AOI21x1_ASAP7_75t_R,xor=XOR2x1_ASAP7_75t_R,mux=AO22x1_ASAP7_75t_R,inv=INVx1_ASAP7_75t_R,buf=BUFx2_ASAP7_75t_R,flop=SDFHx1_ASAP7_75t_L
+# Every change stays under 30 gates, flops included.
+A1_MAX_GATES := 29
+# Liberty lists from a level's ORFS variables, for the patch script
+a1_libs = $(shell sed -n 's/^set env($(2)) "\(.*\)"/\1/p' $(1) | sed 's/\$$::env(FLOW_HOME)/$(subst /,\/,$(FLOW_HOME))/g; s/\$$::env(PLATFORM_DIR)/$(subst /,\/,$(FLOW_HOME))\/platforms\/asap7/g')
+
+a1_patch = python3 flow/scripts/a1_patch.py --odb $(1) --netlist $(2) --top $(3) \
+  --liberty $(call a1_libs,$(4),WC_NLDM_LIB_FILES) --macro-liberty $(call a1_libs,$(4),ADDITIONAL_LIBS) $(5) \
+  --spares $(A1_SPARES) --max-gates $(A1_MAX_GATES) --ignore-ports 'scan_out*' --out $(6)
+
+a1_stage = openroad -no_init -no_splash -exit -threads $(A1_THREADS) $(1) > $(2) 2>&1 \
+  || { tail -40 $(2); exit 1; }
+
+partition_a1_eco_key      := $(call content_key,$(A1_SCRIPTS) flow/scripts/read_libraries.tcl,$(partition_a1_synth_key) $(partition_final_key) $(A1_SPARES) $(A1_MAX_GATES))
+partition_a1_final_key    := $(call content_key,flow/scripts/final.tcl flow/scripts/stream.tcl,$(partition_a1_eco_key))
+partition_a1_abstract_key := $(call content_key,flow/scripts/abstract.tcl,$(partition_a1_final_key))
+
+# The patch is derived and applied in one stage, since its spare choice
+# reads the A0 database that it edits.
+$(PARTITION_A1)/stamps/eco.$(partition_a1_eco_key): $(PARTITION_A1)/stamps/synth.$(partition_a1_synth_key) \
+                                                    $(PARTITION)/stamps/final.$(partition_final_key)
+	rm -rf $(PARTITION_A1)/stamps/eco.* $(PARTITION_A1)/patch
+	$(call a1_patch,$(PARTITION)/6_final.odb,$(PARTITION_A1)/1_synth.v,mee_partition,$(PARTITION_VARS),,$(PARTITION_A1)/patch) \
+	  > $(PARTITION_A1)/logs/patch.log 2>&1 || { cat $(PARTITION_A1)/logs/patch.log; exit 1; }
+	cat $(PARTITION_A1)/patch/a1_patch.txt
+	$(PARTITION_STAGE) INPUT=$(PARTITION)/6_final.odb OUTPUT=$(PARTITION_A1)/5_route.odb \
+	  EDITS=$(PARTITION_A1)/patch/a1_edits.tcl REPORTS=$(PARTITION_A1)/reports/eco \
+	  $(call a1_stage,flow/scripts/a1_eco.tcl,$(PARTITION_A1)/logs/eco.log)
+	touch $@
+
+# The final stage and the stream are A0's own, on the rewired database.
+$(PARTITION_A1)/stamps/final.$(partition_a1_final_key): $(PARTITION_A1)/stamps/eco.$(partition_a1_eco_key)
+	rm -f $(PARTITION_A1)/stamps/final.* $(PARTITION_A1)/6_final.*
+	$(PARTITION_STAGE) INPUT=$(PARTITION_A1)/5_route.odb OUTPUT=$(PARTITION_A1) REPORTS=$(PARTITION_A1)/reports/final \
+	  $(call a1_stage,flow/scripts/final.tcl,$(PARTITION_A1)/logs/final.log)
+	ORFS_VARS=$(PARTITION_VARS) INPUT=$(PARTITION_A1)/6_final.def OUTPUT=$(PARTITION_A1)/6_final.gds \
+	  $(call a1_stage,flow/scripts/stream.tcl,$(PARTITION_A1)/logs/stream.log)
+	cat $(PARTITION_A1)/reports/final/summary.txt
+	touch $@
+
+$(PARTITION_A1)/stamps/abstract.$(partition_a1_abstract_key): $(PARTITION_A1)/stamps/final.$(partition_a1_final_key)
+	rm -f $(PARTITION_A1)/stamps/abstract.*
+	mkdir -p $(PARTITION_A1)/abstract
+	for corner in slow typical fast; do \
+	  $(PARTITION_STAGE) CORNERS=$$corner INPUT=$(PARTITION_A1)/6_final.odb SPEF=$(PARTITION_A1)/6_final_$$corner.spef \
+	    OUTPUT=$(PARTITION_A1)/abstract \
+	    $(call a1_stage,flow/scripts/abstract.tcl,$(PARTITION_A1)/logs/abstract_$$corner.log); \
+	done
+	touch $@
+
+partition-a1:          $(PARTITION_A1)/stamps/final.$(partition_a1_final_key)
+partition-a1-abstract: $(PARTITION_A1)/stamps/abstract.$(partition_a1_abstract_key)

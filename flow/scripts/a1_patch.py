@@ -1,0 +1,802 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# a1_patch.py  A1 functional patch onto A0 spare cells
+# ==============================================================================
+
+import argparse
+import fnmatch
+import gzip
+import json
+import math
+import os
+import random
+import re
+import subprocess
+import sys
+
+try:
+    import odb
+except ImportError:
+    # odb comes with OpenROAD's own Python, so the script runs again inside it.
+    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", __file__] + sys.argv[1:])
+
+WIDTH = 16384
+MASK = (1 << WIDTH) - 1
+SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_(\w+?)_(\d+)$")
+SPARE_TIE = re.compile(r"spare_(\d+)_(\d+)_tie$")
+BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7")
+
+
+class PatchError(Exception):
+    pass
+
+
+REPORT = []
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True, help="A0 final database")
+    parser.add_argument("--netlist", required=True, help="A1 synthesized netlist")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="standard cell Liberty files")
+    parser.add_argument("--macro-liberty", nargs="*", default=[], help="macro and block Liberty files")
+    parser.add_argument("--spares", required=True,
+                        help="spare masters, kind=master, comma separated (flop last)")
+    parser.add_argument("--ignore-ports", nargs="*", default=[], help="ports that scan rewired, not compared")
+    parser.add_argument("--max-gates", type=int, default=29)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    return parser.parse_args()
+
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+def read_liberty(paths):
+    """Cell name -> {"inputs": [...], "outputs": {pin: function}, "kind": comb|flop|latch|gate|tie}."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        first = re.search(r"\n\s*cell\s*\(", text)
+        header = text[:first.start()] if first else ""
+        for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            start = match.end()
+            depth = 1
+            position = start
+            while depth:
+                next_open = text.find("{", position)
+                next_close = text.find("}", position)
+                if next_open != -1 and next_open < next_close:
+                    depth += 1
+                    position = next_open + 1
+                else:
+                    depth -= 1
+                    position = next_close + 1
+            body = text[start:position]
+            kind = "comb"
+            if "clock_gating_integrated_cell" in body:
+                kind = "gate"
+            elif re.search(r"\n\s*ff\s*\(", body):
+                kind = "flop"
+            elif re.search(r"\n\s*latch\s*\(", body):
+                kind = "latch"
+            inputs, outputs = [], {}
+            for pin in re.finditer(r"\n\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                pin_body = body[pin.end():pin.end() + 4000]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+                function = re.search(r"\n\s*function\s*:\s*\"([^\"]*)\"", pin_body.split("timing")[0])
+                if direction and direction.group(1) == "input":
+                    inputs.append(pin.group(1))
+                elif direction and direction.group(1) == "output":
+                    outputs[pin.group(1)] = function.group(1) if function else None
+            if kind == "comb" and outputs and all(f in ("0", "1") for f in outputs.values()):
+                kind = "tie"
+            cells[name] = {"inputs": inputs, "outputs": outputs, "kind": kind, "body": body, "header": header}
+    return cells
+
+
+def compile_function(function):
+    """A Liberty function as a Python expression over pin values."""
+    text = function.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+    text = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", text)
+    text = re.sub(r"\b1\b", "MASK", text)
+    return compile(text.strip(), function, "eval")
+
+
+# ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+def normal(name):
+    return name.replace("\\", "").replace("/", ".")
+
+
+class Netlist:
+    """Cells as {name: (master, {pin: net})}, ports as {name: (direction, net)}."""
+
+    def __init__(self):
+        self.cells = {}
+        self.ports = {}
+        self.net_names = {}
+        self.macro_outputs = {}
+        self.kept = {}
+
+    def drivers(self, library):
+        found = {}
+        for name, (master, pins) in self.cells.items():
+            outputs = library[master]["outputs"] if master in library else self.macro_outputs.get(name, ())
+            for pin, net in pins.items():
+                if pin in outputs:
+                    found[net] = (name, pin)
+        return found
+
+
+def netlist_from_verilog(path, top, liberty, out):
+    """The A1 netlist, flattened by Yosys with every cell a black box."""
+    script = os.path.join(out, "a1_flatten.ys")
+    result = os.path.join(out, "a1_flat.json")
+    with open(script, "w") as handle:
+        for lib in liberty:
+            handle.write(f"read_liberty -lib -ignore_miss_func {lib}\n")
+        handle.write(f"read_verilog -defer {path}\nhierarchy -top {top}\nsetattr -mod -unset keep_hierarchy *\nflatten\nopt_clean -purge\n")
+        handle.write(f"write_json {result}\n")
+    run = subprocess.run(["yosys", "-q", "-s", script], capture_output=True, text=True)
+    if run.returncode != 0:
+        raise PatchError(f"yosys could not read {path}: {run.stderr[-2000:]}")
+    with open(result) as handle:
+        module = json.load(handle)["modules"][top]
+    netlist = Netlist()
+    constants = {"0": "const0", "1": "const1", "x": "const0", "z": "const0"}
+
+    def net_of(bit):
+        return constants[bit] if isinstance(bit, str) else bit
+
+    for name, port in module["ports"].items():
+        wire = module["netnames"].get(name, {})
+        offset = wire.get("offset", 0)
+        upto = wire.get("upto", 0)
+        for index, bit in enumerate(port["bits"]):
+            position = offset + (len(port["bits"]) - 1 - index if upto else index)
+            label = name if len(port["bits"]) == 1 else f"{name}[{position}]"
+            netlist.ports[label] = (port["direction"], net_of(bit))
+    for name, cell in module["cells"].items():
+        pins = {}
+        for pin, bits in cell["connections"].items():
+            # A macro's bus pins, least significant bit first
+            for index, bit in enumerate(bits):
+                label = pin if len(bits) == 1 else f"{pin}[{index}]"
+                pins[label] = net_of(bit)
+                if cell.get("port_directions", {}).get(pin) == "output":
+                    netlist.macro_outputs.setdefault(normal(name), set()).add(label)
+        netlist.cells[normal(name)] = (cell["type"], pins)
+    for name, wire in module["netnames"].items():
+        for index, bit in enumerate(wire["bits"]):
+            if not isinstance(bit, str):
+                netlist.net_names.setdefault(bit, name)
+                if int(wire.get("attributes", {}).get("keep", "0"), 2):
+                    label = name if len(wire["bits"]) == 1 else f"{name}[{wire.get('offset', 0) + index}]"
+                    netlist.kept[normal(label)] = bit
+    return netlist
+
+
+def netlist_from_block(block):
+    netlist = Netlist()
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is not None and bterm.getSigType() in ("SIGNAL", "CLOCK"):
+            direction = "input" if bterm.getIoType() == "INPUT" else "output"
+            netlist.ports[normal(bterm.getName())] = (direction, net.getName())
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        pins = {}
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() not in ("SIGNAL", "CLOCK"):
+                continue
+            net = iterm.getNet()
+            if net is not None:
+                pins[normal(iterm.getMTerm().getName())] = net.getName()
+                if master.isBlock() and iterm.isOutputSignal():
+                    netlist.macro_outputs.setdefault(normal(inst.getName()), set()).add(
+                        normal(iterm.getMTerm().getName()))
+        netlist.cells[normal(inst.getName())] = (master.getName(), pins)
+    return netlist
+
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+class Simulation:
+    """Bit-parallel values of every net, from shared random values of the
+    ports, register outputs and macro outputs."""
+
+    def __init__(self, netlist, library, seed, variables=None, fixed=None):
+        self.netlist = netlist
+        self.library = library
+        self.seed = seed
+        self.values = {"const0": 0, "const1": MASK}
+        self.variables = {}
+        self.sinks = {}
+        self.order = []
+        drivers = netlist.drivers(library)
+        pending = {}
+        readers = {}
+        for name, (master, pins) in netlist.cells.items():
+            cell = library.get(master)
+            if cell is None:
+                # A macro or block: its outputs are variables, its inputs sinks
+                for pin, net in pins.items():
+                    if pin in netlist.macro_outputs.get(name, ()):
+                        self.set_variable(net, f"{name}/{pin}")
+                    elif pin not in ("clk", "CLK"):
+                        self.sinks[(name, pin)] = net
+                continue
+            kind = cell["kind"]
+            if kind in ("flop", "latch", "gate"):
+                for pin, net in pins.items():
+                    if pin in cell["outputs"]:
+                        if kind == "gate":
+                            self.values[net] = MASK
+                        else:
+                            self.set_variable(net, f"{name}/{pin}")
+                    elif pin not in ("CLK", "SE", "SI"):
+                        self.sinks[(name, pin)] = net
+                continue
+            if kind == "tie":
+                for pin, function in cell["outputs"].items():
+                    if pin in pins:
+                        self.values[pins[pin]] = MASK if function == "1" else 0
+                continue
+            inputs = [pins[p] for p in cell["inputs"] if p in pins]
+            pending[name] = len(set(inputs))
+            for net in set(inputs):
+                readers.setdefault(net, []).append(name)
+        for name, (direction, net) in netlist.ports.items():
+            if direction == "input":
+                self.set_variable(net, name)
+            else:
+                self.sinks[("port", name)] = net
+        if variables:
+            for net, label in variables.items():
+                self.set_variable(net, label)
+        if fixed:
+            self.values.update(fixed)
+
+        # Nets read but never driven are variables of their own
+        for net in readers:
+            if net not in self.values and net not in drivers:
+                self.set_variable(net, f"undriven/{net}")
+
+        ready = [n for n in pending if all(
+            pins in self.values for pins in [netlist.cells[n][1][p] for p in library[netlist.cells[n][0]]["inputs"]
+                                             if p in netlist.cells[n][1]])]
+        known = set(self.values)
+        counts = {}
+        for name in pending:
+            master, pins = netlist.cells[name]
+            counts[name] = len({pins[p] for p in library[master]["inputs"] if p in pins} - known)
+        ready = [n for n, c in counts.items() if c == 0]
+        while ready:
+            name = ready.pop()
+            self.order.append(name)
+            master, pins = netlist.cells[name]
+            for pin in library[master]["outputs"]:
+                net = pins.get(pin)
+                if net is None or net in known:
+                    continue
+                known.add(net)
+                for reader in readers.get(net, []):
+                    counts[reader] -= 1
+                    if counts[reader] == 0:
+                        ready.append(reader)
+        if len(self.order) != len(pending):
+            raise PatchError(f"{len(pending) - len(self.order)} gates lie on a combinational loop or an unread input")
+        self.compiled = {}
+        self.run()
+
+    def set_variable(self, net, label):
+        self.variables[net] = label
+        generator = random.Random(f"{self.seed}:{label}")
+        # Blocks of random bias for each variable, so that conditions on
+        # several wide ANDs and ORs at once still occur
+        value = 0
+        block = 256
+        for start in range(0, WIDTH, block):
+            depth = generator.choice([1, 1, 2, -2, 3, -3, 5, -5, 7, -7])
+            bits = generator.getrandbits(block)
+            for _ in range(abs(depth) - 1):
+                other = generator.getrandbits(block)
+                bits = bits & other if depth > 0 else bits | other
+            value |= bits << start
+        self.values[net] = value
+
+    def run(self):
+        library = self.library
+        values = self.values
+        for name in self.order:
+            master, pins = self.netlist.cells[name]
+            cell = library[master]
+            v = {p: values[pins[p]] for p in cell["inputs"] if p in pins}
+            for pin, function in cell["outputs"].items():
+                if pin not in pins or function is None:
+                    continue
+                key = (master, pin)
+                if key not in self.compiled:
+                    self.compiled[key] = compile_function(function)
+                values[pins[pin]] = eval(self.compiled[key], {"MASK": MASK}, {"v": v}) & MASK
+
+
+# ------------------------------------------------------------------------------
+# Patch
+# ------------------------------------------------------------------------------
+def main():
+    args = parse_arguments()
+    os.makedirs(args.out, exist_ok=True)
+    library = read_liberty(args.liberty)
+    macro_library = read_liberty(args.macro_liberty) if args.macro_liberty else {}
+    spares = dict(item.split("=") for item in args.spares.split(","))
+    report = REPORT
+
+    # A0 as built, A1 as synthesized
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args.odb)
+    block = database.getChip().getBlock()
+    a0 = netlist_from_block(block)
+    a1 = netlist_from_verilog(args.netlist, args.top, args.liberty + args.macro_liberty, args.out)
+    for netlist in (a0, a1):
+        for pattern in args.ignore_ports:
+            for name in [n for n in netlist.ports if fnmatch.fnmatchcase(n, pattern)]:
+                del netlist.ports[name]
+    a0_sim = Simulation(a0, library, args.seed)
+    a1_sim = Simulation(a1, library, args.seed)
+    report.append(f"A0 {len(a0.cells)} cells, {len(a0_sim.variables)} variables; "
+                  f"A1 {len(a1.cells)} cells, {len(a1_sim.variables)} variables")
+
+    # ----------------------------------------------------------------------------
+    # Changed points
+    # ----------------------------------------------------------------------------
+    # Each is (kind, name, A1 net): a register that only A1 has (flop), a
+    # kept net whose driver A1 changes (net), a pin that A0 ties and A1
+    # drives (pin), and last any register input, macro pin or port whose
+    # value still differs once those are mended (sink).
+    changed = []
+    new_registers = []
+    for cell, (master, pins) in sorted(a1.cells.items()):
+        if cell in a0.cells:
+            continue
+        kind = library.get(master, {}).get("kind")
+        if kind == "flop":
+            new_registers.append(cell)
+            changed.append(("flop", cell, pins["D"]))
+        elif kind not in ("comb", "tie"):
+            raise PatchError(f"A1 cell {cell} ({master}) is not in A0 and is no register")
+    removed = [c for c, (m, _) in a0.cells.items() if library.get(m, {}).get("kind") == "flop"
+               and not SPARE_NAME.match(c) and c not in a1.cells]
+    if removed:
+        raise PatchError(f"{len(removed)} A0 registers are absent in A1, such as {removed[:3]}")
+
+    a0_nets = {normal(net.getName()): net.getName() for net in block.getNets()}
+    for name, bit in sorted(a1.kept.items()):
+        a0_name = a0_nets.get(name)
+        if a0_name is None:
+            report.append(f"  kept net {name} is not in the A0 database")
+        elif a0_sim.values.get(a0_name) != a1_sim.values.get(bit):
+            changed.append(("net", a0_name, bit))
+
+    tie_nets_a0 = set()
+    for cell, (master, pins) in a0.cells.items():
+        if library.get(master, {}).get("kind") == "tie" and not SPARE_NAME.match(cell) and not SPARE_TIE.match(cell):
+            tie_nets_a0.update(net for pin, net in pins.items() if pin in library[master]["outputs"])
+    for cell, (master, pins) in sorted(a0.cells.items()):
+        if master not in library or library[master]["kind"] != "comb" or cell not in a1.cells:
+            continue
+        tied = [p for p in library[master]["inputs"] if pins.get(p) in tie_nets_a0]
+        twin_master, twin_pins = a1.cells[cell]
+        if not tied or twin_master != master:
+            continue
+        others = [p for p in library[master]["inputs"] if p not in tied]
+        if any(a0_sim.values.get(pins.get(p)) != a1_sim.values.get(twin_pins.get(p)) for p in others):
+            continue
+        for pin in tied:
+            if a1_sim.values.get(twin_pins.get(pin)) != a0_sim.values.get(pins[pin]):
+                changed.append(("pin", f"{cell}/{pin}", twin_pins[pin]))
+
+    # The A0 netlist with those points driven by A1's values, to find what
+    # still differs
+    def edited(netlist, edits):
+        result = Netlist()
+        result.ports = dict(netlist.ports)
+        result.macro_outputs = netlist.macro_outputs
+        result.cells = {name: (master, dict(pins)) for name, (master, pins) in netlist.cells.items()}
+        for kind, name, pin, net in edits:
+            if kind == "connect":
+                result.cells[normal(name)][1][pin] = net
+            else:
+                result.ports[normal(name)] = (result.ports[normal(name)][0], net)
+        return result
+
+    def point_loads(kind, name):
+        """A0 pins that a changed point drives, as (kind, instance or port, pin)."""
+        if kind == "pin":
+            cell, pin = name.rsplit("/", 1)
+            return [("connect", instances[cell].getName(), pin)]
+        if kind == "net":
+            net = block.findNet(name)
+            loads = [("connect", t.getInst().getName(), t.getMTerm().getName())
+                     for t in net.getITerms() if t.isInputSignal()]
+            loads += [("bterm", b.getName(), "") for b in net.getBTerms() if b.getIoType() == "OUTPUT"]
+            return loads
+        if kind == "sink":
+            return [reconnect_point(*name.rsplit("/", 1))]
+        return []
+
+    instances = {normal(inst.getName()): inst for inst in block.getInsts()}
+    virtual = []
+    for index, (kind, name, net) in enumerate(changed):
+        for load_kind, inst, pin in point_loads(kind, name):
+            virtual.append((load_kind, inst, pin, f"fixed:{index}"))
+    fixed = {f"fixed:{index}": a1_sim.values[net] for index, (_, _, net) in enumerate(changed)}
+    mended = Simulation(edited(a0, virtual), library, args.seed, fixed=fixed)
+    for (cell, pin), net in sorted(a1_sim.sinks.items(), key=lambda item: str(item[0])):
+        if cell in new_registers:
+            continue
+        a0_net = mended.sinks.get((cell, pin))
+        if a0_net is None:
+            raise PatchError(f"A1 sink {cell}/{pin} has no A0 counterpart")
+        if mended.values.get(a0_net) != a1_sim.values.get(net):
+            changed.append(("sink", f"{cell}/{pin}", net))
+    report.append(f"changed points: {len(changed)}")
+    for kind, name, _ in changed:
+        report.append(f"  {kind:5} {name}")
+    if not changed:
+        raise PatchError("A1 equals A0: nothing to map")
+
+    # Cones, cut where an A1 net equals an A0 net or its complement
+    a0_by_value = {}
+    for net, value in a0_sim.values.items():
+        if not net.startswith("const"):
+            a0_by_value.setdefault(value, []).append(net)
+    a1_drivers = a1.drivers(library)
+    new_outputs = {}
+    for register in new_registers:
+        master, pins = a1.cells[register]
+        for pin in library[master]["outputs"]:
+            if pin in pins:
+                new_outputs[pins[pin]] = (register, pin)
+    leaves = {}
+    cone = []
+    seen = set()
+
+    def pick(nets):
+        # An original net ahead of one that repair buffered
+        return sorted(nets, key=lambda n: (n.startswith(("net", "split", "rebuffer", "place", "clknet")), n))[0]
+
+    def visit(net):
+        if net in seen:
+            return
+        seen.add(net)
+        if net in ("const0", "const1"):
+            leaves[net] = ("const", net)
+            return
+        if net in new_outputs:
+            leaves[net] = ("new", new_outputs[net])
+            return
+        value = a1_sim.values[net]
+        if value not in (0, MASK):
+            if value in a0_by_value:
+                leaves[net] = ("net", pick(a0_by_value[value]))
+                return
+            if (~value & MASK) in a0_by_value:
+                leaves[net] = ("inverted", pick(a0_by_value[~value & MASK]))
+                return
+        if net not in a1_drivers:
+            raise PatchError(f"A1 net {a1.net_names.get(net, net)} has no driver and no A0 equal")
+        cell, _ = a1_drivers[net]
+        master, pins = a1.cells[cell]
+        if library[master]["kind"] != "comb":
+            raise PatchError(f"cone reaches {cell} ({master}), which A0 lacks")
+        cone.append(cell)
+        for pin in library[master]["inputs"]:
+            if pin in pins:
+                visit(pins[pin])
+
+    for _, _, net in changed:
+        visit(net)
+    report.append(f"A1 cone: {len(cone)} cells, {len(leaves)} leaves")
+
+    # The cone mapped onto the spare masters by ABC
+    names = {}
+
+    def wire(net):
+        if net not in names:
+            names[net] = f"n{len(names)}"
+        return names[net]
+
+    lines = ["module a1_patch ("]
+    inputs = sorted({wire(net) for net in leaves})
+    outputs = [f"p{index}" for index in range(len(changed))]
+    lines.append("  " + ", ".join(inputs + outputs) + ");")
+    lines += [f"  input {n};" for n in inputs] + [f"  output {n};" for n in outputs]
+    wires = set()
+    body = []
+    for index, cell in enumerate(cone):
+        master, pins = a1.cells[cell]
+        connections = ", ".join(f".{p}({wire(n)})" for p, n in pins.items())
+        body.append(f"  {master} c{index} ({connections});")
+        wires.update(wire(n) for n in pins.values())
+    lines += [f"  wire {n};" for n in sorted(wires - set(inputs))]
+    lines += body
+    for index, (_, _, net) in enumerate(changed):
+        lines.append(f"  assign p{index} = {wire(net)};")
+    lines.append("endmodule")
+    with open(os.path.join(args.out, "a1_cone.v"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    gate_kinds = {k: m for k, m in spares.items() if library.get(m, {}).get("kind") == "comb"}
+    spare_lib = os.path.join(args.out, "a1_spares.lib")
+    with open(spare_lib, "w") as handle:
+        handle.write(library[next(iter(gate_kinds.values()))]["header"])
+        for master in gate_kinds.values():
+            handle.write(f"  cell ({master}) {{" + library[master]["body"] + "\n")
+        handle.write("}\n")
+    mapped = os.path.join(args.out, "a1_mapped.json")
+    script = os.path.join(args.out, "a1_map.ys")
+    with open(script, "w") as handle:
+        for lib in args.liberty:
+            handle.write(f"read_liberty -ignore_miss_func {lib}\n")
+        handle.write(f"read_verilog {os.path.join(args.out, 'a1_cone.v')}\nhierarchy -top a1_patch\n"
+                     f"flatten\nopt\ntechmap\nopt\nabc -liberty {spare_lib}\nopt_clean -purge\n"
+                     f"stat\nwrite_json {mapped}\nwrite_verilog -noattr {os.path.join(args.out, 'a1_mapped.v')}\n")
+    run = subprocess.run(["yosys", "-s", script], capture_output=True, text=True)
+    with open(os.path.join(args.out, "a1_map.log"), "w") as handle:
+        handle.write(run.stdout + run.stderr)
+    if run.returncode != 0:
+        raise PatchError(f"the cone does not map onto the spares: {run.stderr[-1500:]}")
+    with open(mapped) as handle:
+        module = json.load(handle)["modules"]["a1_patch"]
+    port_bit = {name: port["bits"][0] for name, port in module["ports"].items()}
+    gates = []
+    for name, cell in module["cells"].items():
+        if cell["type"] not in gate_kinds.values():
+            raise PatchError(f"ABC left {cell['type']}, which is no spare master")
+        gates.append((cell["type"], {p: b[0] for p, b in cell["connections"].items()}))
+    gate_count = len(gates) + len(new_registers)
+    report.append(f"patch: {len(gates)} gates and {len(new_registers)} flops, {gate_count} spare cells")
+    if gate_count > args.max_gates:
+        raise PatchError(f"the patch takes {gate_count} spare cells, over {args.max_gates}")
+
+    # ----------------------------------------------------------------------------
+    # Spares, nearest first
+    # ----------------------------------------------------------------------------
+    scale = block.getDbUnitsPerMicron()
+    instances = {normal(inst.getName()): inst for inst in block.getInsts()}
+
+    def centre(inst):
+        box = inst.getBBox()
+        return ((box.xMin() + box.xMax()) / 2 / scale, (box.yMin() + box.yMax()) / 2 / scale)
+
+    tie_nets = set()
+    for inst in block.getInsts():
+        if SPARE_TIE.match(inst.getName()):
+            for iterm in inst.getITerms():
+                if iterm.isOutputSignal() and iterm.getNet() is not None:
+                    tie_nets.add(iterm.getNet().getName())
+    free = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.match(inst.getName())
+        if not match or inst.getMaster().getName() not in spares.values():
+            continue
+        signal_inputs = [t for t in inst.getITerms() if t.isInputSignal() and t.getMTerm().getSigType() == "SIGNAL"]
+        master = inst.getMaster().getName()
+        if library[master]["kind"] == "flop":
+            data = inst.findITerm("D")
+            if data.getNet() is None or data.getNet().getName() not in tie_nets:
+                continue
+        else:
+            if any(t.getNet() is None or t.getNet().getName() not in tie_nets for t in signal_inputs):
+                continue
+            output = next(t for t in inst.getITerms() if t.isOutputSignal())
+            if output.getNet() is not None and len(output.getNet().getITerms()) > 1:
+                continue
+        free.setdefault(master, []).append(inst)
+
+    def net_driver_point(name):
+        net = block.findNet(name)
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                return centre(iterm.getInst())
+        for bterm in net.getBTerms():
+            box = bterm.getBBox()
+            return ((box.xMin() + box.xMax()) / 2 / scale, (box.yMin() + box.yMax()) / 2 / scale)
+        return None
+
+    # Where each changed point is reconnected: the first of a chain of
+    # single-load buffers ahead of the pin, so that hold buffers stay in the path
+    def reconnect_point(cell, pin):
+        if cell == "port":
+            bterm = block.findBTerm(pin)
+            net = bterm.getNet()
+            target = ("bterm", bterm.getName(), "")
+        elif cell in a0.cells:
+            inst = instances[cell]
+            iterm = inst.findITerm(pin)
+            net = iterm.getNet()
+            target = ("connect", inst.getName(), pin)
+        else:
+            return None
+        while net is not None:
+            drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+            loads = [t for t in net.getITerms() if t.isInputSignal()] + list(net.getBTerms())
+            if len(drivers) != 1 or len(loads) != 1:
+                break
+            driver = drivers[0].getInst()
+            if not BUFFER.match(driver.getMaster().getName()) or driver.getName().startswith("spare_"):
+                break
+            data = next(t for t in driver.getITerms() if t.isInputSignal() and t.getMTerm().getSigType() == "SIGNAL")
+            target = ("connect", driver.getName(), data.getMTerm().getName())
+            net = data.getNet()
+        return target
+
+    def point_of(target):
+        kind, name, pin = target
+        if kind == "bterm":
+            box = block.findBTerm(name).getBBox()
+            return ((box.xMin() + box.xMax()) / 2 / scale, (box.yMin() + box.yMax()) / 2 / scale)
+        return centre(block.findInst(name))
+
+    def take(master, point):
+        if not free.get(master):
+            raise PatchError(f"no free spare {master} is left")
+        best = min(free[master], key=lambda i: math.dist(centre(i), point))
+        free[master].remove(best)
+        return best
+
+    # The patch's fixed points: its leaves' drivers and its reconnections
+    targets = [point_loads(kind, name) for kind, name, _ in changed]
+    fixed = [point_of(t) for loads in targets for t in loads]
+    fixed += [p for p in (net_driver_point(ref) for kind, ref in leaves.values() if kind in ("net", "inverted"))
+              if p is not None]
+    if not fixed:
+        raise PatchError("the patch has no fixed point to place it by")
+    anchor = (sum(x for x, _ in fixed) / len(fixed), sum(y for _, y in fixed) / len(fixed))
+
+    flop_master = next(m for m in spares.values() if library.get(m, {}).get("kind") == "flop")
+    register_spare = {}
+    for register in new_registers:
+        clock_net = a1.cells[register][1].get("CLK")
+        clock_name = a1.net_names.get(clock_net, "")
+        if clock_name not in a1.ports:
+            raise PatchError(f"new register {register} is clocked by {clock_name}, not by a clock port")
+        candidates = [i for i in free.get(flop_master, []) if clock_root(i.findITerm("CLK").getNet()) == clock_name]
+        if not candidates:
+            raise PatchError(f"no free spare flop on {clock_name}")
+        best = min(candidates, key=lambda i: math.dist(centre(i), anchor))
+        free[flop_master].remove(best)
+        register_spare[register] = best
+    gate_spares = [take(master, anchor) for master, _ in gates]
+
+    # ----------------------------------------------------------------------------
+    # Connections
+    # ----------------------------------------------------------------------------
+    # Nets of the patch by Yosys bit: a leaf's A0 net, a new register's
+    # output, or a new net a1_patch_N
+    bit_net = {}
+    inverted_leaves = []
+    for net, (kind, ref) in leaves.items():
+        bit = port_bit[wire(net)]
+        if kind == "net":
+            bit_net[bit] = ref
+        elif kind == "new":
+            register, pin = ref
+            bit_net[bit] = register_spare[register].findITerm("QN").getNet().getName()
+        elif kind == "const":
+            bit_net[bit] = ref
+        else:
+            inverted_leaves.append((bit, ref))
+    if inverted_leaves:
+        # ABC saw the leaf itself; an inverter gives it from the A0 net
+        for bit, ref in inverted_leaves:
+            inv_master = spares["inv"]
+            inst = take(inv_master, anchor)
+            gate_spares.append(inst)
+            gates.append((inv_master, {"A": ("net", ref), "Y": bit}))
+    count = 0
+    edits = []
+    for (master, pins), inst in zip(gates, gate_spares):
+        for pin, bit in pins.items():
+            if isinstance(bit, tuple):
+                net = bit[1]
+            elif bit in ("0", "1"):
+                net = "const" + bit
+            elif bit in bit_net:
+                net = bit_net[bit]
+            else:
+                net = f"a1_patch_{bit}"
+                bit_net[bit] = net
+            edits.append(("connect", inst.getName(), pin, net))
+    for index, ((kind, name, _), loads) in enumerate(zip(changed, targets)):
+        bit = port_bit[f"p{index}"]
+        net = bit_net.get(bit, "const" + bit if bit in ("0", "1") else f"a1_patch_{bit}")
+        bit_net.setdefault(bit, net)
+        if kind == "flop":
+            edits.append(("connect", register_spare[name].getName(), "D", net))
+        for load_kind, inst, pin in loads:
+            edits.append((load_kind, inst, pin, net))
+    gate_total = len(gates) + len(new_registers)
+    if gate_total > args.max_gates:
+        raise PatchError(f"the patch takes {gate_total} spare cells, over {args.max_gates}")
+
+    # ----------------------------------------------------------------------------
+    # Check by simulation of the patched A0
+    # ----------------------------------------------------------------------------
+    const_tie = next(iter(sorted(tie_nets)))
+    patched = edited(a0, [(k, i, p, const_tie if n == "const0" else n) for k, i, p, n in edits])
+    renames = {}
+    for register, inst in register_spare.items():
+        renames[inst.findITerm("QN").getNet().getName()] = f"{register}/QN"
+    check = Simulation(patched, library, args.seed + 1, variables=renames)
+    a1_check = Simulation(a1, library, args.seed + 1)
+    mismatches = []
+    for (cell, pin), net in a1_check.sinks.items():
+        if cell in register_spare:
+            other = check.sinks.get((normal(register_spare[cell].getName()), pin))
+        else:
+            other = check.sinks.get((cell, pin))
+        if other is None or check.values.get(other) != a1_check.values.get(net):
+            mismatches.append(f"{cell}/{pin}")
+    report.append(f"check: patched A0 against A1 at {len(a1_check.sinks)} registers, macro pins and ports, "
+                  f"{len(mismatches)} differ")
+    if mismatches:
+        raise PatchError(f"the patched A0 differs from A1 at {', '.join(mismatches[:10])}")
+
+    # ----------------------------------------------------------------------------
+    # Outputs
+    # ----------------------------------------------------------------------------
+    with open(os.path.join(args.out, "a1_edits.tcl"), "w") as handle:
+        handle.write("# a1_edits.tcl  written by flow/scripts/a1_patch.py\n")
+        handle.write(f"set a1_tie_net {{{const_tie}}}\nset a1_edits {{\n")
+        for kind, name, pin, net in edits:
+            net = const_tie if net == "const0" else net
+            handle.write(f"  {{{kind} {{{name}}} {{{pin or ''}}} {{{net}}}}}\n")
+        handle.write("}\n")
+    report.append("spares used:")
+    for register, inst in register_spare.items():
+        report.append(f"  {inst.getName():24} {inst.getMaster().getName():22} for {register} "
+                      f"at {centre(inst)[0]:.1f} {centre(inst)[1]:.1f}")
+    for (master, _), inst in zip(gates, gate_spares):
+        report.append(f"  {inst.getName():24} {master:22} at {centre(inst)[0]:.1f} {centre(inst)[1]:.1f}")
+    report.append(f"anchor {anchor[0]:.1f} {anchor[1]:.1f} um, farthest spare "
+                  f"{max(math.dist(centre(i), anchor) for i in gate_spares + list(register_spare.values())):.1f} um")
+    report.append(f"gates {gate_total}")
+    with open(os.path.join(args.out, "a1_patch.txt"), "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    print("\n".join(report))
+
+
+def clock_root(net):
+    """The port at the root of a clock net, through buffers and inverters."""
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        if not re.match(r"(BUF|INV|CKINV|HB)", inst.getMaster().getName()):
+            return None
+        data = [t for t in inst.getITerms() if t.isInputSignal() and t.getMTerm().getSigType() == "SIGNAL"]
+        net = data[0].getNet()
+    return None
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except PatchError as error:
+        print("\n".join(REPORT))
+        print(f"a1_patch: FAIL {error}")
+        sys.exit(1)
