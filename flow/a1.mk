@@ -13,7 +13,7 @@ TOP_A1            := $(BUILD)/nutria_mee_a1
 A1_THREADS        := 3
 PARTITION_A1_RTL  := $(sort $(wildcard $(A1_RTL)/common/*.sv $(A1_RTL)/partition/*.sv))
 TOP_A1_RTL        := $(sort $(wildcard $(A1_RTL)/common/*.sv $(A1_RTL)/partition/*.sv $(A1_RTL)/top/*.sv))
-A1_SCRIPTS        := flow/scripts/a1_patch.py flow/scripts/a1_eco.tcl
+A1_SCRIPTS        := flow/scripts/a1_patch.py flow/scripts/a1_eco.tcl flow/scripts/a1_route.py
 
 # Synthesis runs in a work folder of its own, on the same settings as A0's.
 orfs_a1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -54,6 +54,11 @@ a1_patch = python3 flow/scripts/a1_patch.py --odb $(1) --netlist $(2) --top $(3)
 a1_stage = openroad -no_init -no_splash -exit -threads $(A1_THREADS) $(1) > $(2) 2>&1 \
   || { tail -40 $(2); exit 1; }
 
+# Only the changed nets are routed, every other wire held (a1_route.py).
+a1_route = python3 flow/scripts/a1_route.py --odb $(1)/5_edit.odb --def $(1)/5_edit.def \
+  --touched $(1)/reports/eco/touched_nets.txt --threads $(A1_THREADS) --reports $(1)/reports/route \
+  --output $(1)/5_route.odb > $(1)/logs/route.log 2>&1 || { tail -40 $(1)/logs/route.log; exit 1; }
+
 partition_a1_eco_key      := $(call content_key,$(A1_SCRIPTS) flow/scripts/read_libraries.tcl,$(partition_a1_synth_key) $(partition_final_key) $(A1_SPARES) $(A1_MAX_GATES))
 partition_a1_final_key    := $(call content_key,flow/scripts/final.tcl flow/scripts/stream.tcl,$(partition_a1_eco_key))
 partition_a1_abstract_key := $(call content_key,flow/scripts/abstract.tcl,$(partition_a1_final_key))
@@ -66,9 +71,11 @@ $(PARTITION_A1)/stamps/eco.$(partition_a1_eco_key): $(PARTITION_A1)/stamps/synth
 	$(call a1_patch,$(PARTITION)/6_final.odb,$(PARTITION_A1)/1_synth.v,mee_partition,$(PARTITION_VARS),,$(PARTITION_A1)/patch) \
 	  > $(PARTITION_A1)/logs/patch.log 2>&1 || { cat $(PARTITION_A1)/logs/patch.log; exit 1; }
 	cat $(PARTITION_A1)/patch/a1_patch.txt
-	$(PARTITION_STAGE) INPUT=$(PARTITION)/6_final.odb OUTPUT=$(PARTITION_A1)/5_route.odb \
+	$(PARTITION_STAGE) INPUT=$(PARTITION)/6_final.odb OUTPUT=$(PARTITION_A1)/5_edit.odb \
 	  EDITS=$(PARTITION_A1)/patch/a1_edits.tcl REPORTS=$(PARTITION_A1)/reports/eco \
 	  $(call a1_stage,flow/scripts/a1_eco.tcl,$(PARTITION_A1)/logs/eco.log)
+	ORFS_VARS=$(PARTITION_VARS) $(call a1_route,$(PARTITION_A1))
+	cat $(PARTITION_A1)/reports/route/summary.txt
 	touch $@
 
 # The final stage and the stream are A0's own, on the rewired database.
@@ -93,3 +100,48 @@ $(PARTITION_A1)/stamps/abstract.$(partition_a1_abstract_key): $(PARTITION_A1)/st
 
 partition-a1:          $(PARTITION_A1)/stamps/final.$(partition_a1_final_key)
 partition-a1-abstract: $(PARTITION_A1)/stamps/abstract.$(partition_a1_abstract_key)
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+# The A1 top reads the A1 partition's views for its timing and joins its
+# layout to the GDS. The partition's pins and outline are A0's.
+TOP_A1_VIEWS := BLOCK_VIEWS=$(PARTITION_A1)/abstract
+
+top_a1_eco_key   := $(call content_key,$(A1_SCRIPTS) flow/scripts/read_libraries.tcl,$(top_a1_synth_key) $(top_final_key) $(A1_SPARES) $(A1_MAX_GATES))
+top_a1_final_key := $(call content_key,flow/scripts/top_final.tcl flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_a1_eco_key) $(partition_a1_abstract_key))
+
+$(TOP_A1)/stamps/synth.$(top_a1_synth_key):
+	rm -rf $(TOP_A1)/orfs $(TOP_A1)/stamps/synth.*
+	mkdir -p $(TOP_A1)/logs $(TOP_A1)/stamps
+	$(call orfs_a1,nutria_mee,$(TOP_A1),$(TOP_A1_RTL)) $(TOP_A1)/orfs/results/asap7/nutria_mee/base/1_2_yosys.v vars \
+	  > $(TOP_A1)/logs/synth.log 2>&1 || { tail -40 $(TOP_A1)/logs/synth.log; exit 1; }
+	cp $(TOP_A1)/orfs/results/asap7/nutria_mee/base/1_2_yosys.v $(TOP_A1)/1_synth.v
+	grep -E "cells$$" $(TOP_A1)/orfs/reports/asap7/nutria_mee/base/synth_stat.txt | tail -1
+	touch $@
+
+$(TOP_A1)/stamps/eco.$(top_a1_eco_key): $(TOP_A1)/stamps/synth.$(top_a1_synth_key) $(TOP)/stamps/final.$(top_final_key)
+	rm -rf $(TOP_A1)/stamps/eco.* $(TOP_A1)/patch
+	$(call a1_patch,$(TOP)/6_final.odb,$(TOP_A1)/1_synth.v,nutria_mee,$(TOP_VARS),--macro-liberty $(PARTITION)/abstract/mee_partition_slow.lib,$(TOP_A1)/patch) \
+	  > $(TOP_A1)/logs/patch.log 2>&1 || { cat $(TOP_A1)/logs/patch.log; exit 1; }
+	cat $(TOP_A1)/patch/a1_patch.txt
+	$(TOP_STAGE) $(TOP_A1_VIEWS) INPUT=$(TOP)/6_final.odb OUTPUT=$(TOP_A1)/5_edit.odb \
+	  EDITS=$(TOP_A1)/patch/a1_edits.tcl REPORTS=$(TOP_A1)/reports/eco \
+	  $(call a1_stage,flow/scripts/a1_eco.tcl,$(TOP_A1)/logs/eco.log)
+	ORFS_VARS=$(TOP_VARS) $(call a1_route,$(TOP_A1))
+	cat $(TOP_A1)/reports/route/summary.txt
+	touch $@
+
+$(TOP_A1)/stamps/final.$(top_a1_final_key): $(TOP_A1)/stamps/eco.$(top_a1_eco_key) \
+                                            $(PARTITION_A1)/stamps/abstract.$(partition_a1_abstract_key)
+	rm -f $(TOP_A1)/stamps/final.* $(TOP_A1)/6_final.*
+	$(TOP_STAGE) $(TOP_A1_VIEWS) INPUT=$(TOP_A1)/5_route.odb OUTPUT=$(TOP_A1) REPORTS=$(TOP_A1)/reports/final \
+	  $(call a1_stage,flow/scripts/top_final.tcl,$(TOP_A1)/logs/final.log)
+	ORFS_VARS=$(TOP_VARS) BLOCK_GDS=$(PARTITION_A1)/6_final.gds INPUT=$(TOP_A1)/6_final.def OUTPUT=$(TOP_A1)/6_final.gds \
+	  $(call a1_stage,flow/scripts/stream.tcl,$(TOP_A1)/logs/stream.log)
+	cat $(TOP_A1)/reports/final/summary.txt
+	touch $@
+
+top-a1-synth: $(TOP_A1)/stamps/synth.$(top_a1_synth_key)
+top-a1:       $(TOP_A1)/stamps/final.$(top_a1_final_key)
+a1:           partition-a1-abstract top-a1

@@ -1,5 +1,5 @@
 # ==============================================================================
-# a1_eco.tcl  A1 spare-cell rewiring and routing of changed nets
+# a1_eco.tcl  A1 spare-cell rewiring on A0's final database
 # ==============================================================================
 
 source flow/scripts/read_libraries.tcl
@@ -21,9 +21,6 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Rewiring
 # ------------------------------------------------------------------------------
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
 set touched [dict create]
 set spare_cells [dict create]
 foreach edit $a1_edits {
@@ -88,48 +85,19 @@ if {$moved || [llength [$block getInsts]] != [dict size $before]} {
 }
 
 # ------------------------------------------------------------------------------
-# Routing of the changed nets
+# Changed nets
 # ------------------------------------------------------------------------------
-set rerouted 0
+# Their wires go, and a1_route.py routes them again with every other net
+# held as it is.
+set list [open $::env(REPORTS)/touched_nets.txt w]
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
+  puts $list $name
 }
-puts "a1_eco: [llength $a1_edits] pin edits on [dict size $spare_cells] spare gates, $rerouted nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion.rpt
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route \
-  -output_drc $::env(REPORTS)/route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-
-# ------------------------------------------------------------------------------
-# Result
-# ------------------------------------------------------------------------------
-set markers 0
-if {[file exists $::env(REPORTS)/route_drc.rpt]} {
-  set markers [regexp -all {violation type} [exec cat $::env(REPORTS)/route_drc.rpt]]
-}
-set open_nets 0
-dict for {name net} $touched {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    puts "a1_eco: net $name has no wire"
-    incr open_nets
-  }
-}
-set summary [open $::env(REPORTS)/summary.txt w]
-puts $summary [format "%-16s %d" pin_edits [llength $a1_edits]]
-puts $summary [format "%-16s %d" nets_rerouted $rerouted]
-puts $summary [format "%-16s %d" router_markers $markers]
-puts $summary [format "%-16s %d" unrouted_nets $open_nets]
-close $summary
-puts [exec cat $::env(REPORTS)/summary.txt]
-if {$markers || $open_nets} {
-  error "a1_eco: $markers router markers, $open_nets changed nets without wires"
-}
+close $list
+puts "a1_eco: [llength $a1_edits] pin edits on [dict size $spare_cells] spare gates, [dict size $touched] nets to route again"
 
 write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def

@@ -1,0 +1,305 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# a1_route.py  routing of the changed nets, all other wires held
+# ==============================================================================
+
+import argparse
+import hashlib
+import os
+import re
+import sys
+
+try:
+    import odb
+    from openroad import Design, Tech
+except ImportError:
+    # odb comes with OpenROAD's own Python, so the script runs again inside it.
+    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", __file__] + sys.argv[1:])
+
+
+class RouteError(Exception):
+    pass
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True, help="rewired database, changed nets without wires")
+    parser.add_argument("--def", dest="def_file", required=True, help="the same database as DEF")
+    parser.add_argument("--touched", required=True, help="changed nets, one a line")
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--reports", required=True)
+    parser.add_argument("--output", required=True)
+    return parser.parse_args()
+
+
+# ------------------------------------------------------------------------------
+# Wires from the DEF
+# ------------------------------------------------------------------------------
+def def_nets(path):
+    """Each routed regular net's DEF text, by the name as the DEF writes it."""
+    nets = {}
+    with open(path) as handle:
+        text = handle.read()
+    start = re.search(r"^NETS \d+ ;", text, re.M)
+    end = text.find("\nEND NETS", start.end())
+    for entry in text[start.end():end].split("\n    - ")[1:]:
+        name = entry.split(None, 1)[0]
+        if "+ ROUTED" in entry:
+            nets[name] = entry
+    return nets
+
+
+def wire_shapes(entry, tech, rule):
+    """Rectangles and vias of one net's routing, as the DEF gives them:
+    segments of the layer's width, extended by half of it unless an
+    extension is written, vias at their points, patches relative to theirs."""
+    shapes = []
+    routing = entry[entry.index("+ ROUTED") + len("+ ROUTED"):]
+    routing = routing.rsplit(";", 1)[0]
+    for statement in re.split(r"\bNEW\b", routing):
+        tokens = re.findall(r"\(|\)|[^\s()]+", statement)
+        layer = tech.findLayer(tokens[0])
+        if layer is None:
+            raise RouteError(f"unknown layer {tokens[0]}")
+        width = layer.getWidth()
+        if rule is not None:
+            layer_rule = rule.getLayerRule(layer)
+            if layer_rule is not None:
+                width = layer_rule.getWidth()
+        half = width // 2
+        points = []
+        index = 1
+        x = y = None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                index = close + 1
+                if points and points[-1][3] == "rect":
+                    continue
+                x = x if values[0] == "*" else int(values[0])
+                y = y if values[1] == "*" else int(values[1])
+                extension = int(values[2]) if len(values) > 2 else half
+                points.append((x, y, extension, "point"))
+            elif token == "RECT":
+                close = tokens.index(")", index + 2)
+                dx1, dy1, dx2, dy2 = (int(v) for v in tokens[index + 2:close])
+                shapes.append(("box", layer, x + dx1, y + dy1, x + dx2, y + dy2))
+                index = close + 1
+            elif token in ("MASK", "TAPER", "TAPERRULE", "STYLE"):
+                index += 1 if token == "TAPER" else 2
+            elif token == "VIRTUAL":
+                raise RouteError("virtual wires are not handled")
+            else:
+                via = tech.findVia(token)
+                if via is None:
+                    raise RouteError(f"unknown via {token}")
+                shapes.append(("via", via, x, y))
+                index += 1
+        for (x1, y1, e1, _), (x2, y2, e2, _) in zip(points, points[1:]):
+            if y1 == y2 and x1 != x2:
+                (left, e_left), (right, e_right) = sorted([(x1, e1), (x2, e2)])
+                shapes.append(("box", layer, left - e_left, y1 - half, right + e_right, y1 + half))
+            elif x1 == x2 and y1 != y2:
+                (bottom, e_bottom), (top, e_top) = sorted([(y1, e1), (y2, e2)])
+                shapes.append(("box", layer, x1 - half, bottom - e_bottom, x1 + half, top + e_top))
+            elif x1 != x2:
+                raise RouteError("a diagonal segment")
+    return shapes
+
+
+def encode(entry, net, tech):
+    """One net's DEF routing written as its database wire."""
+    routing = entry[entry.index("+ ROUTED") + len("+ ROUTED"):].rsplit(";", 1)[0]
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    for statement in re.split(r"\bNEW\b", routing):
+        tokens = re.findall(r"\(|\)|[^\s()]+", statement)
+        layer = tech.findLayer(tokens[0])
+        if any(t in ("TAPER", "TAPERRULE", "STYLE", "MASK", "VIRTUAL") for t in tokens):
+            raise RouteError(f"net {net.getName()}: routing option not handled in {statement.strip()}")
+        encoder.newPath(layer, "ROUTED")
+        index = 1
+        x = y = None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                index = close + 1
+                x = x if values[0] == "*" else int(values[0])
+                y = y if values[1] == "*" else int(values[1])
+                if len(values) > 2:
+                    encoder.addPoint(x, y, int(values[2]))
+                else:
+                    encoder.addPoint(x, y)
+            elif token == "RECT":
+                close = tokens.index(")", index + 2)
+                encoder.addRect(*(int(v) for v in tokens[index + 2:close]))
+                index = close + 1
+            else:
+                via = tech.findVia(token)
+                if via is None:
+                    raise RouteError(f"net {net.getName()}: via {token} is no technology via")
+                encoder.addTechVia(via)
+                index += 1
+    encoder.end()
+
+
+def fingerprint(net):
+    """A digest of a net's wire, opcode by opcode."""
+    digest = hashlib.sha1()
+    wire = net.getWire()
+    if wire is None:
+        return None
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    operation = decoder.next()
+    while operation != odb.dbWireDecoder.END_DECODE:
+        item = [operation]
+        if operation == odb.dbWireDecoder.POINT:
+            item += decoder.getPoint()
+        elif operation == odb.dbWireDecoder.POINT_EXT:
+            item += decoder.getPoint_ext()
+        elif operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            item += [decoder.getLayer().getName(), decoder.getWireType()]
+        elif operation == odb.dbWireDecoder.TECH_VIA:
+            item.append(decoder.getTechVia().getName())
+        digest.update(repr(item).encode())
+        operation = decoder.next()
+    return digest.hexdigest()
+
+
+def main():
+    args = parse_arguments()
+    os.makedirs(args.reports, exist_ok=True)
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(args.odb)
+    block = design.getBlock()
+    db_tech = block.getDb().getTech()
+    with open(args.touched) as handle:
+        touched = {line.strip() for line in handle if line.strip()}
+
+    # --------------------------------------------------------------------------
+    # Hold every other signal net
+    # --------------------------------------------------------------------------
+    # The router takes the pins' access points from A0's database, where every
+    # rewired pin had one on its tie net. Computed here for the changed nets'
+    # pins alone, they crashed the router as it wrote them back
+    # (partition-a1-route-8, in dbITerm::setAccessPoint).
+    #
+    # Each held net is made special for this session, so that the router
+    # leaves it alone, and its DEF shapes stand in as routing obstructions,
+    # which the router keeps its spacing to. It then routes only the changed
+    # nets, whose pins alone need access. The held nets' own wires stay in
+    # the database and are compared after routing. With the shapes as the
+    # held nets' special wires the router ran out of memory once it had
+    # routed (partition-a1-route-6), and with all of them on one special net
+    # it took twenty times as long. Route guides of held nets would be read
+    # as unconnected (DRT-0218), so they are cleared in this session.
+    texts = def_nets(args.def_file)
+    held = []
+    before = {}
+    obstructions = []
+    for net in block.getNets():
+        name = net.getName()
+        pins = len(net.getITerms()) + len(net.getBTerms())
+        # A tie whose last load moved to the patch drives nothing now
+        if net.isSpecial() or (name in touched and pins > 1):
+            continue
+        net.clearGuides()
+        net.setSpecial()
+        held.append(net)
+        if net.getWire() is None:
+            continue
+        entry = texts.get(name)
+        if entry is None:
+            raise RouteError(f"net {name} has a wire but no routing in the DEF")
+        before[name] = fingerprint(net)
+        for shape in wire_shapes(entry, db_tech, net.getNonDefaultRule()):
+            if shape[0] == "box":
+                obstructions.append(odb.dbObstruction_create(block, *shape[1:]))
+                continue
+            _, via, x, y = shape
+            for box in via.getBoxes():
+                obstructions.append(odb.dbObstruction_create(block, box.getTechLayer(), x + box.xMin(),
+                                                             y + box.yMin(), x + box.xMax(), y + box.yMax()))
+    shapes_made = len(obstructions)
+    print(f"a1_route: {len(held)} nets held as {shapes_made} shapes, {len(touched)} to route")
+
+    # --------------------------------------------------------------------------
+    # Routing
+    # --------------------------------------------------------------------------
+    reports = args.reports
+    design.evalTclString(f"""
+set ::a1_route_status ok
+if {{[catch {{
+  set_thread_count {args.threads}
+  source $::env(ORFS_VARS)
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30 -congestion_report_file {reports}/congestion.rpt -verbose
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \\
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -no_pin_access -output_drc {reports}/route_drc.rpt -droute_end_iter 64 -verbose 1
+}} message]}} {{
+  set ::a1_route_status "error: $message"
+}}
+""")
+    status = design.evalTclString("set ::a1_route_status")
+    if status != "ok":
+        raise RouteError(f"routing stopped: {status}")
+
+    # --------------------------------------------------------------------------
+    # Changed nets into the rewired database
+    # --------------------------------------------------------------------------
+    # The router rewrote the held nets' wires of this session, so only the
+    # changed nets' wires are taken, through the DEF, into a fresh copy of
+    # the rewired database. No other net's wire is read or written there.
+    for obstruction in obstructions:
+        odb.dbObstruction_destroy(obstruction)
+    routed_def = os.path.join(reports, "routed.def")
+    design.evalTclString(f"write_def {routed_def}")
+    routed = def_nets(routed_def)
+    target = odb.dbDatabase.create()
+    odb.read_db(target, args.odb)
+    target_block = target.getChip().getBlock()
+    target_tech = target.getTech()
+    unrouted = []
+    rerouted = 0
+    for name in sorted(touched):
+        net = target_block.findNet(name)
+        pins = len(net.getITerms()) + len(net.getBTerms())
+        if name in routed:
+            encode(routed[name], net, target_tech)
+            rerouted += 1
+        elif pins > 1:
+            unrouted.append(name)
+    changed = [name for name, digest in before.items() if fingerprint(target_block.findNet(name)) != digest]
+    markers = 0
+    drc = os.path.join(reports, "route_drc.rpt")
+    if os.path.exists(drc):
+        with open(drc) as handle:
+            markers = handle.read().count("violation type")
+    with open(os.path.join(reports, "summary.txt"), "w") as handle:
+        handle.write(f"{'nets_rerouted':16} {rerouted}\n{'nets_held':16} {len(held)}\n"
+                     f"{'held_changed':16} {len(changed)}\n{'unrouted_nets':16} {len(unrouted)}\n"
+                     f"{'router_markers':16} {markers}\n")
+    with open(os.path.join(reports, "summary.txt")) as handle:
+        print(handle.read(), end="")
+    if changed or unrouted or markers:
+        raise RouteError(f"{len(changed)} held nets changed (such as {changed[:3]}), "
+                         f"{len(unrouted)} changed nets unrouted, {markers} router markers")
+    odb.write_db(target, args.output)
+
+if __name__ == "__main__":
+    try:
+        main()
+    except RouteError as error:
+        print(f"a1_route: FAIL {error}")
+        sys.exit(1)
