@@ -47,9 +47,9 @@ A1_MAX_GATES := 29
 # Liberty lists from a level's ORFS variables, for the patch script
 a1_libs = $(shell sed -n 's/^set env($(2)) "\(.*\)"/\1/p' $(1) | sed 's/\$$::env(FLOW_HOME)/$(subst /,\/,$(FLOW_HOME))/g; s/\$$::env(PLATFORM_DIR)/$(subst /,\/,$(FLOW_HOME))\/platforms\/asap7/g')
 
-a1_patch = python3 flow/scripts/a1_patch.py --odb $(1) --netlist $(2) --top $(3) \
+a1_patch = python3 flow/scripts/a1_patch.py --odb $(1) --netlist $(2) --a0-netlist $(dir $(1))1_synth.v --top $(3) \
   --liberty $(call a1_libs,$(4),WC_NLDM_LIB_FILES) --macro-liberty $(call a1_libs,$(4),ADDITIONAL_LIBS) $(5) \
-  --spares $(A1_SPARES) --max-gates $(A1_MAX_GATES) --ignore-ports 'scan_out*' --out $(6)
+  --spares $(A1_SPARES) --max-gates $(A1_MAX_GATES) --ignore-ports 'scan_out*' --hold scan_en=0 --out $(6)
 
 a1_stage = openroad -no_init -no_splash -exit -threads $(A1_THREADS) $(1) > $(2) 2>&1 \
   || { tail -40 $(2); exit 1; }

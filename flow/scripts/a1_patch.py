@@ -6,6 +6,7 @@
 import argparse
 import fnmatch
 import gzip
+import itertools
 import json
 import math
 import os
@@ -38,12 +39,14 @@ def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="A0 final database")
     parser.add_argument("--netlist", required=True, help="A1 synthesized netlist")
+    parser.add_argument("--a0-netlist", required=True, help="A0 synthesized netlist, for its kept nets")
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="standard cell Liberty files")
     parser.add_argument("--macro-liberty", nargs="*", default=[], help="macro and block Liberty files")
     parser.add_argument("--spares", required=True,
                         help="spare masters, kind=master, comma separated (flop last)")
     parser.add_argument("--ignore-ports", nargs="*", default=[], help="ports that scan rewired, not compared")
+    parser.add_argument("--hold", nargs="*", default=[], help="PORT=0 or PORT=1, as in functional mode")
     parser.add_argument("--max-gates", type=int, default=29)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
@@ -134,10 +137,10 @@ class Netlist:
         return found
 
 
-def netlist_from_verilog(path, top, liberty, out):
-    """The A1 netlist, flattened by Yosys with every cell a black box."""
-    script = os.path.join(out, "a1_flatten.ys")
-    result = os.path.join(out, "a1_flat.json")
+def netlist_from_verilog(path, top, liberty, out, tag):
+    """A synthesized netlist, flattened by Yosys with every cell a black box."""
+    script = os.path.join(out, f"{tag}_flatten.ys")
+    result = os.path.join(out, f"{tag}_flat.json")
     with open(script, "w") as handle:
         for lib in liberty:
             handle.write(f"read_liberty -lib -ignore_miss_func {lib}\n")
@@ -212,7 +215,7 @@ class Simulation:
     """Bit-parallel values of every net, from shared random values of the
     ports, register outputs and macro outputs."""
 
-    def __init__(self, netlist, library, seed, variables=None, fixed=None):
+    def __init__(self, netlist, library, seed, variables=None, fixed=None, hold=None):
         self.netlist = netlist
         self.library = library
         self.seed = seed
@@ -221,6 +224,7 @@ class Simulation:
         self.sinks = {}
         self.order = []
         drivers = netlist.drivers(library)
+        self.drivers = drivers
         pending = {}
         readers = {}
         for name, (master, pins) in netlist.cells.items():
@@ -241,7 +245,7 @@ class Simulation:
                             self.values[net] = MASK
                         else:
                             self.set_variable(net, f"{name}/{pin}")
-                    elif pin not in ("CLK", "SE", "SI"):
+                    elif pin not in ("CLK", "SE", "SI") and kind != "gate":
                         self.sinks[(name, pin)] = net
                 continue
             if kind == "tie":
@@ -254,7 +258,9 @@ class Simulation:
             for net in set(inputs):
                 readers.setdefault(net, []).append(name)
         for name, (direction, net) in netlist.ports.items():
-            if direction == "input":
+            if direction == "input" and hold and name in hold:
+                self.values[net] = MASK if hold[name] else 0
+            elif direction == "input":
                 self.set_variable(net, name)
             else:
                 self.sinks[("port", name)] = net
@@ -312,6 +318,28 @@ class Simulation:
             value |= bits << start
         self.values[net] = value
 
+    def enable(self, cell):
+        """The clock enable of a register: the ENA (and SE) of the clock gate
+        found through the buffers and inverters on its clock pin, or all ones."""
+        net = self.netlist.cells[cell][1].get("CLK")
+        for _ in range(64):
+            if net not in self.drivers:
+                return MASK
+            driver, _ = self.drivers[net]
+            master, pins = self.netlist.cells[driver]
+            cell_info = self.library.get(master, {})
+            if cell_info.get("kind") == "gate":
+                value = 0
+                for pin in ("ENA", "SE"):
+                    if pin in pins:
+                        value |= self.values.get(pins[pin], 0)
+                return value
+            inputs = [p for p in cell_info.get("inputs", []) if p in pins]
+            if cell_info.get("kind") != "comb" or len(inputs) != 1:
+                return MASK
+            net = pins[inputs[0]]
+        return MASK
+
     def run(self):
         library = self.library
         values = self.values
@@ -326,6 +354,23 @@ class Simulation:
                 if key not in self.compiled:
                     self.compiled[key] = compile_function(function)
                 values[pins[pin]] = eval(self.compiled[key], {"MASK": MASK}, {"v": v}) & MASK
+
+
+def differs(a1_sim, a0_sim, cell, pin, a1_net, a0_net, a0_cell=None):
+    """Whether a sink's value differs. A register's data input counts only
+    where its clock gate is open, and a gate whose enable changes is not
+    mapped."""
+    a1_value = a1_sim.values.get(a1_net)
+    a0_value = a0_sim.values.get(a0_net)
+    if pin != "D" or cell == "port" or a1_value is None or a0_value is None:
+        return a1_value != a0_value
+    a1_enable = a1_sim.enable(cell)
+    a0_enable = a0_sim.enable(a0_cell or cell)
+    if a1_enable != a0_enable:
+        if (a1_value & a1_enable) | (~a1_enable & MASK) != (a0_value & a0_enable) | (~a0_enable & MASK):
+            raise PatchError(f"the clock enable of {cell} changes, which spare cells cannot map")
+        return False
+    return (a1_value & a1_enable) != (a0_value & a1_enable)
 
 
 # ------------------------------------------------------------------------------
@@ -344,13 +389,73 @@ def main():
     odb.read_db(database, args.odb)
     block = database.getChip().getBlock()
     a0 = netlist_from_block(block)
-    a1 = netlist_from_verilog(args.netlist, args.top, args.liberty + args.macro_liberty, args.out)
+    a1 = netlist_from_verilog(args.netlist, args.top, args.liberty + args.macro_liberty, args.out, "a1")
+    a0_synth = netlist_from_verilog(args.a0_netlist, args.top, args.liberty + args.macro_liberty, args.out, "a0")
     for netlist in (a0, a1):
         for pattern in args.ignore_ports:
             for name in [n for n in netlist.ports if fnmatch.fnmatchcase(n, pattern)]:
                 del netlist.ports[name]
-    a0_sim = Simulation(a0, library, args.seed)
-    a1_sim = Simulation(a1, library, args.seed)
+    hold = {item.split("=")[0]: int(item.split("=")[1]) for item in args.hold}
+    a0_sim = Simulation(a0, library, args.seed, hold=hold)
+    a1_sim = Simulation(a1, library, args.seed, hold=hold)
+
+    # Registers that synthesis left unnamed take other numbers in each run.
+    # An A1 register without an A0 namesake takes the name of the one A0
+    # register without an A1 namesake whose data input equals its own, and
+    # the netlist is simulated again, until no pair is left to find.
+    def is_flop(netlist, cell):
+        return cell in netlist.cells and library.get(netlist.cells[cell][0], {}).get("kind") == "flop"
+
+    def rename(old_name, new_name):
+        # An unnamed gate of A1 may hold the A0 register's number
+        if new_name in a1.cells:
+            a1.cells[f"a1.{new_name}"] = a1.cells.pop(new_name)
+        a1.cells[new_name] = a1.cells.pop(old_name)
+
+    renamed = []
+    while True:
+        a1_only = [c for c in a1.cells if is_flop(a1, c) and not is_flop(a0, c)]
+        a0_only = [c for c in a0.cells if is_flop(a0, c) and not is_flop(a1, c) and not SPARE_NAME.match(c)]
+        if not a1_only or not a0_only:
+            break
+        by_data = {}
+        for cell in a0_only:
+            by_data.setdefault(a0_sim.values.get(a0.cells[cell][1].get("D")), []).append(cell)
+        pairs = {}
+        for cell in a1_only:
+            found = by_data.get(a1_sim.values.get(a1.cells[cell][1].get("D")), [])
+            if len(found) == 1 and found[0] not in pairs.values():
+                pairs[cell] = found[0]
+        if not pairs:
+            break
+        for old_name, new_name in pairs.items():
+            rename(old_name, new_name)
+            renamed.append(f"{old_name} as {new_name}")
+        a1_sim = Simulation(a1, library, args.seed, hold=hold)
+    # Unnamed registers that feed each other's data inputs match no data
+    # input until they are paired. Up to five are tried in every order, and
+    # the order under which the fewest named register inputs differ is taken.
+    a1_only = [c for c in a1.cells if is_flop(a1, c) and not is_flop(a0, c)]
+    a0_only = sorted(c for c in a0.cells if is_flop(a0, c) and not is_flop(a1, c) and not SPARE_NAME.match(c))
+    if a0_only and len(a0_only) <= 5 and len(a1_only) >= len(a0_only):
+        common = [(key, net) for key, net in a1_sim.sinks.items() if key in a0_sim.sinks and is_flop(a0, key[0])]
+        best = None
+        for chosen in itertools.permutations(a1_only, len(a0_only)):
+            for a1_cell, a0_cell in zip(chosen, a0_only):
+                master, pins = a1.cells[a1_cell]
+                for pin in library[master]["outputs"]:
+                    if pin in pins:
+                        a1_sim.set_variable(pins[pin], f"{a0_cell}/{pin}")
+            a1_sim.run()
+            score = sum(a1_sim.values.get(net) != a0_sim.values.get(a0_sim.sinks[key]) for key, net in common)
+            if best is None or score < best[0]:
+                best = (score, chosen)
+        for a1_cell, a0_cell in zip(best[1], a0_only):
+            rename(a1_cell, a0_cell)
+            renamed.append(f"{a1_cell} as {a0_cell}")
+        a1_sim = Simulation(a1, library, args.seed, hold=hold)
+    if renamed:
+        report.append(f"unnamed registers matched: {', '.join(renamed)}")
     report.append(f"A0 {len(a0.cells)} cells, {len(a0_sim.variables)} variables; "
                   f"A1 {len(a1.cells)} cells, {len(a1_sim.variables)} variables")
 
@@ -364,26 +469,43 @@ def main():
     changed = []
     new_registers = []
     for cell, (master, pins) in sorted(a1.cells.items()):
-        if cell in a0.cells:
-            continue
         kind = library.get(master, {}).get("kind")
+        if kind == "flop" and is_flop(a0, cell) or kind != "flop" and cell in a0.cells:
+            continue
         if kind == "flop":
             new_registers.append(cell)
             changed.append(("flop", cell, pins["D"]))
-        elif kind not in ("comb", "tie"):
+        elif kind not in ("comb", "tie", "gate"):
             raise PatchError(f"A1 cell {cell} ({master}) is not in A0 and is no register")
-    removed = [c for c, (m, _) in a0.cells.items() if library.get(m, {}).get("kind") == "flop"
-               and not SPARE_NAME.match(c) and c not in a1.cells]
+    removed = [c for c in a0.cells if is_flop(a0, c) and not SPARE_NAME.match(c) and not is_flop(a1, c)]
     if removed:
         raise PatchError(f"{len(removed)} A0 registers are absent in A1, such as {removed[:3]}")
 
-    a0_nets = {normal(net.getName()): net.getName() for net in block.getNets()}
+    # A kept net is found in A0's database by the value that it has in A0's
+    # synthesized netlist, since the final netlist may have lost its name or
+    # its loads (the partition's tag_corrected and status_write are named
+    # there but drive nothing). Where A1 gives it another value, the loads of
+    # each A0 net with that value, other than a repair buffer's copy, move to
+    # the patch. Constant kept nets are left to the tied pins below.
+    a0_synth_sim = Simulation(a0_synth, library, args.seed, hold=hold)
+    a0_by_value = {}
+    for net, value in a0_sim.values.items():
+        if not net.startswith("const"):
+            a0_by_value.setdefault(value, []).append(net)
     for name, bit in sorted(a1.kept.items()):
-        a0_name = a0_nets.get(name)
-        if a0_name is None:
-            report.append(f"  kept net {name} is not in the A0 database")
-        elif a0_sim.values.get(a0_name) != a1_sim.values.get(bit):
-            changed.append(("net", a0_name, bit))
+        if name not in a0_synth.kept:
+            report.append(f"  kept net {name} is not in A0's netlist")
+            continue
+        a0_value = a0_synth_sim.values.get(a0_synth.kept[name])
+        a1_value = a1_sim.values.get(bit)
+        if a0_value == a1_value or a0_value in (0, MASK, None):
+            continue
+        roots = [n for n in a0_by_value.get(a0_value, [])
+                 if n not in a0_sim.drivers or not BUFFER.match(a0.cells[a0_sim.drivers[n][0]][0])]
+        if not roots:
+            raise PatchError(f"kept net {name} has no net of its A0 value in the A0 database")
+        for root in roots:
+            changed.append(("net", root, bit))
 
     tie_nets_a0 = set()
     for cell, (master, pins) in a0.cells.items():
@@ -438,14 +560,14 @@ def main():
         for load_kind, inst, pin in point_loads(kind, name):
             virtual.append((load_kind, inst, pin, f"fixed:{index}"))
     fixed = {f"fixed:{index}": a1_sim.values[net] for index, (_, _, net) in enumerate(changed)}
-    mended = Simulation(edited(a0, virtual), library, args.seed, fixed=fixed)
+    mended = Simulation(edited(a0, virtual), library, args.seed, fixed=fixed, hold=hold)
     for (cell, pin), net in sorted(a1_sim.sinks.items(), key=lambda item: str(item[0])):
         if cell in new_registers:
             continue
         a0_net = mended.sinks.get((cell, pin))
         if a0_net is None:
             raise PatchError(f"A1 sink {cell}/{pin} has no A0 counterpart")
-        if mended.values.get(a0_net) != a1_sim.values.get(net):
+        if differs(a1_sim, mended, cell, pin, net, a0_net):
             changed.append(("sink", f"{cell}/{pin}", net))
     report.append(f"changed points: {len(changed)}")
     for kind, name, _ in changed:
@@ -454,10 +576,6 @@ def main():
         raise PatchError("A1 equals A0: nothing to map")
 
     # Cones, cut where an A1 net equals an A0 net or its complement
-    a0_by_value = {}
-    for net, value in a0_sim.values.items():
-        if not net.startswith("const"):
-            a0_by_value.setdefault(value, []).append(net)
     a1_drivers = a1.drivers(library)
     new_outputs = {}
     for register in new_registers:
@@ -563,7 +681,7 @@ def main():
             raise PatchError(f"ABC left {cell['type']}, which is no spare master")
         gates.append((cell["type"], {p: b[0] for p, b in cell["connections"].items()}))
     gate_count = len(gates) + len(new_registers)
-    report.append(f"patch: {len(gates)} gates and {len(new_registers)} flops, {gate_count} spare cells")
+    report.append(f"ABC mapping: {len(gates)} gates")
     if gate_count > args.max_gates:
         raise PatchError(f"the patch takes {gate_count} spare cells, over {args.max_gates}")
 
@@ -736,15 +854,16 @@ def main():
     renames = {}
     for register, inst in register_spare.items():
         renames[inst.findITerm("QN").getNet().getName()] = f"{register}/QN"
-    check = Simulation(patched, library, args.seed + 1, variables=renames)
-    a1_check = Simulation(a1, library, args.seed + 1)
+    check = Simulation(patched, library, args.seed + 1, variables=renames, hold=hold)
+    a1_check = Simulation(a1, library, args.seed + 1, hold=hold)
     mismatches = []
     for (cell, pin), net in a1_check.sinks.items():
         if cell in register_spare:
             other = check.sinks.get((normal(register_spare[cell].getName()), pin))
         else:
             other = check.sinks.get((cell, pin))
-        if other is None or check.values.get(other) != a1_check.values.get(net):
+        spare_name = normal(register_spare[cell].getName()) if cell in register_spare else None
+        if other is None or differs(a1_check, check, cell, pin, net, other, spare_name):
             mismatches.append(f"{cell}/{pin}")
     report.append(f"check: patched A0 against A1 at {len(a1_check.sinks)} registers, macro pins and ports, "
                   f"{len(mismatches)} differ")
@@ -769,7 +888,8 @@ def main():
         report.append(f"  {inst.getName():24} {master:22} at {centre(inst)[0]:.1f} {centre(inst)[1]:.1f}")
     report.append(f"anchor {anchor[0]:.1f} {anchor[1]:.1f} um, farthest spare "
                   f"{max(math.dist(centre(i), anchor) for i in gate_spares + list(register_spare.values())):.1f} um")
-    report.append(f"gates {gate_total}")
+    report.append(f"patch: {gate_total} spare cells, {gate_total - len(new_registers)} gates and "
+                  f"{len(new_registers)} flops")
     with open(os.path.join(args.out, "a1_patch.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))

@@ -1,0 +1,129 @@
+Revision A1 ECO stage on trial changes
+======================================
+
+The A1 stage (Nutria-MEE physical flow, section 7) was developed on copies of
+the A0 results of ``make-signoff-1`` (a clean clone of 43f79e6, RTL of
+5fee328). The A1 RTL was not committed when these runs were made, so each
+level was given a trial change of its own in a copy of the RTL under the
+build folder, built with ``A1_RTL`` pointing at it:
+
+* Partition: the sticky corrected-tag-error bit, a flop set by
+  ``tag_corrected``, cleared by a STATUS write with ``reg_in_data[1]`` set,
+  and read as ``status_reserved_bit``. This is the same logic as the A1
+  partition change written since (a538cf5).
+* Top: ``write_release`` asserted for an owner equal to the key or for any
+  nonzero owner, which turns the owner update of a mismatched write into a
+  RELEASE. The drop and the error response of the A1 write rule are left
+  out of this trial.
+
+The top's A0 database predates the clock tree scripts of 900ee16, so its
+stamps did not match the current scripts, and the top's A1 stage was run
+with make's ``-o`` on the A0 top's final stamp.
+
+1. Patch
+--------
+
+Runs ``partition-a1-patch-1`` and ``top-a1-patch-1`` derived the patches
+that the following table lists. The gate count is of spare cells, flops
+included.
+
+============  ==========================================  =====  =====  ==========
+Level         Changed points                              Gates  Flops  Spare cells
+============  ==========================================  =====  =====  ==========
+Partition     new register ``status_reserved_bit``,       6      1      7
+              tied pin ``u_reg_station._1447_/B2``
+Top           A0 net ``_24939_`` (``write_release``)      17     0      17
+============  ==========================================  =====  =====  ==========
+
+In the partition the reserved status bit's tie reached the register
+station's read multiplexer (an AO32x1) on pin B2. The patch moves that pin
+to an inverter of the new flop's QN and feeds the flop's D from a NAND2,
+two AOI21 and three inverters. The spares came from one group:
+
+.. code-block:: text
+
+   spare_2_4_flop_0         SDFHx1_ASAP7_75t_L     for status_reserved_bit$_SDFF_PN0_ at 55.7 96.8
+   spare_2_4_inv_1          INVx1_ASAP7_75t_R      at 53.9 96.8
+   spare_2_4_nand_0         NAND2x1_ASAP7_75t_R    at 54.6 96.5
+   spare_2_4_inv_0          INVx1_ASAP7_75t_R      at 55.1 96.3
+   spare_2_4_aoi_0          AOI21x1_ASAP7_75t_R    at 55.0 97.1
+   spare_2_4_inv_2          INVx1_ASAP7_75t_R      at 56.7 96.0
+   spare_2_4_aoi_1          AOI21x1_ASAP7_75t_R    at 55.4 96.3
+   anchor 48.5 95.3 um, farthest spare 8.2 um
+
+At the top, ``write_release`` has no name in A0's final database. It was
+found as the net with the value that the kept net has in A0's synthesized
+netlist (``_24939_``), whose 16 loads (the ``entry_update_release`` inputs
+of the request table) moved to the patch. Cut at the register inputs
+instead, the same change had taken 76 spare cells, and the stage failed on
+it. The patch takes NAND2, NOR2 and INV cells from the groups ``spare_7_2``,
+``spare_8_2``, ``spare_7_3`` and ``spare_8_3``, up to 27.3 um from its
+anchor, since each group holds a few cells of each kind. Three registers
+that synthesis left unnamed (``_59140_`` to ``_59142_`` in A0) feed each
+other's data inputs and were paired by trying every order.
+
+Both patched databases simulate equal to their A1 netlist at every register
+input, macro pin and port (3,069 in the partition, 14,058 at the top), on
+16,384 patterns other than those that found the changes.
+
+Each check of the stage was seen to fail once: the simulation check on a
+patched partition whose macro outputs had been left out of the netlist
+(288 register inputs differed), the gate limit on the top's first cut (76
+spare cells), and the match of registers on the top's unnamed registers
+before they were paired (3 A0 registers absent).
+
+2. Routing
+----------
+
+Run ``partition-a1-eco-1`` rewired the partition and called
+``detailed_route`` on the whole routed database, as ``eco.tcl`` does for
+A0. The router started again from every net's guides and stopped in its
+first pass, after 9 minutes on three threads:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [ERROR DRT-1231] Pin u_crypto.entry_data\[100\]$_DFF_P_/SI does not have access point
+
+That pin's net was not changed. With ``-no_pin_access``, which takes the
+access points that the database keeps, it stopped at the same pin after 2
+minutes. Routing only the changed nets therefore needed every other net to
+be held. In ``a1_route.py`` the held nets are made special for a scratch
+session, so that the router leaves them alone, and their wires stand in as
+routing obstructions. The following table lists the attempts.
+
+=====================  ==================================================  ============
+Run                    Held wires as                                       Result
+=====================  ==================================================  ============
+partition-a1-route-3   special wires of each held net, guides kept         DRT-0218, held nets' guides unconnected
+partition-a1-route-4   the same, guides cleared                            DRT-0222 on the tie net that lost its only load
+partition-a1-route-5   the same, that net held too                         routed, then out of memory in the router
+partition-a1-route-7   special wires of one net without pins               20 times slower, stopped
+partition-a1-route-8   obstructions, access points computed again          routed, then signal 11 in ``dbITerm::setAccessPoint``
+partition-a1-route-9   obstructions, A0's access points                    routed, but the router rewrote all 21,739 held nets' wires
+partition-a1-route-10  as route-9, changed nets' wires copied into a       0 held nets changed
+                       fresh copy of the rewired database
+=====================  ==================================================  ============
+
+In ``partition-a1-route-10`` the router's passes ended with 102, 2, 1 and 0
+violations, with 296 um of wire and 305 vias on the 13 nets with more than
+one pin. The fourteenth is the tie net that lost its only load. It took
+5.7 minutes on three threads, with 851,999 held shapes (each via counted
+once a layer).
+
+3. Results
+----------
+
+The partition's stage (``make partition-a1-abstract``) took 8.2 minutes
+from the patch to the three timing views. Its final timing equals A0's, as
+the following table shows.
+
+=========================  ==============  ==============
+Figure                     A0 (final)      A1 (final)
+=========================  ==============  ==============
+Setup WNS at SS            +18.9 ps        +18.9 ps
+Hold WNS at FF             +5.7 ps         +5.7 ps
+Hold WNS at SS             +29.5 ps        +29.5 ps
+Cells                      21,890          21,890
+Clock skew at SS           65.94 ps        65.96 ps
+=========================  ==============  ==============
