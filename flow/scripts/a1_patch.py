@@ -588,8 +588,11 @@ def main():
     seen = set()
 
     def pick(nets):
-        # An original net ahead of one that repair buffered
-        return sorted(nets, key=lambda n: (n.startswith(("net", "split", "rebuffer", "place", "clknet")), n))[0]
+        # A port's buffered net ahead of the port's own, since every port
+        # meets a buffer first, and an original net ahead of one that repair
+        # buffered
+        return sorted(nets, key=lambda n: (bool(block.findNet(n).getBTerms()),
+                                           n.startswith(("net", "split", "rebuffer", "place", "clknet")), n))[0]
 
     def visit(net):
         if net in seen:

@@ -27,6 +27,7 @@ def parse_arguments():
     parser.add_argument("--def", dest="def_file", required=True, help="the same database as DEF")
     parser.add_argument("--touched", required=True, help="changed nets, one a line")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--iterations", type=int, default=64, help="the router's last pass")
     parser.add_argument("--reports", required=True)
     parser.add_argument("--output", required=True)
     return parser.parse_args()
@@ -246,7 +247,7 @@ if {{[catch {{
   global_route -congestion_iterations 30 -congestion_report_file {reports}/congestion.rpt -verbose
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \\
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -no_pin_access -output_drc {reports}/route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -no_pin_access -output_drc {reports}/route_drc.rpt -droute_end_iter {args.iterations} -verbose 1
 }} message]}} {{
   set ::a1_route_status "error: $message"
 }}
