@@ -17,6 +17,9 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", __file__] + sys.argv[1:])
 
 
+SPARE_NAME = re.compile(r"spare_\d+_\d+_")
+
+
 class RouteError(Exception):
     pass
 
@@ -204,8 +207,39 @@ def main():
     # routed (partition-a1-route-6), and with all of them on one special net
     # it took twenty times as long. Route guides of held nets would be read
     # as unconnected (DRT-0218), so they are cleared in this session.
+    #
+    # A spare's pins had no access kept clear in A0, and a held wire over one
+    # can leave a marker that no pass removes (top-a1-route-2: a short and an
+    # end-of-line keep-out on M2 at two spare outputs). Every net with an M1
+    # or M2 shape within 0.05 um of a rewired spare's pin is therefore routed
+    # again too. Within 0.1 um on every layer that was 221 nets at the top,
+    # and its first pass left 2,083 markers (top-a1-route-3).
     texts = def_nets(args.def_file)
+    margin = int(0.05 * block.getDbUnitsPerMicron())
+    access_layers = {"M1", "M2"}
+    clear = []
+    for name in touched:
+        for iterm in block.findNet(name).getITerms():
+            if SPARE_NAME.match(iterm.getInst().getName()):
+                box = iterm.getBBox()
+                clear.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+
+    def near_spare_pin(shapes):
+        for shape in shapes:
+            if shape[0] == "box":
+                if shape[1].getName() not in access_layers:
+                    continue
+                x1, y1, x2, y2 = shape[2:]
+            else:
+                if not {box.getTechLayer().getName() for box in shape[1].getBoxes()} & access_layers:
+                    continue
+                x1, y1, x2, y2 = shape[2], shape[3], shape[2], shape[3]
+            if any(x1 <= cx2 and x2 >= cx1 and y1 <= cy2 and y2 >= cy1 for cx1, cy1, cx2, cy2 in clear):
+                return True
+        return False
+
     held = []
+    released = []
     before = {}
     obstructions = []
     for net in block.getNets():
@@ -214,16 +248,23 @@ def main():
         # A tie whose last load moved to the patch drives nothing now
         if net.isSpecial() or (name in touched and pins > 1):
             continue
+        shapes = []
+        if net.getWire() is not None:
+            entry = texts.get(name)
+            if entry is None:
+                raise RouteError(f"net {name} has a wire but no routing in the DEF")
+            shapes = wire_shapes(entry, db_tech, net.getNonDefaultRule())
+            if pins > 1 and near_spare_pin(shapes):
+                odb.dbWire_destroy(net.getWire())
+                released.append(name)
+                continue
         net.clearGuides()
         net.setSpecial()
         held.append(net)
-        if net.getWire() is None:
+        if not shapes:
             continue
-        entry = texts.get(name)
-        if entry is None:
-            raise RouteError(f"net {name} has a wire but no routing in the DEF")
         before[name] = fingerprint(net)
-        for shape in wire_shapes(entry, db_tech, net.getNonDefaultRule()):
+        for shape in shapes:
             if shape[0] == "box":
                 obstructions.append(odb.dbObstruction_create(block, *shape[1:]))
                 continue
@@ -232,7 +273,9 @@ def main():
                 obstructions.append(odb.dbObstruction_create(block, box.getTechLayer(), x + box.xMin(),
                                                              y + box.yMin(), x + box.xMax(), y + box.yMax()))
     shapes_made = len(obstructions)
-    print(f"a1_route: {len(held)} nets held as {shapes_made} shapes, {len(touched)} to route")
+    touched.update(released)
+    print(f"a1_route: {len(held)} nets held as {shapes_made} shapes, {len(touched)} to route, "
+          f"{len(released)} of them beside a spare pin")
 
     # --------------------------------------------------------------------------
     # Routing
@@ -288,7 +331,8 @@ if {{[catch {{
         with open(drc) as handle:
             markers = handle.read().count("violation type")
     with open(os.path.join(reports, "summary.txt"), "w") as handle:
-        handle.write(f"{'nets_rerouted':16} {rerouted}\n{'nets_held':16} {len(held)}\n"
+        handle.write(f"{'nets_rerouted':16} {rerouted}\n{'nets_released':16} {len(released)}\n"
+                     f"{'nets_held':16} {len(held)}\n"
                      f"{'held_changed':16} {len(changed)}\n{'unrouted_nets':16} {len(unrouted)}\n"
                      f"{'router_markers':16} {markers}\n")
     with open(os.path.join(reports, "summary.txt")) as handle:
