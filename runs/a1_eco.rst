@@ -111,12 +111,12 @@ one pin. The fourteenth is the tie net that lost its only load. It took
 5.7 minutes on three threads, with 851,999 held shapes (each via counted
 once a layer).
 
-3. Results
-----------
+3. Partition results
+--------------------
 
 The partition's stage (``make partition-a1-abstract``) took 8.2 minutes
-from the patch to the three timing views. Its final timing equals A0's, as
-the following table shows.
+from the patch to the three timing views on three threads, and 9.8 minutes
+on two. Its final timing equals A0's, as the following table shows.
 
 =========================  ==============  ==============
 Figure                     A0 (final)      A1 (final)
@@ -127,3 +127,89 @@ Hold WNS at SS             +29.5 ps        +29.5 ps
 Cells                      21,890          21,890
 Clock skew at SS           65.94 ps        65.96 ps
 =========================  ==============  ==============
+
+Run ``mee_partition_a1.layout`` (``signoff run signoff/mee_partition_a1.toml
+--only layout,decks,timing``, 34 minutes on two jobs) passed placement,
+macros, grid, routing, power, IR drop, DRC, LVS and every timing check but
+one:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 960 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: reg_in_data[1]
+
+The patch had taken the port's own net as a leaf, where the port's input
+buffer gives the same value. Leaves now prefer a net without a port, and
+the rebuilt partition (``partition-a1-route-11``) takes ``net2884``, the
+buffer's output. That database was not signed off again in layout.
+
+Run ``mee_partition_a1.logic`` (``--only logic,function``) on this tree's
+RTL, which has no A1 code, failed ``rtl`` (117 registers, among them
+``u_reg_station.reg_out_data[1]``) and ``gatesim`` (``ring read of target 0
+register 0: 2, expected 0``), both as expected, since the layout is A1's
+and the RTL and bench are A0's. Run ``mee_partition_a1.trial`` repeated it
+with the trial RTL and the bench and model changes of a538cf5 applied to
+the worktree for the run and removed after it. It gave the following.
+
+============  ======  ==================================================
+Check         Result  Figures
+============  ======  ==================================================
+design        pass
+size          pass    18,255 cells synthesized
+structure     pass
+crossings     pass
+frozen        pass    0 cells added, removed, resized or moved, 14 nets
+                      rerouted
+bench         pass    5.318 cycles per line
+coverage      pass    100% lines and branches
+mutants       pass    100%, 90% in control logic
+gatesim       pass    24 of 24, synthesized and final netlists
+rtl           pass    7 of 7, 412 of 7,835 compare points on 20,000
+                      random cycles
+equiv         error   248 of 2,394 registers and 132 of 415 macro inputs
+                      undecided
+============  ======  ==================================================
+
+Every undecided point lies in ``u_tag_bank`` (``corrected``,
+``pending_add``, ``scrub_mask``, the tag RAMs' write data), where A1's
+resynthesis mapped the SEC-DED and scrub logic otherwise than A0's, 200
+cells more in all. The final netlist there is A0's, so the proof between
+two different mappings of the same logic does not close within the
+check's effort. The RTL check, which falls back on random runs for what it
+cannot prove, passes with the same points (412) on random cycles. The
+equivalence therefore stays open.
+
+4. Top results
+--------------
+
+At the top, 33 nets with more than one pin changed. Run ``top-a1-route-1``
+(one thread) held the other 60,091 nets as 2,691,042 shapes and came down
+to 2 violations after three passes, then to one, which stayed through the
+19th pass, when it was stopped. A run limited to three passes
+(``top-a1-route-2``) wrote the two markers:
+
+.. code-block:: text
+
+   violation type: Lef58EolKeepOut
+           srcs: net:a1_patch_25 obstruction: ...
+           bbox = (213.4350, 181.2600) - (213.4760, 181.2870) on Layer M2
+   violation type: Short
+           srcs: net:a1_patch_20 obstruction: obstruction:
+           bbox = (187.9150, 180.3960) - (187.9520, 180.4140) on Layer M2
+
+Both lie at the outputs of spares (``spare_8_2_inv_0``, ``spare_7_2_nor_0``)
+that A0 had left unconnected, so A0's router had run held wires over their
+pins. Nets with a shape near a rewired spare's pin are therefore routed
+again with the changed ones. The following table gives the attempts.
+
+=================  ==========================================  ========  ============================
+Run                Nets routed again beside spare pins         Threads   Result
+=================  ==========================================  ========  ============================
+top-a1-route-1     none                                        1         1 marker after 19 passes
+top-a1-route-3     221, any layer within 0.1 um                3         2,083 markers after the first pass, stopped
+top-a1-route-4     61, M1 or M2 within 0.05 um                 3         823, 30, 2, 0; 19.9 minutes
+=================  ==========================================  ========  ============================
+
+In ``top-a1-route-4`` the 94 routed nets took every held net's wire
+unchanged (``held_changed 0``). The partition was routed before this rule
+was added, and its spares' pins needed none (``partition-a1-route-11``).

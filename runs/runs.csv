@@ -86,3 +86,8 @@ make-signoff-1,nutria_mee,ECO (skipped),-277.6,-17486.1,-41.6,,1,8878.1
 make-signoff-1,nutria_mee,final,-253.9,-13405.7,-24.7,,1,8878.1
 make-signoff-1,mee_partition,sign-off,18.9,0.0,5.7,,0,3027.8
 make-signoff-1,nutria_mee,sign-off,-254.2,,-24.0,,1,8884.3
+partition-a1-eco-1,mee_partition_a1,ECO route (stopped DRT-1231),,,,,,
+partition-a1-route-10,mee_partition_a1,ECO route of changed nets,,,,0,0,
+partition-a1-final-1,mee_partition_a1,final,18.9,0.0,5.7,,0,3026.7
+partition-a1-final-2,mee_partition_a1,final,18.9,0.0,5.7,,0,3026.7
+mee_partition_a1.layout,mee_partition_a1,sign-off (layout decks timing),18.9,,5.7,,0,3027.8
