@@ -213,3 +213,65 @@ top-a1-route-4     61, M1 or M2 within 0.05 um                 3         823, 30
 In ``top-a1-route-4`` the 94 routed nets took every held net's wire
 unchanged (``held_changed 0``). The partition was routed before this rule
 was added, and its spares' pins needed none (``partition-a1-route-11``).
+
+The top's final stage and stream (``top-a1-final-1``, 3.6 minutes) read the
+A1 partition's views and joined its GDS. The following table compares its
+final report with A0's (``make-signoff-1``).
+
+=========================  ==============  ==============
+Figure                     A0 (final)      A1 (final)
+=========================  ==============  ==============
+Setup WNS at SS            -253.9 ps       -366.2 ps
+Setup TNS at SS            -13,405.7 ps    -18,823.3 ps
+Failing setup endpoints    438             449
+Hold WNS at FF             -24.7 ps        -23.0 ps
+Hold WNS at SS             -13.7 ps        -14.8 ps
+Cells                      58,511          58,511
+Clock skew at SS           240.27 ps       240.33 ps
+=========================  ==============  ==============
+
+The patch is the new worst path: from ``u_mc_issue.issue_pointer[3]``
+through A0's comparator, then four spares in three groups
+(``spare_8_2_nor_0``, ``spare_7_3_nand_0``, ``spare_8_3_nor_1``,
+``spare_8_3_nand_0``), each 100 to 120 ps over the 25 um between groups,
+and the last NAND2x1 drives the 16 ``entry_update_release`` inputs with
+270 ps of slew. The spare choice is by distance alone, and ABC maps by
+area, with no regard for the load. A0's final report lists no
+``entry_update_release`` endpoint among its 20 worst paths, so this miss is
+the patch's own. Spares taken from one group and a BUFx2 spare on a
+high-fanout output would shorten it, and were not tried.
+
+Run ``nutria_mee_a1.trial`` (``--only logic``, 7 minutes on three jobs)
+had the trial RTL of both levels and the bench and model changes of
+a538cf5 applied to the worktree for the run. It passed size, structure,
+crossings, equiv (6 of 6, a full proof), frozen (0 cells added, removed,
+resized or moved, 95 nets rerouted) and rtl (7 of 7, 65 of 34,492 compare
+points in ``u_ring.u_master`` on random cycles).
+
+5. Own checks
+-------------
+
+The project's own checks ran on both A1 databases. They are listed in the
+following table.
+
+=====================  =============================================  =============================================
+Check                  Partition A1                                   Top A1
+=====================  =============================================  =============================================
+check_scan_shift.py    5 passed, chains of 616, 616, 616, 614 flops   46 passed, 886 cycles, 120 s
+                       as in A0, 680 cycles
+check_spares.py        3.38% in 24 groups, farthest flop 14.6 um      farthest flop 19.2 um, 2 passed
+=====================  =============================================  =============================================
+
+6. Not run
+----------
+
+The top's function group (bench, coverage, mutants, gatesim) was not run
+on A1: the trial write rule releases where the bench's model updates, so
+the bench would fail on it by design. The top's timing, power, IR drop and
+DRC checks were not run on A1 for want of time, and the rebuilt partition
+(``partition-a1-route-11``) was not signed off again in layout. The branch
+rtl-part holds the A1 partition change (a538cf5) on top of changes to A0's
+own RTL (the tag bank's invalidation queue of a09768a and the tie module of
+7ff3b2a), so its A1 netlist cannot be mapped onto the A0 database of
+``make-signoff-1``, and it was not merged. The branch rtl-top had no A1
+commit when these runs were made.
