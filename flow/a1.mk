@@ -44,7 +44,8 @@ partition-a1-synth: $(PARTITION_A1)/stamps/synth.$(partition_a1_synth_key)
 A1_SPARES := nand=NAND2x1_ASAP7_75t_R,nor=NOR2x1_ASAP7_75t_R,aoi=AOI21x1_ASAP7_75t_R,xor=XOR2x1_ASAP7_75t_R,mux=AO22x1_ASAP7_75t_R,inv=INVx1_ASAP7_75t_R,buf=BUFx2_ASAP7_75t_R,flop=SDFHx1_ASAP7_75t_L
 # Every change stays under 30 gates, flops included.
 A1_MAX_GATES := 29
-# Liberty lists from a level's ORFS variables, for the patch script
+# Liberty lists from a level's ORFS variables, for the patch script. The
+# top adds the partition's view to the macros (argument 5).
 a1_libs = $(shell sed -n 's/^set env($(2)) "\(.*\)"/\1/p' $(1) | sed 's/\$$::env(FLOW_HOME)/$(subst /,\/,$(FLOW_HOME))/g; s/\$$::env(PLATFORM_DIR)/$(subst /,\/,$(FLOW_HOME))\/platforms\/asap7/g')
 
 a1_patch = python3 flow/scripts/a1_patch.py --odb $(1) --netlist $(2) --a0-netlist $(dir $(1))1_synth.v --top $(3) \
@@ -122,7 +123,7 @@ $(TOP_A1)/stamps/synth.$(top_a1_synth_key):
 
 $(TOP_A1)/stamps/eco.$(top_a1_eco_key): $(TOP_A1)/stamps/synth.$(top_a1_synth_key) $(TOP)/stamps/final.$(top_final_key)
 	rm -rf $(TOP_A1)/stamps/eco.* $(TOP_A1)/patch
-	$(call a1_patch,$(TOP)/6_final.odb,$(TOP_A1)/1_synth.v,nutria_mee,$(TOP_VARS),--macro-liberty $(PARTITION)/abstract/mee_partition_slow.lib,$(TOP_A1)/patch) \
+	$(call a1_patch,$(TOP)/6_final.odb,$(TOP_A1)/1_synth.v,nutria_mee,$(TOP_VARS),$(PARTITION)/abstract/mee_partition_slow.lib,$(TOP_A1)/patch) \
 	  > $(TOP_A1)/logs/patch.log 2>&1 || { cat $(TOP_A1)/logs/patch.log; exit 1; }
 	cat $(TOP_A1)/patch/a1_patch.txt
 	$(TOP_STAGE) $(TOP_A1_VIEWS) INPUT=$(TOP)/6_final.odb OUTPUT=$(TOP_A1)/5_edit.odb \
