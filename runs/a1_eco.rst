@@ -141,7 +141,9 @@ one:
 The patch had taken the port's own net as a leaf, where the port's input
 buffer gives the same value. Leaves now prefer a net without a port, and
 the rebuilt partition (``partition-a1-route-11``) takes ``net2884``, the
-buffer's output. That database was not signed off again in layout.
+buffer's output. Run ``mee_partition_a1.electrical`` on it passed
+electrical (13 of 13). The rest of the layout group was not run again on
+that database.
 
 Run ``mee_partition_a1.logic`` (``--only logic,function``) on this tree's
 RTL, which has no A1 code, failed ``rtl`` (117 registers, among them
@@ -267,11 +269,16 @@ check_spares.py        3.38% in 24 groups, farthest flop 14.6 um      farthest f
 
 The top's function group (bench, coverage, mutants, gatesim) was not run
 on A1: the trial write rule releases where the bench's model updates, so
-the bench would fail on it by design. The top's timing, power, IR drop and
-DRC checks were not run on A1 for want of time, and the rebuilt partition
-(``partition-a1-route-11``) was not signed off again in layout. The branch
+the bench would fail on it by design. Run ``nutria_mee_a1.layout`` (``--only
+routing,lvs``) passed LVS (7 of 7) and failed routing on one M2 spacing
+marker, the one that A0 has at the monitor keep-out's west edge (net26581
+at 120.306, 181.359 um), so the ECO added none. The top's timing, power,
+IR drop and DRC checks were not run on A1 for want of time. The branch
 rtl-part holds the A1 partition change (a538cf5) on top of changes to A0's
 own RTL (the tag bank's invalidation queue of a09768a and the tie module of
 7ff3b2a), so its A1 netlist cannot be mapped onto the A0 database of
 ``make-signoff-1``, and it was not merged. The branch rtl-top had no A1
-commit when these runs were made.
+commit when the trial was set up. It now holds the A1 write rule (664a137)
+on top of changes to A0's top RTL (2cce8a9, the owner passed on at the
+write issue). A patch run of that RTL against the A0 database of
+``make-signoff-1`` was started and stopped unfinished at the session's end.

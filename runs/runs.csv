@@ -91,3 +91,6 @@ partition-a1-route-10,mee_partition_a1,ECO route of changed nets,,,,0,0,
 partition-a1-final-1,mee_partition_a1,final,18.9,0.0,5.7,,0,3026.7
 partition-a1-final-2,mee_partition_a1,final,18.9,0.0,5.7,,0,3026.7
 mee_partition_a1.layout,mee_partition_a1,sign-off (layout decks timing),18.9,,5.7,,0,3027.8
+top-a1-route-1,nutria_mee_a1,ECO route of changed nets (stopped at 1 marker),,,,,1,
+top-a1-route-4,nutria_mee_a1,ECO route of changed nets,,,,0,0,
+top-a1-final-1,nutria_mee_a1,final,-366.2,-18823.3,-23.0,,0,8878.1
