@@ -84,3 +84,4 @@ clean:
 -include formal/formal.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include flow/a1.mk
