@@ -28,7 +28,11 @@ their pins, and one designed clock tree serves the level, with its regions
 within 17 ps at SS on the placement estimate (`top-cts-18`). None of this
 has been routed or signed off yet. The next whole run (`make-signoff-2`)
 was started on these sources. Revision A1 exists as RTL behind the
-`MEE_REVISION_A1` define, with its bench runs. Every check that the
+`MEE_REVISION_A1` define, with its bench runs, and as a metal-only ECO
+stage (`flow/a1.mk`) that maps the change onto A0's spare cells and routes
+only the changed nets. That stage was tried on the databases of
+`make-signoff-1` with trial changes (`runs/a1_eco.rst`) and has not run on
+the present A0. Every check that the
 sign-off command cannot judge yet, or that fails, stands in
 `signoff/pending` with its figure and reason.
 
