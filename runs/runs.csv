@@ -124,3 +124,4 @@ mee_partition_a1.layout,mee_partition_a1,sign-off (layout decks timing),18.9,,5.
 top-a1-route-1,nutria_mee_a1,ECO route of changed nets (stopped at 1 marker),,,,,1,
 top-a1-route-4,nutria_mee_a1,ECO route of changed nets,,,,0,0,
 top-a1-final-1,nutria_mee_a1,final,-366.2,-18823.3,-23.0,,0,8878.1
+make-signoff-2,nutria_mee,detailed placement (first pass; partition outline 88.56 x 130.68 um),-0.3,-0.5,-140.8,,,7203.7

@@ -247,5 +247,8 @@ at the RTL freeze (83.862 by 125.820 um, a die of 11,476 um2), and the
 floorplan checks the utilization that this gives against 52 +- 2% (52.5%,
 and seen to fail at 59.6% on a core 10 um narrower). The top grew with the
 partitions to 402.192 by 365.040 um, and returns to 400.896 by 362.880 um.
-``make-signoff-2`` was started again from the partition's floorplan at
-15:31. Its figures follow in the next record.
+The top's first placement in this run, on the wider partitions and with
+the present RTL, read setup -0.3 ps on 2 endpoints and 7,203.7 um2 of
+cells. ``make-signoff-2`` was started again from the partition's floorplan
+at 15:31, the top's floorplan and placement beside the partition's later
+stages. Its figures follow in the next record.
