@@ -287,9 +287,10 @@ top_route_key  := $(call content_key,flow/scripts/detail_route.tcl,$(top_groute_
 TOP_ECO_SETUP_MISS := 1000
 # The top's own ECO stage, which routes again only the nets that repair
 # changed, has not yet finished a run (runs/top_eco_incremental.rst), so
-# the top keeps the shared stage unless TOP_ECO_SCRIPT names the other.
-TOP_ECO_SCRIPT ?= flow/scripts/eco.tcl
-top_eco_key    := $(call content_key,$(TOP_ECO_SCRIPT),$(top_route_key) $(TOP_ECO_SETUP_MISS))
+# the top runs the shared stage, with its own global-route settings, unless
+# TOP_ECO_SCRIPT names the other.
+TOP_ECO_SCRIPT ?= flow/scripts/top_eco_route.tcl
+top_eco_key    := $(call content_key,$(TOP_ECO_SCRIPT) flow/scripts/eco.tcl flow/scripts/top_layer_adjustment.tcl,$(top_route_key) $(TOP_ECO_SETUP_MISS))
 top_final_key  := $(call content_key,flow/scripts/top_final.tcl flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_eco_key) $(partition_final_key))
 
 $(TOP)/stamps/cts.$(top_cts_key): $(TOP)/stamps/place.$(top_place_key) \
