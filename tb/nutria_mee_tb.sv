@@ -2806,6 +2806,7 @@ module nutria_mee_tb;
       logic [39:0] named_memory;
       logic [47:0] held_line;
       logic [47:0] armed_line;
+      logic [39:0] boundary_groups [$];
       logic [31:0] value;
       logic [5:0]  spread_keys [4];
 
@@ -2939,6 +2940,25 @@ module nutria_mee_tb;
         foreach (spread_keys[j])
           single(group_address(group, 2'(j)), spread_keys[j], 1'b0);
       end
+
+      // Retiring key at the retirement boundary
+      // The first request after the RETIRE needs no lookup, and a full table
+      // of misses waits behind it for the walk. Their fetches must still
+      // follow acceptance order.
+      own_lines(boundary_groups, 2, 6'd1);
+      fab_rsp_ready_percent = 0;
+      for (int n = 0; n < 8; n++)
+        void'(send_read(group_address(boundary_groups[n / 4], 2'(n % 4)), 6'd1, 0));
+      while (fabric_queue.size() != 0)
+        @(posedge clk);
+      start_retire(6'd2);
+      void'(send_read(group_address(fresh_group(-1), 2'd0), 6'd2, 0));
+      for (int n = 0; n < 20; n++)
+        void'(send_read(group_address(fresh_group(-1), 2'(n % 4)), 6'd0, 0));
+      wait_cycles(200);
+      fab_rsp_ready_percent = 100;
+      finish_retire();
+      wait_quiet();
     endtask
 
     // --------------------------------------------------------------------------
