@@ -429,12 +429,13 @@ controller waits to return. A line-buffer entry is reserved as the blocks
 enter the partitions, because a partition's output has no ready, and the
 plaintext leaves on ``fab_rsp`` in acceptance order.
 
-A request leaves the request table once the memory issue has passed it, a
-write has sent its UPDATE or RELEASE, and no discarded lookup of it is in
-flight. Its write, poison and error bits then wait in the response queue,
-which keeps 32 responses in acceptance order. A read therefore waits for the
-controller outside the table, and the table holds only requests that have
-not issued or whose owner update is still to leave.
+A request leaves the request table once the memory issue and the lookup
+order have passed it, a write has sent its UPDATE or RELEASE, and no
+discarded lookup of it is in flight. Its write, poison and error bits then
+wait in the response queue, which keeps 32 responses in acceptance order. A
+read therefore waits for the controller outside the table, and the table
+holds only requests that have not issued or whose owner update is still to
+leave.
 
 The storage that carries these lines is listed in the following table.
 
@@ -625,7 +626,8 @@ A RETIRE of key ID k makes k retiring at once. The engine then takes the
 following steps:
 
 1. Lookups stop for all requests accepted after the RETIRE. Those requests
-   wait in the request table, and ``fab_req_ready`` falls when it is full.
+   wait in the request table until the walk ends, including those that need
+   no lookup, and ``fab_req_ready`` falls when the table is full.
 2. The walk waits until all requests accepted before the RETIRE have
    responded on ``fab_rsp``.
 3. The walk sends one WALK for each of the 256 sets and two ways of all

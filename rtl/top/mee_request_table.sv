@@ -18,6 +18,7 @@ module mee_request_table (
   output logic [4:0]        head,
   output logic [4:0]        tail,
   output logic [4:0]        occupancy,
+  output logic              lookup_at_head,
 
   // Lookups in order
   input  logic              retire_busy,
@@ -286,6 +287,12 @@ module mee_request_table (
 
   assign bypass_allowed = lookup_pointer == tail && !check_valid && !miss_active &&
                           !miss_start && !retire_busy;
+
+  // The head may leave only once the lookup pointer has moved past it. The
+  // pointer holds at the retirement boundary, and a request resolved there
+  // without a lookup would otherwise leave during the walk and hand its entry
+  // to the newest request, which the pointer would look up first.
+  assign lookup_at_head = lookup_pointer == head;
 
   // ---------------------------------------------------------------------------
   //  Update and release candidate
@@ -590,6 +597,8 @@ module mee_request_table (
         else $error("request table overflow");
       assert (!(table_pop && occupancy == 5'd0))
         else $error("request table underflow");
+      assert (lookup_pointer - head <= occupancy)
+        else $error("lookup pointer outside the request table");
       assert (!(result_lookup && !(|(result_select & entry_inflight))))
         else $error("lookup result for an entry without a lookup in flight");
       assert (!((lookup_taken || bypass_taken) && update_valid))

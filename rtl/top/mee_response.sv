@@ -9,6 +9,7 @@ module mee_response (
   input  logic [4:0]   head,
   input  logic [4:0]   tail,
   input  logic [4:0]   issue_pointer,
+  input  logic         lookup_at_head,
 
   input  logic [15:0]  entry_write,
   input  logic [15:0]  entry_key_error,
@@ -67,10 +68,11 @@ module mee_response (
   //  Head of the request table
   // ---------------------------------------------------------------------------
 
-  // The head leaves the table once the memory issue has passed it, a write
-  // has sent its owner update or release, and no discarded lookup of it is
-  // still in flight. Only its response remains, which waits in the queue, so
-  // a read holds no table entry while the controller answers it.
+  // The head leaves the table once the memory issue and the lookup pointer
+  // have passed it, a write has sent its owner update or release, and no
+  // discarded lookup of it is still in flight. Only its response remains,
+  // which waits in the queue, so a read holds no table entry while the
+  // controller answers it.
   assign index   = head[3:0];
   assign present = head != tail;
   assign passed  = issue_pointer != head;
@@ -80,8 +82,8 @@ module mee_response (
 
   assign queue_full = queued == 6'(DEPTH);
 
-  assign table_pop = present && passed && !entry_owner_pending[index] && !entry_update_pending[index] &&
-                     !entry_inflight[index] && !queue_full;
+  assign table_pop = present && passed && !lookup_at_head && !entry_owner_pending[index] &&
+                     !entry_update_pending[index] && !entry_inflight[index] && !queue_full;
 
   // ---------------------------------------------------------------------------
   //  Response queue

@@ -112,6 +112,7 @@ module nutria_mee (
   logic [4:0]                   head;
   logic [4:0]                   tail;
   logic [4:0]                   occupancy;
+  logic                         lookup_at_head;
   logic [15:0]                  entry_write;
   logic [15:0][5:0]             entry_key;
   logic [15:0][41:0]            entry_line;
@@ -374,6 +375,7 @@ module nutria_mee (
     .head                 (head),
     .tail                 (tail),
     .occupancy            (occupancy),
+    .lookup_at_head       (lookup_at_head),
     .retire_busy          (retire_busy),
     .retire_boundary      (retire_boundary),
     .lookup_valid         (lookup_valid),
@@ -693,6 +695,7 @@ module nutria_mee (
     .head                 (head),
     .tail                 (tail),
     .issue_pointer        (issue_pointer),
+    .lookup_at_head       (lookup_at_head),
     .entry_write          (entry_write),
     .entry_key_error      (entry_key_error),
     .entry_tag_error      (entry_tag_error),
