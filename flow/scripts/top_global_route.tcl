@@ -31,12 +31,24 @@ proc repair_timing {args} {
   repair_timing_stage {*}$args
 }
 
+# Antenna repair drops the global routes when congestion remains, and the
+# estimate after it then stops with EST-0005 (a congested test of the
+# partition: kept after the incremental route, lost after repair_antennas,
+# while check_antennas keeps them). An empty incremental route afterwards
+# restores them without routing the level again.
+rename repair_antennas repair_antennas_stage
+proc repair_antennas {args} {
+  repair_antennas_stage {*}$args
+  global_route -start_incremental -allow_congestion
+  global_route -end_incremental
+}
+
 # With a tenth of M6 held back, layer assignment puts up to 19 routes a
 # routing cell on M6 along the partitions' pin edges, where the other
 # horizontal layers are full, and the route ends with congestion on M6
-# alone. An incremental route that ends so keeps no routes, and estimation
-# then stops (EST-0005 in make-final-3). The level is then routed again in
-# full before the parasitics are estimated.
+# alone. Estimation then found no routes (EST-0005 in make-final-3). Where
+# that still happens, the level is routed again in full before the
+# parasitics are estimated.
 rename estimate_parasitics estimate_parasitics_stage
 proc estimate_parasitics {args} {
   if {[catch {estimate_parasitics_stage {*}$args} message]} {
