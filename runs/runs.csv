@@ -151,3 +151,8 @@ top-gr-probe-1,nutria_mee,global route of top-cts-21's tree with a quarter of M6
 top-cts-probe-2,nutria_mee,clock tree probe (trunks beside the keep-out; a quarter of M6 held back),,,,0,,
 top-global-route-9,nutria_mee,global route in make-final-3 (routed again in full after repair),-44.9,-690.1,12.1,4399,,9126.7
 top-route-9,nutria_mee,detailed route in make-final-3 (extracted at the ECO stage's start),-77.6,,-7.8,,3,
+top-eco-10,nutria_mee,ECO in make-final-3 (repair to +20.1 ps on its estimate; full route with the top's layer adjustment),-46.9,-615.1,-3.0,0,2,9138.2
+top-final-10,nutria_mee,final in make-final-3,-46.9,-615.1,-3.0,,2,9138.2
+make-final-3-signoff,nutria_mee,sign-off (FAIL on slack clocks electrical routing drc),-46.9,,-4.5,,2,9144.4
+make-final-3-signoff,mee_partition,sign-off (PASS),1.1,,5.5,,0,
+top-global-route-10,nutria_mee,global route of top-cts-21 with the empty incremental route after antenna repair (trial on ab720ea),-10.1,,9.9,,,

@@ -35,17 +35,17 @@ nutria_mee,bench_cycles_per_line,5.318
 nutria_mee,bench_decrypt_cycles,24
 nutria_mee,bench_partitions,8
 nutria_mee,bench_tag_hit_cycles,8
-nutria_mee,cell_area_um2,8884.31
+nutria_mee,cell_area_um2,9144.4
 nutria_mee,core_area_um2,142196
 nutria_mee,die_area_um2,145477
 nutria_mee,excepted_endpoints,564
 nutria_mee,exceptions,18
-nutria_mee,hold_slack_ns,-0.024006
+nutria_mee,hold_slack_ns,-0.004469
 nutria_mee,line_cycles_at_eight_partitions,5.318
 nutria_mee,max_delays_ns,15.909
 nutria_mee,period_ns,0.909
-nutria_mee,power_mw,290.737
-nutria_mee,setup_slack_ns,-0.254214
-nutria_mee,synth_cells,36940
-nutria_mee,timed_endpoints,51332
-nutria_mee,wire_length_um,1.21924e+06
+nutria_mee,power_mw,293.067
+nutria_mee,setup_slack_ns,-0.046923
+nutria_mee,synth_cells,36393
+nutria_mee,timed_endpoints,51846
+nutria_mee,wire_length_um,1.2186e+06

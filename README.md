@@ -11,7 +11,7 @@ round unit, one key RAM and one tag-cache bank each) and the top level
 the register ring. The specification is `doc/specification.rst`, the port and
 register reference `doc/interface.rst`.
 
-![Top level routed, with cell density (top-final-1)](runs/nutria_mee_routed.png)
+![Top level routed, with cell density (top-final-10 in make-final-3)](runs/nutria_mee_routed_make_final_3.png)
 
 ## Status
 
@@ -26,22 +26,20 @@ the project's own check proves (`partition-a1-signoff-1`, setup +0.6 ps,
 hold +5.3 ps), and its layout matches A0's below M1
 (`runs/a1_partition_signoff.rst`).
 
-The top `nutria_mee` is not signed off. The last whole sign-off of the top,
-in `make-signoff-1` (a clean clone of 43f79e6, RTL of 5fee328), failed on
-slack, clocks, slew, one routing marker and IR drop (3.39% against 1.5%).
-Since then the RTL has changed for four review findings (below), the grid
-has a wide M6 pair over the partitions' middle row (own probe 1.06%,
-`top-ir-probe-3`), the port registers stand in the edge strips beside
-their pins, and one designed clock tree serves the level
-(`runs/top_pass_7.rst`). In `make-final-3` the tree's nets between buffers
-run on M5 to M7 and the top holds back a tenth of M6 and M7, and the tree
-stage ended at setup +10.1 ps and hold -22.5 ps at FF, with its regions
-within 48 ps at SS and 26 ps at FF on the global route (`top-cts-21`,
-`runs/top_pass_9.rst`; `make-signoff-2` read -213.4 ps there). Its global
-route stage ended at setup -44.9 ps on 66 endpoints and hold +12.1 ps
-(`top-global-route-9`), and the top was being routed in detail when this
-was written. The A1 top has not
-been built. Every check that the sign-off command cannot judge yet, or
+The top `nutria_mee` is not signed off. Its last whole sign-off, of
+`make-final-3` (a clean clone of 9dbf88b with the tree and global-route
+changes up to b078a94, `runs/top_pass_10.rst`), passed every functional
+check, placement, grid, LVS, power and, for the first time, IR drop
+(1.35% with the partitions' own power counted). It failed on slack
+(setup -46.9 ps on 33 endpoints, hold -4.5 ps at FF on a scan input),
+clocks (port skew 74.8 ps at SS against 45.45 ps, clock slew 152.2 ps at
+TT on a spare flop), slew (551 pins at SS), two M2 markers at the monitor
+keep-out and four M6 width markers on the grid's wide M6 pair. Flat timing
+read setup -60.3 ps at SS and hold -5.7 ps at FF. The global route stage
+keeps its repair since ab720ea (`top-global-route-10`: -10.1 ps on one
+endpoint, against -44.9 ps on 66), and `make-final-4`, a clean clone of
+ab720ea, was being routed when this was written. The A1 top has not been
+built. Every check that the sign-off command cannot judge yet, or
 that fails, stands in `signoff/pending` with its figure and reason.
 
 ## RTL freeze
@@ -99,12 +97,13 @@ and the commit whose sources they came from.
 | SLVT share of cells | 32% | 20.0% partition (`make-signoff-2`), 7.4% top (`make-signoff-1`), both routed | `make own-checks` |
 | Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.1 ps on the present RTL with the port registers in the strips (-2.1 ps in `top-place-15`, RTL of 5fee328) | `make-signoff-2`, 9fcf2be |
 | Top setup and hold after the tree | 0 ps | setup +10.1 ps (no failing endpoint) and hold -22.5 ps at FF (249 endpoints), regions within 48 ps at SS and 26 ps at FF on the global route; -213.4 ps and -23.0 ps in `make-signoff-2` | `top-cts-21` in `make-final-3`, b078a94 |
-| Top setup and hold after global routing | 0 ps | setup -44.9 ps (66 endpoints, port registers in the strips) and hold +12.1 ps at FF on the route made again after repair, which had read +22.0 ps on its estimate; -27.9 ps (12 endpoints) and +13.1 ps in `make-signoff-2` | `top-global-route-9` in `make-final-3` |
-| Top setup and hold, routed and extracted | 0 ps | setup -122.3 ps at SS (302 endpoints) and -254.2 ps at the outputs (138), hold -15.2 ps at SS and -24.0 ps at FF (2 to 12 endpoints) | `make-signoff-1`, RTL of 5fee328, flow of 43f79e6 |
-| Top setup and hold, flat across both levels | 0 ps | setup -277.6 ps at SS (530 endpoints), hold -35.9 ps at SS and -37.1 ps at FF in function, -21.3 ps in shift | `scripts/flat_timing.sh` in `make-signoff-1` |
-| Top IR drop, LVS, gate-level runs | 1.5%, match, all pass | 3.39% VDD and 3.38% VSS with the partitions' power counted (fails), match, pass; own probe of the new grid 1.06% VDD and 0.90% VSS | `make-signoff-1`; `top-ir-probe-3` |
+| Top setup and hold after global routing | 0 ps | setup -10.1 ps (1 endpoint, mc_req_data[183]) and hold +9.9 ps at FF with the global routes kept after repair (trial build of ab720ea on the tree of `top-cts-21`); -44.9 ps (66 endpoints) in `top-global-route-9`, routed again after repair | `top-global-route-10`, ab720ea |
+| Top setup and hold, routed and extracted | 0 ps | setup -46.9 ps at SS (33 endpoints, spine to the north strip), hold -4.5 ps at FF (4 endpoints, scan inputs); -122.3 ps, -254.2 ps at the outputs and -24.0 ps in `make-signoff-1` | `make-final-3` sign-off, b078a94 |
+| Top setup and hold, flat across both levels | 0 ps | setup -60.3 ps at SS (78 endpoints), hold -5.3 ps at FF in function and -5.7 ps in shift; -277.6 ps and -37.1 ps in `make-signoff-1` | `scripts/flat_timing.sh` in `make-final-3` |
+| Top IR drop, LVS, gate-level runs | 1.5%, match, all pass | 1.35% VSS and 1.35% VDD with the partitions' power counted, match, pass | `make-final-3` sign-off |
 | Top spares, SLVT, clock skew | 3%, 32%, none | 3.13% in 140 groups, 7.4%, 185.8 ps at SS | `make own-checks` in `make-signoff-1` |
-| Top DRC | no class beyond a stock block's | passes: 96,213 markers in 304 of 1,517 windows, all in 16 rules that stock blocks break | `make-signoff-1` |
+| Top port skew and clock slew | 45.45 ps, 60 ps at TT | 74.8 ps at SS (300 of 2,441 port registers over), 152.2 ps on a spare flop (98 pins over) | `make-final-3` sign-off |
+| Top DRC | no class beyond a stock block's | fails: 4 markers of M6.W.2 on the wide M6 pair (0.864 um against 0.64 um), the other 96,649 markers in 16 rules that stock blocks break, 304 of 1,517 windows | `make-final-3` sign-off |
 
 ## Tools
 
