@@ -420,13 +420,19 @@ add_pdn_stripe  -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Static drop analysis draws a partition's current from its supply pins
-# along their middle row, about 3 mA on each of its 16 VDD straps at TT. A
-# wide M6 pair crosses both partition rows there, so that current reaches the
-# top's grid without running along the 0.12 um M5 straps.
-set center_low   [expr {$edge_y + $partition_height / 2}]
-set center_pitch [expr {$upper_y - $edge_y}]
-add_pdn_stripe  -grid core -layer M6 -width 0.864 -spacing 0.096 -pitch $center_pitch \
-  -offset [expr {$center_low - 0.432 - $margin}]
+# along their middle row, about 3 mA on each of its 16 VDD straps at TT. Two
+# wide M6 pairs cross both partition rows there, so that current reaches the
+# top's grid without running along the 0.12 um M5 straps. Each strap stays
+# within the 0.64 um maximum width of M6 (M6.W.2), which one pair of 0.864 um
+# broke (make-final-3), and the two pairs carry 1.152 um a net. They sit in
+# the gap between the two regular pairs nearest each row's middle, because
+# pdngen drops a strap that would touch one of the other net.
+foreach row_bottom [list $edge_y $upper_y] {
+  set center [expr {$row_bottom + $partition_height / 2 - $margin}]
+  set gap_middle [expr {3.549 + 5.4 * round(($center - 3.549) / 5.4)}]
+  add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 1.344 -number_of_straps 2 \
+    -offset [format %.3f [expr {$gap_middle - 1.296}]]
+}
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
