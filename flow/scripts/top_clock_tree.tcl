@@ -62,9 +62,11 @@ proc split_sinks {sinks max_sinks max_span} {
     [split_sinks [lrange $sorted $half end] $max_sinks $max_span]]
 }
 
-# The copy's drive follows its load: a flop's clock pin takes 0.46 fF.
+# The copy's drive follows its load: a flop's clock pin takes 0.46 fF. ICGx2
+# with 7 to 12 flops reached 67.6 ps of clock slew at TT in make-final-3, and
+# ICGx3 with up to 24 flops 53.3 ps.
 proc gate_master {sinks} {
-  set name [expr {[llength $sinks] > 12 ? "ICGx3_ASAP7_75t_L" : "ICGx2_ASAP7_75t_L"}]
+  set name [expr {[llength $sinks] > 6 ? "ICGx3_ASAP7_75t_L" : "ICGx2_ASAP7_75t_L"}]
   return [[ord::get_db] findMaster $name]
 }
 
@@ -390,6 +392,69 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_max_diameter 20 \
   -obstruction_aware
+
+# ------------------------------------------------------------------------------
+# Leaf placement
+# ------------------------------------------------------------------------------
+# In make-final-3, 47 of the tree builder's 271 leaves had flops more than
+# 30 um from their buffer (clkbuf_4_15__f_clock_south_0_registers at x = 16
+# um for 18 flops at x = 73 to 93 um), and a few leaves reach spare groups in
+# the channels. That gave 98 clock pins over 60 ps of slew at TT. Each leaf
+# buffer moves to the centre of its flops. A leaf whose flops spread over
+# more than 30 um is split at the median, and each further part gets a new
+# leaf buffer on the same parent net, so that its flops keep their depth.
+set leaf_span  [ord::microns_to_dbu 30.0]
+set leaf_moves 0
+set leaf_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_*leaf* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0} {
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} \
+                [split_sinks $sinks 1000000 $leaf_span]]
+  set index 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$index == 0} {
+      set buffer $driver
+    } else {
+      set name "[$driver getName]_split_$index"
+      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      [$buffer findITerm A] connect $parent
+      set split_net [new_clock_net clknet_leaf_split_[$driver getName]_$index]
+      [$buffer findITerm Y] connect $split_net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $split_net
+      }
+      incr leaf_splits
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set x [expr {$x - [[$buffer getMaster] getWidth] / 2}]
+    if {$index > 0 || abs($x - $buffer_x) + abs($y - $buffer_y) > [ord::microns_to_dbu 5.0]} {
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr leaf_moves
+    }
+    incr index
+  }
+}
+puts "leaf placement: $leaf_moves leaf buffers placed at their flops, $leaf_splits leaves split"
 detailed_placement
 
 # ------------------------------------------------------------------------------

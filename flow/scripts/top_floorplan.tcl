@@ -93,10 +93,16 @@ for {set column 0} {$column < 4} {incr column} {
 # The 30 um monitor and its 5 um halo sit at 35% of the width and half the
 # height, inside the spine over column 1. No cell may be placed there and no
 # wire may use M1 to M5.
+# Its edges go outward to the 0.432 um step, which the M1 to M5 pitches
+# divide. At 35% of the width the west edge fell at 120.3136 um, off the
+# manufacturing grid, and the two M2 spacing markers of make-final-3 and the
+# one of make-signoff-1 all lie on that edge (x = 120.306 um).
 set keepout_x [expr {0.35 * $die_width}]
 set keepout_y [expr {0.5 * $die_height}]
-set keepout   [list [expr {$keepout_x - 20}] [expr {$keepout_y - 20}] \
-                    [expr {$keepout_x + 20}] [expr {$keepout_y + 20}]]
+set keepout   [list [expr {floor(($keepout_x - 20) / $grid_x) * $grid_x}] \
+                    [expr {floor(($keepout_y - 20) / $grid_x) * $grid_x}] \
+                    [expr {ceil(($keepout_x + 20) / $grid_x) * $grid_x}] \
+                    [expr {ceil(($keepout_y + 20) / $grid_x) * $grid_x}]]
 # The placement blockage reaches one site row past the routing obstruction
 # on every side. With one outline for both, cells stood against the
 # obstruction and a pin's wire left an M2 spacing error at its west edge
