@@ -45,5 +45,5 @@ set hold  [sta::worst_slack -min]
 puts [format "FLAT %s %s setup_wns_ps %.1f setup_tns_ps %.1f setup_failing %d hold_wns_ps %.1f hold_failing %d" \
   $mode $corner $setup [sta::total_negative_slack -max] [sta::endpoint_violation_count max] \
   $hold [sta::endpoint_violation_count min]]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
