@@ -102,7 +102,13 @@ and 9.42 mV on VDD, against 3.39% in ``make-signoff-1``. The wide M6 pair
 over the partitions' middle rows (record ``top_power_grid``) carries that
 current, and it is also the cause of the four M6.W.2 markers: its straps
 are 0.864 um wide. Splitting each into straps of at most 0.64 um with the
-same total width is the fix for the next floorplan.
+same total width is the fix for the next floorplan. The drop maps of the
+run, drawn by ``scripts/drop_map.py`` from the sign-off solver's voltages,
+are ``nutria_mee_drop_vdd_make_final_3.png``,
+``nutria_mee_drop_vss_make_final_3.png`` and
+``mee_partition_drop_vdd_make_final_3.png``. The top's worst points lie in
+the channel between the first two columns of the lower row (x = 103 um,
+y = 85 to 135 um), among the clock buffers there.
 
 Flat timing (``scripts/flat_timing.sh`` on the final databases) read as
 follows.
