@@ -156,3 +156,6 @@ top-final-10,nutria_mee,final in make-final-3,-46.9,-615.1,-3.0,,2,9138.2
 make-final-3-signoff,nutria_mee,sign-off (FAIL on slack clocks electrical routing drc),-46.9,,-4.5,,2,9144.4
 make-final-3-signoff,mee_partition,sign-off (PASS),1.1,,5.5,,0,
 top-global-route-10,nutria_mee,global route of top-cts-21 with the empty incremental route after antenna repair (trial on ab720ea),-10.1,,9.9,,,
+top-cts-22,nutria_mee,clock tree in make-final-4 (RTL of 8368856; the tree of top-cts-21),10.1,0.0,-21.8,,,9045.9
+top-global-route-11,nutria_mee,global route in make-final-4 (global routes kept after antenna repair),8.5,0.0,9.8,0,,9107.9
+top-route-11,nutria_mee,detailed route in make-final-4 (extracted in a session of its own),-38.7,-440.8,-14.6,,2,
