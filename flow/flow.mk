@@ -285,12 +285,7 @@ top_route_key  := $(call content_key,flow/scripts/detail_route.tcl,$(top_groute_
 # undersized drivers (top-global-route-3: 5 endpoints, down to -117.8 ps), so
 # its ECO repairs however far setup misses, as long as few endpoints do.
 TOP_ECO_SETUP_MISS := 1000
-# The top's own ECO stage, which routes again only the nets that repair
-# changed, has not yet finished a run (runs/top_eco_incremental.rst), so
-# the top runs the shared stage, with its own global-route settings, unless
-# TOP_ECO_SCRIPT names the other.
-TOP_ECO_SCRIPT ?= flow/scripts/top_eco_route.tcl
-top_eco_key    := $(call content_key,$(TOP_ECO_SCRIPT) flow/scripts/eco.tcl flow/scripts/top_layer_adjustment.tcl,$(top_route_key) $(TOP_ECO_SETUP_MISS))
+top_eco_key    := $(call content_key,flow/scripts/top_eco_route.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_timing.tcl flow/scripts/top_layer_adjustment.tcl flow/scripts/summary.tcl,$(top_route_key) $(TOP_ECO_SETUP_MISS))
 top_final_key  := $(call content_key,flow/scripts/top_final.tcl flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_eco_key) $(partition_final_key))
 
 $(TOP)/stamps/cts.$(top_cts_key): $(TOP)/stamps/place.$(top_place_key) \
@@ -316,11 +311,19 @@ $(TOP)/stamps/route.$(top_route_key): $(TOP)/stamps/global_route.$(top_groute_ke
 	  $(call run_stage,flow/scripts/detail_route.tcl,$(TOP)/logs/detail_route.log)
 	touch $@
 
+# Extraction, repair with routing, and extraction again, each in a session
+# of its own, since extraction drops the router's patches in memory.
 $(TOP)/stamps/eco.$(top_eco_key): $(TOP)/stamps/route.$(top_route_key)
-	rm -f $(TOP)/stamps/eco.*
-	$(TOP_STAGE) ECO_MAX_SETUP_MISS=$(TOP_ECO_SETUP_MISS) INPUT=$(TOP)/5_route.odb OUTPUT=$(TOP)/5_eco.odb REPORTS=$(TOP)/reports/eco \
-	  $(call run_stage,$(TOP_ECO_SCRIPT),$(TOP)/logs/eco.log)
-	cat $(TOP)/reports/eco/summary.txt
+	rm -rf $(TOP)/stamps/eco.* $(TOP)/reports/eco
+	$(TOP_STAGE) INPUT=$(TOP)/5_route.odb SPEF=$(TOP)/reports/eco/before/5_route.spef REPORTS=$(TOP)/reports/eco/before \
+	  $(call run_stage,flow/scripts/eco_timing.tcl,$(TOP)/logs/eco_before.log)
+	$(TOP_STAGE) ECO_MAX_SETUP_MISS=$(TOP_ECO_SETUP_MISS) INPUT=$(TOP)/5_route.odb SPEF=$(TOP)/reports/eco/before/5_route.spef \
+	  OUTPUT=$(TOP)/5_eco.odb REPORTS=$(TOP)/reports/eco \
+	  $(call run_stage,flow/scripts/top_eco_route.tcl,$(TOP)/logs/eco.log)
+	$(TOP_STAGE) INPUT=$(TOP)/5_eco.odb SPEF=$(TOP)/reports/eco/after/5_eco.spef REPORTS=$(TOP)/reports/eco/after \
+	  $(call run_stage,flow/scripts/eco_timing.tcl,$(TOP)/logs/eco_after.log)
+	rm -f $(TOP)/reports/eco/before/5_route.spef $(TOP)/reports/eco/after/5_eco.spef $(TOP)/reports/eco/global_route.odb
+	cat $(TOP)/reports/eco/summary.txt $(TOP)/reports/eco/after/summary.txt
 	touch $@
 
 # The partition's layout joins the top's GDS.

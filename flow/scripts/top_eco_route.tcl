@@ -1,23 +1,240 @@
 # ==============================================================================
-# top_eco_route.tcl  ECO stage with the top's global-route settings
+# top_eco_route.tcl  top timing repair, keeping untouched routes
 # ==============================================================================
-# The shared stage routes the level again after repair, and its global route
-# held back a quarter of M6 and M7 as the platform sets it, where the top's
-# global route stage holds back a tenth. With a quarter the tree's nets
-# between buffers take longer ways and the tree's west half came about 60 ps
-# late (top-cts-20). Every full route here therefore takes the top's layer
-# adjustment, and keeps its routes where congestion remains, as in the
-# global route stage.
 
-rename global_route global_route_stage
-proc global_route {args} {
-  if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
-    source flow/scripts/top_layer_adjustment.tcl
-    if {"-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-  }
-  global_route_stage {*}$args
+source flow/scripts/read_libraries.tcl
+source flow/scripts/summary.tcl
+read_db $::env(INPUT)
+
+file copy -force $::env(INPUT) $::env(OUTPUT)
+file mkdir $::env(REPORTS)
+
+set block [ord::get_db_block]
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+
+set step_start [clock seconds]
+set step_times {}
+proc step_done {name} {
+  global step_start step_times
+  set minutes [expr {([clock seconds] - $step_start) / 60.0}]
+  puts [format "top_eco: %s took %.1f minutes" $name $minutes]
+  lappend step_times [format "%s %.1f" $name $minutes]
+  set step_start [clock seconds]
 }
 
-source flow/scripts/eco.tcl
+# Each pin of a net with its cell, master pin and place
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    set box [$term getBBox]
+    lappend pins [list [[$term getInst] getName] [[$term getMTerm] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 20}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# Global routes are loaded from the routed database's guides, and the
+# estimate on them is set up first so that repair estimates each net that it
+# changes from its new global route. Without it repair saw every new or
+# changed net with no wire at all (EST-0027) and read setup 67 ps better
+# than the routed result (make-final-3). The extracted parasitics, written
+# by the session before this one, then replace the estimate on every net.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source flow/scripts/top_layer_adjustment.tcl
+global_route -start_incremental -allow_congestion
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+
+proc slack_figures {} {
+  return [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
+            [sta::worst_slack -min -corner slow]]
+}
+lassign [slack_figures] setup hold hold_slow
+puts [format "eco: before, setup %.1f ps, hold %.1f ps at fast and %.1f ps at slow" $setup $hold $hold_slow]
+step_done parasitics
+
+# An ECO mends the last few misses. Where more endpoints miss than
+# ECO_MAX_ENDPOINTS, or setup misses by more than ECO_MAX_SETUP_MISS ps, the
+# cause lies in an earlier stage: the database passes unchanged, and the
+# summary says why.
+set max_endpoints [expr {[info exists ::env(ECO_MAX_ENDPOINTS)] ? $::env(ECO_MAX_ENDPOINTS) : 300}]
+set max_setup_miss [expr {[info exists ::env(ECO_MAX_SETUP_MISS)] ? $::env(ECO_MAX_SETUP_MISS) : 60}]
+set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
+set eco_state repaired
+if {$setup >= 0 && $hold >= 0 && $hold_slow >= 0} {
+  set eco_state clean
+} elseif {$failing > $max_endpoints || $setup < -$max_setup_miss} {
+  set eco_state "skipped, $failing endpoints miss"
+  puts "eco: $failing endpoints miss, setup [format %.1f $setup] ps; left unchanged"
+}
+
+set changed_insts 0
+set changed_nets 0
+set route_runs 0
+set markers 0
+if {$eco_state eq "repaired"} {
+  # --------------------------------------------------------------------------
+  # Layout before repair
+  # --------------------------------------------------------------------------
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+  step_done "layout before"
+
+  # --------------------------------------------------------------------------
+  # Repair
+  # --------------------------------------------------------------------------
+  # With estimates on global routes, repair legalizes each buffer that it
+  # inserts. The placer's rows must be read first, or insert_buffer stops on
+  # signal 8 in dpl::Opendp::pointOffMacro.
+  check_placement -report_file_name $::env(REPORTS)/check_placement_before.txt
+  source flow/scripts/eco_repair.tcl
+  step_done repair
+
+  # Only new and resized cells move. The others are locked for legalization
+  # and placed again after it.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose -report_file_name $::env(REPORTS)/check_placement.txt
+  global_connect
+  step_done placement
+
+  # --------------------------------------------------------------------------
+  # Check after repair
+  # --------------------------------------------------------------------------
+  # Hold counts with scan_en free, which adds the shift paths to the
+  # functional ones. The endpoint count of the summary stopped on signal 11
+  # once repair had edited the network (top-eco-inc-1), so the stage fails
+  # here, before it.
+  set setup [sta::worst_slack -max -corner slow]
+  unset_case_analysis [get_ports scan_en]
+  set hold [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner slow])}]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "eco: on the estimate, setup %.1f ps, hold %.1f ps" $setup $hold]
+  report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} \
+    -format full_clock_expanded > $::env(REPORTS)/setup_slow_estimate.txt
+  report_checks -path_delay min -group_path_count 20 \
+    -format full_clock_expanded > $::env(REPORTS)/hold_estimate.txt
+  if {$setup < 0 || $hold < 0} {
+    error [format "eco: repair left setup at %.1f ps and hold at %.1f ps; %s is the routed input" \
+             $setup $hold $::env(OUTPUT)]
+  }
+
+  # --------------------------------------------------------------------------
+  # Nets to route again
+  # --------------------------------------------------------------------------
+  # A net loses its wire only where it is new or one of its pins is new,
+  # gone, moved or of another shape. A cell swapped for another threshold
+  # voltage keeps its pins, and so its nets keep their wires.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      incr changed_insts
+    }
+  }
+  set reroute [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net])} {
+      continue
+    }
+    dict set reroute $name $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set changed_nets [dict size $reroute]
+  puts "eco: $changed_insts instances new, resized or moved, $changed_nets nets routed again"
+
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/congestion.rpt
+  write_db $::env(REPORTS)/global_route.odb
+  step_done "global route"
+
+  # --------------------------------------------------------------------------
+  # Detailed route
+  # --------------------------------------------------------------------------
+  # The router keeps the wires that it finds and routes the nets without
+  # them. It can stop with DRT-1231 at a pin of a net that kept its wire,
+  # beside a cell that moved. That net loses its wire too, and the router
+  # runs again, four runs at most.
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  while 1 {
+    incr route_runs
+    utl::teeFileBegin $::env(REPORTS)/detailed_route_$route_runs.log
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} \
+                [exec cat $::env(REPORTS)/detailed_route_$route_runs.log]]
+    if {$route_runs >= 4 || ![llength $pins]} {
+      error "eco: detailed route stopped in run $route_runs, $message"
+    }
+    foreach {line pin} $pins {
+      set net [[$block findITerm [string map {\\ {}} $pin]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set reroute [$net getName] $net
+      puts "eco: DRT-1231 at $pin, net [$net getName] routed again"
+    }
+    step_done "detailed route run $route_runs"
+  }
+  set changed_nets [dict size $reroute]
+  set report [open $::env(REPORTS)/rerouted_nets.txt w]
+  puts $report [join [lsort [dict keys $reroute]] \n]
+  close $report
+  step_done "detailed route"
+  write_db $::env(OUTPUT)
+
+  if {[file exists $::env(REPORTS)/route_drc.rpt]} {
+    set markers [regexp -all {violation type} [exec cat $::env(REPORTS)/route_drc.rpt]]
+  }
+}
+
+set summary [open $::env(REPORTS)/summary.txt w]
+foreach {name value} [list eco_state $eco_state eco_instances $changed_insts eco_nets $changed_nets \
+                        route_runs $route_runs router_markers $markers step_minutes [join $step_times {, }]] {
+  puts $summary [format "%-16s %s" $name $value]
+}
+close $summary
+puts [exec cat $::env(REPORTS)/summary.txt]
