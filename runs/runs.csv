@@ -151,3 +151,5 @@ top-gr-probe-1,nutria_mee,global route of top-cts-21's tree with a quarter of M6
 top-cts-probe-2,nutria_mee,clock tree probe (trunks beside the keep-out; a quarter of M6 held back),,,,0,,
 top-global-route-9,nutria_mee,global route in make-final-3 (routed again in full after repair),-44.9,-690.1,12.1,4399,,9126.7
 top-route-9,nutria_mee,detailed route in make-final-3 (extracted at the ECO stage's start),-77.6,,-7.8,,3,
+top-eco-9,nutria_mee,ECO in make-final-3 (repaired to +20.1 ps on the estimate; every signal net routed again),-46.9,-615.1,-3.0,,2,9138.2
+top-eco-keep-1,nutria_mee,ECO on make-final-3's routed top keeping untouched routes (figures on the estimate after repair; detailed route stopped in its second pass),20.5,,5.1,,,
