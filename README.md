@@ -37,8 +37,15 @@ TT on a spare flop), slew (551 pins at SS), two M2 markers at the monitor
 keep-out and four M6 width markers on the grid's wide M6 pair. Flat timing
 read setup -60.3 ps at SS and hold -5.7 ps at FF. The global route stage
 keeps its repair since ab720ea (`top-global-route-10`: -10.1 ps on one
-endpoint, against -44.9 ps on 66), and `make-final-4`, a clean clone of
-ab720ea, was being routed when this was written. The A1 top has not been
+endpoint, against -44.9 ps on 66), and in `make-final-4`, a clean clone of
+ab720ea, the global route ended at +8.5 ps and +9.8 ps, and the routed
+level read setup -38.7 ps and hold -14.6 ps (`runs/top_pass_11.rst`),
+with the tree's regions 100 ps apart once routed. `make-final-5` carries
+the fixes found in these runs (M6 strap width, keep-out edges on the
+routing grid, leaf buffers at their flops) and was in its tree stage when
+this was written. The top's ECO stage now keeps the routes of the nets
+that it does not touch (`runs/top_eco_keep_routes.rst`), which has not yet
+finished a run. The A1 top has not been
 built. Every check that the sign-off command cannot judge yet, or
 that fails, stands in `signoff/pending` with its figure and reason.
 
