@@ -5,15 +5,18 @@
 
 import argparse
 import fnmatch
+import functools
 import gzip
 import itertools
 import json
 import math
+import operator
 import os
 import random
 import re
 import subprocess
 import sys
+import types
 
 try:
     import odb
@@ -30,6 +33,12 @@ BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7")
 
 class PatchError(Exception):
     pass
+
+
+class Counterexamples(PatchError):
+    def __init__(self, patterns):
+        super().__init__(f"the proof found {len(patterns)} counterexamples")
+        self.patterns = patterns
 
 
 REPORT = []
@@ -50,6 +59,9 @@ def parse_arguments():
     parser.add_argument("--max-gates", type=int, default=29)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--depth", type=int, default=8, help="levels of A0 logic searched ahead of a changed point")
+    parser.add_argument("--conflicts", type=int, default=100000, help="conflict limit of each proof call")
+    parser.add_argument("--attempts", type=int, default=4, help="derivations, each with the earlier counterexamples")
     return parser.parse_args()
 
 
@@ -302,6 +314,9 @@ class Simulation:
         self.compiled = {}
         self.run()
 
+    # Counterexamples of earlier proofs, one a bit from bit 0 up
+    patterns = []
+
     def set_variable(self, net, label):
         self.variables[net] = label
         generator = random.Random(f"{self.seed}:{label}")
@@ -316,29 +331,37 @@ class Simulation:
                 other = generator.getrandbits(block)
                 bits = bits & other if depth > 0 else bits | other
             value |= bits << start
+        for index, pattern in enumerate(self.patterns):
+            if label in pattern:
+                value = value & ~(1 << index) | pattern[label] << index
         self.values[net] = value
 
-    def enable(self, cell):
-        """The clock enable of a register: the ENA (and SE) of the clock gate
-        found through the buffers and inverters on its clock pin, or all ones."""
+    def enable_nets(self, cell):
+        """The nets of a register's clock enable: the ENA and SE of the clock
+        gate found through the buffers and inverters on its clock pin, or None."""
         net = self.netlist.cells[cell][1].get("CLK")
         for _ in range(64):
             if net not in self.drivers:
-                return MASK
+                return None
             driver, _ = self.drivers[net]
             master, pins = self.netlist.cells[driver]
             cell_info = self.library.get(master, {})
             if cell_info.get("kind") == "gate":
-                value = 0
-                for pin in ("ENA", "SE"):
-                    if pin in pins:
-                        value |= self.values.get(pins[pin], 0)
-                return value
+                return [pins[pin] for pin in ("ENA", "SE") if pin in pins]
             inputs = [p for p in cell_info.get("inputs", []) if p in pins]
             if cell_info.get("kind") != "comb" or len(inputs) != 1:
-                return MASK
+                return None
             net = pins[inputs[0]]
-        return MASK
+        return None
+
+    def enable(self, cell):
+        nets = self.enable_nets(cell)
+        if nets is None:
+            return MASK
+        value = 0
+        for net in nets:
+            value |= self.values.get(net, 0)
+        return value
 
     def run(self):
         library = self.library
@@ -374,11 +397,758 @@ def differs(a1_sim, a0_sim, cell, pin, a1_net, a0_net, a0_cell=None):
 
 
 # ------------------------------------------------------------------------------
+# Proof
+# ------------------------------------------------------------------------------
+class Aig:
+    """And-inverter graph with structural hashing. Literal 0 is false."""
+
+    def __init__(self):
+        self.gates = [None]
+        self.labels = {}
+        self.table = {}
+
+    def input(self, label):
+        if label not in self.labels:
+            self.gates.append(None)
+            self.labels[label] = 2 * (len(self.gates) - 1)
+        return self.labels[label]
+
+    def conj(self, left, right):
+        left, right = min(left, right), max(left, right)
+        if left == 0 or left ^ 1 == right:
+            return 0
+        if left == 1 or left == right:
+            return right
+        if (left, right) not in self.table:
+            self.gates.append((left, right))
+            self.table[(left, right)] = 2 * (len(self.gates) - 1)
+        return self.table[(left, right)]
+
+    def disj(self, left, right):
+        return self.conj(left ^ 1, right ^ 1) ^ 1
+
+    def xor(self, left, right):
+        return self.disj(self.conj(left, right ^ 1), self.conj(left ^ 1, right))
+
+    def cone(self, outputs):
+        """Variables under the outputs, in creation order."""
+        seen = set()
+        stack = [literal >> 1 for literal in outputs]
+        while stack:
+            variable = stack.pop()
+            if variable in seen or variable == 0:
+                continue
+            seen.add(variable)
+            if self.gates[variable] is not None:
+                stack.extend(literal >> 1 for literal in self.gates[variable])
+        return sorted(seen)
+
+    def write(self, path, outputs):
+        """Binary AIGER of the outputs' cones, inputs first. Returns the
+        labels of its inputs in order."""
+        variables = self.cone(outputs)
+        inputs = [v for v in variables if self.gates[v] is None]
+        ands = [v for v in variables if self.gates[v] is not None]
+        number = {0: 0}
+        for index, variable in enumerate(inputs + ands):
+            number[variable] = index + 1
+
+        def renumber(literal):
+            return 2 * number[literal >> 1] | literal & 1
+
+        data = bytearray(f"aig {len(variables)} {len(inputs)} 0 {len(outputs)} {len(ands)}\n".encode())
+        data += "".join(f"{renumber(literal)}\n" for literal in outputs).encode()
+        for variable in ands:
+            result = 2 * number[variable]
+            left, right = sorted((renumber(literal) for literal in self.gates[variable]), reverse=True)
+            for delta in (result - left, left - right):
+                while delta >= 0x80:
+                    data.append(delta & 0x7F | 0x80)
+                    delta >>= 7
+                data.append(delta)
+        with open(path, "wb") as handle:
+            handle.write(data)
+        names = {literal >> 1: label for label, literal in self.labels.items()}
+        return [names[v] for v in inputs]
+
+    def evaluate(self, literals, pattern):
+        """Values of literals for one assignment of the inputs by label."""
+        value = [0] * len(self.gates)
+        for label, literal in self.labels.items():
+            value[literal >> 1] = pattern.get(label, 0)
+        for variable, gate in enumerate(self.gates):
+            if gate is not None:
+                left, right = gate
+                value[variable] = (value[left >> 1] ^ (left & 1)) & (value[right >> 1] ^ (right & 1))
+        return [value[literal >> 1] ^ (literal & 1) for literal in literals]
+
+
+class Term:
+    """An AIG literal under Python's bit operators, for Liberty functions."""
+
+    def __init__(self, aig, literal):
+        self.aig = aig
+        self.literal = literal
+
+    def other(self, value):
+        if isinstance(value, Term):
+            return value.literal
+        return 1 if value else 0
+
+    def __and__(self, value):
+        return Term(self.aig, self.aig.conj(self.literal, self.other(value)))
+
+    def __or__(self, value):
+        return Term(self.aig, self.aig.disj(self.literal, self.other(value)))
+
+    def __xor__(self, value):
+        return Term(self.aig, self.aig.xor(self.literal, self.other(value)))
+
+    def __invert__(self):
+        return Term(self.aig, self.literal ^ 1)
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+def net_literals(aig, simulation, values=None, defined=None):
+    """A function giving each net of a simulated netlist as an AIG literal,
+    with the simulation's variables as inputs by label. Nets in defined take
+    the literal that their function there gives."""
+    library = simulation.library
+    netlist = simulation.netlist
+    values = simulation.values if values is None else values
+    defined = {} if defined is None else defined
+    memo = {}
+    compiled = {}
+    true = Term(aig, 1)
+
+    def literal(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            if current in defined:
+                memo[current] = defined[current]()
+                stack.pop()
+                continue
+            if current in simulation.variables:
+                memo[current] = aig.input(simulation.variables[current])
+                stack.pop()
+                continue
+            driver = simulation.drivers.get(current)
+            master, pins = netlist.cells[driver[0]] if driver else (None, {})
+            cell = library.get(master)
+            if cell is None or cell["kind"] != "comb":
+                value = values.get(current)
+                if value not in (0, MASK):
+                    raise PatchError(f"net {current} has no model for the proof")
+                memo[current] = 1 if value else 0
+                stack.pop()
+                continue
+            missing = [pins[p] for p in cell["inputs"] if p in pins and pins[p] not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            v = {p: Term(aig, memo[pins[p]]) for p in cell["inputs"] if p in pins}
+            for pin, function in cell["outputs"].items():
+                if pin in pins and function is not None:
+                    if (master, pin) not in compiled:
+                        compiled[(master, pin)] = compile_function(function)
+                    memo[pins[pin]] = eval(compiled[(master, pin)], {"MASK": true}, {"v": v}).literal
+            if current not in memo:
+                raise PatchError(f"net {current} has no function for the proof")
+            stack.pop()
+        return memo[net]
+
+    return literal
+
+
+def enable_literal(aig, literal, nets):
+    if nets is None:
+        return 1
+    return functools.reduce(aig.disj, [literal(net) for net in nets], 0)
+
+
+def fanout_sinks(simulation, nets):
+    """Sinks whose cone holds any of the nets."""
+    readers = {}
+    for cell in simulation.order:
+        master, pins = simulation.netlist.cells[cell]
+        for pin in simulation.library[master]["inputs"]:
+            if pin in pins:
+                readers.setdefault(pins[pin], []).append(cell)
+    reached = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for cell in readers.get(net, []):
+            master, pins = simulation.netlist.cells[cell]
+            stack += [pins[pin] for pin in simulation.library[master]["outputs"] if pin in pins]
+    return {key for key, net in simulation.sinks.items() if net in reached}
+
+
+def prove(patched, a1_sim, pairs, out, conflicts):
+    """Proves each pair of compare points equal by ABC's &cec. A pair is
+    (A1 cell, A0 cell, pin, A1 net, A0 net). Returns the pairs that differ
+    and one counterexample for each group of them, by input label."""
+    aig = Aig()
+    a0_literal = net_literals(aig, patched)
+    a1_literal = net_literals(aig, a1_sim)
+    miters = []
+    for a1_cell, a0_cell, pin, a1_net, a0_net in pairs:
+        miter = aig.xor(a1_literal(a1_net), a0_literal(a0_net))
+        if pin == "D" and a1_cell != "port":
+            # A register's data input counts only while its clock gate is open
+            a1_nets = a1_sim.enable_nets(a1_cell)
+            a0_nets = patched.enable_nets(a0_cell)
+            if a1_nets is not None or a0_nets is not None:
+                a1_enable = enable_literal(aig, a1_literal, a1_nets)
+                a0_enable = enable_literal(aig, a0_literal, a0_nets)
+                miter = aig.disj(aig.xor(a1_enable, a0_enable), aig.conj(a1_enable, miter))
+        miters.append(miter)
+
+    differ = []
+    patterns = []
+    open_points = [index for index, miter in enumerate(miters) if miter != 0]
+    rounds = 0
+    while open_points:
+        rounds += 1
+        if rounds > 32:
+            raise PatchError(f"the proof stopped after 32 counterexamples, {len(open_points)} points open")
+        combined = functools.reduce(aig.disj, [miters[index] for index in open_points])
+        path = os.path.join(out, f"proof_{rounds}.aig")
+        counterexample = os.path.join(out, f"proof_{rounds}.cex")
+        labels = aig.write(path, [combined])
+        command = f"read {path}; &get -n; &cec -m -C {conflicts}; write_cex {counterexample}"
+        run = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True)
+        with open(os.path.join(out, f"proof_{rounds}.log"), "w") as handle:
+            handle.write(run.stdout + run.stderr)
+        if "Networks are equivalent" in run.stdout:
+            break
+        if "NOT EQUIVALENT" not in run.stdout:
+            raise PatchError(f"the proof is undecided at {len(open_points)} points (log proof_{rounds}.log)")
+        with open(counterexample) as handle:
+            bits = "".join(re.findall(r"[01]", re.sub(r"#.*", "", handle.read())))
+        if len(bits) != len(labels):
+            raise PatchError(f"counterexample of {len(bits)} values for {len(labels)} inputs")
+        pattern = {label: int(bit) for label, bit in zip(labels, bits)}
+        values = aig.evaluate([miters[index] for index in open_points], pattern)
+        found = [index for index, value in zip(open_points, values) if value]
+        if not found:
+            raise PatchError(f"ABC's counterexample shows no difference (log proof_{rounds}.log)")
+        differ += found
+        patterns.append(pattern)
+        open_points = [index for index in open_points if index not in set(found)]
+    return [pairs[index] for index in sorted(differ)], patterns, len(aig.gates)
+
+
+# ------------------------------------------------------------------------------
+# Rectification
+# ------------------------------------------------------------------------------
+def literal_text(term, wire):
+    kind = term[0]
+    if kind == "not":
+        return f"~{literal_text(term[1], wire)}"
+    if kind in ("and", "or"):
+        joint = " & " if kind == "and" else " | "
+        return f"({literal_text(term[1], wire)}{joint}{literal_text(term[2], wire)})"
+    return wire(term)
+
+
+def describe(a1):
+    def name(term):
+        return f"A1:{a1.net_names.get(term[1], term[1])}" if term[0] == "a1" else term[1]
+    return name
+
+
+class Rectifier:
+    """Finds A0 nets whose loads, given a new function of existing nets,
+    make the changed register inputs equal to A1. The new functions are
+    taken from A1's nets near the change and from A0's nets, alone or
+    with the net that they replace, in one or two gates."""
+
+    def __init__(self, simulation, a1_sim, a1, library, wrong, depth, out, conflicts):
+        self.sim = simulation
+        self.a1_sim = a1_sim
+        self.out = out
+        self.conflicts = conflicts
+        self.library = library
+        self.netlist = simulation.netlist
+        self.values = dict(simulation.values)
+        self.position = {cell: index for index, cell in enumerate(simulation.order)}
+        self.readers = {}
+        self.enables = set()
+        for cell, (master, pins) in self.netlist.cells.items():
+            info = library.get(master)
+            if info is None:
+                continue
+            if info["kind"] == "gate":
+                self.enables.update(net for pin, net in pins.items() if pin not in info["outputs"])
+            elif info["kind"] == "comb":
+                for pin in info["inputs"]:
+                    if pin in pins:
+                        self.readers.setdefault(pins[pin], []).append((cell, pin))
+        self.sinks = dict(simulation.sinks)
+        self.sinks_by_net = {}
+        for key, net in self.sinks.items():
+            self.sinks_by_net.setdefault(net, []).append(key)
+
+        self.a1_values = dict(a1_sim.values)
+        self.set_targets()
+        self.wrong = set(wrong)
+
+        # Candidate nets: the A0 cone of each wrong sink, to the given depth
+        self.region = {}
+        frontier = [self.sinks[key] for key in self.wrong]
+        for level in range(depth + 1):
+            following = []
+            for net in frontier:
+                if net in self.region:
+                    continue
+                self.region[net] = level
+                driver = simulation.drivers.get(net)
+                if driver and driver[0] in self.position:
+                    master, pins = self.netlist.cells[driver[0]]
+                    following += [pins[p] for p in library[master]["inputs"] if p in pins]
+            frontier = following
+        region_cells = {simulation.drivers[n][0] for n in self.region if n in simulation.drivers}
+        self.candidates = []
+        for net in self.region:
+            if net.startswith("const") or self.values.get(net) in (0, MASK):
+                continue
+            loads = [load for load in self.readers.get(net, []) if load[0] in region_cells]
+            loads += [key for key in self.sinks_by_net.get(net, []) if key in self.wrong]
+            every = self.readers.get(net, []) + self.sinks_by_net.get(net, [])
+            alone = [key for key in self.sinks_by_net.get(net, []) if key in self.wrong]
+            for group in {tuple(sorted(loads)), tuple(sorted(every)), tuple(sorted(alone))}:
+                if group:
+                    self.candidates.append((net, group))
+
+        # Divisors: A1's nets that no A0 net equals, in the A1 cones of the
+        # wrong sinks, each with the A1 cells under it, and A0's nets that
+        # those cones read, with the candidate region's nets
+        a0_values = {}
+        for net, value in simulation.values.items():
+            if not net.startswith("const") and value not in (0, MASK):
+                a0_values.setdefault(value, net)
+        a1_drivers = a1.drivers(library)
+        self.a1_cells = {}
+        leaves = set()
+
+        def cone_of(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in self.a1_cells or current in leaves:
+                    stack.pop()
+                    continue
+                value = a1_sim.values.get(current)
+                if current in ("const0", "const1") or value in a0_values or \
+                        value is not None and (~value & MASK) in a0_values or current not in a1_drivers:
+                    leaves.add(current)
+                    stack.pop()
+                    continue
+                cell = a1_drivers[current][0]
+                master, pins = a1.cells[cell]
+                if library.get(master, {}).get("kind") != "comb":
+                    leaves.add(current)
+                    stack.pop()
+                    continue
+                inputs = [pins[p] for p in library[master]["inputs"] if p in pins]
+                missing = [n for n in inputs if n not in self.a1_cells and n not in leaves]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                cells = {cell}
+                for n in inputs:
+                    cells |= self.a1_cells.get(n, set())
+                self.a1_cells[current] = cells
+                stack.pop()
+
+        for key in self.wrong:
+            if key in a1_sim.sinks:
+                cone_of(a1_sim.sinks[key])
+        self.divisors = []
+        for net, cells in self.a1_cells.items():
+            if len(cells) <= 40:
+                self.divisors.append((("a1", net), None))
+        seen = set()
+        for net in leaves:
+            value = a1_sim.values.get(net)
+            for candidate in (value, None if value is None else ~value & MASK):
+                if candidate in a0_values and candidate not in seen:
+                    seen.add(candidate)
+                    self.divisors.append((("a0", a0_values[candidate]), candidate))
+        for net in self.region:
+            value = self.values.get(net)
+            if value not in (0, MASK) and value not in seen and not net.startswith("const"):
+                seen.add(value)
+                self.divisors.append((("a0", net), value))
+        self.committed = set()
+        self.reaches = {}
+        self.taken = set()
+        self.commits = []
+        self.aig = Aig()
+        self.a1_literal = net_literals(self.aig, a1_sim)
+        self.next_bit = WIDTH - 1
+        self.proofs = 0
+        self.refuted = 0
+        self.used = set()
+        self.moved = set()
+        self.compiled = {}
+
+    def set_targets(self):
+        """A1's value at every compared sink, and where A1's clock gate is open."""
+        self.target = {}
+        for key in self.sinks:
+            if key not in self.a1_sim.sinks:
+                continue
+            cell, pin = key
+            care = MASK
+            if pin == "D" and cell != "port":
+                nets = self.a1_sim.enable_nets(cell)
+                if nets is not None:
+                    care = functools.reduce(operator.or_, [self.a1_values.get(n, 0) for n in nets], 0)
+            self.target[key] = (self.a1_values[self.a1_sim.sinks[key]], care)
+
+    # --------------------------------------------------------------------------
+    def fanout(self, loads):
+        """Cells in topological order, nets and sinks after the given loads,
+        or None where a clock gate's enable lies among them."""
+        cells = set()
+        sinks = {load for load in loads if load in self.sinks}
+        stack = [load[0] for load in loads if load[0] in self.position]
+        nets = set()
+        while stack:
+            cell = stack.pop()
+            if cell in cells:
+                continue
+            cells.add(cell)
+            if len(cells) > 4000:
+                return None
+            master, pins = self.netlist.cells[cell]
+            for pin in self.library[master]["outputs"]:
+                net = pins.get(pin)
+                if net is None:
+                    continue
+                if net in self.enables:
+                    return None
+                nets.add(net)
+                stack += [reader for reader, _ in self.readers.get(net, [])]
+                sinks.update(self.sinks_by_net.get(net, []))
+        return sorted(cells, key=self.position.get), nets, sinks
+
+    def propagate(self, cells, loads, value):
+        changed = {}
+        forced = set(loads)
+        for cell in cells:
+            master, pins = self.netlist.cells[cell]
+            info = self.library[master]
+            v = {}
+            for pin in info["inputs"]:
+                if pin in pins:
+                    v[pin] = value if (cell, pin) in forced else changed.get(pins[pin], self.values[pins[pin]])
+            for pin, function in info["outputs"].items():
+                if pin in pins and function is not None:
+                    if (master, pin) not in self.compiled:
+                        self.compiled[(master, pin)] = compile_function(function)
+                    changed[pins[pin]] = eval(self.compiled[(master, pin)], {"MASK": MASK}, {"v": v}) & MASK
+        return changed
+
+    def sink_value(self, key, loads, forced, changed):
+        if key in loads:
+            return forced
+        net = self.sinks[key]
+        return changed.get(net, self.values[net])
+
+    def requirement(self, loads, cells, sinks):
+        """Where the loads must be 1 and where 0, and the wrong sinks that
+        a value meeting both would mend."""
+        low = self.propagate(cells, loads, 0)
+        high = self.propagate(cells, loads, MASK)
+        loads = set(loads)
+        must_one = must_zero = 0
+        mended = []
+        for key in sinks:
+            if key not in self.target:
+                continue
+            target, care = self.target[key]
+            good_low = ~(self.sink_value(key, loads, 0, low) ^ target) & MASK | ~care & MASK
+            good_high = ~(self.sink_value(key, loads, MASK, high) ^ target) & MASK | ~care & MASK
+            if good_low | good_high != MASK:
+                continue
+            must_one |= good_high & ~good_low
+            must_zero |= good_low & ~good_high
+            if key in self.wrong:
+                mended.append(key)
+        if must_one & must_zero:
+            return None
+        return must_one, must_zero, mended
+
+    def cost(self, term):
+        if term[0] == "a1":
+            return len(self.a1_cells[term[1]] - self.committed)
+        return 0
+
+    def function(self, net, must_one, must_zero, fanout_nets):
+        """The cheapest new function as (cost, term), or None."""
+        usable = [(term, self.a1_values[term[1]] if term[0] == "a1" else self.values[term[1]])
+                  for term, _ in self.divisors if term[0] == "a1" or term[1] not in fanout_nets]
+        literals = []
+        for term, value in usable:
+            literals.append((self.cost(term), term, value))
+            literals.append((self.cost(term) + 0.5, ("not", term), ~value & MASK))
+        best = None
+
+        def offer(cost, term):
+            nonlocal best
+            if best is None or cost < best[0]:
+                best = (cost, term)
+
+        for cost, term, value in literals:
+            if not must_one & ~value and not value & must_zero:
+                offer(cost, term)
+        x = self.values[net]
+        for x_cost, x_term, x_value in ((0, ("a0", net), x), (0.5, ("not", ("a0", net)), ~x & MASK)):
+            # Either with the old value: an OR that sets, an AND that clears
+            for kind in ("or", "and"):
+                if kind == "or":
+                    if x_value & must_zero:
+                        continue
+                    need, avoid = must_one & ~x_value, must_zero
+                else:
+                    if must_one & ~x_value:
+                        continue
+                    need, avoid = must_one, must_zero & x_value
+                for cost, term, value in literals:
+                    if not need & ~value and not value & avoid:
+                        offer(1 + x_cost + cost, (kind, x_term, term))
+                if best is not None and best[0] <= 1.5:
+                    continue
+                # or with an AND or OR of two divisors
+                covering = [item for item in literals if not need & ~item[2]]
+                # An AND under an OR, or an OR under an AND, is one AND-OR spare
+                gates = {"or": (1, 2), "and": (2, 1)}[kind]
+                for index, (cost, term, value) in enumerate(covering):
+                    if best is not None and gates[0] + x_cost + cost >= best[0]:
+                        continue
+                    for other_cost, other_term, other_value in covering[index + 1:]:
+                        if not value & other_value & avoid:
+                            offer(gates[0] + x_cost + cost + other_cost, (kind, x_term, ("and", term, other_term)))
+                clear = [item for item in literals if not item[2] & avoid]
+                for index, (cost, term, value) in enumerate(clear):
+                    if best is not None and gates[1] + x_cost + cost >= best[0]:
+                        continue
+                    for other_cost, other_term, other_value in clear[index + 1:]:
+                        if not need & ~(value | other_value):
+                            offer(gates[1] + x_cost + cost + other_cost, (kind, x_term, ("or", term, other_term)))
+        return best
+
+    @staticmethod
+    def terms(term):
+        if term[0] in ("a0", "a1"):
+            return [term]
+        return [t for part in term[1:] for t in Rectifier.terms(part)]
+
+    def value(self, term):
+        kind = term[0]
+        if kind == "not":
+            return ~self.value(term[1]) & MASK
+        if kind == "and":
+            return self.value(term[1]) & self.value(term[2])
+        if kind == "or":
+            return self.value(term[1]) | self.value(term[2])
+        if kind == "a0":
+            return self.values[term[1]]
+        return self.a1_values[term[1]]
+
+    # --------------------------------------------------------------------------
+    def run(self):
+        while self.wrong:
+            best = None
+            for net, loads in self.candidates:
+                if self.taken & set(loads):
+                    continue
+                if (net, loads) not in self.reaches:
+                    self.reaches[(net, loads)] = self.fanout(loads)
+                reach = self.reaches[(net, loads)]
+                if reach is None or reach[1] & self.used or not reach[2] & self.wrong:
+                    continue
+                cells, nets, sinks = reach
+                need = self.requirement(loads, cells, sinks)
+                if need is None or not need[2]:
+                    continue
+                found = self.function(net, need[0], need[1], nets | {net})
+                if found is None:
+                    continue
+                cost, term = found
+                score = (len(need[2]) / (cost + 0.25), -cost)
+                if best is None or score > best[0]:
+                    best = (score, net, loads, term, reach, need[2])
+            if best is None:
+                break
+            _, net, loads, term, reach, mended = best
+            self.commit(net, loads, term, reach)
+            if not self.prove(reach[2], mended):
+                self.revert()
+        return [(net, loads, term) for net, loads, term, _ in self.commits], self.wrong
+
+    # --------------------------------------------------------------------------
+    def commit(self, net, loads, term, reach):
+        """The loads read a new net of the function's value."""
+        cells, nets, sinks = reach
+        self.kept_reaches, self.reaches = self.reaches, {}
+        name = f"rectified:{len(self.commits)}"
+        saved = (dict(self.values), {k: list(v) for k, v in self.sinks_by_net.items()}, dict(self.sinks),
+                 set(self.committed), set(self.used), set(self.moved), set(self.wrong), set(self.taken))
+        value = self.value(term)
+        self.values[name] = value
+        self.values.update(self.propagate(cells, loads, value))
+        for cell, pin in loads:
+            if (cell, pin) in self.sinks:
+                self.sinks_by_net[self.sinks[(cell, pin)]].remove((cell, pin))
+                self.sinks[(cell, pin)] = name
+                self.sinks_by_net.setdefault(name, []).append((cell, pin))
+            if cell in self.position:
+                self.readers[net].remove((cell, pin))
+                self.netlist.cells[cell][1][pin] = name
+        self.taken |= set(loads)
+        for part in self.terms(term):
+            if part[0] == "a1":
+                self.committed |= self.a1_cells[part[1]]
+            else:
+                self.used.add(part[1])
+        self.used.add(net)
+        self.moved |= nets
+        for key in list(self.wrong):
+            target, care = self.target[key]
+            if not (self.values[self.sinks[key]] ^ target) & care:
+                self.wrong.discard(key)
+        self.commits.append((net, loads, term, (cells, saved)))
+
+    def revert(self):
+        self.reaches = self.kept_reaches
+        net, loads, _, (_, saved) = self.commits.pop()
+        (self.values, self.sinks_by_net, self.sinks, self.committed, self.used, self.moved, self.wrong,
+         self.taken) = saved
+        for cell, pin in loads:
+            if cell in self.position:
+                self.readers[net].append((cell, pin))
+                self.netlist.cells[cell][1][pin] = net
+        self.inject(self.counterexample)
+
+    def term_literal(self, term, a0_literal):
+        kind = term[0]
+        if kind == "not":
+            return self.term_literal(term[1], a0_literal) ^ 1
+        if kind in ("and", "or"):
+            join = self.aig.conj if kind == "and" else self.aig.disj
+            return join(self.term_literal(term[1], a0_literal), self.term_literal(term[2], a0_literal))
+        if kind == "a0":
+            return a0_literal(term[1])
+        return self.a1_literal(term[1])
+
+    def prove(self, sinks, mended):
+        """Proves the substitutions so far equal to A1 at the sinks after the
+        last one, apart from wrong sinks that it leaves wrong. A refuted one
+        leaves its counterexample for the patterns."""
+        self.proofs += 1
+        defined = {}
+        view = types.SimpleNamespace(library=self.library, netlist=self.netlist, variables=self.sim.variables,
+                                     drivers=self.sim.drivers)
+        a0_literal = net_literals(self.aig, view, self.values, defined)
+        for index, (_, _, term, _) in enumerate(self.commits):
+            defined[f"rectified:{index}"] = functools.partial(self.term_literal, term, a0_literal)
+        miters = []
+        for key in sorted(sinks, key=str):
+            if key not in self.target or key in self.wrong and key not in mended:
+                continue
+            cell, pin = key
+            miter = self.aig.xor(a0_literal(self.sinks[key]), self.a1_literal(self.a1_sim.sinks[key]))
+            if pin == "D" and cell != "port":
+                miter = self.aig.conj(miter, enable_literal(self.aig, self.a1_literal, self.a1_sim.enable_nets(cell)))
+            miters.append(miter)
+        combined = functools.reduce(self.aig.disj, miters, 0)
+        if combined == 0:
+            return True
+        path = os.path.join(self.out, "rectify.aig")
+        labels = self.aig.write(path, [combined])
+        run = subprocess.run(["yosys-abc", "-c", f"read {path}; &get -n; &cec -m -C {self.conflicts}; "
+                              f"write_cex {path}.cex"], capture_output=True, text=True)
+        if "Networks are equivalent" in run.stdout:
+            return True
+        if "NOT EQUIVALENT" not in run.stdout:
+            raise PatchError("a substitution's proof is undecided")
+        with open(f"{path}.cex") as handle:
+            bits = "".join(re.findall(r"[01]", re.sub(r"#.*", "", handle.read())))
+        self.counterexample = {label: int(bit) for label, bit in zip(labels, bits)}
+        self.refuted += 1
+        return False
+
+    def inject(self, pattern):
+        """Puts a counterexample into one bit of every value, A0 and A1."""
+        if self.next_bit < WIDTH // 2:
+            raise PatchError("rectification ran out of pattern bits")
+        bit = self.next_bit
+        self.next_bit -= 1
+        mask = 1 << bit
+
+        def evaluate(netlist, order, values):
+            for cell in order:
+                master, pins = netlist.cells[cell]
+                info = self.library[master]
+                v = {p: MASK if values[pins[p]] & mask else 0 for p in info["inputs"] if p in pins}
+                for pin, function in info["outputs"].items():
+                    if pin in pins and function is not None:
+                        if (master, pin) not in self.compiled:
+                            self.compiled[(master, pin)] = compile_function(function)
+                        result = eval(self.compiled[(master, pin)], {"MASK": MASK}, {"v": v}) & mask
+                        values[pins[pin]] = values[pins[pin]] & ~mask | result
+
+        for simulation, values in ((self.sim, self.values), (self.a1_sim, self.a1_values)):
+            for net, label in simulation.variables.items():
+                if label in pattern:
+                    values[net] = values[net] & ~mask | (mask if pattern[label] else 0)
+        evaluate(self.a1_sim.netlist, self.a1_sim.order, self.a1_values)
+        evaluate(self.netlist, self.sim.order, self.values)
+        for index, (_, loads, term, (cells, _)) in enumerate(self.commits):
+            name = f"rectified:{index}"
+            self.values[name] = self.values[name] & ~mask | self.value(term) & mask
+            evaluate(self.netlist, cells, self.values)
+        self.set_targets()
+
+
+# ------------------------------------------------------------------------------
 # Patch
 # ------------------------------------------------------------------------------
 def main():
     args = parse_arguments()
     os.makedirs(args.out, exist_ok=True)
+
+    # A proof that fails gives the patterns that the simulation missed, and
+    # the patch is derived again with them among its patterns.
+    notes = []
+    for attempt in range(1, args.attempts + 1):
+        try:
+            derive(args)
+            return
+        except Counterexamples as found:
+            Simulation.patterns += found.patterns
+            notes += [f"attempt {attempt}:"] + [f"  {line}" for line in REPORT if line.startswith(
+                ("changed points", "proof", "  differs", "ABC mapping", "rectification"))]
+            notes.append(f"  {len(found.patterns)} counterexamples taken into the patterns")
+            REPORT[:] = notes[:]
+    raise PatchError(f"the proof still differs after {args.attempts} attempts")
+
+
+def derive(args):
     library = read_liberty(args.liberty)
     macro_library = read_liberty(args.macro_liberty) if args.macro_liberty else {}
     spares = dict(item.split("=") for item in args.spares.split(","))
@@ -575,6 +1345,28 @@ def main():
     if not changed:
         raise PatchError("A1 equals A0: nothing to map")
 
+    # Changed register inputs and ports are mended, where possible, by new
+    # functions on A0's own nets ahead of them, so that logic that A0 already
+    # has is not built again from spares.
+    substitutions = []
+    moved = set()
+    changed_at_first = list(changed)
+    extra_logic = []
+    wrong = [tuple(name.rsplit("/", 1)) for kind, name, _ in changed if kind == "sink"]
+    if wrong:
+        rectifier = Rectifier(mended, a1_sim, a1, library, wrong, args.depth, args.out, args.conflicts)
+        substitutions, left = rectifier.run()
+        moved = rectifier.moved
+        extra_logic = list(rectifier.a1_cells)
+        changed = [point for point in changed if point[0] != "sink" or tuple(point[1].rsplit("/", 1)) in left]
+        report.append(f"rectification: {len(wrong) - len(left)} of {len(wrong)} points mended at "
+                      f"{len(substitutions)} A0 nets, {len(rectifier.candidates)} candidates, "
+                      f"{rectifier.proofs} proofs, {rectifier.refuted} refuted")
+        for net, loads, term in substitutions:
+            report.append(f"  {net} ({len(loads)} loads) <= {literal_text(term, describe(a1))}")
+        for cell, pin in sorted(left):
+            report.append(f"  left to its cone: {cell}/{pin}")
+
     # Cones, cut where an A1 net equals an A0 net or its complement
     a1_drivers = a1.drivers(library)
     new_outputs = {}
@@ -590,7 +1382,10 @@ def main():
     def pick(nets):
         # A port's buffered net ahead of the port's own, since every port
         # meets a buffer first, and an original net ahead of one that repair
-        # buffered
+        # buffered. Nets after a substitution take new values.
+        nets = [n for n in nets if n not in moved]
+        if not nets:
+            return None
         return sorted(nets, key=lambda n: (bool(block.findNet(n).getBTerms()),
                                            n.startswith(("net", "split", "rebuffer", "place", "clknet")), n))[0]
 
@@ -606,10 +1401,10 @@ def main():
             return
         value = a1_sim.values[net]
         if value not in (0, MASK):
-            if value in a0_by_value:
+            if value in a0_by_value and pick(a0_by_value[value]):
                 leaves[net] = ("net", pick(a0_by_value[value]))
                 return
-            if (~value & MASK) in a0_by_value:
+            if (~value & MASK) in a0_by_value and pick(a0_by_value[~value & MASK]):
                 leaves[net] = ("inverted", pick(a0_by_value[~value & MASK]))
                 return
         if net not in a1_drivers:
@@ -625,6 +1420,12 @@ def main():
 
     for _, _, net in changed:
         visit(net)
+    for _, _, term in substitutions:
+        for kind, net in Rectifier.terms(term):
+            if kind == "a1":
+                visit(net)
+            else:
+                leaves[("a0", net)] = ("net", net)
     report.append(f"A1 cone: {len(cone)} cells, {len(leaves)} leaves")
 
     # The cone mapped onto the spare masters by ABC
@@ -635,9 +1436,17 @@ def main():
             names[net] = f"n{len(names)}"
         return names[net]
 
+    def term_wire(term):
+        return wire(term[1] if term[0] == "a1" else term)
+
+    # An inverted leaf enters as its A0 net, so that ABC can fold the inverter
+    def port_key(net):
+        kind, ref = leaves[net]
+        return ("a0", ref) if kind == "inverted" else net
+
     lines = ["module a1_patch ("]
-    inputs = sorted({wire(net) for net in leaves})
-    outputs = [f"p{index}" for index in range(len(changed))]
+    inputs = sorted({wire(port_key(net)) for net in leaves})
+    outputs = [f"p{index}" for index in range(len(changed) + len(substitutions))]
     lines.append("  " + ", ".join(inputs + outputs) + ");")
     lines += [f"  input {n};" for n in inputs] + [f"  output {n};" for n in outputs]
     wires = set()
@@ -647,20 +1456,42 @@ def main():
         connections = ", ".join(f".{p}({wire(n)})" for p, n in pins.items())
         body.append(f"  {master} c{index} ({connections});")
         wires.update(wire(n) for n in pins.values())
+    for net, (kind, ref) in leaves.items():
+        if kind == "inverted":
+            body.append(f"  assign {wire(net)} = ~{wire(port_key(net))};")
+            wires.add(wire(net))
     lines += [f"  wire {n};" for n in sorted(wires - set(inputs))]
     lines += body
     for index, (_, _, net) in enumerate(changed):
         lines.append(f"  assign p{index} = {wire(net)};")
+    for index, (_, _, term) in enumerate(substitutions, len(changed)):
+        lines.append(f"  assign p{index} = {literal_text(term, term_wire)};")
     lines.append("endmodule")
     with open(os.path.join(args.out, "a1_cone.v"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
+    # Every spare counts as one cell, whatever its area. An AND-OR spare with
+    # inputs tied together also serves as AND2, OR2, AND-OR and OR-AND of three
+    # inputs, which ABC sees as cells of their own.
     gate_kinds = {k: m for k, m in spares.items() if library.get(m, {}).get("kind") == "comb"}
     spare_lib = os.path.join(args.out, "a1_spares.lib")
+    functions = {}
+    for master in gate_kinds.values():
+        output, function = next(iter(library[master]["outputs"].items()))
+        functions[master] = (library[master]["inputs"], output, function, None)
+    and_or = next((m for m in gate_kinds.values() if re.sub(r"[\s()]", "", functions[m][2]) == "A1*A2+B1*B2"), None)
+    if and_or:
+        functions["a1_and2"] = (["A", "B"], "Y", "(A*B)", {"A1": "A", "A2": "B", "B1": "A", "B2": "B"})
+        functions["a1_or2"] = (["A", "B"], "Y", "(A+B)", {"A1": "A", "A2": "A", "B1": "B", "B2": "B"})
+        functions["a1_ao21"] = (["A1", "A2", "B"], "Y", "((A1*A2)+B)", {"A1": "A1", "A2": "A2", "B1": "B", "B2": "B"})
+        functions["a1_oa21"] = (["A1", "A2", "B"], "Y", "((A1+A2)*B)", {"A1": "B", "A2": "A1", "B1": "B", "B2": "A2"})
     with open(spare_lib, "w") as handle:
-        handle.write(library[next(iter(gate_kinds.values()))]["header"])
-        for master in gate_kinds.values():
-            handle.write(f"  cell ({master}) {{" + library[master]["body"] + "\n")
+        handle.write("library (a1_spares) {\n")
+        for name, (pins, output, function, _) in functions.items():
+            handle.write(f"  cell ({name}) {{\n    area : 1;\n")
+            for pin in pins:
+                handle.write(f"    pin ({pin}) {{ direction : input; }}\n")
+            handle.write(f"    pin ({output}) {{ direction : output; function : \"{function}\"; }}\n  }}\n")
         handle.write("}\n")
     mapped = os.path.join(args.out, "a1_mapped.json")
     script = os.path.join(args.out, "a1_map.ys")
@@ -680,9 +1511,15 @@ def main():
     port_bit = {name: port["bits"][0] for name, port in module["ports"].items()}
     gates = []
     for name, cell in module["cells"].items():
-        if cell["type"] not in gate_kinds.values():
+        if cell["type"] not in functions:
             raise PatchError(f"ABC left {cell['type']}, which is no spare master")
-        gates.append((cell["type"], {p: b[0] for p, b in cell["connections"].items()}))
+        pins = {p: b[0] for p, b in cell["connections"].items()}
+        tied = functions[cell["type"]][3]
+        if tied:
+            output = functions[cell["type"]][1]
+            gates.append((and_or, {**{p: pins[q] for p, q in tied.items()}, functions[and_or][1]: pins[output]}))
+        else:
+            gates.append((cell["type"], pins))
     gate_count = len(gates) + len(new_registers)
     report.append(f"ABC mapping: {len(gates)} gates")
     if gate_count > args.max_gates:
@@ -776,6 +1613,9 @@ def main():
 
     # The patch's fixed points: its leaves' drivers and its reconnections
     targets = [point_loads(kind, name) for kind, name, _ in changed]
+    for _, loads, _ in substitutions:
+        targets.append([("bterm", block.findBTerm(pin).getName(), "") if cell == "port" else
+                        ("connect", instances[cell].getName(), pin) for cell, pin in loads])
     fixed = [point_of(t) for loads in targets for t in loads]
     fixed += [p for p in (net_driver_point(ref) for kind, ref in leaves.values() if kind in ("net", "inverted"))
               if p is not None]
@@ -804,26 +1644,13 @@ def main():
     # Nets of the patch by Yosys bit: a leaf's A0 net, a new register's
     # output, or a new net a1_patch_N
     bit_net = {}
-    inverted_leaves = []
     for net, (kind, ref) in leaves.items():
-        bit = port_bit[wire(net)]
-        if kind == "net":
+        bit = port_bit[wire(port_key(net))]
+        if kind in ("net", "inverted", "const"):
             bit_net[bit] = ref
         elif kind == "new":
             register, pin = ref
             bit_net[bit] = register_spare[register].findITerm("QN").getNet().getName()
-        elif kind == "const":
-            bit_net[bit] = ref
-        else:
-            inverted_leaves.append((bit, ref))
-    if inverted_leaves:
-        # ABC saw the leaf itself; an inverter gives it from the A0 net
-        for bit, ref in inverted_leaves:
-            inv_master = spares["inv"]
-            inst = take(inv_master, anchor)
-            gate_spares.append(inst)
-            gates.append((inv_master, {"A": ("net", ref), "Y": bit}))
-    count = 0
     edits = []
     for (master, pins), inst in zip(gates, gate_spares):
         for pin, bit in pins.items():
@@ -837,7 +1664,8 @@ def main():
                 net = f"a1_patch_{bit}"
                 bit_net[bit] = net
             edits.append(("connect", inst.getName(), pin, net))
-    for index, ((kind, name, _), loads) in enumerate(zip(changed, targets)):
+    points = changed + [("loads", net, None) for net, _, _ in substitutions]
+    for index, ((kind, name, _), loads) in enumerate(zip(points, targets)):
         bit = port_bit[f"p{index}"]
         net = bit_net.get(bit, "const" + bit if bit in ("0", "1") else f"a1_patch_{bit}")
         bit_net.setdefault(bit, net)
@@ -872,6 +1700,30 @@ def main():
                   f"{len(mismatches)} differ")
     if mismatches:
         raise PatchError(f"the patched A0 differs from A1 at {', '.join(mismatches[:10])}")
+
+    # Proof of the same, with registers and macros cut, at every point that
+    # the edits reach and every point that A1's new logic reaches. The new
+    # logic is the cone of the changed points down to nets that A0 has, so
+    # a point that the simulation missed is found here. The other points are
+    # A0's logic on both sides, and sign-off's equivalence check covers them.
+    edit_nets = {net for _, _, _, net in edits}
+    a1_logic = {net for _, _, net in changed_at_first} | set(extra_logic)
+    for cell in cone:
+        master, pins = a1.cells[cell]
+        a1_logic.update(net for pin, net in pins.items() if pin in library[master]["outputs"])
+    scope = fanout_sinks(check, edit_nets) | fanout_sinks(a1_check, a1_logic)
+    pairs = []
+    for (cell, pin), net in sorted(a1_check.sinks.items(), key=lambda item: str(item[0])):
+        a0_cell = normal(register_spare[cell].getName()) if cell in register_spare else cell
+        if (cell, pin) in scope or (a0_cell, pin) in scope:
+            pairs.append((cell, a0_cell, pin, net, check.sinks[(a0_cell, pin)]))
+    differ, patterns, nodes = prove(check, a1_check, pairs, args.out, args.conflicts)
+    report.append(f"proof: patched A0 against A1 at {len(pairs)} points, {len(pairs) - len(differ)} proved, "
+                  f"{len(differ)} differ ({nodes} AIG nodes, &cec -C {args.conflicts})")
+    if differ:
+        for a1_cell, _, pin, _, _ in differ:
+            report.append(f"  differs {a1_cell}/{pin}")
+        raise Counterexamples(patterns)
 
     # ----------------------------------------------------------------------------
     # Outputs
