@@ -151,3 +151,6 @@ top-gr-probe-1,nutria_mee,global route of top-cts-21's tree with a quarter of M6
 top-cts-probe-2,nutria_mee,clock tree probe (trunks beside the keep-out; a quarter of M6 held back),,,,0,,
 top-global-route-9,nutria_mee,global route in make-final-3 (routed again in full after repair),-44.9,-690.1,12.1,4399,,9126.7
 top-route-9,nutria_mee,detailed route in make-final-3 (extracted at the ECO stage's start),-77.6,,-7.8,,3,
+top-a1-patch-2,nutria_mee_a1,A1 patch (cone cut; 111 spare cells; failed),,,,,,
+top-a1-patch-6,nutria_mee_a1,A1 patch (rectification; 31 spare cells; failed over 29),,,,,,
+partition-a1-patch-4,mee_partition_a1,A1 patch (5 spare cells; proved at 331 points),,,,,,
