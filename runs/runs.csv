@@ -154,3 +154,4 @@ top-route-9,nutria_mee,detailed route in make-final-3 (extracted at the ECO stag
 top-a1-patch-2,nutria_mee_a1,A1 patch (cone cut; 111 spare cells; failed),,,,,,
 top-a1-patch-6,nutria_mee_a1,A1 patch (rectification; 31 spare cells; failed over 29),,,,,,
 partition-a1-patch-4,mee_partition_a1,A1 patch (5 spare cells; proved at 331 points),,,,,,
+top-a1-patch-7,nutria_mee_a1,A1 patch (limit raised for the run; 31 spare cells; simulation check 6 differ),,,,,,

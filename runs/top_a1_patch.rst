@@ -128,6 +128,23 @@ or 3 for the issue terms. The 23 of ``top_a1_write_rule`` leaves out the
 owner passed on and counts three-input gates. Whether the change fits the
 limit of 29 at all is therefore undecided.
 
+Run ``top-a1-patch-7`` repeated ``top-a1-patch-6`` with the limit raised
+to 99 for the run only, to reach the checks. It gave 31 spare cells again,
+with the write release moved at 13 loads instead of 16, because the
+candidates' order then followed Python's string hashing (the candidate
+groups are now sorted, which was not run again). The simulation check on
+its second set of patterns stopped it:
+
+.. code-block:: text
+
+   check: patched A0 against A1 at 14102 registers, macro pins and ports, 6 differ
+   a1_patch: FAIL the patched A0 differs from A1 at u_request_table.entry_tag_error[12]$_SDFF_PN0_/D, ...
+
+These are the points that the first patterns missed. The simulation check
+stops the script before the proof, so its mismatches bring no
+counterexamples to a further attempt. Passing them to the proof instead
+is the next change. Each top run takes 15 to 18 minutes.
+
 The ECO stage (``a1_eco.tcl``) and the route of the changed nets were not
 run at either level, since the top's patch fails and the partition's
 database was not rebuilt in this folder.

@@ -727,7 +727,7 @@ class Rectifier:
             loads += [key for key in self.sinks_by_net.get(net, []) if key in self.wrong]
             every = self.readers.get(net, []) + self.sinks_by_net.get(net, [])
             alone = [key for key in self.sinks_by_net.get(net, []) if key in self.wrong]
-            for group in {tuple(sorted(loads)), tuple(sorted(every)), tuple(sorted(alone))}:
+            for group in sorted({tuple(sorted(loads)), tuple(sorted(every)), tuple(sorted(alone))}):
                 if group:
                     self.candidates.append((net, group))
 
