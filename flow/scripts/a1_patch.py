@@ -705,6 +705,7 @@ class Rectifier:
         self.wrong = set(wrong)
 
         # Candidate nets: the A0 cone of each wrong sink, to the given depth
+        self.private_cells = {}
         self.region = {}
         frontier = [self.sinks[key] for key in self.wrong]
         for level in range(depth + 1):
@@ -727,7 +728,10 @@ class Rectifier:
             loads += [key for key in self.sinks_by_net.get(net, []) if key in self.wrong]
             every = self.readers.get(net, []) + self.sinks_by_net.get(net, [])
             alone = [key for key in self.sinks_by_net.get(net, []) if key in self.wrong]
-            for group in sorted({tuple(sorted(loads)), tuple(sorted(every)), tuple(sorted(alone))}):
+            private = [load for load in self.readers.get(net, []) if self.private(load[0])]
+            groups = {tuple(sorted(loads)), tuple(sorted(every)), tuple(sorted(alone)), tuple(sorted(private))}
+            groups |= {(load,) for load in private}
+            for group in sorted(groups):
                 if group:
                     self.candidates.append((net, group))
 
@@ -740,7 +744,9 @@ class Rectifier:
                 a0_values.setdefault(value, net)
         a1_drivers = a1.drivers(library)
         self.a1_cells = {}
+        self.a1_inverted = {}
         leaves = set()
+        inverted = set()
 
         def cone_of(net):
             stack = [net]
@@ -753,6 +759,8 @@ class Rectifier:
                 if current in ("const0", "const1") or value in a0_values or \
                         value is not None and (~value & MASK) in a0_values or current not in a1_drivers:
                     leaves.add(current)
+                    if value not in a0_values and current not in ("const0", "const1") and current in a1_drivers:
+                        inverted.add(current)
                     stack.pop()
                     continue
                 cell = a1_drivers[current][0]
@@ -767,9 +775,12 @@ class Rectifier:
                     stack.extend(missing)
                     continue
                 cells = {cell}
+                under = set()
                 for n in inputs:
                     cells |= self.a1_cells.get(n, set())
+                    under |= self.a1_inverted.get(n, {n} & inverted)
                 self.a1_cells[current] = cells
+                self.a1_inverted[current] = under
                 stack.pop()
 
         for key in self.wrong:
@@ -791,7 +802,10 @@ class Rectifier:
             if value not in (0, MASK) and value not in seen and not net.startswith("const"):
                 seen.add(value)
                 self.divisors.append((("a0", net), value))
+        self.region_nets = [net for net in self.region if not net.startswith("const")]
         self.committed = set()
+        self.committed_inverted = set()
+        self.inverted_cost = 0
         self.reaches = {}
         self.taken = set()
         self.commits = []
@@ -892,15 +906,69 @@ class Rectifier:
             return None
         return must_one, must_zero, mended
 
+    def private(self, cell):
+        """Whether every sink after the cell is a wrong sink, so that a new
+        value on one of its inputs reaches nothing that is already right."""
+        if cell not in self.private_cells:
+            seen = set()
+            stack = [cell]
+            result = True
+            while stack and result:
+                current = stack.pop()
+                if current in seen or current not in self.position:
+                    continue
+                seen.add(current)
+                if len(seen) > 256:
+                    result = False
+                    break
+                master, pins = self.netlist.cells[current]
+                for pin in self.library[master]["outputs"]:
+                    net = pins.get(pin)
+                    if net is None:
+                        continue
+                    if net in self.enables or any(key not in self.wrong for key in self.sinks_by_net.get(net, [])):
+                        result = False
+                    stack += [reader for reader, _ in self.readers.get(net, [])]
+            self.private_cells[cell] = result
+        return self.private_cells[cell]
+
     def cost(self, term):
         if term[0] == "a1":
-            return len(self.a1_cells[term[1]] - self.committed)
+            return len(self.a1_cells[term[1]] - self.committed) + \
+                self.inverted_cost * len(self.a1_inverted[term[1]] - self.committed_inverted)
         return 0
+
+    def form_cost(self, term):
+        """The cost that function() gives a term."""
+        kind = term[0]
+        if kind in ("a0", "a1"):
+            return self.cost(term)
+        if kind == "not":
+            return self.form_cost(term[1]) + 0.5
+        x_term, part = term[1], term[2]
+        if part[0] in ("and", "or"):
+            gates = {"or": (1, 2), "and": (2, 1)}[kind][0 if part[0] == "and" else 1]
+            return gates + self.form_cost(x_term) + self.form_cost(part[1]) + self.form_cost(part[2])
+        return 1 + self.form_cost(x_term) + self.form_cost(part)
+
+    def cover(self, commits):
+        """A1 cells, inverted leaves and A0 nets that the commits' terms use."""
+        committed, inverted, used = set(), set(), set()
+        for net, _, term, _ in commits:
+            for part in self.terms(term):
+                if part[0] == "a1":
+                    committed |= self.a1_cells[part[1]]
+                    inverted |= self.a1_inverted[part[1]]
+                else:
+                    used.add(part[1])
+            used.add(net)
+        return committed, inverted, used
 
     def function(self, net, must_one, must_zero, fanout_nets):
         """The cheapest new function as (cost, term), or None."""
         usable = [(term, self.a1_values[term[1]] if term[0] == "a1" else self.values[term[1]])
                   for term, _ in self.divisors if term[0] == "a1" or term[1] not in fanout_nets]
+        usable = [(term, value) for term, value in usable if value not in (0, MASK)]
         literals = []
         for term, value in usable:
             literals.append((self.cost(term), term, value))
@@ -970,44 +1038,114 @@ class Rectifier:
         return self.a1_values[term[1]]
 
     # --------------------------------------------------------------------------
+    def evaluate(self, net, loads):
+        """The score, function and reach of one candidate, or None."""
+        if self.taken & set(loads):
+            return None
+        if (net, loads) not in self.reaches:
+            self.reaches[(net, loads)] = self.fanout(loads)
+        reach = self.reaches[(net, loads)]
+        if reach is None or reach[1] & self.used or not reach[2] & self.wrong:
+            return None
+        cells, nets, sinks = reach
+        need = self.requirement(loads, cells, sinks)
+        if need is None or not need[2]:
+            return None
+        found = self.function(net, need[0], need[1], nets | {net})
+        if found is None:
+            return None
+        cost, term = found
+        return (len(need[2]) / (cost + 0.25), -cost), net, loads, term, reach, need[2]
+
     def run(self):
+        ranked = []
+        refuted = False
         while self.wrong:
+            if not refuted:
+                ranked = [item for item in (self.evaluate(net, loads) for net, loads in self.candidates) if item]
+                ranked.sort(key=lambda item: item[0], reverse=True)
             best = None
-            for net, loads in self.candidates:
-                if self.taken & set(loads):
+            # A refuted proof adds one pattern bit, which can only lower a
+            # candidate's score a little, so the list is taken again lazily,
+            # best first, instead of scoring every candidate anew.
+            while ranked:
+                item = self.evaluate(*ranked.pop(0)[1:3])
+                if item is None:
                     continue
-                if (net, loads) not in self.reaches:
-                    self.reaches[(net, loads)] = self.fanout(loads)
-                reach = self.reaches[(net, loads)]
-                if reach is None or reach[1] & self.used or not reach[2] & self.wrong:
-                    continue
-                cells, nets, sinks = reach
-                need = self.requirement(loads, cells, sinks)
-                if need is None or not need[2]:
-                    continue
-                found = self.function(net, need[0], need[1], nets | {net})
-                if found is None:
-                    continue
-                cost, term = found
-                score = (len(need[2]) / (cost + 0.25), -cost)
-                if best is None or score > best[0]:
-                    best = (score, net, loads, term, reach, need[2])
+                if not refuted or not ranked or item[0] >= ranked[0][0]:
+                    best = item
+                    break
+                position = next((k for k, other in enumerate(ranked) if other[0] < item[0]), len(ranked))
+                ranked.insert(position, item)
             if best is None:
                 break
             _, net, loads, term, reach, mended = best
             self.commit(net, loads, term, reach)
-            if not self.prove(reach[2], mended):
+            refuted = not self.prove(reach[2], mended)
+            if refuted:
                 self.revert()
+                ranked.insert(0, best)
+        # An A1 leaf that A0 has only inverted costs an inverter unless the
+        # mapping folds it. The first choices ignore that, because their
+        # polarity is still open: counted then, it drove the release select
+        # to the owner's OR while the passed owner took the inverted OR, and
+        # the mapping paid an inverter and lost the issue inverter's reuse.
+        self.inverted_cost = 0.5
+        self.reselect()
+        self.refine()
         return [(net, loads, term) for net, loads, term, _ in self.commits], self.wrong
 
+    def refine(self):
+        """Derives each kept substitution again with all the others in place.
+        A substitution chosen early cannot read the nets that later ones
+        change, such as the output of an existing inverter whose input was
+        moved, so a cheaper function may exist once they are all made. The
+        A0 divisors are then taken from the region's current values."""
+        self.divisors = [item for item in self.divisors if item[0][0] == "a1"]
+        seen = set()
+        for net in self.region_nets:
+            value = self.values.get(net)
+            if value not in (0, MASK) and value not in seen:
+                seen.add(value)
+                self.divisors.append((("a0", net), value))
+        self.replaced = 0
+        for index in range(len(self.commits)):
+            net, loads, term, kept = self.commits[index]
+            others = self.commits[:index] + self.commits[index + 1:]
+            self.committed, self.committed_inverted, self.used = self.cover(others)
+            reach = self.fanout(loads)
+            if reach is None or reach[1] & self.used:
+                continue
+            cells, nets, sinks = reach
+            need = self.requirement(loads, cells, sinks)
+            if need is None:
+                continue
+            found = self.function(net, need[0], need[1], nets | {net})
+            if found is None or found[0] >= self.form_cost(term) - 0.01:
+                continue
+            values = dict(self.values)
+            self.commits[index] = (net, loads, found[1], kept)
+            value = self.value(found[1])
+            self.values[f"rectified:{index}"] = value
+            self.values.update(self.propagate(cells, loads, value))
+            if self.prove(sinks, []):
+                self.replaced += 1
+            else:
+                self.commits[index] = (net, loads, term, kept)
+                self.values = values
+                self.inject(self.counterexample)
+        self.committed, self.committed_inverted, self.used = self.cover(self.commits)
+
     # --------------------------------------------------------------------------
-    def commit(self, net, loads, term, reach):
-        """The loads read a new net of the function's value."""
+    def commit(self, net, loads, term, reach, index=None):
+        """The loads read a new net of the function's value, kept as the
+        next substitution or in place of the one at index."""
         cells, nets, sinks = reach
         self.kept_reaches, self.reaches = self.reaches, {}
-        name = f"rectified:{len(self.commits)}"
+        name = f"rectified:{len(self.commits) if index is None else index}"
         saved = (dict(self.values), {k: list(v) for k, v in self.sinks_by_net.items()}, dict(self.sinks),
-                 set(self.committed), set(self.used), set(self.moved), set(self.wrong), set(self.taken))
+                 set(self.committed), set(self.committed_inverted), set(self.used), set(self.moved),
+                 set(self.wrong), set(self.taken))
         value = self.value(term)
         self.values[name] = value
         self.values.update(self.propagate(cells, loads, value))
@@ -1023,6 +1161,7 @@ class Rectifier:
         for part in self.terms(term):
             if part[0] == "a1":
                 self.committed |= self.a1_cells[part[1]]
+                self.committed_inverted |= self.a1_inverted[part[1]]
             else:
                 self.used.add(part[1])
         self.used.add(net)
@@ -1031,13 +1170,85 @@ class Rectifier:
             target, care = self.target[key]
             if not (self.values[self.sinks[key]] ^ target) & care:
                 self.wrong.discard(key)
-        self.commits.append((net, loads, term, (cells, saved)))
+        if index is None:
+            self.commits.append((net, loads, term, (cells, saved)))
+        else:
+            self.commits[index] = (net, loads, term, (cells, saved))
+
+    def release(self, index):
+        """The loads of a substitution read their former net again."""
+        net, loads, _, _ = self.commits[index]
+        name = f"rectified:{index}"
+        self.reaches = {}
+        for cell, pin in loads:
+            if (cell, pin) in self.sinks:
+                self.sinks_by_net[name].remove((cell, pin))
+                self.sinks[(cell, pin)] = net
+                self.sinks_by_net.setdefault(net, []).append((cell, pin))
+            if cell in self.position:
+                self.readers[net].append((cell, pin))
+                self.netlist.cells[cell][1][pin] = net
+        self.taken -= set(loads)
+        cells, _, sinks = self.fanout(loads)
+        self.values.update(self.propagate(cells, loads, self.values[net]))
+        self.values[name] = self.values[net]
+        self.commits[index] = (net, (), ("a0", net), None)
+        for key in sinks:
+            if key in self.target:
+                target, care = self.target[key]
+                if (self.values[self.sinks[key]] ^ target) & care:
+                    self.wrong.add(key)
+
+    def reselect(self):
+        """Chooses each substitution again, from every candidate, with all
+        the others in place. The first choices were made when the shared
+        terms of later ones did not exist yet, so a single register may have
+        taken its whole A1 cone where one gate on an inner net now serves."""
+        self.reselected = 0
+        for index in range(len(self.commits)):
+            net, loads, term, kept = self.commits[index]
+            others = self.commits[:index] + self.commits[index + 1:]
+            self.committed, self.committed_inverted, self.used = self.cover(others)
+            current = self.form_cost(term)
+            if current <= 1:
+                continue
+            values = dict(self.values)
+            wrong = set(self.wrong)
+            self.release(index)
+            needed = set(self.wrong) - wrong
+            best = None
+            if needed:
+                for candidate, group in self.candidates:
+                    item = self.evaluate(candidate, group)
+                    if item is None or not needed <= set(item[5]) or -item[0][1] >= current - 0.01:
+                        continue
+                    if best is None or item[0][1] > best[0][1]:
+                        best = item
+            if best is not None:
+                _, other, group, other_term, reach, _ = best
+                self.commit(other, group, other_term, reach, index)
+                if self.prove(reach[2], []):
+                    self.reselected += 1
+                    continue
+                self.release(index)
+                counterexample = self.counterexample
+            else:
+                counterexample = None
+            self.reaches = {}
+            self.commit(net, loads, term, self.fanout(loads), index)
+            self.values, self.wrong = values, wrong
+            if counterexample:
+                self.inject(counterexample)
+        self.committed, self.committed_inverted, self.used = self.cover(self.commits)
+        self.moved = set()
+        for _, loads, _, _ in self.commits:
+            self.moved |= self.fanout(loads)[1]
 
     def revert(self):
         self.reaches = self.kept_reaches
         net, loads, _, (_, saved) = self.commits.pop()
-        (self.values, self.sinks_by_net, self.sinks, self.committed, self.used, self.moved, self.wrong,
-         self.taken) = saved
+        (self.values, self.sinks_by_net, self.sinks, self.committed, self.committed_inverted, self.used,
+         self.moved, self.wrong, self.taken) = saved
         for cell, pin in loads:
             if cell in self.position:
                 self.readers[net].append((cell, pin))
@@ -1361,7 +1572,8 @@ def derive(args):
         changed = [point for point in changed if point[0] != "sink" or tuple(point[1].rsplit("/", 1)) in left]
         report.append(f"rectification: {len(wrong) - len(left)} of {len(wrong)} points mended at "
                       f"{len(substitutions)} A0 nets, {len(rectifier.candidates)} candidates, "
-                      f"{rectifier.proofs} proofs, {rectifier.refuted} refuted")
+                      f"{rectifier.proofs} proofs, {rectifier.refuted} refuted, {rectifier.reselected} chosen again, "
+                      f"{rectifier.replaced} derived again")
         for net, loads, term in substitutions:
             report.append(f"  {net} ({len(loads)} loads) <= {literal_text(term, describe(a1))}")
         for cell, pin in sorted(left):
@@ -1520,10 +1732,7 @@ def derive(args):
             gates.append((and_or, {**{p: pins[q] for p, q in tied.items()}, functions[and_or][1]: pins[output]}))
         else:
             gates.append((cell["type"], pins))
-    gate_count = len(gates) + len(new_registers)
     report.append(f"ABC mapping: {len(gates)} gates")
-    if gate_count > args.max_gates:
-        raise PatchError(f"the patch takes {gate_count} spare cells, over {args.max_gates}")
 
     # ----------------------------------------------------------------------------
     # Spares, nearest first
@@ -1674,8 +1883,6 @@ def derive(args):
         for load_kind, inst, pin in loads:
             edits.append((load_kind, inst, pin, net))
     gate_total = len(gates) + len(new_registers)
-    if gate_total > args.max_gates:
-        raise PatchError(f"the patch takes {gate_total} spare cells, over {args.max_gates}")
 
     # ----------------------------------------------------------------------------
     # Check by simulation of the patched A0
@@ -1698,8 +1905,11 @@ def derive(args):
             mismatches.append(f"{cell}/{pin}")
     report.append(f"check: patched A0 against A1 at {len(a1_check.sinks)} registers, macro pins and ports, "
                   f"{len(mismatches)} differ")
-    if mismatches:
-        raise PatchError(f"the patched A0 differs from A1 at {', '.join(mismatches[:10])}")
+
+    # A point that the first patterns missed differs here. The proof below
+    # then returns its counterexample for the next derivation.
+    for mismatch in mismatches[:10]:
+        report.append(f"  differs {mismatch}")
 
     # Proof of the same, with registers and macros cut, at every point that
     # the edits reach and every point that A1's new logic reaches. The new
@@ -1724,6 +1934,10 @@ def derive(args):
         for a1_cell, _, pin, _, _ in differ:
             report.append(f"  differs {a1_cell}/{pin}")
         raise Counterexamples(patterns)
+    if mismatches:
+        raise PatchError(f"the patched A0 differs from A1 outside the proof's scope, at {', '.join(mismatches[:10])}")
+    if gate_total > args.max_gates:
+        raise PatchError(f"the patch takes {gate_total} spare cells, over {args.max_gates}")
 
     # ----------------------------------------------------------------------------
     # Outputs
