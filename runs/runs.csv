@@ -155,3 +155,8 @@ top-a1-patch-2,nutria_mee_a1,A1 patch (cone cut; 111 spare cells; failed),,,,,,
 top-a1-patch-6,nutria_mee_a1,A1 patch (rectification; 31 spare cells; failed over 29),,,,,,
 partition-a1-patch-4,mee_partition_a1,A1 patch (5 spare cells; proved at 331 points),,,,,,
 top-a1-patch-7,nutria_mee_a1,A1 patch (limit raised for the run; 31 spare cells; simulation check 6 differ),,,,,,
+top-a1-patch-8,nutria_mee_a1,A1 patch (counterexamples retried; stopped in its second derivation after 65 min),,,,,,
+top-a1-patch-10,nutria_mee_a1,A1 patch (39 points; 32 spare cells; proved at 179 points; over 29),,,,,,
+top-a1-patch-11,nutria_mee_a1,A1 patch (seed 2; 39 points; 31 spare cells; proved at 179 points; over 29),,,,,,
+top-a1-patch-12,nutria_mee_a1,A1 patch (seed 2; 39 points; 30 spare cells; proved at 179 points; over 29),,,,,,
+top-a1-patch-13,nutria_mee_a1,A1 patch (39 points; 30 spare cells; proved at 179 points; over 29),,,,,,

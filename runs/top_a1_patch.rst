@@ -113,8 +113,8 @@ in the tag bank's SEC-DED logic, which the A1 synthesis maps otherwise
 than A0. Its scope was therefore narrowed as described above, and the
 partition's proof takes 119 s.
 
-4. Open
--------
+4. Points that the patterns missed
+----------------------------------
 
 The top's patch is still over the limit, at 31 spare cells, and the
 proof of the top was not reached, since the gate limit stops the script
@@ -148,3 +148,127 @@ is the next change. Each top run takes 15 to 18 minutes.
 The ECO stage (``a1_eco.tcl``) and the route of the changed nets were not
 run at either level, since the top's patch fails and the partition's
 database was not rebuilt in this folder.
+
+5. Counterexamples in place of a stop
+-------------------------------------
+
+The simulation check no longer stops the script. Its differences are
+listed, the proof runs anyway, and a proof that differs passes its
+counterexamples to the next derivation. Run ``top-a1-patch-10`` shows the
+loop at work. Its first derivation found 32 changed points, the check by
+simulation differed at the 6 points above, and the proof at 9:
+
+.. code-block:: text
+
+   attempt 1:
+     changed points: 32
+     ABC mapping: 28 gates
+       differs u_request_table.entry_tag_error[12]$_SDFF_PN0_/D
+       differs u_request_table.entry_update_release[3]$_DFF_P_/D
+     proof: patched A0 against A1 at 191 points, 182 proved, 9 differ (17326 AIG nodes, &cec -C 100000)
+     7 counterexamples taken into the patterns
+
+The second derivation found all 39 changed register inputs that
+``check_equiv.py`` reports, but its proof still differed at 2 error bits.
+With those patterns as well the third patch was proved:
+
+.. code-block:: text
+
+   rectification: 39 of 39 points mended at 24 A0 nets, 2169 candidates, 151 proofs, 127 refuted, 0 chosen again, 0 derived again
+   ABC mapping: 32 gates
+   check: patched A0 against A1 at 14102 registers, macro pins and ports, 0 differ
+   proof: patched A0 against A1 at 179 points, 179 proved, 0 differ (10630 AIG nodes, &cec -C 100000)
+   a1_patch: FAIL the patch takes 32 spare cells, over 29
+
+The spare limit is now checked after the proof, so a run over the limit
+still reports whether its patch is right.
+
+Three more changes lowered the count and the run time. An input pin whose
+cone reaches only changed points is a candidate of its own. The error bits
+of entries 4, 9, 10, 13 and 15, which read their own register through an
+inverter or a gate of their own, then take one gate at that pin, and the
+memory request takes one gate at the input of the existing issue inverter.
+After a refuted candidate only the best ones are scored again, which cut
+the rectification of the test netlists from 929 s to 96 s and a top run of
+three derivations to 18 minutes, where the earlier scoring had not ended
+its second one after 65 minutes. Once all substitutions are made, each is
+chosen again with the others in place.
+
+6. Count by construction
+------------------------
+
+Every error bit, every bit of the owner passed on and the memory request
+need a new function of their own, so each takes at least one gate. The
+error bit of entry 7 takes two, because its own register reaches its next
+state only through an inverter that the issue multiplexer also reads, so
+it can be mended only by an OR with a new term. The OR of the six owner
+bits needs four two-input gates for two partial terms. Their join can
+also take the release compare in one AND-OR gate, which gives 1 where the
+owner is zero or ``write_release`` is set. That term serves the owner passed on (``owner | key & term``), the error
+bits and, ANDed with the issue at the inverter's input, the memory
+request. The release select then takes one OR gate of that inverter's
+output and ``write_release``. The count is 17 error-bit gates, 6 owner
+gates, 5 for the OR and its join, and 2 for the request and the release
+select, 30 in all. The A0 netlist has no partial OR of the owner bits, no
+inverted ``write_release`` and no positive issue decode of entry 7 that
+would remove a gate, so the change does not fit the limit of 29 without
+changing A0, and 30 is the best count known.
+
+7. Results
+----------
+
+The following table adds the runs of this record. The gate count is of
+spare cells, flops included, for patches that cover all 39 points.
+
+=====================  =====  ==================================================  ===========  ============
+Run                    Seed   Patch                                               Spare cells  Proof
+=====================  =====  ==================================================  ===========  ============
+top-a1-patch-8         1      counterexamples retried, full scoring               stopped      first differs
+top-a1-patch-10        1      and private pins, lazy scoring, choice again        32           179 proved
+top-a1-patch-11        2      as top-a1-patch-10                                  31           179 proved
+top-a1-patch-12        2      and inverted leaves counted only when chosen again  30           179 proved
+top-a1-patch-13        1      as top-a1-patch-12                                  30           179 proved
+=====================  =====  ==================================================  ===========  ============
+
+Run ``top-a1-patch-8`` scored every candidate again after each refuted
+proof. Its first derivation mapped 28 gates for 32 points, its proof
+differed at 6, and its second derivation was stopped after 65 minutes.
+Run ``top-a1-patch-9`` was stopped at its start because the script changed
+under it. Every run with the retry needed three derivations. The proof refuted the
+first two patches at 2 to 9 points each.
+
+In ``top-a1-patch-11`` the release select took the positive OR of the
+owner bits (``_23995_ | A1:_28656_``) while the owner passed on took the
+inverted OR from A1's own multiplexer, and the mapping paid an inverter
+between the two. The first choices had counted an inverted A1 leaf as half
+a cell, which made that OR look cheaper than A1's own release select. Now
+the inverted leaves count only when a substitution is chosen again. In
+``top-a1-patch-12`` and ``top-a1-patch-13`` the memory request then took
+A1's term at the issue inverter's input, the error bits read the same
+term, and the release select was chosen again as one OR gate with that
+inverter's output, which is the construction of section 6:
+
+.. code-block:: text
+
+   _23995_ (16 loads) <= (_23995_ | _32058_)
+   net38847 (1 loads) <= A1:_32135_
+   _28629_ (1 loads) <= (_28629_ & (A1:_32135_ | _24216_))
+   _28634_ (1 loads) <= (_28634_ | (~_24264_ & _32058_))
+   ABC mapping: 30 gates
+   proof: patched A0 against A1 at 179 points, 179 proved, 0 differ (10629 AIG nodes, &cec -C 100000)
+   a1_patch: FAIL the patch takes 30 spare cells, over 29
+
+The 30 spares are 16 AO22 used as OA21, 7 as AO21, 2 as OR2 and 1 as AND2,
+2 NOR2, a NAND2 and an inverter. The check by simulation found no
+difference at 14,102 registers, macro pins and ports. Each of these runs
+took 18 to 23 minutes, most of it in the second derivation.
+
+8. What was not run
+-------------------
+
+No top patch fits the limit, so the script writes no edits, and the ECO
+stage, the route of the changed nets, the final stage and sign-off of the
+top A1 were not run. The proof covers the points that the edits and A1's
+new logic reach. The other points are A0's logic on both sides and were
+left to sign-off's equivalence check, which was not run for the top A1.
+The A1 RTL and the bench were not changed.
