@@ -1085,22 +1085,18 @@ class Rectifier:
             if refuted:
                 self.revert()
                 ranked.insert(0, best)
-        # An A1 leaf that A0 has only inverted costs an inverter unless the
-        # mapping folds it. The first choices ignore that, because their
-        # polarity is still open: counted then, it drove the release select
-        # to the owner's OR while the passed owner took the inverted OR, and
-        # the mapping paid an inverter and lost the issue inverter's reuse.
+        # An A1 leaf that A0 has only inverted now costs half a cell. The
+        # first choices leave it out, since counted there it split the owner
+        # OR into both polarities and cost an inverter.
         self.inverted_cost = 0.5
         self.reselect()
         self.refine()
         return [(net, loads, term) for net, loads, term, _ in self.commits], self.wrong
 
     def refine(self):
-        """Derives each kept substitution again with all the others in place.
-        A substitution chosen early cannot read the nets that later ones
-        change, such as the output of an existing inverter whose input was
-        moved, so a cheaper function may exist once they are all made. The
-        A0 divisors are then taken from the region's current values."""
+        """Derives each kept substitution again on its net with all the
+        others in place, reading A0 nets at their values after the others,
+        such as the output of an inverter whose input was moved."""
         self.divisors = [item for item in self.divisors if item[0][0] == "a1"]
         seen = set()
         for net in self.region_nets:
@@ -1200,10 +1196,8 @@ class Rectifier:
                     self.wrong.add(key)
 
     def reselect(self):
-        """Chooses each substitution again, from every candidate, with all
-        the others in place. The first choices were made when the shared
-        terms of later ones did not exist yet, so a single register may have
-        taken its whole A1 cone where one gate on an inner net now serves."""
+        """Chooses each substitution again from every candidate with all the
+        others in place, where terms that later ones share are paid for."""
         self.reselected = 0
         for index in range(len(self.commits)):
             net, loads, term, kept = self.commits[index]
