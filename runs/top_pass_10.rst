@@ -127,9 +127,13 @@ strip (620 ps at the flop, against 577 ps at the partition's flop), and
 its data crosses three BUFx2 wire buffers (259 ps) and an OA21x2 (170 ps)
 before the partition's own input and hold buffers. The top timed the
 same path to the partition's pin through its view and read it above
--46.9 ps. The difference is the partition's hold buffers behind a slow
-input edge (hold4627 at 126.5 ps), which the view gives at a gentler
-edge.
+-46.9 ps. The flat report with slews (flat timing run again on the same
+databases with ``-fields {slew cap fanout}``) shows the edge at the
+partition's pin at 259.8 ps, from an OA21x2 driving 31.5 fF, and the
+partition's first hold buffer taking 126.5 ps behind it (hold4627). The
+partition's view is not checked at such an edge here. A maximum transition
+on the partition's inputs in its view, which the top's electrical repair
+then meets, is the next change for this class.
 
 3. Causes of the clock classes
 ------------------------------
