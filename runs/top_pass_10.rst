@@ -130,8 +130,9 @@ same path to the partition's pin through its view and read it above
 -46.9 ps. The flat report with slews (flat timing run again on the same
 databases with ``-fields {slew cap fanout}``) shows the edge at the
 partition's pin at 259.8 ps, from an OA21x2 driving 31.5 fF, and the
-partition's first hold buffer taking 126.5 ps behind it (hold4627). The
-partition's view is not checked at such an edge here. A maximum transition
+partition's first hold buffer taking 126.5 ps behind it (hold4627).
+Whether the partition's view gives the same delay at that edge was not
+checked. A maximum transition
 on the partition's inputs in its view, which the top's electrical repair
 then meets, is the next change for this class.
 
