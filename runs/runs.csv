@@ -169,3 +169,4 @@ top-a1-patch-10,nutria_mee_a1,A1 patch (39 points; 32 spare cells; proved at 179
 top-a1-patch-11,nutria_mee_a1,A1 patch (seed 2; 39 points; 31 spare cells; proved at 179 points; over 29),,,,,,
 top-a1-patch-12,nutria_mee_a1,A1 patch (seed 2; 39 points; 30 spare cells; proved at 179 points; over 29),,,,,,
 top-a1-patch-13,nutria_mee_a1,A1 patch (39 points; 30 spare cells; proved at 179 points; over 29),,,,,,
+top-cts-23,nutria_mee,clock tree in make-final-5 (leaf buffers at their flops; 106 leaves split),-7.6,-11.1,-24.5,,,8981.7

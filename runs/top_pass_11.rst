@@ -97,8 +97,29 @@ has not been measured.
 -------------
 
 ``make-final-5`` is a clean clone of 7c44994 with the partition of
-``make-final-3``. It carries the leaf placement and the clock gate drive
-above, the M6 pairs split to 0.576 um straps (8186b9c) and the keep-out's
-edges on the 0.432 um step. Its floorplan's grid had all eight wide M6
-straps in a probe of the same commands on the floorplan of
-``make-final-3``. It is recorded in the next record.
+``make-final-3`` (unchanged stage keys). It carries the leaf placement and
+the clock gate drive above, the M6 pairs split to 0.576 um straps
+(8186b9c) and the keep-out's edges on the 0.432 um step. Its floorplan's
+grid had all eight wide M6 straps in a probe of the same commands on the
+floorplan of ``make-final-3``.
+
+Its tree stage (``top-cts-23``) added 1,259 gate copies, placed 195 leaf
+buffers at their flops and split 106 leaves. The table compares it with
+``top-cts-22``.
+
+==============================  ==============  ==============
+Figure                          ``top-cts-22``  ``top-cts-23``
+==============================  ==============  ==============
+Setup WNS at SS                 +10.1 ps        -7.6 ps
+Setup endpoints failing         0               3
+Hold WNS at FF                  -21.8 ps        -24.5 ps
+Clock buffers                   654             740
+Regions at SS, global route     571.9-622.2 ps  567.3-637.3 ps
+Regions at FF, global route     360.4-384.1 ps  352.9-404.8 ps
+Cell area                       9,045.9 um2     8,981.7 um2
+==============================  ==============  ==============
+
+The regions spread wider than before on the tree stage's global route,
+the latest again spine_low_1_gates. The tree is drawn in
+``nutria_mee_tree_top_cts_23.png``. Its global route was running when
+this was written.
