@@ -42,8 +42,10 @@ ab720ea, the global route ended at +8.5 ps and +9.8 ps, and the routed
 level read setup -38.7 ps and hold -14.6 ps (`runs/top_pass_11.rst`),
 with the tree's regions 100 ps apart once routed. `make-final-5` carries
 the fixes found in these runs (M6 strap width, keep-out edges on the
-routing grid, leaf buffers at their flops) and was in its tree stage when
-this was written. The top's ECO stage now keeps the routes of the nets
+routing grid, leaf buffers at their flops). Its tree stage ended at
+setup -7.6 ps and hold -24.5 ps at FF with the regions 567.3 to 637.3 ps
+at SS on its global route (`top-cts-23`), and its global route stage was
+repairing hold when this was written. The top's ECO stage now keeps the routes of the nets
 that it does not touch (`runs/top_eco_keep_routes.rst`), which has not yet
 finished a run. The A1 top has not been
 built. Every check that the sign-off command cannot judge yet, or
