@@ -285,7 +285,7 @@ top_route_key  := $(call content_key,flow/scripts/detail_route.tcl,$(top_groute_
 # undersized drivers (top-global-route-3: 5 endpoints, down to -117.8 ps), so
 # its ECO repairs however far setup misses, as long as few endpoints do.
 TOP_ECO_SETUP_MISS := 1000
-top_eco_key    := $(call content_key,flow/scripts/top_eco_route.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_timing.tcl flow/scripts/top_layer_adjustment.tcl flow/scripts/summary.tcl,$(top_route_key) $(TOP_ECO_SETUP_MISS))
+top_eco_key    := $(call content_key,flow/scripts/top_eco_route.tcl flow/scripts/top_clock_balance.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_timing.tcl flow/scripts/top_layer_adjustment.tcl flow/scripts/summary.tcl,$(top_route_key) $(TOP_ECO_SETUP_MISS))
 top_final_key  := $(call content_key,flow/scripts/top_final.tcl flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_eco_key) $(partition_final_key))
 
 $(TOP)/stamps/cts.$(top_cts_key): $(TOP)/stamps/place.$(top_place_key) \

@@ -66,7 +66,9 @@ proc slack_figures {} {
             [sta::worst_slack -min -corner slow]]
 }
 lassign [slack_figures] setup hold hold_slow
-puts [format "eco: before, setup %.1f ps, hold %.1f ps at fast and %.1f ps at slow" $setup $hold $hold_slow]
+set slew_pins [sta::max_slew_violation_count]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps at fast and %.1f ps at slow, %d pins over their slew limit" \
+        $setup $hold $hold_slow $slew_pins]
 step_done parasitics
 
 # An ECO mends the last few misses. Where more endpoints miss than
@@ -77,7 +79,7 @@ set max_endpoints [expr {[info exists ::env(ECO_MAX_ENDPOINTS)] ? $::env(ECO_MAX
 set max_setup_miss [expr {[info exists ::env(ECO_MAX_SETUP_MISS)] ? $::env(ECO_MAX_SETUP_MISS) : 60}]
 set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
 set eco_state repaired
-if {$setup >= 0 && $hold >= 0 && $hold_slow >= 0} {
+if {$setup >= 0 && $hold >= 0 && $hold_slow >= 0 && $slew_pins == 0} {
   set eco_state clean
 } elseif {$failing > $max_endpoints || $setup < -$max_setup_miss} {
   set eco_state "skipped, $failing endpoints miss"
@@ -111,7 +113,59 @@ if {$eco_state eq "repaired"} {
   # inserts. The placer's rows must be read first, or insert_buffer stops on
   # signal 8 in dpl::Opendp::pointOffMacro.
   check_placement -report_file_name $::env(REPORTS)/check_placement_before.txt
+
+  # The clock regions, balanced on the tree stage's global route, spread
+  # once routed (make-final-4: 580.6 to 679.9 ps at SS); their heads'
+  # chains are evened out first, since every later repair reads the new
+  # arrivals.
+  source flow/scripts/top_clock_balance.tcl
+  step_done "clock balance"
+
+  # Long nets that detailed routing took other ways than their global
+  # routes break the slew limit of 0.32 ns (make-final-4 routed: 545 pins
+  # at SS, the worst an SDFHx1 in the north strip driving 141 um without a
+  # buffer). They are buffered before timing repair, with a margin of 10%.
+  repair_design -slew_margin 10 -cap_margin 10
+  set slew_after [sta::max_slew_violation_count]
+  puts "eco: $slew_after pins over their slew limit after electrical repair, against $slew_pins"
+  step_done "electrical repair"
+
   source flow/scripts/eco_repair.tcl
+
+  # Hold endpoints that repair leaves (RSZ-0064)
+  # On make-final-4 routed, repair left one scan shift path between two
+  # spare flops at -1.8 ps, behind a region head that the balance had made
+  # later. Each such endpoint gets a buffer of its own ahead of its pin,
+  # where setup leaves room for one.
+  unset_case_analysis [get_ports scan_en]
+  set hold_misses [dict create]
+  foreach scene {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 \
+                        -group_path_count 100 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      if {![dict exists $hold_misses [get_full_name $pin]]} {
+        dict set hold_misses [get_full_name $pin] [list $pin [format "%.1f ps at %s" [get_property $path_end slack] $scene]]
+      }
+    }
+  }
+  set hold_mended 0
+  dict for {pin_name miss} $hold_misses {
+    lassign $miss pin miss
+    set setup_paths [find_timing_paths -path_delay max -scenes slow -to $pin]
+    if {[llength $setup_paths] > 0 && [get_property [lindex $setup_paths 0] slack] < $setup_margin + 20} {
+      puts "eco: hold at $pin_name left, setup has no room"
+      continue
+    }
+    if {[catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] \
+                  -load_pins $pin -buffer_name eco_hold_$hold_mended -net_name eco_hold_net_$hold_mended} message]} {
+      puts "eco: hold at $pin_name left, $message"
+      continue
+    }
+    puts "eco: hold at $pin_name, $miss, one buffer ahead"
+    incr hold_mended
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  puts "eco: $hold_mended hold endpoints mended by a buffer"
   step_done repair
 
   # Only new and resized cells move. The others are locked for legalization
@@ -232,7 +286,14 @@ if {$eco_state eq "repaired"} {
 }
 
 set summary [open $::env(REPORTS)/summary.txt w]
+if {![info exists balance_added]} {
+  set balance_added 0
+  set balance_removed 0
+  set slew_after $slew_pins
+}
 foreach {name value} [list eco_state $eco_state eco_instances $changed_insts eco_nets $changed_nets \
+                        clock_balance "$balance_added added, $balance_removed removed" \
+                        slew_pins "$slew_pins before, $slew_after on the estimate after repair" \
                         route_runs $route_runs router_markers $markers step_minutes [join $step_times {, }]] {
   puts $summary [format "%-16s %s" $name $value]
 }
