@@ -170,3 +170,5 @@ top-a1-patch-11,nutria_mee_a1,A1 patch (seed 2; 39 points; 31 spare cells; prove
 top-a1-patch-12,nutria_mee_a1,A1 patch (seed 2; 39 points; 30 spare cells; proved at 179 points; over 29),,,,,,
 top-a1-patch-13,nutria_mee_a1,A1 patch (39 points; 30 spare cells; proved at 179 points; over 29),,,,,,
 top-cts-23,nutria_mee,clock tree in make-final-5 (leaf buffers at their flops; 106 leaves split),-7.6,-11.1,-24.5,,,8981.7
+top-global-route-12,nutria_mee,global route in make-final-5 (tree of top-cts-23),2.6,0.0,14.1,0,,9145.2
+partition-a1-signoff-2,mee_partition_a1,sign-off equivalence only on the A1 partition of make-final-3 (282 registers and 132 macro inputs undecided),,,,,,
