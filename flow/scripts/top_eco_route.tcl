@@ -264,7 +264,18 @@ if {$eco_state eq "repaired"} {
       error "eco: detailed route stopped in run $route_runs, $message"
     }
     foreach {line pin} $pins {
-      set net [[$block findITerm [string map {\\ {}} $pin]] getNet]
+      # The router prints the Verilog escapes, which the database may or
+      # may not keep in the instance name.
+      set slash [string last / $pin]
+      set term [string range $pin [expr {$slash + 1}] end]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
+      if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
+        error "eco: DRT-1231 names $pin, which the database does not hold"
+      }
+      set net [[$inst findITerm $term] getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
