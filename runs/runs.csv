@@ -170,3 +170,5 @@ top-a1-patch-11,nutria_mee_a1,A1 patch (seed 2; 39 points; 31 spare cells; prove
 top-a1-patch-12,nutria_mee_a1,A1 patch (seed 2; 39 points; 30 spare cells; proved at 179 points; over 29),,,,,,
 top-a1-patch-13,nutria_mee_a1,A1 patch (39 points; 30 spare cells; proved at 179 points; over 29),,,,,,
 top-cts-23,nutria_mee,clock tree in make-final-5 (leaf buffers at their flops; 106 leaves split),-7.6,-11.1,-24.5,,,8981.7
+a1-top-synth-3,nutria_mee,synthesis (A1 error flag at the head; not kept),,,,,,5647.7
+top-a1-patch-14,nutria_mee_a1,A1 patch (error flag at the head; 85 points; stopped in its first derivation: out of pattern bits),,,,,,

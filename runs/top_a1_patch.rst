@@ -272,3 +272,159 @@ top A1 were not run. The proof covers the points that the edits and A1's
 new logic reach. The other points are A0's logic on both sides and were
 left to sign-off's equivalence check, which was not run for the top A1.
 The A1 RTL and the bench were not changed.
+
+9. One error flag in place of sixteen
+-------------------------------------
+
+Sixteen of the 30 gates of section 6, and a second gate for entry 7, set
+the error bit in the dropped write's own request table entry. The runs of
+this section look for an A1 form whose difference from A0 lies at one
+shared register instead. They use the same A0 inputs as the runs above.
+
+A dropped write must make no memory access, send RELEASE in place of its
+UPDATE, pass on the owner it found, and answer with ``fab_rsp_error`` and
+data 0 in acceptance order. It leaves the table only after its RELEASE has
+left and every older request has left. Other requests issue meanwhile, so
+several dropped writes can wait in the table at once, and each must be
+told apart when it leaves. At the head A0 reads the entry's key error, tag
+error, write bit and owner match. A dropped write and a served write to an
+unowned line by a nonzero key ID agree in all four, so the head logic of
+A0 cannot tell them apart. The error must then be kept in each entry, or
+by position, or only one dropped write may wait at a time.
+
+The tag issue's registered error bit (``u_tag_issue.result_error``) would
+judge the write at its lookup result, which does not give the specified
+outcome, for two reasons:
+
+* The owner of a write is the one left by the older writes to its line
+  (specification, section 4.1). A write whose lookup left before an older
+  write to the line issued takes that owner in the cycle after the older
+  write issues, in its own ``entry_owner``. In the case of writes by A,
+  then B, to an unowned line (interface reference, section 3.2), B's
+  lookup result reads owner 0 while A still waits for its ciphertext, so
+  a rule at the result serves B where A1 must drop it.
+* A write with a tag error passes the issue through ``write_drop``, which
+  sends neither UPDATE nor RELEASE, so the pin that the write's LOOKUP set
+  in its bank would never be removed.
+
+Judging the passed owner needs a compare in each entry again, so that
+form saves nothing.
+
+9.1 Dropped write at the head
+-----------------------------
+
+In the form that was tried, a write that the rule drops issues only when
+the issue pointer equals the head. It then stays the head until it
+leaves, so one flag (``dropped_head`` in ``mee_response``) carries its
+error bit into the response queue. The request table loses its A1 code.
+
+.. code-block:: systemverilog
+
+   assign issue_write = write_go && memory_free && (!owner_foreign || issue_pointer == head);
+
+   queue_error[s] <= head_error || dropped_head;
+
+The cycles of a dropped write are listed in the following table.
+
+==========  ===============================================================
+Cycle       Step
+==========  ===============================================================
+t           the write is at the issue pointer with its ciphertext, and its
+            owner is nonzero and differs from its key ID
+t to i      it waits until every older request has left the table
+i           issue: ``mc_req_valid`` stays low, the ciphertext leaves the
+            line buffer, RELEASE is pending with the owner found
+i+1         ``dropped_head`` set, younger requests to the line take the
+            owner found
+i+1 on      RELEASE leaves the issue point, the pending owner bit clears
+p           the entry leaves the table, its queue slot takes the error bit,
+            ``dropped_head`` clears
+later       ``fab_rsp`` with error, write bit and data 0, in order
+==========  ===============================================================
+
+The A0 source was unchanged by the edit: ``verilator -E -P`` of A0's file
+list gave the same bytes before and after (source key 5a53fa5960ae825d of this tree).
+The A1 bench (``a1-bench-3``) passed 11 of its 12 runs, with up to 714
+writes dropped in a run, and failed the workload's throughput:
+
+.. code-block:: text
+
+   mix 50% reads: 8.175 cycles per line
+   BENCH FAIL cycle 15642: mix 2: 8.175 cycles per line, above the required 6.0
+
+The present A1 RTL passed all 12 runs on the same bench (``a1-bench-4``),
+with 4.646 cycles per line in that mix and a workload figure of 5.090. In the
+workload run, a count added to a copy of the RTL found 1,304 cycles in which a dropped
+write waited for the head, 1,150 of them with the response queue full.
+The wait inverts the order that the issue relies on. The dropped write
+holds its line-buffer entry, and the younger writes behind it hold theirs,
+while the older requests can leave the table only into a full response
+queue. That queue drains only as the older reads get their plaintext,
+which needs line-buffer entries. Only the read that answers next can start
+without one, so the reads pass one at a time until the dropped write is
+the head.
+
+The patch of the flag form (``top-a1-patch-14``, seed 1, the call of
+``top-a1-patch-13`` on the new A1 netlist) found 85 changed points by
+simulation in its first derivation, against 32 in the first derivation
+and 39 in all for the present A1 RTL. Apart from the new flop and 20 of
+the 32 error bits of the response queue, the changed issue decision
+reaches 23 inputs of the line buffer's pointers, counts and flags, the
+issue pointer, the payload flags, ``mc_req_valid``, the owner passed on,
+and 26 update bits of the request table's entries. The run stopped after 107 minutes in its first
+derivation, before any mapping or proof:
+
+.. code-block:: text
+
+   changed points: 85
+   a1_patch: FAIL rectification ran out of pattern bits
+
+Every refuted candidate puts its counterexample into one bit of the
+simulation's patterns, and the candidates for 85 points used them all up.
+The run therefore gives no spare count and no proof.
+
+9.2 Count by construction
+-------------------------
+
+The write rule itself takes 13 gates (section 6): 6 for the owner passed
+on, 5 for the OR of the owner bits and its join with the release compare,
+and 2 for the memory request and the release select. Keeping the error
+then costs as follows:
+
+=======================================  ======  ==========================
+Error bit kept                           Cells   Throughput
+=======================================  ======  ==========================
+in each entry (present A1 RTL)           17      met, 5.090 cycles per line
+in one flag, dropped write at the head   4 or 5  missed, 8.175 in one mix
+by position, one dropped write waiting   18      not built
+=======================================  ======  ==========================
+
+The flag form's 4 or 5 cells are the flop, one or two gates for its set,
+clear and reset, the hold at the issue, and the OR into the queue's error
+bit. That count holds only if A0 has one net for the write issue decision
+that all 85 points read, which ``top-a1-patch-14`` did not reach to show.
+With the rule it would be 17 or 18 cells, inside the limit of 29, but the
+form misses the throughput target.
+
+The form by position keeps the dropped write's entry number in four spare
+flops, which need a load multiplexer each because a spare flop has no
+enable, and a valid flop with its set and clear gate. It compares the
+number with the head's in 4 XOR and 3 gates and joins the result into the
+error bit in one gate, 18 cells in all, or 31 with the rule. A second
+dropped write must still wait until the first has left, so the inversion
+remains in part. No form was found whose difference from A0 sits at one
+shared register and that keeps the throughput, and 30 remains the best
+count of a form that meets every run.
+
+9.3 What was not run
+--------------------
+
+The flag form is not kept in the RTL, since it misses the throughput
+target. Its bench runs used this tree with the flag form applied. Its
+synthesis (``a1-top-synth-3``, 36,751 cells and 5,647.7 um2) and patch
+used the RTL of the A0 database, which is the tree before the request
+table's lookup-order change, with the same edit, so that the patch maps
+the A1 change alone. The patch was not run again at another seed or with
+more pattern bits. Bench runs at other seeds, coverage, mutants and the
+netlist simulations of the flag form were not run, and neither were the
+ECO stage, the route and the sign-off of the top A1.
