@@ -310,3 +310,9 @@ foreach {name value} [list eco_state $eco_state eco_instances $changed_insts eco
 }
 close $summary
 puts [exec cat $::env(REPORTS)/summary.txt]
+
+# A route with markers left is not passed on to the final stage
+# (top-eco-12 ended with 3,312 after four router runs).
+if {$markers > 0} {
+  error "eco: detailed route left $markers markers, see $::env(REPORTS)/route_drc.rpt"
+}
