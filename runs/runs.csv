@@ -174,3 +174,7 @@ top-global-route-12,nutria_mee,global route in make-final-5 (tree of top-cts-23)
 partition-a1-signoff-2,mee_partition_a1,sign-off equivalence only on the A1 partition of make-final-3 (282 registers and 132 macro inputs undecided),,,,,,
 a1-top-synth-3,nutria_mee,synthesis (A1 error flag at the head; not kept),,,,,,5647.7
 top-a1-patch-14,nutria_mee_a1,A1 patch (error flag at the head; 85 points; stopped in its first derivation: out of pattern bits),,,,,,
+top-route-12,nutria_mee,detailed route in make-final-5 (extracted),-35.7,-691.7,-13.4,,0,9145.2
+top-eco-trial-1,nutria_mee,ECO on make-final-4's routed level with clock balance and electrical repair (estimate; detailed route not run),20.0,,3.4,,,
+top-eco-12,nutria_mee,ECO in make-final-5 (estimate; its route stopped by DRT-1231 in three runs and left 3312 markers in the fourth; extracted -19.7 ps and hold -9.8 ps on 559 endpoints with shorts),20.4,,5.0,,3312,
+partition-signoff-7,mee_partition,sign-off in make-final-5 of make-final-3's partition (SIGNOFF PASS),1.1,0.0,5.5,,0,3070.4

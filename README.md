@@ -42,13 +42,22 @@ ab720ea, the global route ended at +8.5 ps and +9.8 ps, and the routed
 level read setup -38.7 ps and hold -14.6 ps (`runs/top_pass_11.rst`),
 with the tree's regions 100 ps apart once routed. `make-final-5` carries
 the fixes found in these runs (M6 strap width, keep-out edges on the
-routing grid, leaf buffers at their flops). Its tree stage ended at
-setup -7.6 ps and hold -24.5 ps at FF with the regions 567.3 to 637.3 ps
-at SS on its global route (`top-cts-23`), and its global route stage was
-repairing hold when this was written. The top's ECO stage now keeps the routes of the nets
-that it does not touch (`runs/top_eco_keep_routes.rst`), which has not yet
-finished a run. The A1 top has not been
-built. Every check that the sign-off command cannot judge yet, or
+routing grid, leaf buffers at their flops). Its global route ended at
+setup +2.6 ps and hold +14.1 ps, and its detailed route with no router
+marker, where every earlier route left two at the keep-out. Routed and
+extracted it read setup -35.7 ps and hold -13.4 ps at FF, with the tree's
+regions spread from 592.9 to 714.7 ps at SS (`runs/top_pass_12.rst`). The top's
+ECO now balances the regions on routed parasitics, repairs slew and mends
+the hold endpoints that repair leaves. It reached setup +20.4 ps and hold
++5.0 ps on its estimate, but its detailed route, which keeps the wires of
+untouched nets, stopped with DRT-1231 on other scan pins in three runs and
+left 3,312 markers in the fourth, so
+`make-final-5` has no routed ECO result and no top sign-off. Flat timing
+misses because the partition's views give each input a single setup and
+hold value, whatever edge the top delivers. The A1 top patch takes 30
+spare cells against 29, and no other form of the rule that was examined
+passes the bench with fewer (`runs/top_a1_patch.rst`), so the A1 top has
+not been built. Every check that the sign-off command cannot judge yet, or
 that fails, stands in `signoff/pending` with its figure and reason.
 
 ## RTL freeze
