@@ -178,3 +178,4 @@ top-route-12,nutria_mee,detailed route in make-final-5 (extracted),-35.7,-691.7,
 top-eco-trial-1,nutria_mee,ECO on make-final-4's routed level with clock balance and electrical repair (estimate; detailed route not run),20.0,,3.4,,,
 top-eco-12,nutria_mee,ECO in make-final-5 (estimate; its route stopped by DRT-1231 in three runs and left 3312 markers in the fourth; extracted -19.7 ps and hold -9.8 ps on 559 endpoints with shorts),20.4,,5.0,,3312,
 partition-signoff-7,mee_partition,sign-off in make-final-5 of make-final-3's partition (SIGNOFF PASS),1.1,0.0,5.5,,0,3070.4
+top-eco-full-1,nutria_mee,probe: top-eco-12's database with every signal wire destroyed and routed again on the kept global routes (not extracted),,,,,0,

@@ -129,8 +129,12 @@ after it read the following, on a level with shorts:
 
 The ECO stage now fails when its route leaves a marker, so that such a
 database does not reach the final stage. The final stage and sign-off of
-``make-final-5`` were stopped and not run. The next form to try routes
-every signal net again on the kept global routes, in one router run.
+``make-final-5`` were stopped and not run. That form was then tried as a
+probe outside the stage (``top-eco-full-1``): on the ECO's database every
+signal wire was destroyed (61,961 nets, each with its stored global route
+kept) and the router ran once at 12 threads. It ended with no marker
+(17,292 after its first pass). Its timing was not extracted, and the
+stage does not yet take this form.
 
 4. Flat timing and the partition's views
 ----------------------------------------
