@@ -1,5 +1,5 @@
 # ==============================================================================
-# top_eco_route.tcl  top timing repair, keeping untouched routes
+# top_eco_route.tcl  top timing repair on the routed level, routed again whole
 # ==============================================================================
 
 source flow/scripts/read_libraries.tcl
@@ -88,6 +88,7 @@ if {$setup >= 0 && $hold >= 0 && $hold_slow >= 0 && $slew_pins == 0} {
 
 set changed_insts 0
 set changed_nets 0
+set destroyed 0
 set route_runs 0
 set markers 0
 if {$eco_state eq "repaired"} {
@@ -211,9 +212,14 @@ if {$eco_state eq "repaired"} {
   # --------------------------------------------------------------------------
   # Nets to route again
   # --------------------------------------------------------------------------
-  # A net loses its wire only where it is new or one of its pins is new,
-  # gone, moved or of another shape. A cell swapped for another threshold
-  # voltage keeps its pins, and so its nets keep their wires.
+  # A net counts as changed where it is new or one of its pins is new, gone,
+  # moved or of another shape. Routing only those, and keeping every other
+  # wire, failed at the top (top-eco-12): three router runs stopped on
+  # DRT-1231 at unchanged scan pins with no moved cell within 2 um, and the
+  # fourth left 3,312 markers. Every signal wire is therefore destroyed, the
+  # global routes of the unchanged nets are kept, and the router routes the
+  # whole level again in one run (probe top-eco-full-1 on the same database:
+  # 43.3 minutes at 12 threads, no marker).
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] ||
@@ -228,72 +234,56 @@ if {$eco_state eq "repaired"} {
       continue
     }
     dict set reroute $name $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
   }
   set changed_nets [dict size $reroute]
-  puts "eco: $changed_insts instances new, resized or moved, $changed_nets nets routed again"
+  puts "eco: $changed_insts instances new, resized or moved, $changed_nets nets changed"
 
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/congestion.rpt
-  write_db $::env(REPORTS)/global_route.odb
   step_done "global route"
+
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
+    }
+  }
+  puts "eco: $destroyed signal wires destroyed, [llength $unguided] nets of two pins or more without a global route"
+  if {[llength $unguided] > 0} {
+    error "eco: nets without a global route, first [lrange $unguided 0 9]"
+  }
+  write_db $::env(REPORTS)/global_route.odb
 
   # --------------------------------------------------------------------------
   # Detailed route
   # --------------------------------------------------------------------------
-  # The router keeps the wires that it finds and routes the nets without
-  # them. It can stop with DRT-1231 at a pin of a net that kept its wire,
-  # beside a cell that moved. That net loses its wire too, and the router
-  # runs again, four runs at most.
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  while 1 {
-    incr route_runs
-    utl::teeFileBegin $::env(REPORTS)/detailed_route_$route_runs.log
-    set failed [catch {
-      detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
-    } message]
-    utl::teeFileEnd
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} \
-                [exec cat $::env(REPORTS)/detailed_route_$route_runs.log]]
-    if {$route_runs >= 4 || ![llength $pins]} {
-      error "eco: detailed route stopped in run $route_runs, $message"
-    }
-    foreach {line pin} $pins {
-      # The router prints the Verilog escapes, which the database may or
-      # may not keep in the instance name.
-      set slash [string last / $pin]
-      set term [string range $pin [expr {$slash + 1}] end]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
-      }
-      if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
-        error "eco: DRT-1231 names $pin, which the database does not hold"
-      }
-      set net [[$inst findITerm $term] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set reroute [$net getName] $net
-      puts "eco: DRT-1231 at $pin, net [$net getName] routed again"
-    }
-    step_done "detailed route run $route_runs"
+  set route_runs 1
+  utl::teeFileBegin $::env(REPORTS)/detailed_route.log
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  utl::teeFileEnd
+  if {$failed} {
+    error "eco: detailed route stopped, $message"
   }
-  set changed_nets [dict size $reroute]
-  set report [open $::env(REPORTS)/rerouted_nets.txt w]
+  set report [open $::env(REPORTS)/changed_nets.txt w]
   puts $report [join [lsort [dict keys $reroute]] \n]
   close $report
   step_done "detailed route"
   write_db $::env(OUTPUT)
 
-  if {[file exists $::env(REPORTS)/route_drc.rpt]} {
-    set markers [regexp -all {violation type} [exec cat $::env(REPORTS)/route_drc.rpt]]
+  if {![file exists $::env(REPORTS)/route_drc.rpt]} {
+    error "eco: the router wrote no marker report"
   }
+  set markers [regexp -all {violation type} [exec cat $::env(REPORTS)/route_drc.rpt]]
 }
 
 set summary [open $::env(REPORTS)/summary.txt w]
@@ -303,6 +293,7 @@ if {![info exists balance_added]} {
   set slew_after $slew_pins
 }
 foreach {name value} [list eco_state $eco_state eco_instances $changed_insts eco_nets $changed_nets \
+                        routed_again "$destroyed signal nets" \
                         clock_balance "$balance_added added, $balance_removed removed" \
                         slew_pins "$slew_pins before, $slew_after on the estimate after repair" \
                         route_runs $route_runs router_markers $markers step_minutes [join $step_times {, }]] {
