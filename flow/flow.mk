@@ -285,7 +285,13 @@ top_route_key  := $(call content_key,flow/scripts/detail_route.tcl,$(top_groute_
 # undersized drivers (top-global-route-3: 5 endpoints, down to -117.8 ps), so
 # its ECO repairs however far setup misses, as long as few endpoints do.
 TOP_ECO_SETUP_MISS := 1000
-top_eco_key    := $(call content_key,flow/scripts/top_eco_route.tcl flow/scripts/top_clock_balance.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_timing.tcl flow/scripts/top_layer_adjustment.tcl flow/scripts/summary.tcl,$(top_route_key) $(TOP_ECO_SETUP_MISS))
+# A round repairs however many endpoints miss, and mends hold with a margin
+# of 10 ps, since the route after repair moves hold by up to 15 ps
+# (top-eco-full-1).
+TOP_ECO_ENDPOINTS   := 5000
+TOP_ECO_HOLD_MARGIN := 10
+TOP_ECO_ROUNDS      := 3
+top_eco_key    := $(call content_key,flow/scripts/top_eco_route.tcl flow/scripts/top_clock_balance.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_timing.tcl flow/scripts/top_layer_adjustment.tcl flow/scripts/summary.tcl,$(top_route_key) $(TOP_ECO_SETUP_MISS) $(TOP_ECO_ENDPOINTS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS))
 top_final_key  := $(call content_key,flow/scripts/top_final.tcl flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_eco_key) $(partition_final_key))
 
 $(TOP)/stamps/cts.$(top_cts_key): $(TOP)/stamps/place.$(top_place_key) \
@@ -311,19 +317,35 @@ $(TOP)/stamps/route.$(top_route_key): $(TOP)/stamps/global_route.$(top_groute_ke
 	  $(call run_stage,flow/scripts/detail_route.tcl,$(TOP)/logs/detail_route.log)
 	touch $@
 
-# Extraction, repair with routing, and extraction again, each in a session
-# of its own, since extraction drops the router's patches in memory.
+# Rounds of extraction and of repair with routing, each in a session of its
+# own, since extraction drops the router's patches in memory. Each round
+# routes every signal net again, so the next round repairs what that route
+# moved (top-eco-full-1: +20.4 ps on the estimate, -38.2 ps once routed and
+# extracted). The rounds end once a round finds nothing to repair or
+# TOP_ECO_ROUNDS have run; the last extraction is the stage's result.
 $(TOP)/stamps/eco.$(top_eco_key): $(TOP)/stamps/route.$(top_route_key)
 	rm -rf $(TOP)/stamps/eco.* $(TOP)/reports/eco
-	$(TOP_STAGE) INPUT=$(TOP)/5_route.odb SPEF=$(TOP)/reports/eco/before/5_route.spef REPORTS=$(TOP)/reports/eco/before \
-	  $(call run_stage,flow/scripts/eco_timing.tcl,$(TOP)/logs/eco_before.log)
-	$(TOP_STAGE) ECO_MAX_SETUP_MISS=$(TOP_ECO_SETUP_MISS) INPUT=$(TOP)/5_route.odb SPEF=$(TOP)/reports/eco/before/5_route.spef \
-	  OUTPUT=$(TOP)/5_eco.odb REPORTS=$(TOP)/reports/eco \
-	  $(call run_stage,flow/scripts/top_eco_route.tcl,$(TOP)/logs/eco.log)
+	cp $(TOP)/5_route.odb $(TOP)/5_eco.odb
+	round=1; while :; do \
+	  cp $(TOP)/5_eco.odb $(TOP)/5_eco_input.odb; \
+	  $(TOP_STAGE) INPUT=$(TOP)/5_eco_input.odb SPEF=$(TOP)/reports/eco/round_$$round/before/input.spef \
+	    REPORTS=$(TOP)/reports/eco/round_$$round/before \
+	    $(call run_stage,flow/scripts/eco_timing.tcl,$(TOP)/logs/eco_round_$${round}_before.log); \
+	  $(TOP_STAGE) ECO_MAX_SETUP_MISS=$(TOP_ECO_SETUP_MISS) ECO_MAX_ENDPOINTS=$(TOP_ECO_ENDPOINTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    INPUT=$(TOP)/5_eco_input.odb SPEF=$(TOP)/reports/eco/round_$$round/before/input.spef \
+	    OUTPUT=$(TOP)/5_eco.odb REPORTS=$(TOP)/reports/eco/round_$$round \
+	    $(call run_stage,flow/scripts/top_eco_route.tcl,$(TOP)/logs/eco_round_$$round.log); \
+	  rm -f $(TOP)/reports/eco/round_$$round/before/input.spef $(TOP)/reports/eco/round_$$round/global_route.odb; \
+	  cat $(TOP)/reports/eco/round_$$round/before/summary.txt $(TOP)/reports/eco/round_$$round/summary.txt; \
+	  grep -q '^eco_state *repaired' $(TOP)/reports/eco/round_$$round/summary.txt || break; \
+	  [ $$round -lt $(TOP_ECO_ROUNDS) ] || break; \
+	  round=$$((round + 1)); \
+	done
+	rm -f $(TOP)/5_eco_input.odb
 	$(TOP_STAGE) INPUT=$(TOP)/5_eco.odb SPEF=$(TOP)/reports/eco/after/5_eco.spef REPORTS=$(TOP)/reports/eco/after \
 	  $(call run_stage,flow/scripts/eco_timing.tcl,$(TOP)/logs/eco_after.log)
-	rm -f $(TOP)/reports/eco/before/5_route.spef $(TOP)/reports/eco/after/5_eco.spef $(TOP)/reports/eco/global_route.odb
-	cat $(TOP)/reports/eco/summary.txt $(TOP)/reports/eco/after/summary.txt
+	rm -f $(TOP)/reports/eco/after/5_eco.spef
+	cat $(TOP)/reports/eco/after/summary.txt
 	touch $@
 
 # The partition's layout joins the top's GDS.

@@ -26,6 +26,11 @@ write_spef $::env(SPEF)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
+# Port budgets count from the register nearest the mean clock arrival, which
+# the SDC chooses when it is read: read again on the parasitics, as sign-off
+# does.
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
 # Timing

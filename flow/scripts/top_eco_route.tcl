@@ -61,6 +61,22 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
 
+# Port budgets count from the register whose clock arrival lies nearest the
+# registers' mean (at_mean_arrival), chosen when the SDC is read. Sign-off
+# reads the SDC after the parasitics, so the SDC is read again here, and
+# again after the clock balance has moved the arrivals. Read only before the
+# parasitics, the choice fell on another register, 48 ps earlier at FF than
+# some port registers, and input hold read -7.3 ps at sign-off's choice
+# where repair had seen +5.0 ps (probe top-eco-full-1).
+proc read_constraints {} {
+  read_sdc $::env(MODE_SDC)
+  set_propagated_clock [all_clocks]
+  puts "eco: port budgets count from [lsort [array names ::clock_arrival::chosen]]"
+  array unset ::clock_arrival::chosen
+}
+array unset ::clock_arrival::chosen
+read_constraints
+
 proc slack_figures {} {
   return [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
             [sta::worst_slack -min -corner slow]]
@@ -120,6 +136,7 @@ if {$eco_state eq "repaired"} {
   # chains are evened out first, since every later repair reads the new
   # arrivals.
   source flow/scripts/top_clock_balance.tcl
+  read_constraints
   step_done "clock balance"
 
   # Long nets that detailed routing took other ways than their global
