@@ -56,9 +56,11 @@ early: partition-abstract-early $(BUILD)/mee_partition/3_global_place.odb $(BUIL
 # ------------------------------------------------------------------------------
 # Both levels to GDS, the sign-off command on each with every check, then
 # timing across the hierarchy and the project's own checks on the final
-# databases. It takes hours and runs outside CI. Every step runs, and the
-# target fails if one of them fails.
-signoff: partition-abstract top-final
+# databases; then revision A1 of both levels, its sign-off, the spare cell
+# count of each patch and the layout XOR of each level against A0. It takes
+# hours and runs outside CI. Every step runs, and the target fails if one of
+# them fails.
+signoff: partition-abstract top-final partition-a1-abstract top-a1
 	status=0; \
 	$(SIGNOFF) run signoff/mee_partition.toml -j $(JOBS) --record \
 	  --out $(BUILD)/signoff/mee_partition || status=1; \
@@ -74,6 +76,15 @@ signoff: partition-abstract top-final
 	    --vars $(BUILD)/$$level/orfs/objects/asap7/$$level/base/vars.tcl || status=1; \
 	done; \
 	bash scripts/check_x_after_reset.sh $(BUILD)/x_reset || status=1; \
+	$(SIGNOFF) run signoff/mee_partition_a1.toml -j $(JOBS) --record \
+	  --out $(BUILD)/signoff/mee_partition_a1 || status=1; \
+	$(SIGNOFF) run signoff/nutria_mee_a1.toml -j $(JOBS) --record \
+	  --out $(BUILD)/signoff/nutria_mee_a1 || status=1; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory check-a1-gates PATCH_REPORT=$(BUILD)/$${level}_a1/patch/a1_patch.txt || status=1; \
+	  $(MAKE) --no-print-directory layout-xor LEVEL=$$level A0=$(BUILD)/$$level/6_final.gds \
+	    A1=$(BUILD)/$${level}_a1/6_final.gds OUT=$(BUILD)/xor/$$level.rpt || status=1; \
+	done; \
 	exit $$status
 
 clean:

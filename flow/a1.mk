@@ -44,13 +44,18 @@ partition-a1-synth: $(PARTITION_A1)/stamps/synth.$(partition_a1_synth_key)
 A1_SPARES := nand=NAND2x1_ASAP7_75t_R,nor=NOR2x1_ASAP7_75t_R,aoi=AOI21x1_ASAP7_75t_R,xor=XOR2x1_ASAP7_75t_R,mux=AO22x1_ASAP7_75t_R,inv=INVx1_ASAP7_75t_R,buf=BUFx2_ASAP7_75t_R,flop=SDFHx1_ASAP7_75t_L
 # Every change stays under 30 gates, flops included.
 A1_MAX_GATES := 29
+# The top's write rule takes 30 spare cells in every form that passes the
+# bench (record top_a1_patch), one over the limit. Its patch is written all
+# the same, so that A1 can be routed, signed off and compared with A0, and
+# check-a1-gates fails on it, as the listed miss says.
+TOP_A1_OVER_LIMIT := --build-over-limit
 # Liberty lists from a level's ORFS variables, for the patch script. The
 # top adds the partition's view to the macros (argument 5).
 a1_libs = $(shell sed -n 's/^set env($(2)) "\(.*\)"/\1/p' $(1) | sed 's/\$$::env(FLOW_HOME)/$(subst /,\/,$(FLOW_HOME))/g; s/\$$::env(PLATFORM_DIR)/$(subst /,\/,$(FLOW_HOME))\/platforms\/asap7/g')
 
 a1_patch = python3 flow/scripts/a1_patch.py --odb $(1) --netlist $(2) --a0-netlist $(dir $(1))1_synth.v --top $(3) \
   --liberty $(call a1_libs,$(4),WC_NLDM_LIB_FILES) --macro-liberty $(call a1_libs,$(4),ADDITIONAL_LIBS) $(5) \
-  --spares $(A1_SPARES) --max-gates $(A1_MAX_GATES) --ignore-ports 'scan_out*' --hold scan_en=0 --out $(6)
+  --spares $(A1_SPARES) --max-gates $(A1_MAX_GATES) --ignore-ports 'scan_out*' --hold scan_en=0 --out $(6) $(7)
 
 a1_stage = openroad -no_init -no_splash -exit -threads $(A1_THREADS) $(1) > $(2) 2>&1 \
   || { tail -40 $(2); exit 1; }
@@ -109,7 +114,7 @@ partition-a1-abstract: $(PARTITION_A1)/stamps/abstract.$(partition_a1_abstract_k
 # layout to the GDS. The partition's pins and outline are A0's.
 TOP_A1_VIEWS := BLOCK_VIEWS=$(PARTITION_A1)/abstract
 
-top_a1_eco_key   := $(call content_key,$(A1_SCRIPTS) flow/scripts/read_libraries.tcl,$(top_a1_synth_key) $(top_final_key) $(A1_SPARES) $(A1_MAX_GATES))
+top_a1_eco_key   := $(call content_key,$(A1_SCRIPTS) flow/scripts/read_libraries.tcl,$(top_a1_synth_key) $(top_final_key) $(A1_SPARES) $(A1_MAX_GATES) $(TOP_A1_OVER_LIMIT))
 top_a1_final_key := $(call content_key,flow/scripts/top_final.tcl flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_a1_eco_key) $(partition_a1_abstract_key))
 
 $(TOP_A1)/stamps/synth.$(top_a1_synth_key):
@@ -123,7 +128,7 @@ $(TOP_A1)/stamps/synth.$(top_a1_synth_key):
 
 $(TOP_A1)/stamps/eco.$(top_a1_eco_key): $(TOP_A1)/stamps/synth.$(top_a1_synth_key) $(TOP)/stamps/final.$(top_final_key)
 	rm -rf $(TOP_A1)/stamps/eco.* $(TOP_A1)/patch
-	$(call a1_patch,$(TOP)/6_final.odb,$(TOP_A1)/1_synth.v,nutria_mee,$(TOP_VARS),$(PARTITION)/abstract/mee_partition_slow.lib,$(TOP_A1)/patch) \
+	$(call a1_patch,$(TOP)/6_final.odb,$(TOP_A1)/1_synth.v,nutria_mee,$(TOP_VARS),$(PARTITION)/abstract/mee_partition_slow.lib,$(TOP_A1)/patch,$(TOP_A1_OVER_LIMIT)) \
 	  > $(TOP_A1)/logs/patch.log 2>&1 || { cat $(TOP_A1)/logs/patch.log; exit 1; }
 	cat $(TOP_A1)/patch/a1_patch.txt
 	$(TOP_STAGE) $(TOP_A1_VIEWS) INPUT=$(TOP)/6_final.odb OUTPUT=$(TOP_A1)/5_edit.odb \

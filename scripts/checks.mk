@@ -10,7 +10,7 @@ PARTITION_ODB ?= $(BUILD)/mee_partition/3_place.odb
 CHECKS_OUT    ?= $(BUILD)/checks/$(LEVEL)
 
 .PHONY: own-checks check-vt check-spares check-scan-shift check-clock-tree check-keepout-nets check-equiv \
-        layout-xor
+        check-a1-gates layout-xor
 
 # Every check runs, and the target fails if any of them does.
 own-checks:
@@ -63,6 +63,18 @@ check-equiv:
 	    $(if $(filter nutria_mee,$(LEVEL)),$(PARTITION)/abstract/mee_partition_slow.lib) \
 	  --hold scan_en=0 --ignore-ports 'scan_out*' $(if $(wildcard $(EQUIV_PATCH)),--patch-report $(EQUIV_PATCH)) \
 	  --out $(EQUIV_OUT)
+
+# Spare cells of an A1 patch against the limit of the specification (under
+# 30 gates a change), from the patch report's own count. A missing report
+# or count fails.
+# make check-a1-gates PATCH_REPORT=build/nutria_mee_a1/patch/a1_patch.txt
+PATCH_REPORT ?= $(BUILD)/$(LEVEL)/patch/a1_patch.txt
+
+check-a1-gates:
+	@count=$$(sed -n 's/^patch: \([0-9][0-9]*\) spare cells,.*/\1/p' $(PATCH_REPORT)); \
+	if [ -z "$$count" ]; then echo "check-a1-gates: FAIL no spare cell count in $(PATCH_REPORT)"; exit 1; fi; \
+	if [ $$count -gt $(A1_MAX_GATES) ]; then echo "check-a1-gates: FAIL $$count spare cells, over $(A1_MAX_GATES)"; exit 1; fi; \
+	echo "check-a1-gates: PASS $$count spare cells, at most $(A1_MAX_GATES)"
 
 # Release step, outside CI.
 # make layout-xor LEVEL=nutria_mee A0=a0/nutria_mee/6_final.gds A1=build/nutria_mee/6_final.gds

@@ -57,6 +57,9 @@ def parse_arguments():
     parser.add_argument("--ignore-ports", nargs="*", default=[], help="ports that scan rewired, not compared")
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=0 or PORT=1, as in functional mode")
     parser.add_argument("--max-gates", type=int, default=29)
+    # With this flag a patch over the limit is still written, for the later
+    # stages, and its report says FAIL; check-a1-gates fails on it.
+    parser.add_argument("--build-over-limit", action="store_true")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--depth", type=int, default=8, help="levels of A0 logic searched ahead of a changed point")
@@ -1930,7 +1933,8 @@ def derive(args):
         raise Counterexamples(patterns)
     if mismatches:
         raise PatchError(f"the patched A0 differs from A1 outside the proof's scope, at {', '.join(mismatches[:10])}")
-    if gate_total > args.max_gates:
+    over_limit = gate_total > args.max_gates
+    if over_limit and not args.build_over_limit:
         raise PatchError(f"the patch takes {gate_total} spare cells, over {args.max_gates}")
 
     # ----------------------------------------------------------------------------
@@ -1953,6 +1957,11 @@ def derive(args):
                   f"{max(math.dist(centre(i), anchor) for i in gate_spares + list(register_spare.values())):.1f} um")
     report.append(f"patch: {gate_total} spare cells, {gate_total - len(new_registers)} gates and "
                   f"{len(new_registers)} flops")
+    if over_limit:
+        report.append(f"limit: FAIL the patch takes {gate_total} spare cells, over {args.max_gates}; "
+                      "written for the later stages only")
+    else:
+        report.append(f"limit: PASS {gate_total} spare cells, at most {args.max_gates}")
     with open(os.path.join(args.out, "a1_patch.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))
