@@ -24,13 +24,13 @@ mee_partition_a1,core_area_um2,10551.5
 mee_partition_a1,die_area_um2,11476
 mee_partition_a1,excepted_endpoints,0
 mee_partition_a1,exceptions,2
-mee_partition_a1,hold_slack_ns,0.005252
+mee_partition_a1,hold_slack_ns,0.005249
 mee_partition_a1,period_ns,0.909
 mee_partition_a1,power_mw,34.1823
-mee_partition_a1,setup_slack_ns,0.000556
+mee_partition_a1,setup_slack_ns,0.000534
 mee_partition_a1,synth_cells,18276
 mee_partition_a1,timed_endpoints,11206
-mee_partition_a1,wire_length_um,140472
+mee_partition_a1,wire_length_um,140475
 nutria_mee,bench_cycles_per_line,5.318
 nutria_mee,bench_decrypt_cycles,24
 nutria_mee,bench_partitions,8
