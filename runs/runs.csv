@@ -178,4 +178,11 @@ top-route-12,nutria_mee,detailed route in make-final-5 (extracted),-35.7,-691.7,
 top-eco-trial-1,nutria_mee,ECO on make-final-4's routed level with clock balance and electrical repair (estimate; detailed route not run),20.0,,3.4,,,
 top-eco-12,nutria_mee,ECO in make-final-5 (estimate; its route stopped by DRT-1231 in three runs and left 3312 markers in the fourth; extracted -19.7 ps and hold -9.8 ps on 559 endpoints with shorts),20.4,,5.0,,3312,
 partition-signoff-7,mee_partition,sign-off in make-final-5 of make-final-3's partition (SIGNOFF PASS),1.1,0.0,5.5,,0,3070.4
-top-eco-full-1,nutria_mee,probe: top-eco-12's database with every signal wire destroyed and routed again on the kept global routes (not extracted),,,,,0,
+top-eco-full-1,nutria_mee,probe: top-eco-12's database with every signal wire destroyed and routed again on the kept global routes (extracted; SDC read before the parasitics),-38.2,-135.3,-9.9,,0,9241.3
+top-eco-full-1-ref,nutria_mee,the same database timed with the SDC read after the parasitics (reference register as sign-off chooses it),-38.2,,-14.5,,,
+top-route-12-ref,nutria_mee,make-final-5 routed timed with the SDC read after the parasitics,-36.0,,-37.0,,,
+top-eco-13,nutria_mee,ECO round 1 in make-final-5 with the SDC read again (estimate; its route killed by out of memory at 80% of the first iteration),1.9,,10.0,,,
+partition-a1-patch-5,mee_partition_a1,A1 patch in make-final-5 (5 spare cells; at most 29),,,,,,
+partition-a1-route-15,mee_partition_a1,ECO route of changed nets (61 routed; 33 released),,,,,0,
+partition-a1-final-4,mee_partition_a1,final,0.8,0.0,5.2,,0,3070.4
+partition-a1-signoff-3,mee_partition_a1,sign-off (OPEN on equiv only; 282 registers and 132 macro inputs undecided),0.5,,5.2,,0,3070.4
