@@ -186,3 +186,6 @@ partition-a1-patch-5,mee_partition_a1,A1 patch in make-final-5 (5 spare cells; a
 partition-a1-route-15,mee_partition_a1,ECO route of changed nets (61 routed; 33 released),,,,,0,
 partition-a1-final-4,mee_partition_a1,final,0.8,0.0,5.2,,0,3070.4
 partition-a1-signoff-3,mee_partition_a1,sign-off (OPEN on equiv only; 282 registers and 132 macro inputs undecided),0.5,,5.2,,0,3070.4
+top-eco-14,nutria_mee,ECO of one round in make-final-5 (TOP_ECO_ROUNDS=1; SDC read again; whole-level route; extracted),-33.8,-133.8,-2.3,,0,9337.9
+top-final-14,nutria_mee,final in make-final-5 after top-eco-14,-33.8,-133.8,-2.3,,,9337.9
+check-equiv-12,mee_partition_a1,make check-equiv on the A1 partition of make-final-5 (PASS; 2402 registers matched; 5507 of 5507 points proved; 329 s),,,,,,

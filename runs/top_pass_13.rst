@@ -99,8 +99,39 @@ sign-off run of the A1 partition had been started beside it. That was an
 error of scheduling, not of the flow: a top's detailed route needs the
 machine's memory to itself. ``top-eco-14`` ran the same stage again with
 ``TOP_ECO_ROUNDS=1`` on the command line, so that the final stage and
-sign-off could follow within the session; its figures are in
-``runs/runs.csv``.
+sign-off could follow within the session. Its repair was the same (the
+stage repeats exactly at 12 threads), and its whole-level route took 47.9
+minutes and ended with no marker. Extracted after the stage
+(``top-eco-14``) and at the final stage (``top-final-14``):
+
+===========================  ==========================  ========================
+Figure                       routed, before the ECO      after one round
+===========================  ==========================  ========================
+Setup WNS at SS              -36.0 ps (48 endpoints)     -33.8 ps (16 endpoints)
+Setup TNS at SS              -633.4 ps                   -133.8 ps
+Hold WNS at FF               -37.0 ps (151 endpoints)    -2.3 ps (2 endpoints)
+Hold WNS at SS               -27.0 ps                    -6.6 ps
+Pins over the slew limit     447 at SS                   not counted
+Cell area                    9,145.2 um2                 9,337.9 um2
+Router markers               0                           0
+===========================  ==========================  ========================
+
+Hold, read against the reference register that sign-off chooses, came
+within 2.3 ps, where the same route without the SDC read again had left
+401 endpoints. The worst hold path is ``scan_in[7]`` into
+``partition_scan_in[7]``. Setup misses on 16 endpoints, the same paths as
+in the probe: the wide selects ``u_line_buffer.write_select``,
+``read_select`` and ``u_mc_issue.issue_pointer``, each a tree of many
+buffer stages from the spine into the south and north strips' port
+registers (``mc_req_data``, ``mc_req_addr``, ``fab_rsp_data``), which
+the estimate on the new buffers' global routes read 30 to 40 ps better
+than routed. A second round repairs on the routed figures of the first;
+it is the stage's default (``TOP_ECO_ROUNDS = 3``) and was not run here
+for lack of time in the session.
+
+The final stage's clock report reads insertion from 506.4 to 723.3 ps at
+SS (217.0 ps of skew over every register clock pin) and from 331.4 to
+455.3 ps at FF.
 
 5. Edges at the partition inputs
 --------------------------------
@@ -145,6 +176,9 @@ partition, with the present ``a1_patch.py``:
   checks passed): the same 282 of 2,429 registers and 132 of 415 macro
   inputs undecided, all in ``u_tag_bank``, in 1,390 s. The item stays a
   tool row.
+- ``check-equiv-12``: the project's stand-in, ``make check-equiv`` on the
+  same final netlist against the A1 synthesis, passed: 2,402 registers
+  matched, 5,507 of 5,507 points proved, none undecided, in 329 s.
 
 The script fails where it cannot measure: run on the partition's own final
 database, which holds no partition instance, it stopped with

@@ -11,7 +11,7 @@ round unit, one key RAM and one tag-cache bank each) and the top level
 the register ring. The specification is `doc/specification.rst`, the port and
 register reference `doc/interface.rst`.
 
-![Top level routed, with cell density (top-final-10 in make-final-3)](runs/nutria_mee_routed_make_final_3.png)
+![Top level routed, with cell density (top-final-14 in make-final-5)](runs/nutria_mee_routed_make_final_5.png)
 
 ## Status
 
@@ -47,17 +47,26 @@ setup +2.6 ps and hold +14.1 ps, and its detailed route with no router
 marker, where every earlier route left two at the keep-out. Routed and
 extracted it read setup -35.7 ps and hold -13.4 ps at FF, with the tree's
 regions spread from 592.9 to 714.7 ps at SS (`runs/top_pass_12.rst`). The top's
-ECO now balances the regions on routed parasitics, repairs slew and mends
-the hold endpoints that repair leaves. It reached setup +20.4 ps and hold
-+5.0 ps on its estimate, but its detailed route, which keeps the wires of
-untouched nets, stopped with DRT-1231 on other scan pins in three runs and
-left 3,312 markers in the fourth, so
-`make-final-5` has no routed ECO result and no top sign-off. Flat timing
-misses because the partition's views give each input a single setup and
-hold value, whatever edge the top delivers. The A1 top patch takes 30
-spare cells against 29, and no other form of the rule that was examined
-passes the bench with fewer (`runs/top_a1_patch.rst`), so the A1 top has
-not been built. Every check that the sign-off command cannot judge yet, or
+ECO balances the regions on routed parasitics (within 25.7 ps at SS once
+routed), repairs slew and hold, and routes the whole level again on the
+kept global routes, since routing only the changed nets stopped on
+DRT-1231 and left 3,312 markers. The port budgets count from the register
+nearest the mean clock arrival, which sign-off chooses on the parasitics
+and the flow had chosen before them; read as sign-off reads it, the routed
+level missed hold by 37.0 ps at FF. The ECO now reads the SDC again on
+the parasitics and after the balance, and runs in rounds. One round
+(`top-eco-14`, `runs/top_pass_13.rst`) routed with no marker and left
+setup -33.8 ps on 16 endpoints (wide selects into the strips' port
+registers) and hold -2.3 ps on 2. Flat timing misses because the
+partition's views give each input a single setup and hold value, whatever
+edge the top delivers (up to 468 ps at SS). The A1 partition derived again
+with the present patch script takes 5 spare cells (`partition-a1-signoff-3`,
+open on equivalence alone, which the project's own check proves). The A1
+top patch takes 30 spare cells against 29, and no other form of the rule
+that was examined passes the bench with fewer (`runs/top_a1_patch.rst`):
+the patch is now written all the same and `make check-a1-gates` fails on
+it, but the A1 top has not been built, since no A0 top has a final
+database from a full ECO. Every check that the sign-off command cannot judge yet, or
 that fails, stands in `signoff/pending` with its figure and reason.
 
 ## RTL freeze
