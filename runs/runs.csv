@@ -189,3 +189,4 @@ partition-a1-signoff-3,mee_partition_a1,sign-off (OPEN on equiv only; 282 regist
 top-eco-14,nutria_mee,ECO of one round in make-final-5 (TOP_ECO_ROUNDS=1; SDC read again; whole-level route; extracted),-33.8,-133.8,-2.3,,0,9337.9
 top-final-14,nutria_mee,final in make-final-5 after top-eco-14,-33.8,-133.8,-2.3,,,9337.9
 check-equiv-12,mee_partition_a1,make check-equiv on the A1 partition of make-final-5 (PASS; 2402 registers matched; 5507 of 5507 points proved; 329 s),,,,,,
+top-signoff-14,nutria_mee,sign-off of top-final-14 (no verdict: drc and mutants not ended in the session; slack electrical clocks open; routing clean),-33.8,,-5.9,,,

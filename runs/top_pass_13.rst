@@ -183,3 +183,38 @@ partition, with the present ``a1_patch.py``:
 The script fails where it cannot measure: run on the partition's own final
 database, which holds no partition instance, it stopped with
 "0 partition instances, 0 inputs" and a nonzero exit.
+
+7. Sign-off of ``make-final-5`` after one round, ``top-signoff-14``
+--------------------------------------------------------------------
+
+``signoff run signoff/nutria_mee.toml -D partition_views=build/mee_partition/abstract -j 4``
+on ``top-final-14``. The session ended before its drc and mutants checks
+(96 of 304 deck windows read after 38 minutes), so this run has no verdict;
+the checks that ended:
+
+============  =======  ==============================================================
+Check         Result   Figure
+============  =======  ==============================================================
+slack         OPEN     setup -33.8 ps at SS on 16 of 24,670 endpoints; hold -5.9 ps
+                       at SS on one (``scan_in[14]`` to ``partition_scan_in[14]``),
+                       none at TT or FF
+electrical    OPEN     11 pins over 0.32 ns at SS (worst ``_43334_/B``, 0.394 ns),
+                       none at TT or FF
+clocks        OPEN     port registers within the 45.45 ps window at every corner;
+                       clock slew at TT over 60 ps on 14 of 10,581 pins, worst
+                       86.4 ps at ``spare_19_13_flop_0/CLK``
+routing       FAIL     every routing item passed; the check fails only because the
+                       pending row of the two keep-out markers no longer matches a
+                       failure, and the row is removed
+ir, power     PASS
+grid, lvs     PASS
+equiv, rtl    PASS
+gatesim       PASS
+bench         PASS
+coverage      PASS
+============  =======  ==============================================================
+
+Against ``make-final-3``'s sign-off (record ``top_pass_10``): setup
+-46.9 ps on 33 endpoints to -33.8 ps on 16, slew 551 pins to 11, port
+skew 74.8 ps outside the window to inside it, clock slew 98 pins (worst
+152.2 ps) to 14 (86.4 ps), routing two markers to none.
