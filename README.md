@@ -57,7 +57,7 @@ level missed hold by 37.0 ps at FF. The ECO now reads the SDC again on
 the parasitics and after the balance, and runs in rounds. One round
 (`top-eco-14`, `runs/top_pass_13.rst`) routed with no marker and left
 setup -33.8 ps on 16 endpoints (wide selects into the strips' port
-registers) and hold -2.3 ps on 2. Flat timing misses because the
+registers) and hold -2.3 ps on 2. Sign-off of that database (`top-signoff-14`, whose drc and mutants checks had not ended when the session closed) read setup -33.8 ps on 16 endpoints, hold -5.9 ps at SS on one, 11 pins over the slew limit at SS, every port register within the skew window, clock slew over 60 ps at TT on 14 clock pins, and no routing marker; IR drop, power, LVS and equivalence passed. Flat timing misses because the
 partition's views give each input a single setup and hold value, whatever
 edge the top delivers (up to 468 ps at SS). The A1 partition derived again
 with the present patch script takes 5 spare cells (`partition-a1-signoff-3`,
