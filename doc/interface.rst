@@ -322,9 +322,11 @@ performed, a KEY_LOAD in a station completes, and a running retirement goes
 on. Fabric and memory traffic are not affected.
 
 ``ring_in_ready`` rises in the first ``ring_clk`` cycle after R ends, and a
-flit accepted in that cycle is handled as usual. The ring master takes no
-request for 64 ``clk`` cycles after its reset, and drops the response of a
-KEY_LOAD that was still in a station at the reset.
+flit accepted in that cycle is handled as usual. It waits in the crossing
+until a flit that the ring master had in the inner ring at the reset has come
+back, which a KEY_LOAD held in the stations of an armed group can delay
+(section 5.2). The master drops that flit, and so the response of the
+KEY_LOAD.
 
 4.3 Both resets
 ---------------

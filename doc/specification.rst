@@ -679,12 +679,11 @@ two sides of the ring crossing are reset as follows:
   zero.
 
 Either reset therefore clears the crossing on both sides (Nutria-MEE Design
-Review, row S5). The master takes no request during C and the drain window, and
-none for 64 cycles after its own reset. A flit sent into the inner ring
-before a ring reset still completes in its station and may be held there by
-a key load. The master takes a returning flit only while it waits for one
-and only when the flit matches its request in the write bit, the broadcast
-bit and the index, so such a flit is dropped.
+Review, row S5). The master takes no request during C and the drain window.
+The stations are reset by C alone, so a flit that the master sent into the
+inner ring before a ring reset still completes in its station and may be
+held there by a key load. The master takes no request until that flit has
+come back, and drops it on its return. Only C clears this wait.
 
 6.2 Minimum reset lengths
 -------------------------

@@ -26,11 +26,17 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM views are typical only, so they get 10% both ways.
+# The SRAM views are typical only, so their delays get 10% both ways and
+# their setup and hold checks 10% more. The margin is derived in the
+# integration notes, section 13.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
 
 # ------------------------------------------------------------------------------
 # Port drivers and loads

@@ -29,6 +29,19 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
+# The partitions' SRAMs get the partition's derate where they are loaded,
+# which is in flat timing across both levels. The partition views carry it
+# already.
+foreach sram_name {fakeram_256x64 fakeram7_64x256} {
+  set sram_cells [get_lib_cells -quiet */$sram_name]
+  if {[llength $sram_cells] > 0} {
+    set_timing_derate -early -cell_delay 0.90 $sram_cells
+    set_timing_derate -late  -cell_delay 1.10 $sram_cells
+    set_timing_derate -early -cell_check 1.10 $sram_cells
+    set_timing_derate -late  -cell_check 1.10 $sram_cells
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Port drivers and loads
 # ------------------------------------------------------------------------------

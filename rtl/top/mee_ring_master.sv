@@ -59,13 +59,6 @@ module mee_ring_master (
   localparam logic [7:0]  REGISTER_STATUS       = 8'h00;
   localparam logic [7:0]  REGISTER_KEY_LOAD     = 8'h01;
 
-  // The master waits this long after its reset before it sends. A flit sent
-  // before a ring reset can still be held in a station by a key load, and it
-  // carries no tag, so it could be taken as the answer to a new request.
-  // A broadcast key load holds the flit in eight stations in turn, about
-  // 110 cycles.
-  localparam int          QUIET_CYCLES          = 255;
-
   typedef enum logic [2:0] {
     IDLE,
     DECODE,
@@ -75,8 +68,7 @@ module mee_ring_master (
   } state_t;
 
   state_t      state;
-  logic [7:0]  quiet_count;
-  logic        quiet;
+  logic        in_ring;
 
   // Request fields
   logic [61:0] request;
@@ -119,14 +111,19 @@ module mee_ring_master (
   // rst_n gates the handshakes directly because the state register clears
   // only one cycle into a reset. No request is taken in the drain window,
   // while the ring side of the crossing is still settling from the reset.
-  assign quiet         = quiet_count != 8'(QUIET_CYCLES);
-  assign request_ready = rst_n && !drain && !quiet && state == IDLE;
+  assign request_ready = rst_n && !drain && !in_ring && state == IDLE;
 
+  // A flit in the inner ring outlives a ring reset, since the stations are
+  // cleared by the core reset alone, and a key load can hold it in each
+  // station for a controller round trip. It carries no tag, so no request is
+  // taken until it is back. Only the core reset clears this flag.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      quiet_count <= '0;
-    end else if (quiet) begin
-      quiet_count <= quiet_count + 8'd1;
+    if (!core_rst_n) begin
+      in_ring <= 1'b0;
+    end else if (reg_out_valid) begin
+      in_ring <= 1'b1;
+    end else if (reg_in_valid) begin
+      in_ring <= 1'b0;
     end
   end
 
@@ -323,8 +320,8 @@ module mee_ring_master (
   // ---------------------------------------------------------------------------
 
   // A returning flit is taken only in INNER_WAIT and only if it matches the
-  // request, so a flit left over from before a reset is dropped. A unicast
-  // flit that comes back as a request found no station.
+  // request, so a flit left over from before a ring reset is dropped. A
+  // unicast flit that comes back as a request found no station.
   assign reg_in_match = reg_in_valid
                      && reg_in_write == write
                      && reg_in_broadcast == to_broadcast
