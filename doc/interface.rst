@@ -34,7 +34,8 @@ payload of ``mc_req`` then holds zero or the ciphertext of a write whose key
 ID was active, never plaintext, and a read there carries all-zero data. In
 A1 that includes the ciphertext of a write that the write rule drops. The payload of ``fab_rsp`` then holds no
 plaintext other than that of the response just transferred or of the next
-one. The clock gates of these payloads, and of the tag request fields, open
+one. During C the payload can still hold the plaintext of a response that C
+lost. In the drain window it is zero. The clock gates of these payloads, and of the tag request fields, open
 in every cycle in which their register is empty, so about 1,390 flops are
 clocked in every idle cycle. That keeps the issue decisions off the gate
 enables. ``fab_req_ready`` is low in at least the two cycles that follow a
@@ -221,8 +222,8 @@ Requests to one line                       processed strictly in acceptance
                                            the older writes to the line, and
                                            a read returns the data of the
                                            last older write.
-Writes by A, then B, to an unowned line    in A0 both are written and B owns
-                                           the line. In A1 the write by B
+Writes by A (not 0), then B, to an         in A0 both are written and B owns
+unowned line                               the line. In A1 the write by B
                                            completes with error and A owns
                                            the line.
 Requests to lines of one group             each write changes only the owner
@@ -249,7 +250,9 @@ ACTIVATE and requests with its key ID      a request accepted before the
                                            One accepted after the response
                                            transfers on ``ring_out`` is
                                            served. In between the order is
-                                           free.
+                                           free. A fill of a word that names
+                                           the key ID is free in the same
+                                           window.
 RETIRE and requests in flight              a request accepted before the
                                            RETIRE flit transfers on
                                            ``ring_in`` completes as usual,
@@ -266,8 +269,9 @@ Ring requests to one engine                performed one at a time in arrival
                                            order, answered in request order.
 =========================================  ==================================
 
-RETIRE.busy clears only after all requests accepted before the RETIRE have
-responded and the walk's last write-back has transferred on ``tf_req``.
+The outcomes in the table hold between core resets. RETIRE.busy clears
+only after all requests accepted before the RETIRE have responded and the
+walk's last write-back has transferred on ``tf_req``.
 
 4 Resets at the ports
 =====================
@@ -298,14 +302,21 @@ Port                 During C        Drain window            During R
 The requests accepted and not yet answered when C starts are lost and get
 no response. A valid on ``fab_rsp``, ``mc_req`` or ``tf_req`` falls in the
 first cycle of C, with or without a transfer. After C all key IDs are
-retired and the tag cache is empty.
+retired and the tag cache is empty. A completed write whose request still
+waits in the ``mc_req`` register is lost as well.
+
+The owner changes that only the cache held are lost, so each line has the
+owner of its word in tag memory. Software must treat the data of every key
+ID as lost and apply the software rule of the Nutria-MEE Specification,
+section 5.3, to each key ID before it activates it again.
 
 The ring node learns of C up to three ``ring_clk`` cycles after C starts, and
 of the end of the drain window up to three ``ring_clk`` cycles after the
 window ends. Between the two it answers the requests addressed to this engine
 with error. When it learns of C, it also answers with error each request that
 it had forwarded to the core and not yet answered. Flits for other engines are
-forwarded as usual.
+forwarded as usual. A request that transfers on ``ring_in`` in the window and
+is answered after it may be refused or performed.
 
 ``fab_req_ready`` first rises in the first cycle after the drain window. A
 request accepted in that cycle completes with error, because all key IDs are
@@ -433,17 +444,18 @@ Index      Name         Access               Reset        Bits
                                                           CORRECTED, sticky
                                                           in A1, 0 in A0
 0x01       KEY_LOAD     write, reads 0       0            [5:0] key ID
-0x04       KEY_WORD0    read, write          not reset    key[127:96]
-0x05       KEY_WORD1    read, write          not reset    key[95:64]
-0x06       KEY_WORD2    read, write          not reset    key[63:32]
-0x07       KEY_WORD3    read, write          not reset    key[31:0]
+0x04       KEY_WORD0    read, write          0            key[127:96]
+0x05       KEY_WORD1    read, write          0            key[95:64]
+0x06       KEY_WORD2    read, write          0            key[63:32]
+0x07       KEY_WORD3    read, write          0            key[31:0]
 =========  ===========  ===================  ===========  ===================
 
-Unlisted bits read 0. UNCORRECTABLE is set when the bank finds an
-uncorrectable word in the cache or in a fill, and CORRECTED (A1) when it
-corrects a single-bit error in a cached word. A bit that is set in the
-cycle in which a write clears it stays set. A write of KEY_LOAD starts the
-key load of the staged key into the named key ID's word.
+Unlisted bits read 0 and are ignored on writes. UNCORRECTABLE is set when
+the bank finds an uncorrectable word in the cache or in a fill, and
+CORRECTED (A1) when it corrects a single-bit error in a cached word. A bit
+that is set in the cycle in which a write clears it stays set. A write of
+KEY_LOAD starts the key load of the staged key into the named key ID's
+word.
 
 5.4 Top registers
 -----------------
@@ -468,11 +480,14 @@ Index      Name               Access          Reset         Bits
                                                             IDs 32 to 63
 0x05       FETCH_ERRORS       read, write     0             uncorrectable
                                                             fetched words,
-                                                            saturating, any
+                                                            saturating, 32
+                                                            bits, stops at
+                                                            0xFFFF_FFFF, any
                                                             write clears
 =========  =================  ==============  ============  =================
 
-A ring reset leaves the registers unchanged.
+Unlisted bits read 0 and are ignored on writes. A ring reset leaves the
+registers unchanged.
 
 6 Partition ports
 =================

@@ -411,7 +411,9 @@ never holds a line-buffer entry while an older read waits for room, which
 would leave the beats that make room without a line. Its ciphertext waits in
 the line buffer until its lookup has hit and all older requests have issued.
 It then issues on ``mc_req``, sends UPDATE to its home bank when the owner
-differs from its key ID or RELEASE when it is the same, and completes.
+differs from its key ID or RELEASE when it is the same, and completes. A
+write completes once its request is in the ``mc_req`` output register, which
+can be before the controller takes it.
 
 A read issues on ``mc_req`` in acceptance order once its lookup has hit with
 the owner equal to its key ID and the read queue has room. Its key ID and
@@ -506,9 +508,9 @@ Cycle     Step
           reserved
 4         tweak and whitening
 5 to 24   ten rounds of two cycles
-25        ``blk_out_valid``, ciphertext into the line buffer
-26        memory request registered, line-buffer entry freed
-27        ``mc_req_valid`` at the earliest
+25        ``blk_out_valid``, ciphertext into the line buffer and, for the
+          write at the head, into the memory request register
+26        ``mc_req_valid`` at the earliest
 ========  ===================================================================
 
 4.4 Read decryption
@@ -559,8 +561,8 @@ lookup misses, the following steps are taken:
    take a cycle of their own to cross the partition row to the spine. An
    uncorrectable word is not filled, the missing request completes with
    ``fab_rsp_error``, and the top counts the word in FETCH_ERRORS.
-4. Owner fields that name a retired or retiring key ID are replaced by 0
-   (section 5.3), and FILL is sent to the home bank.
+4. Owner fields that name a retired key ID are replaced by 0 (section
+   5.3), and FILL is sent to the home bank.
 5. While both ways of the set are pinned, the FILL is retried. Only writes
    older than the missing request can hold pins after step 1, and they
    complete without waiting for it, so the retry ends.
@@ -648,9 +650,12 @@ again. A read by key ID 0 returns such a line decrypted with key ID 0's key.
 5.3 Fill rule and software rule
 -------------------------------
 
-When a fetched word is filled, each owner field that names a retired or
-retiring key ID is replaced by 0, and the entry is marked dirty when a field
-was replaced, so that tag memory loses the stale owner at eviction. This
+When a fetched word is filled, each owner field that names a retired key
+ID is replaced by 0, and the entry is marked dirty when a field was
+replaced, so that tag memory loses the stale owner at eviction. A field of 0
+is never replaced and never makes the entry dirty. A retiring key ID stays
+the owner until its walk removes it, because the fills before the walk
+serve requests accepted before the RETIRE. This
 rule holds in both revisions. Under the A1 write rule it is what lets a line
 change owner after its key ID is retired (Nutria-MEE Design Review, row S4).
 
@@ -806,7 +811,7 @@ tag_hit_cycles     read accepted, first cycle of                8      8
 decrypt_cycles     ``mc_rsp`` transfer, first cycle of          24     27
                    ``fab_rsp_valid``, at most 26 without
                    contention
-write issue        write accepted, ``mc_req_valid``             27     none
+write issue        write accepted, ``mc_req_valid``             26     none
 =================  ===========================================  =====  ======
 
 A read accepted in the cycle after another read finds the lookup path busy
@@ -817,7 +822,8 @@ takes up to 10 cycles. With one idle cycle between two reads, each takes 8.
 --------------
 
 The required rate is one line per 6.0 cycles and the design rate is 5.0,
-with tag hits and a controller that never stalls. The rate is set by the
+with tag hits and a controller that never stalls. Every request counts as a
+line, including those answered with poison or error. The rate is set by the
 round slots. Eight partitions have 16 slots, each taking one block per 20
 cycles, which gives 0.8 blocks or 0.2 lines per cycle.
 
