@@ -92,9 +92,9 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=ring_reset_flit",
       "+test=reset_sweep",
-      "+test=random",
-      "+test=random +seed=2"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

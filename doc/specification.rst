@@ -1139,24 +1139,27 @@ Review. The top-level testbench checks the ports against a reference model
 written from this specification. Its runs are listed in the following
 table.
 
-=============  ==============================================================
-Run            Purpose
-=============  ==============================================================
-workload       sustained traffic over read/write mixes, figures and activity
-misses         misses, fills, evictions and write-backs
-tag_errors     single-bit and double-bit errors in cached and fetched words,
-               bursts of uncorrectable words, and STATUS bits set, held,
-               cleared, and set again by an error in the cycle of the clear
-keys           key loading, activation and retirement under traffic
-ordering       requests that meet on one line, group or set
-backpressure   every ready held low, all slots busy when read data returns
-ring           back-to-back ring flits, forwarding and errors
-core_reset     core reset in mid-traffic and the first access after it
-ring_reset     ring reset in mid-traffic and the first access after it
-reset_sweep    both resets at their minimum length, alone and together, from
-               a random state and in each cycle of a crossing transfer
-random         random traffic, commands and resets
-=============  ==============================================================
+===============  ============================================================
+Run              Purpose
+===============  ============================================================
+workload         sustained traffic over read/write mixes, figures and activity
+misses           misses, fills, evictions and write-backs
+tag_errors       single-bit and double-bit errors in cached and fetched words,
+                 bursts of uncorrectable words, and STATUS bits set, held,
+                 cleared, and set again by an error in the cycle of the clear
+keys             key loading, activation and retirement under traffic
+ordering         requests that meet on one line, group or set
+backpressure     every ready held low, all slots busy when read data returns
+ring             back-to-back ring flits, forwarding and errors
+core_reset       core reset in mid-traffic and the first access after it
+ring_reset       ring reset in mid-traffic and the first access after it
+ring_reset_flit  ring reset while a broadcast KEY_LOAD waits in a station
+                 behind a read armed for its beat, then a register read or a
+                 KEY_LOAD in the first ring cycle after it
+reset_sweep      both resets at their minimum length, alone and together, from
+                 a random state and in each cycle of a crossing transfer
+random           random traffic, commands and resets
+===============  ============================================================
 
 The workload run prints ``FIGURE cycles_per_line``, ``FIGURE partitions``,
 ``FIGURE tag_hit_cycles`` and ``FIGURE decrypt_cycles``.

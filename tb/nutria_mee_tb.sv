@@ -1859,8 +1859,19 @@ module nutria_mee_tb;
     endfunction
 
     static task ring_wait(ring_operation operation);
-      while (!operation.done)
+      ring_wait_within(operation, PROGRESS_LIMIT, "ring");
+    endtask
+
+    static task ring_wait_within(ring_operation operation, int limit, string what);
+      int waited;
+      waited = 0;
+      while (!operation.done && waited < limit) begin
         @(posedge clk);
+        waited++;
+      end
+      if (!operation.done)
+        fail($sformatf("%s: no answer within %0d cycles to ring request %0h", what, limit,
+                       operation.flit));
     endtask
 
     static task ring_write(logic [3:0] target, logic [7:0] index, logic [31:0] data, int outcome);
@@ -3448,6 +3459,130 @@ module nutria_mee_tb;
     endtask
 
     // --------------------------------------------------------------------------
+    // Ring reset behind a key load held in a station
+    // --------------------------------------------------------------------------
+
+    // A broadcast KEY_LOAD of key 2 enters the inner ring while a read of key 1
+    // is armed for its beat, and the ring reset comes d ring_clk cycles after
+    // its transfer on ring_in. The request presented in the first ring_clk
+    // cycle after the reset is a register read or a broadcast KEY_LOAD.
+    static task flit_trial(int delay, bit load_follows, int latency, bit held,
+                           logic [47:0] armed_line, int partition, logic [5:0] new_key);
+      ring_operation follow;
+      logic [127:0]  staged;
+      logic [39:0]   group;
+      int            waited;
+      int            limit;
+      string         what;
+
+      what = load_follows ? $sformatf("KEY_LOAD of key %0d", new_key)
+                          : $sformatf("read of KEY_WORD0 of partition %0d", partition);
+      if (held)
+        $display("ring reset flit: d %0d, %s, read held %0d cycles", delay, what, latency);
+      else
+        $display("ring reset flit: d %0d, %s, read answered in %0d cycles", delay, what, latency);
+
+      // Staged key and the armed read
+      staged = random_key();
+      stage_key(staged);
+      if (held)
+        hold_next_read = latency;
+      else
+        memory_latency_fixed = latency;
+      void'(send_read(armed_line, 6'd1, 0));
+      while (memory_returns.size() == 0)
+        @(posedge clk);
+
+      // KEY_LOAD into the inner ring, then the ring reset
+      void'(ring_post(1'b1, TARGET_BROADCAST, STATION_KEY_LOAD, 32'd2, EXPECT_EITHER));
+      while (ring_queue.size() != 0)
+        @(posedge ring_clk);
+      repeat (delay)
+        @(posedge ring_clk);
+      #(1.0);
+      ring_reset_pulse(RING_RESET_CYCLES);
+
+      // Request in the first ring_clk cycle after the reset
+      if (load_follows)
+        follow = ring_post(1'b1, TARGET_BROADCAST, STATION_KEY_LOAD, {26'b0, new_key}, EXPECT_OK);
+      else
+        follow = ring_post_read(4'(partition), STATION_KEY_WORD0, staged_words[partition][0],
+                                32'hFFFF_FFFF);
+      for (waited = 0; waited < RING_RESET_SETTLE + 1 && ring_queue.size() != 0; waited++)
+        @(posedge ring_clk);
+      if (ring_queue.size() != 0)
+        fail($sformatf("%s not taken on ring_in in the first ring_clk cycle after the ring reset",
+                       what));
+
+      // The answer can wait for the held beat and then for the old KEY_LOAD in
+      // every station, so it is given the read's latency and one controller
+      // round trip of 2,048 cycles.
+      limit = latency + 2048;
+      ring_wait_within(follow, limit, $sformatf("%s after a ring reset at d %0d", what, delay));
+
+      // Each key RAM is written only in a cycle without a key read, so no
+      // KEY_LOAD can finish while the armed read still waits for its beat.
+      if (load_follows && memory_returns.size() != 0)
+        fail($sformatf("%s answered while the read armed before the ring reset still waited for its beat",
+                       what));
+
+      // Lines of the new key in both groups, written and read back
+      if (load_follows) begin
+        key_value[new_key] = staged;
+        activate_key(new_key);
+        group = fresh_group(-1);
+        for (int field = 0; field < 4; field++)
+          single(group_address(group, 2'(field)), new_key, 1'b1);
+        for (int field = 0; field < 4; field++)
+          single(group_address(group, 2'(field)), new_key, 1'b0);
+      end
+      wait_quiet();
+    endtask
+
+    static task test_ring_reset_flit();
+      logic [39:0] groups [$];
+      int          delays [13];
+      int          trial;
+      int          reads;
+      logic [5:0]  new_key;
+
+      delays = '{0, 1, 2, 3, 4, 6, 9, 13, 18, 24, 30, 35, 40};
+      memory_latency_max = 150;
+      ring_gap_max       = 0;
+      start_engine(2);
+      own_lines(groups, 2, 6'd1);
+
+      // Both follow-ups at every d, with the armed read answered within 150
+      // cycles or held for 600 to 1,800. Up to d of 4 each follow-up takes
+      // both, and the answered read takes the full 150 cycles.
+      trial   = 0;
+      reads   = 0;
+      new_key = 6'd3;
+      foreach (delays[i])
+        for (int follow = 0; follow < 2; follow++)
+          for (int variant = 0; variant < (delays[i] <= 4 ? 2 : 1); variant++) begin
+            bit held;
+            int latency;
+            held = (i + follow + variant) % 2 == 1;
+            if (held)
+              latency = random_range(600, 1800);
+            else if (delays[i] <= 4)
+              latency = 150;
+            else
+              latency = random_range(4, 150);
+            flit_trial(delays[i], follow == 1, latency, held,
+                       group_address(groups[trial % 2], 2'((trial / 2) % 4)),
+                       reads % 2 == 0 ? 4 : 0, new_key);
+            if (follow == 1)
+              new_key++;
+            else
+              reads++;
+            trial++;
+          end
+      memory_latency_fixed = 0;
+    endtask
+
+    // --------------------------------------------------------------------------
     // Resets at minimum length across the crossing
     // --------------------------------------------------------------------------
 
@@ -4503,6 +4638,7 @@ module nutria_mee_tb;
       "ring":         steps::test_ring();
       "core_reset":   steps::test_core_reset();
       "ring_reset":   steps::test_ring_reset();
+      "ring_reset_flit": steps::test_ring_reset_flit();
       "reset_sweep":  steps::test_reset_sweep();
       "random":       steps::test_random();
       "queue_depth":  steps::test_queue_depth();
