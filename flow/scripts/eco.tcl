@@ -31,6 +31,12 @@ set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_M
 # The platform has one set of extraction rules. Its parasitics are written
 # once and read for each corner, since the extraction alone annotates none
 # of the timing corners.
+#
+# Port budgets count from the register nearest the mean clock arrival, which
+# is chosen when the SDC is read. Sign-off and the final stage read it after
+# the parasitics, so it is read again after each extraction. Read only
+# before them, the ECO saw setup -30.1 ps where the final stage read -34.0
+# ps (make-final-6).
 define_process_corner -ext_model_index 0 X
 proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -38,6 +44,8 @@ proc extract {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(REPORTS)/eco.spef
   }
+  read_sdc $::env(MODE_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 proc slack_figures {} {
@@ -68,8 +76,17 @@ if {$setup >= 0 && $hold >= 0 && $hold_slow >= 0} {
   puts "eco: $failing endpoints miss, setup [format %.1f $setup] ps; left unchanged"
 }
 
+# Repair sees a changed net on its global route, and the routed result can
+# differ. In make-final-6 one round took the worst setup from -40.6 to
+# -30.1 ps, with a new OR5x1 clone driving 16 loads at 187 ps slew on
+# routed wires, so the repair runs again on the routed result, up to
+# ECO_ROUNDS times.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set round 0
 set changed_nets 0
-if {$eco_state eq "repaired"} {
+while {$eco_state eq "repaired" && $round < $rounds} {
+  incr round
+  set changed_nets 0
   # --------------------------------------------------------------------------
   # What each instance is and where it stands
   # --------------------------------------------------------------------------
@@ -128,7 +145,10 @@ if {$eco_state eq "repaired"} {
 
   extract
   lassign [slack_figures] setup hold hold_slow
-  puts [format "eco: after, setup %.1f ps, hold %.1f ps at fast and %.1f ps at slow" $setup $hold $hold_slow]
+  puts [format "eco: round %d, setup %.1f ps, hold %.1f ps at fast and %.1f ps at slow" $round $setup $hold $hold_slow]
+  if {$setup >= 0 && $hold >= 0 && $hold_slow >= 0} {
+    break
+  }
 }
 
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} \
@@ -140,6 +160,6 @@ set markers 0
 if {[file exists $::env(REPORTS)/route_drc.rpt]} {
   set markers [regexp -all {violation type} [exec cat $::env(REPORTS)/route_drc.rpt]]
 }
-write_summary $::env(REPORTS)/summary.txt [list eco_state $eco_state eco_nets $changed_nets router_markers $markers]
+write_summary $::env(REPORTS)/summary.txt [list eco_state $eco_state eco_rounds $round eco_nets $changed_nets router_markers $markers]
 
 file delete $::env(REPORTS)/eco.spef

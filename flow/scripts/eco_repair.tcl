@@ -12,7 +12,9 @@
 # of such a net are therefore split by place into groups of up to 16,
 # each behind a buffer at its centre, so that the driver sees the
 # critical load and a few buffers.
+# Names go on from an earlier round's buffers.
 set isolated 0
+set isolated_first [llength [get_cells -quiet eco_isolate_*]]
 set isolated_nets {}
 foreach path_end [find_timing_paths -path_delay max -sort_by_slack -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
   set driver ""
@@ -60,7 +62,8 @@ foreach path_end [find_timing_paths -path_delay max -sort_by_slack -slack_max 0 
       if {[catch {insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $net_name \
                     -load_pins [lmap item $group {lindex $item 0}] \
                     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                    -buffer_name eco_isolate_$isolated -net_name eco_isolate_net_$isolated} message]} {
+                    -buffer_name eco_isolate_[expr {$isolated_first + $isolated}] \
+                    -net_name eco_isolate_net_[expr {$isolated_first + $isolated}]} message]} {
         puts "eco: $net_name left as it is, $message"
         break
       }
