@@ -190,3 +190,20 @@ top-eco-14,nutria_mee,ECO of one round in make-final-5 (TOP_ECO_ROUNDS=1; SDC re
 top-final-14,nutria_mee,final in make-final-5 after top-eco-14,-33.8,-133.8,-2.3,,,9337.9
 check-equiv-12,mee_partition_a1,make check-equiv on the A1 partition of make-final-5 (PASS; 2402 registers matched; 5507 of 5507 points proved; 329 s),,,,,,
 top-signoff-14,nutria_mee,sign-off of top-final-14 (no verdict: drc and mutants not ended in the session; slack electrical clocks open; routing clean),-33.8,,-5.9,,,
+bench-ring-reset-1,nutria_mee,signoff --only lock design bench on 3b3ff81 (16 of 16; ring_reset_flit passes),,,,,,
+partition-cts-9,mee_partition,clock tree in make-final-6 (clean clone of add5ad8; SRAM checks derated),-2.5,-2.5,7.8,,,3025.1
+partition-global-route-5,mee_partition,global route in make-final-6,-23.9,-533.7,14.3,0,,3087.8
+partition-route-4,mee_partition,detailed route in make-final-6,,,,,0,
+partition-eco-5,mee_partition,ECO in make-final-6 (one round; SDC read before the parasitics; extracted),-30.1,-665.6,5.4,,0,3089.2
+partition-final-3,mee_partition,final in make-final-6 after partition-eco-5 (SDC after the parasitics; not kept),-34.0,-828.0,5.4,,0,3089.2
+top-place-16,nutria_mee,placement in make-final-6 (ring master with its in-ring flag),-1.7,-3.7,-140.8,,,7210.1
+partition-route-5,mee_partition,detailed route in make-final-7 (clean clone of 44e2165; stages up to here gave make-final-6's figures),,,,,0,
+partition-eco-6,mee_partition,ECO in make-final-7 (eco.tcl of 44e2165; before -46.5 ps; round 1 of 69 instances -29.9 ps; round 2 of 23 instances; extracted),18.7,0.0,6.9,,0,3090.6
+partition-final-4,mee_partition,final in make-final-7 after partition-eco-6,18.7,0.0,6.9,,0,3090.6
+top-place-17,nutria_mee,placement in make-final-7 (the same figures as top-place-16),-1.7,-3.7,-140.8,,,7210.1
+partition-signoff-8,mee_partition,sign-off of partition-final-4 in make-final-7 (SIGNOFF PASS; 28 checks; IR 0.69%; 34.2 mW; mutants 30 of 30 and 18 of 20),18.4,0.0,6.9,,0,3091.7
+own-checks-partition-7,mee_partition,make own-checks and check_floorplan on make-final-7's final partition (pass; SLVT 19.9%; spares 3.38% in 24 groups; scan 4 chains; skew 27.0 ps at SS and 18.4 ps at FF; 53.3% placed),,,,,,
+sram-spread-1,mee_partition,scripts/sram_spread.tcl on make-final-7's final partition (kit spread on the SRAMs in place of the 10% derate: setup at SS 18.0 to -23.6 ps on 17 endpoints at the tag RAMs' write data; FF unchanged),-23.6,,6.9,,,
+partition-a1-final-4,mee_partition_a1,A1 partition derived from make-final-7's A0 partition (5 spare cells; 55 nets routed again; 0 markers; layout XOR below M1 passes),19.3,0.0,6.9,,0,
+partition-a1-signoff-4,mee_partition_a1,sign-off of partition-a1-final-4 (SIGNOFF OPEN on equiv alone: 282 registers and 132 macro inputs undecided in 1151 s; 28 checks passed),18.6,0.0,6.9,,0,3091.7
+top-cts-24,nutria_mee,clock tree in make-final-7 (tree against the routed partition of make-final-7; worst mc_rsp_valid into u_dispatch control registers),-78.4,-1163.4,-4.6,,,8993.6

@@ -1,0 +1,160 @@
+Layout of the ring master and SRAM derate change
+================================================
+
+This record follows the one change of add5ad8 through layout: the ring
+master's wait for its own flit after a ring reset (``rtl/top``), and the
+SRAM setup and hold checks derated with the delays, in both modes, at the
+partition and, for flat timing, at the top (``flow/sdc``). The partition's
+RTL did not change; its constraints did. Timing figures are sign-off's kind
+(5% OCV, the SDC's uncertainty, extracted parasitics) unless a row says
+otherwise, and every figure that includes an SRAM arc rests on the SRAMs'
+typical-only views with their 10% derate, so it is an estimate
+(integration notes, section 13.3).
+
+1. The test
+-----------
+
+Bench run ``ring_reset_flit`` (3b3ff81) applies the input of the fault: a
+broadcast KEY_LOAD held in a station behind an armed read, a ring reset of
+four ``ring_clk`` cycles at d = 0 to 40 cycles after the load's transfer,
+and in the first cycle after the reset either a register read or a second
+KEY_LOAD with its ACTIVATE, writes and reads. It runs 36 trials at
+controller latencies up to 150 cycles and with reads held 600 to 1,800
+cycles. It failed on the master before the change (all 18 held trials, RTL
+of f70b03f) and passes on add5ad8 (``bench-ring-reset-1``: the sign-off
+command's lock, design and bench checks, 16 of 16 runs).
+
+2. make-final-6 (a clean clone of add5ad8)
+------------------------------------------
+
+The partition was routed with no router marker. Its ECO of one round read
+setup -30.1 ps on its own extraction, and the final stage read -34.0 ps on
+the same database (worst ``reg_in_index[3]`` into ``u_reg_station``, through
+an OR5x1 clone with 16 loads and a 187 ps edge that the repair had added on
+a global-route estimate). Two causes, both in the ECO stage:
+
+- the ECO read the SDC before the parasitics, so its port budgets counted
+  from another reference register than the final stage's and sign-off's;
+- one round of repair is judged on global routes, and the routed result
+  differs.
+
+44e2165 reads the SDC again after each extraction and repairs in up to three
+rounds, each routed and extracted. The session closed during the first
+round of that ECO, so make-final-6 has no final database. The top was
+placed (``top-place-16``: setup -1.7 ps at SS, ideal clocks).
+
+3. make-final-7 (a clean clone of 44e2165)
+------------------------------------------
+
+Every stage up to the detailed route gave make-final-6's figures again
+(the flow repeats at a fixed thread count): clock tree setup -2.5 ps and
+hold +7.8 ps, global route setup -23.9 ps on 45 endpoints, detailed route
+with no marker.
+
+The partition's ECO (``partition-eco-6``), on extracted parasitics with the
+SDC read after them:
+
+=========  ==================  ===============  ===============  ==========
+Round      Changed instances   Setup at SS      Hold at FF       Markers
+=========  ==================  ===============  ===============  ==========
+before     none                -46.5 ps         +8.5 ps          0
+1          69                  -29.9 ps         +6.5 ps          0
+2          23                  +18.7 ps         +6.9 ps          0
+=========  ==================  ===============  ===============  ==========
+
+Before the ECO the worst paths ran from ``blk_in_decrypt`` through its
+buffer tree (19 to 38 loads at each stage) into ``u_crypto.u_key_step.schedule_word``
+and ``u_crypto.entry_key``. Round 1 split three of that tree's nets
+(``eco_isolate_*``) and left the worst path from ``reg_in_index[3]`` into
+``u_reg_station.key_word`` through ``clone6028``, an OR5x1 that the round's
+repair had cloned, driving 16 loads with a 187 ps edge (170 ps of delay).
+Round 2 started from that routed figure and closed it. Hold at SS stayed
+above +28 ps.
+
+A weakness of the stage was found on the way: its repair reads the
+extracted SPEF without an estimate of its own, so a net that it changes
+keeps its extracted wire. A probe on round 1's database showed a net that
+lost 8 of its 16 loads to a new buffer still carrying 6.3 fF, where the
+placement estimate gives 3.6 fF; round 1's repair ended at +20.7 ps on
+its own figures, the routed result read -29.9 ps, and a placement estimate
+of that same result -23.0 ps. A form with ``estimate_parasitics -placement``
+before the SPEF was started in a second build folder and stopped in its
+first round once round 2 above had closed; it is not in the tree, and the
+stage relies on its rounds measured on routed parasitics.
+
+.. image:: mee_partition_routed_make_final_7.png
+   :alt: The final partition of make-final-7 as the layout image script draws it
+
+Final (``partition-final-4``): setup +18.7 ps at SS, hold +6.9 ps at FF and
++29.1 ps at SS, 22,156 cells, 3,090.6 um2 of cells, clock insertion 138.0
+to 203.6 ps at SS.
+
+Sign-off of that partition (``partition-signoff-8``, ``signoff run
+signoff/mee_partition.toml -j 3 --record``, version 1.6d): SIGNOFF PASS,
+28 checks passed and the die-area goal. Figures read from its report:
+
+- slack: setup +18.4 ps at SS (``reg_in_index[3]`` to
+  ``u_reg_station/key_word[2][10]``), hold +6.9 ps;
+- IR drop 0.69% (VSS) and 0.69% (VDD), 34.2 mW on the workload at TT;
+- drc: no marker outside the stock classes; lvs, equiv, gatesim, bench
+  (15 of 15), coverage (461 of 461 and 185 of 185) pass;
+- mutants: 30 of 30 and 18 of 20 caught.
+
+The slack, IR drop and power figures rest on the SRAMs' typical views with
+their 10% derate, so they are estimates. The project's own checks on the
+final database (``make own-checks`` and ``scripts/check_floorplan.py``)
+passed: SLVT 19.9% of 22,181 cells, spares 3.38% in 24 groups, scan shift
+through 4 chains, clock skew 27.0 ps at SS and 18.4 ps at FF, utilization
+53.3% at placement (grown by 0.5% for the tree and 2.5% for repair).
+
+What the SRAMs' 10% leaves out was measured on the same database with
+``scripts/sram_spread.tcl`` (``sram-spread-1``; one corner a run): with the
+kit registers' spread on the macros (delays 1.50 times and setup checks
+2.00 times at SS, delays 0.71 times at FF) setup at SS falls from +18.0 ps
+to -23.6 ps on 17 endpoints, all at the tag RAMs' write data
+(``u_tag_bank.check_word`` into ``u_tag_bank.gen_way[0].u_ram.u_macro``);
+hold and setup at FF do not change. The integration notes, section 13.3,
+carry the figure and the reason for the 10%.
+
+The A1 partition was derived again from this A0 partition by the metal-only
+stage (``make partition-a1-abstract``): 5 spare cells (at most 29, ``make
+check-a1-gates`` passed), 55 nets routed again with no router marker, setup
++19.3 ps at SS and hold +6.9 ps at FF on its final stage, and ``make
+layout-xor`` against A0 below M1 passed. Its sign-off (``partition-a1-signoff-4``): SIGNOFF OPEN on equiv
+alone, 28 checks passed, setup +18.6 ps and hold +6.9 ps; the equivalence
+check left the same 282 of 2,423 registers and 132 of 415 macro inputs of
+the tag bank undecided in 1,151 s, as in every run since version 1.6d.
+
+4. The top in make-final-7
+--------------------------
+
+The top was synthesized, placed against the partition's placed views and
+given its tree against the routed partition's views:
+
+=====================  ===========================================================
+Run                    Figures
+=====================  ===========================================================
+``top-place-17``       setup -1.7 ps at SS on 5 endpoints, ideal clocks (the same
+                       as ``top-place-16``)
+``top-cts-24``         setup -78.4 ps on 34 endpoints, hold -4.6 ps at FF on 7, 766
+                       clock buffers, 160 balance buffers, 9,745 hold buffers
+=====================  ===========================================================
+
+The tree stage's worst paths start at ``mc_rsp_valid`` and end at
+``u_dispatch.g_partition[*].u_control/q[2]`` and ``u_dispatch.reads_open``
+(-78.4 to -52.1 ps), an input budget, where ``top-cts-23`` of make-final-5
+read -7.6 ps; its hold misses are ``scan_in[1..3]`` into
+``partition_scan_in``. The global route stage repaired setup from -64.3 ps
+on 623 endpoints and was repairing hold from -51.1 ps on 1,399 endpoints
+when this record was written; the session's time ran out before detailed
+routing. So the top of the present sources has no routed, extracted or
+signed-off figure, and flat timing was not run.
+
+5. Not run
+----------
+
+- The top's detailed route, ECO, final stage and sign-off, flat timing
+  (``scripts/flat_timing.sh``) and the top's own checks on the present
+  sources.
+- The A1 top, which waits on a final A0 top and whose patch takes 30 spare
+  cells against 29 (record ``top_a1_patch``).

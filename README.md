@@ -15,69 +15,55 @@ register reference `doc/interface.rst`.
 
 ## Status
 
-The partition `mee_partition` of revision A0 is signed off: the sign-off
-command gave SIGNOFF PASS, with every check and the die-area goal, on the
-partition of the whole run `make-signoff-2` (`partition-signoff-6`, sources
-of 483dc23). A clean clone of 9dbf88b built in a new folder
-(`make-final-3`) gave the same partition again. The A1 partition, built on
-it by the metal-only stage, passes every check of the sign-off command
-except equivalence, which the command cannot decide for its tag bank and
-the project's own check proves (`partition-a1-signoff-1`, setup +0.6 ps,
-hold +5.3 ps), and its layout matches A0's below M1
-(`runs/a1_partition_signoff.rst`).
+The present sources carry one change to RTL and constraints (add5ad8): the
+ring master waits for its own flit to come back after a ring reset, and the
+SRAMs' setup and hold checks are derated with their delays, in both modes,
+at the partition and in the top's constraints that flat timing reads. The
+bench run `ring_reset_flit` fails on the master before the change and
+passes on it. The change is laid out in `make-final-7`, a clean clone of
+44e2165 in a new build folder (record `runs/ring_reset_sram_derate.rst`).
 
-The top `nutria_mee` is not signed off. Its last whole sign-off, of
-`make-final-3` (a clean clone of 9dbf88b with the tree and global-route
-changes up to b078a94, `runs/top_pass_10.rst`), passed every functional
-check, placement, grid, LVS, power and, for the first time, IR drop
-(1.35% with the partitions' own power counted). It failed on slack
-(setup -46.9 ps on 33 endpoints, hold -4.5 ps at FF on a scan input),
-clocks (port skew 74.8 ps at SS against 45.45 ps, clock slew 152.2 ps at
-TT on a spare flop), slew (551 pins at SS), two M2 markers at the monitor
-keep-out and four M6 width markers on the grid's wide M6 pair. Flat timing
-read setup -60.3 ps at SS and hold -5.7 ps at FF. The global route stage
-keeps its repair since ab720ea (`top-global-route-10`: -10.1 ps on one
-endpoint, against -44.9 ps on 66), and in `make-final-4`, a clean clone of
-ab720ea, the global route ended at +8.5 ps and +9.8 ps, and the routed
-level read setup -38.7 ps and hold -14.6 ps (`runs/top_pass_11.rst`),
-with the tree's regions 100 ps apart once routed. `make-final-5` carries
-the fixes found in these runs (M6 strap width, keep-out edges on the
-routing grid, leaf buffers at their flops). Its global route ended at
-setup +2.6 ps and hold +14.1 ps, and its detailed route with no router
-marker, where every earlier route left two at the keep-out. Routed and
-extracted it read setup -35.7 ps and hold -13.4 ps at FF, with the tree's
-regions spread from 592.9 to 714.7 ps at SS (`runs/top_pass_12.rst`). The top's
-ECO balances the regions on routed parasitics (within 25.7 ps at SS once
-routed), repairs slew and hold, and routes the whole level again on the
-kept global routes, since routing only the changed nets stopped on
-DRT-1231 and left 3,312 markers. The port budgets count from the register
-nearest the mean clock arrival, which sign-off chooses on the parasitics
-and the flow had chosen before them; read as sign-off reads it, the routed
-level missed hold by 37.0 ps at FF. The ECO now reads the SDC again on
-the parasitics and after the balance, and runs in rounds. One round
-(`top-eco-14`, `runs/top_pass_13.rst`) routed with no marker and left
-setup -33.8 ps on 16 endpoints (wide selects into the strips' port
-registers) and hold -2.3 ps on 2. Sign-off of that database (`top-signoff-14`, whose drc and mutants checks had not ended when the session closed) read setup -33.8 ps on 16 endpoints, hold -5.9 ps at SS on one, 11 pins over the slew limit at SS, every port register within the skew window, clock slew over 60 ps at TT on 14 clock pins, and no routing marker; IR drop, power, LVS and equivalence passed. Flat timing misses because the
-partition's views give each input a single setup and hold value, whatever
-edge the top delivers (up to 468 ps at SS). The A1 partition derived again
-with the present patch script takes 5 spare cells (`partition-a1-signoff-3`,
-open on equivalence alone, which the project's own check proves). The A1
-top patch takes 30 spare cells against 29, and no other form of the rule
-that was examined passes the bench with fewer (`runs/top_a1_patch.rst`):
-the patch is now written all the same and `make check-a1-gates` fails on
-it, but the A1 top has not been built, since no A0 top has a final
-database from a full ECO. Every check that the sign-off command cannot judge yet, or
-that fails, stands in `signoff/pending` with its figure and reason.
+The SRAMs have typical views only, derated by 10% (integration notes,
+section 13.3). Every timing, power and IR drop figure below that includes
+an SRAM arc is therefore an estimate.
+
+The partition `mee_partition` of revision A0 is signed off on the present
+sources: SIGNOFF PASS, every check and the die-area goal
+(`partition-signoff-8` in `make-final-7`), with setup +18.4 ps at SS and
+hold +6.9 ps at FF (estimates). The A1 partition, derived again from it
+by the metal-only stage with 5 spare cells, passes every check of the
+sign-off command except equivalence (`partition-a1-signoff-4`: setup
++18.6 ps, hold +6.9 ps), which the command cannot decide for its tag bank
+and the project's own `make check-equiv` stands in for; its layout matches
+A0's below M1.
+
+The top `nutria_mee` is not signed off on the present sources. In
+`make-final-7` it is placed (`top-place-17`: setup -1.7 ps at SS, ideal
+clocks) and its tree built (`top-cts-24`: setup -78.4 ps on 34 endpoints,
+`mc_rsp_valid` into the dispatch's control registers, and hold -4.6 ps on
+7 scan inputs); its global route stage had not ended when the session
+closed, so it is not routed, extracted or signed off. Its last whole sign-off
+(`top-signoff-14` in `make-final-5`) is of the RTL before the change
+(f70b03f), without the derated SRAM checks: setup -33.8 ps at SS on 16
+endpoints, hold -5.9 ps at SS on one, 11 pins over the slew limit at SS,
+clock slew over 60 ps at TT on 14 pins, and no routing marker; IR drop,
+power, LVS and equivalence passed; its drc and mutants checks did not end
+(`runs/top_pass_13.rst`). Flat timing has not been run on the present
+sources. The A1 top is not built: it waits on a final A0 top, and its
+patch takes 30 spare cells against 29 (`runs/top_a1_patch.rst`). Every
+check that the sign-off command cannot judge yet, or that fails, stands in
+`signoff/pending` with its figure and reason.
 
 ## RTL freeze
 
 The RTL was frozen at commit 5fee328. Later RTL changes need a reason from a
-report, a review or a failing test, and four have one: owner passing at the
+report, a review or a failing test, and five have one: owner passing at the
 write issue for design review rows T12 and T13 (`throughput-patterns-3`),
 the memory payload gated by the entry's key state (pending row
 `inactive_key_ciphertext`), the tag bank's invalidation queue for row M5
-(`runs/partition_scrub_queue.rst`), and a kept tie on the reserved STATUS
-bit for A1. The A1 changes stand behind `MEE_REVISION_A1` and leave A0's
+(`runs/partition_scrub_queue.rst`), a kept tie on the reserved STATUS
+bit for A1, and the ring master's wait for its own flit after a ring reset
+(add5ad8, bench run `ring_reset_flit`, which fails on the master before it). The A1 changes stand behind `MEE_REVISION_A1` and leave A0's
 netlists as they were. The synthesized levels and the outlines
 that 52% utilization (cells and macros over the core) gives are listed in
 the following table. Cell counts include buffers and ties, and areas are
@@ -85,7 +71,7 @@ the cells' own, without the macros.
 
 | Item | Partition (`mee_partition`) | Top (`nutria_mee`) |
 |---|---|---|
-| RTL | scrub queue and reserved-bit tie, after the freeze | owner passing and payload gate, after the freeze |
+| RTL | scrub queue and reserved-bit tie, after the freeze | owner passing, payload gate and the ring master's wait, after the freeze |
 | Synthesized cells | 18,254 and 3 SRAM macros (18,055 at the freeze) | 36,401 (36,940 at the freeze) |
 | Cell area | 2,416.0 um2, and 2,960.6 um2 of macros | 5,609.3 um2 |
 | Core at 52% | 10,358.5 um2, 83.10 x 124.65 um at 1:1.5 | spine set by routing, see below |
@@ -109,19 +95,19 @@ and the commit whose sources they came from.
 | Tag hit to `mc_req` | 8 cycles | 8 | bench `test=workload`, 95af21c |
 | Ciphertext to plaintext | 27 cycles | 24 | bench `test=workload`, 95af21c |
 | Partition count | 6 to 8 | 8 | bench `test=workload`, 95af21c |
-| Bench runs | all pass | 16 of 16 at the top, 15 of 15 in the partition, 5.318 cycles per line | CI of 5f03e3e |
+| Bench runs | all pass | 16 of 16 at the top, with `ring_reset_flit` in place of the random run's second seed, since the bench allows twelve runs (`bench-ring-reset-1`, 3b3ff81); 15 of 15 in the partition (CI of 715f9c0); 5.318 cycles per line | as named |
 | Line and branch coverage | 90% | passed at both levels | `signoff run --only coverage`, 3ef21bc |
 | Mutants caught | 26 of 30 and 14 of 20 | partition 30 and 18 (survivors 90, 93), top 29 and 18 (survivors 18, 92, 98); 18 proved unseen by `make formal` | CI of 5f03e3e |
-| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks and the die-area goal (11,476 um2) | `partition-signoff-6` in `make-signoff-2`, 483dc23 |
-| Partition setup and hold, routed and extracted | 0 ps | setup +1.1 ps at SS, hold +5.5 ps at FF | `partition-signoff-6` |
-| Partition DRC, LVS, IR drop | none, match, 1.5% | 0, match, 0.68% | `partition-signoff-6` |
-| Partition power, workload at TT | none | 34.3 mW | `partition-signoff-6` |
-| Partition utilization | 52% at placement | 53.3% placed (52 ± 2% checked), grown by 0.6% for the tree and 2.3% for repair by the final database | floorplan check in `make-signoff-2` |
-| Partition spares | 3% of cell area | 3.41% in 24 groups, every flop within 14.9 um of a group | `make own-checks` in `make-signoff-2` |
-| Partition cells (size check) | 52,000 planned, 78,000 ceiling | 17,184 (18,251 with buffers and ties), 2,401 registers | `partition-signoff-6` |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks and the die-area goal (11,476 um2) | `partition-signoff-8` in `make-final-7`, 44e2165 |
+| Partition setup and hold, routed and extracted | 0 ps | setup +18.4 ps at SS, hold +6.9 ps at FF (estimates: SRAM views typical only) | `partition-signoff-8` |
+| Partition DRC, LVS, IR drop | none, match, 1.5% | 0, match, 0.69% (estimate) | `partition-signoff-8` |
+| Partition power, workload at TT | none | 34.2 mW (estimate) | `partition-signoff-8` |
+| Partition utilization | 52% at placement | 53.3% placed (52 ± 2% checked), grown by 0.5% for the tree and 2.5% for repair by the final database | floorplan check in `make-final-7` |
+| Partition spares | 3% of cell area | 3.38% in 24 groups (792 cells) | `make own-checks` in `make-final-7` |
+| Partition cells (size check) | 52,000 planned, 78,000 ceiling | 18,251 synthesized with buffers and ties, 22,181 in the final database | `partition-signoff-8`, `make own-checks` in `make-final-7` |
 | Top cells (size check, buffers and ties aside) | 24,000 planned, 36,000 ceiling | 32,648 (36,940 with buffers and ties), 81 clock gates | `top-synth-10`, RTL of 5fee328 |
 | All levels, eight partitions | about 220,000 | about 170,000 | from the two rows above |
-| SLVT share of cells | 32% | 20.0% partition (`make-signoff-2`), 7.4% top (`make-signoff-1`), both routed | `make own-checks` |
+| SLVT share of cells | 32% | 19.9% partition (`make-final-7`), 7.4% top (`make-signoff-1`), both routed | `make own-checks` |
 | Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.1 ps on the present RTL with the port registers in the strips (-2.1 ps in `top-place-15`, RTL of 5fee328) | `make-signoff-2`, 9fcf2be |
 | Top setup and hold after the tree | 0 ps | setup +10.1 ps (no failing endpoint) and hold -22.5 ps at FF (249 endpoints), regions within 48 ps at SS and 26 ps at FF on the global route; -213.4 ps and -23.0 ps in `make-signoff-2` | `top-cts-21` in `make-final-3`, b078a94 |
 | Top setup and hold after global routing | 0 ps | setup -10.1 ps (1 endpoint, mc_req_data[183]) and hold +9.9 ps at FF with the global routes kept after repair (trial build of ab720ea on the tree of `top-cts-21`); -44.9 ps (66 endpoints) in `top-global-route-9`, routed again after repair | `top-global-route-10`, ab720ea |
@@ -145,7 +131,8 @@ check leaves points of the A1 partition's tag bank undecided, where A1's
 resynthesis maps the SEC-DED logic otherwise than A0's, although ABC
 proves the same cones in minutes by another strategy (`runs/a1_partition_equiv.rst`).
 Version 1.6d of the command left the same points open on the built A1
-partition (`partition-a1-signoff-1`, `runs/a1_partition_signoff.rst`).
+partition (`partition-a1-signoff-1`, `runs/a1_partition_signoff.rst`), and
+again on the A1 partition of `make-final-7` (`partition-a1-signoff-4`).
 The row `mee_partition_a1:equiv` in `signoff/pending` gives the reason,
 and the project's own `make check-equiv` (`scripts/check_equiv.py`) stands
 in for the check there. It proves that A1 partition against A1's synthesis
