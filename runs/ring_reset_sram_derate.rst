@@ -124,6 +124,8 @@ layout-xor`` against A0 below M1 passed. Its sign-off (``partition-a1-signoff-4`
 alone, 28 checks passed, setup +18.6 ps and hold +6.9 ps; the equivalence
 check left the same 282 of 2,423 registers and 132 of 415 macro inputs of
 the tag bank undecided in 1,151 s, as in every run since version 1.6d.
+The project's stand-in, ``make check-equiv``, proves the pair in full:
+2,402 registers matched and 5,507 of 5,507 points (``check-equiv-13``).
 
 4. The top in make-final-7
 --------------------------
@@ -144,11 +146,15 @@ The tree stage's worst paths start at ``mc_rsp_valid`` and end at
 ``u_dispatch.g_partition[*].u_control/q[2]`` and ``u_dispatch.reads_open``
 (-78.4 to -52.1 ps), an input budget, where ``top-cts-23`` of make-final-5
 read -7.6 ps; its hold misses are ``scan_in[1..3]`` into
-``partition_scan_in``. The global route stage repaired setup from -64.3 ps
-on 623 endpoints and was repairing hold from -51.1 ps on 1,399 endpoints
-when this record was written; the session's time ran out before detailed
-routing. So the top of the present sources has no routed, extracted or
-signed-off figure, and flat timing was not run.
+``partition_scan_in``. The global route stage (``top-global-route-13``)
+repaired setup from -64.3 ps on 623 endpoints and hold from -51.1 ps on
+1,399 endpoints, and ended at setup -63.8 ps on 30 endpoints (the same
+``mc_rsp_valid`` budget), hold +0.8 ps at FF and +9.8 ps at SS, with no
+congested tile. Detailed routing had started when this record was
+written. So the top of the present sources has no routed, extracted or
+signed-off figure, and flat timing was not run. The ``mc_rsp_valid``
+budget is the first thing to read on the routed result: at the same stage
+make-final-5 met it.
 
 5. Not run
 ----------

@@ -207,3 +207,5 @@ sram-spread-1,mee_partition,scripts/sram_spread.tcl on make-final-7's final part
 partition-a1-final-4,mee_partition_a1,A1 partition derived from make-final-7's A0 partition (5 spare cells; 55 nets routed again; 0 markers; layout XOR below M1 passes),19.3,0.0,6.9,,0,
 partition-a1-signoff-4,mee_partition_a1,sign-off of partition-a1-final-4 (SIGNOFF OPEN on equiv alone: 282 registers and 132 macro inputs undecided in 1151 s; 28 checks passed),18.6,0.0,6.9,,0,3091.7
 top-cts-24,nutria_mee,clock tree in make-final-7 (tree against the routed partition of make-final-7; worst mc_rsp_valid into u_dispatch control registers),-78.4,-1163.4,-4.6,,,8993.6
+check-equiv-13,mee_partition_a1,make check-equiv on the A1 partition of make-final-7 (PASS; 2402 registers matched; 5507 of 5507 points proved; 1211 s beside other runs),,,,,,
+top-global-route-13,nutria_mee,global route in make-final-7 (tree of top-cts-24; worst mc_rsp_valid into u_dispatch control registers),-63.8,-1131.2,0.8,0,,9291.7

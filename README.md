@@ -41,8 +41,9 @@ The top `nutria_mee` is not signed off on the present sources. In
 `make-final-7` it is placed (`top-place-17`: setup -1.7 ps at SS, ideal
 clocks) and its tree built (`top-cts-24`: setup -78.4 ps on 34 endpoints,
 `mc_rsp_valid` into the dispatch's control registers, and hold -4.6 ps on
-7 scan inputs); its global route stage had not ended when the session
-closed, so it is not routed, extracted or signed off. Its last whole sign-off
+7 scan inputs); its global route ended at setup -63.8 ps on 30 endpoints,
+on the same input budget, and hold +0.8 ps at FF (`top-global-route-13`).
+It was not routed, extracted or signed off in the session. Its last whole sign-off
 (`top-signoff-14` in `make-final-5`) is of the RTL before the change
 (f70b03f), without the derated SRAM checks: setup -33.8 ps at SS on 16
 endpoints, hold -5.9 ps at SS on one, 11 pins over the slew limit at SS,
@@ -136,7 +137,8 @@ again on the A1 partition of `make-final-7` (`partition-a1-signoff-4`).
 The row `mee_partition_a1:equiv` in `signoff/pending` gives the reason,
 and the project's own `make check-equiv` (`scripts/check_equiv.py`) stands
 in for the check there. It proves that A1 partition against A1's synthesis
-at all 5,507 points (`check-equiv-11`).
+at all 5,507 points (`check-equiv-11`), and the A1 partition of
+`make-final-7` likewise (`check-equiv-13`).
 
 ## Test command
 
