@@ -156,11 +156,102 @@ signed-off figure, and flat timing was not run. The ``mc_rsp_valid``
 budget is the first thing to read on the routed result: at the same stage
 make-final-5 met it.
 
-5. Not run
+5. make-final-8 (a clean clone of 5c25a7f)
+-------------------------------------------
+
+The build folder of make-final-7 was lost with the machine before the top
+was routed, so the level was built again from the committed sources in a
+new folder (``make -j 2 top-final``, the partition and the top's early
+stages side by side). Every stage gave make-final-7's figures again: the
+partition's clock tree (-2.5 ps, +7.8 ps), global route (-23.9 ps on 45
+endpoints), ECO in two rounds and final (setup +18.7 ps at SS, hold +6.9
+ps at FF, 22,156 cells), the same abstract (its content key unchanged),
+the top's tree (``top-cts-25``: -78.4 ps on 34 endpoints, hold -4.6 ps on
+7, 766 clock buffers, 160 balance buffers, 9,745 hold buffers) and its
+global route (``top-global-route-14``: setup -63.8 ps on 30 endpoints, hold
++0.8 ps at FF, no congested tile).
+
+The A1 partition was derived again (5 spare cells, setup +19.3 ps and
+hold +6.9 ps on its final stage) and given to the sign-off command once
+more, as the command's open row asks (``partition-a1-signoff-5``, version
+1.6d, ``-j 3``): SIGNOFF OPEN on equiv alone, 28 checks passed, setup
++18.6 ps and hold +6.9 ps, and the same 282 of 2,423 registers and 132 of
+415 macro inputs of the tag bank undecided in 1,219 s.
+
+The ``mc_rsp_valid`` budget, read on the tree stage's database with a
+placement estimate (probe ``mc-rsp-probe-1``, a script not kept in the tree,
+one session, SS only):
+the input counts from ``u_dispatch.capture[257]``, a register of the south
+strip behind six BUFx2 delay cells, whose clock arrives at 718.5 ps; the
+capture registers ``u_dispatch.g_partition[*].u_control/q[2]`` in the
+spine's region ``spine_high_1`` arrive at 625.7 ps. Of the -65.4 ps, 92.8
+ps is that difference in clock arrival, and the data path from the pin
+(x = 145.8 um on the south edge) to the spine takes 465 ps: the input
+buffer, a 78 ps wire buffer, a chain of rebuffers and an OR3, AND4 and
+AO21 decode. The ECO's balance of the region heads (``top_clock_balance.tcl``)
+moves each region towards the registers' mean arrival at SS on routed
+parasitics, and so acts on the larger part of that miss; the ECO reads the
+SDC again after it.
+
+The top was then routed in detail (``top-route-13``, 45 minutes on twelve
+threads, from 22,545 violations after the first pass to none; no router
+marker). On its extraction, read by the ECO before repair
+(``top-eco-15``, round 1): setup -116.6 ps at SS on 74 endpoints, hold
+-3.3 ps at FF on one (``u_request_table.entry_inflight[0]`` to
+``entry_stale[0]``) and +8.8 ps at SS, and 473 pins over the slew limit.
+The worst endpoints are the ``mc_rsp_valid`` budget again, into
+``u_dispatch.g_partition[*].u_control/q[1..2]`` and
+``u_dispatch.reads_open[*]``.
+
+The ECO's clock balance found the 32 regions from 597.8 to 709.4 ps at SS
+about a mean of 659.8 ps and added 36 chain buffers and removed 12; the
+electrical repair left 1 pin over the slew limit; setup repair then
+ended at -75.2 ps on its estimate (hold +10.1 ps), with
+``g_partition[0..1].u_control/q[2]`` the worst. The stage stops by design
+when repair leaves setup missing, before it routes, so ``top-eco-15`` has
+no routed result, and ``make top-final`` ended there: the top of the
+present sources has no final database, no sign-off, no flat timing and no
+own checks, and the A1 top was not derived.
+
+Where the miss comes from was measured on the routed database and its
+extraction, before the ECO, at SS only (probes ``clock-region-probe-1``
+and ``ocv-probe-1``, scripts not kept in the tree):
+
+- With the SDC's 5% derates the worst ``mc_rsp_valid`` path reads
+  -117.8 ps; with cell and net derates at 1.0 (the SRAMs' 10% kept) it
+  reads -33.1 ps, on 17 endpoints. An input budget counts from the
+  reference register's clock pin, and the report gives no reconvergence
+  credit for the clock path that pin shares with the capture register
+  (0.0 ps), so the derate acts on the whole of both insertion delays
+  (about 620 to 660 ps at the top) and on the data path: about 85 ps of
+  the miss.
+- The rest is the data path and the clock's spread. The data path from
+  the pin (x = 145.8 um on the south edge) to the spine's control
+  registers takes about 509 ps at SS with derates, where the budget
+  leaves 501 ps at zero skew (909 ps less 350 ps external delay, 30 ps
+  uncertainty and about 28 ps setup). The capture region
+  ``spine_high_2_registers`` spread from 569.0 to 630.1 ps at SS, and
+  ``spine_low_2_registers`` from 598.3 to 651.7 ps, so a control register
+  can sit up to 60 ps before its own region's mean, which the balance of
+  region heads does not reach.
+
+The same budget read -38.7 ps on make-final-4's routed top (record
+``top_pass_11``) and -7.6 ps at make-final-5's tree stage; why the tree of
+the present sources places the control registers earlier was not
+analysed. No fix was made in this change: a budget of 350 ps on a port whose
+logic fans out across the spine, under a 5% derate on some 650 ps of clock
+insertion, needs either the receiving logic moved next to its pin (a
+floorplan change), a tree with less insertion, or useful skew on the
+control registers, whose own launch paths were not measured (the probe
+for that stopped with a segmentation fault in OpenROAD).
+
+6. Not run
 ----------
 
-- The top's detailed route, ECO, final stage and sign-off, flat timing
+- The top's ECO result, final stage and sign-off, flat timing
   (``scripts/flat_timing.sh``) and the top's own checks on the present
-  sources.
+  sources: the ECO stops on the ``mc_rsp_valid`` budget (section 5).
 - The A1 top, which waits on a final A0 top and whose patch takes 30 spare
   cells against 29 (record ``top_a1_patch``).
+- Hold at FF on the routed top was read by the ECO only (one endpoint,
+  -3.3 ps); the probes of section 5 loaded SS only.

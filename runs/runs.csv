@@ -115,7 +115,7 @@ make-signoff-2,nutria_mee,synthesis,,,,,,5609.3
 top-cts-17,nutria_mee,clock tree (balance only),,,,,,
 top-cts-18,nutria_mee,clock tree (balance only),,,,,,
 make-signoff-2,mee_partition,ECO,0.3,0.0,10.1,,,3093.9
-make-signoff-2,mee_partition,sign-off (partition-signoff-5; die 11,573 um2 over the goal),0.3,0.0,10.1,,0,3095.0
+make-signoff-2,mee_partition,sign-off (partition-signoff-5; die 11573 um2 over the goal),0.3,0.0,10.1,,0,3095.0
 partition-a1-eco-1,mee_partition_a1,ECO route (stopped DRT-1231),,,,,,
 partition-a1-route-10,mee_partition_a1,ECO route of changed nets,,,,0,0,
 partition-a1-final-1,mee_partition_a1,final,18.9,0.0,5.7,,0,3026.7
@@ -209,3 +209,9 @@ partition-a1-signoff-4,mee_partition_a1,sign-off of partition-a1-final-4 (SIGNOF
 top-cts-24,nutria_mee,clock tree in make-final-7 (tree against the routed partition of make-final-7; worst mc_rsp_valid into u_dispatch control registers),-78.4,-1163.4,-4.6,,,8993.6
 check-equiv-13,mee_partition_a1,make check-equiv on the A1 partition of make-final-7 (PASS; 2402 registers matched; 5507 of 5507 points proved; 1211 s beside other runs),,,,,,
 top-global-route-13,nutria_mee,global route in make-final-7 (tree of top-cts-24; worst mc_rsp_valid into u_dispatch control registers),-63.8,-1131.2,0.8,0,,9291.7
+partition-final-5,mee_partition,final in make-final-8 (clean clone of 5c25a7f; every partition stage gave make-final-7's figures),18.7,0.0,6.9,,0,3090.6
+partition-a1-signoff-5,mee_partition_a1,sign-off of the A1 partition derived from make-final-8's A0 partition (SIGNOFF OPEN on equiv alone: 282 registers and 132 macro inputs undecided in 1219 s; 28 checks passed),18.6,0.0,6.9,,0,3091.7
+top-cts-25,nutria_mee,clock tree in make-final-8 (the same figures as top-cts-24),-78.4,-1163.4,-4.6,,,8993.6
+top-global-route-14,nutria_mee,global route in make-final-8 (the same figures as top-global-route-13),-63.8,-1131.2,0.8,0,,9291.7
+top-route-13,nutria_mee,detailed route in make-final-8 (no router marker; setup and hold as the ECO read them on its extraction before repair; 473 pins over the slew limit),-116.6,-3241.0,-3.3,,0,9291.7
+top-eco-15,nutria_mee,ECO round 1 in make-final-8 (balance 36 buffers added and 12 removed; repair ended at -75.2 ps on its estimate and the stage stopped before routing; no routed result),-75.2,,10.1,,,

@@ -20,8 +20,10 @@ ring master waits for its own flit to come back after a ring reset, and the
 SRAMs' setup and hold checks are derated with their delays, in both modes,
 at the partition and in the top's constraints that flat timing reads. The
 bench run `ring_reset_flit` fails on the master before the change and
-passes on it. The change is laid out in `make-final-7`, a clean clone of
-44e2165 in a new build folder (record `runs/ring_reset_sram_derate.rst`).
+passes on it. The change is laid out in `make-final-7`, a clean clone of 44e2165 in a
+new build folder, and again in `make-final-8`, a clean clone of 5c25a7f,
+whose stages repeat make-final-7's figures (record
+`runs/ring_reset_sram_derate.rst`).
 
 The SRAMs have typical views only, derated by 10% (integration notes,
 section 13.3). Every timing, power and IR drop figure below that includes
@@ -32,18 +34,29 @@ sources: SIGNOFF PASS, every check and the die-area goal
 (`partition-signoff-8` in `make-final-7`), with setup +18.4 ps at SS and
 hold +6.9 ps at FF (estimates). The A1 partition, derived again from it
 by the metal-only stage with 5 spare cells, passes every check of the
-sign-off command except equivalence (`partition-a1-signoff-4`: setup
-+18.6 ps, hold +6.9 ps), which the command cannot decide for its tag bank
-and the project's own `make check-equiv` stands in for; its layout matches
-A0's below M1.
+sign-off command except equivalence (`partition-a1-signoff-4`, and
+`partition-a1-signoff-5` in `make-final-8`: setup +18.6 ps, hold
++6.9 ps), which the command cannot decide for its tag bank and the
+project's own `make check-equiv` stands in for; its layout matches A0's
+below M1.
 
 The top `nutria_mee` is not signed off on the present sources. In
-`make-final-7` it is placed (`top-place-17`: setup -1.7 ps at SS, ideal
-clocks) and its tree built (`top-cts-24`: setup -78.4 ps on 34 endpoints,
-`mc_rsp_valid` into the dispatch's control registers, and hold -4.6 ps on
-7 scan inputs); its global route ended at setup -63.8 ps on 30 endpoints,
-on the same input budget, and hold +0.8 ps at FF (`top-global-route-13`).
-It was not routed, extracted or signed off in the session. Its last whole sign-off
+`make-final-8` it is placed, its tree built (`top-cts-25`: setup
+-78.4 ps on 34 endpoints), globally routed (`top-global-route-14`: setup
+-63.8 ps on 30 endpoints, hold +0.8 ps at FF) and routed in detail with
+no router marker (`top-route-13`). On that route's extraction setup
+misses by 116.6 ps at SS on 74 endpoints, hold by 3.3 ps at FF on one, and
+473 pins are over the slew limit. The worst endpoints are the
+`mc_rsp_valid` input budget into the dispatch's control registers. The
+ECO (`top-eco-15`) balanced the clock regions and repaired to -75.2 ps on
+its estimate. It then stopped, as it is written to do when setup still
+misses, so the top has no final database. Probes on the routed database
+put about 85 ps of the miss in the 5% derate, which acts on the whole
+clock insertion of an input budget's reference register and capture
+register. The rest is a data path of about 509 ps at SS against a budget
+of 501 ps, and the spread of the control registers within their clock
+regions. The records carry the figures and the fixes that remain open.
+Its last whole sign-off
 (`top-signoff-14` in `make-final-5`) is of the RTL before the change
 (f70b03f), without the derated SRAM checks: setup -33.8 ps at SS on 16
 endpoints, hold -5.9 ps at SS on one, 11 pins over the slew limit at SS,
@@ -112,7 +125,7 @@ and the commit whose sources they came from.
 | Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.1 ps on the present RTL with the port registers in the strips (-2.1 ps in `top-place-15`, RTL of 5fee328) | `make-signoff-2`, 9fcf2be |
 | Top setup and hold after the tree | 0 ps | setup +10.1 ps (no failing endpoint) and hold -22.5 ps at FF (249 endpoints), regions within 48 ps at SS and 26 ps at FF on the global route; -213.4 ps and -23.0 ps in `make-signoff-2` | `top-cts-21` in `make-final-3`, b078a94 |
 | Top setup and hold after global routing | 0 ps | setup -10.1 ps (1 endpoint, mc_req_data[183]) and hold +9.9 ps at FF with the global routes kept after repair (trial build of ab720ea on the tree of `top-cts-21`); -44.9 ps (66 endpoints) in `top-global-route-9`, routed again after repair | `top-global-route-10`, ab720ea |
-| Top setup and hold, routed and extracted | 0 ps | setup -46.9 ps at SS (33 endpoints, spine to the north strip), hold -4.5 ps at FF (4 endpoints, scan inputs); -122.3 ps, -254.2 ps at the outputs and -24.0 ps in `make-signoff-1` | `make-final-3` sign-off, b078a94 |
+| Top setup and hold, routed and extracted | 0 ps | present sources, before the ECO, which stopped at -75.2 ps on its estimate: setup -116.6 ps at SS (74 endpoints, the `mc_rsp_valid` budget), hold -3.3 ps at FF (1 endpoint), `top-route-13` in `make-final-8`, 5c25a7f; RTL before the change: setup -46.9 ps at SS (33 endpoints, spine to the north strip), hold -4.5 ps at FF (4 endpoints, scan inputs); -122.3 ps, -254.2 ps at the outputs and -24.0 ps in `make-signoff-1` | `make-final-3` sign-off, b078a94 |
 | Top setup and hold, flat across both levels | 0 ps | setup -60.3 ps at SS (78 endpoints), hold -5.3 ps at FF in function and -5.7 ps in shift; -277.6 ps and -37.1 ps in `make-signoff-1` | `scripts/flat_timing.sh` in `make-final-3` |
 | Top IR drop, LVS, gate-level runs | 1.5%, match, all pass | 1.35% VSS and 1.35% VDD with the partitions' power counted, match, pass | `make-final-3` sign-off |
 | Top spares, SLVT, clock skew | 3%, 32%, none | 3.13% in 140 groups, 7.4%, 185.8 ps at SS | `make own-checks` in `make-signoff-1` |
@@ -133,7 +146,8 @@ resynthesis maps the SEC-DED logic otherwise than A0's, although ABC
 proves the same cones in minutes by another strategy (`runs/a1_partition_equiv.rst`).
 Version 1.6d of the command left the same points open on the built A1
 partition (`partition-a1-signoff-1`, `runs/a1_partition_signoff.rst`), and
-again on the A1 partition of `make-final-7` (`partition-a1-signoff-4`).
+again on the A1 partitions of `make-final-7` (`partition-a1-signoff-4`)
+and `make-final-8` (`partition-a1-signoff-5`).
 The row `mee_partition_a1:equiv` in `signoff/pending` gives the reason,
 and the project's own `make check-equiv` (`scripts/check_equiv.py`) stands
 in for the check there. It proves that A1 partition against A1's synthesis
