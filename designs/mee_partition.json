@@ -41,6 +41,7 @@
       "rtl/common/mee_sync2.sv",
       "rtl/top/mee_copy_load_reg.sv",
       "rtl/top/mee_copy_reg.sv",
+      "rtl/top/mee_copy_select_reg.sv",
       "rtl/top/mee_dispatch.sv",
       "rtl/top/mee_intake.sv",
       "rtl/top/mee_key_state.sv",

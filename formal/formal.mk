@@ -11,16 +11,18 @@ FORMAL_LIMIT  ?= 3600
 # Proofs as file:task. Every task must pass. The induction proofs check a
 # base from power-up and one step from any state that meets the invariant.
 FORMAL_PROOFS ?= tag_retry:proof \
-                 write_lines:base write_lines:step
+                 write_lines:base write_lines:step \
+                 late_select:proof
 
 # Copies that a proof compares with the RTL, as name:patch
-FORMAL_COPIES ?=
+FORMAL_COPIES ?= dispatch_before:formal/variants/dispatch_before.patch
 
 # Broken copies as file:task:patch. Each task must fail, and a pass, an
 # undecided result or an error fails the target.
 FORMAL_FAULTS ?= tag_retry:stale_retry:formal/faults/stale_retry.patch \
                  tag_retry:fill_id:formal/faults/fill_id.patch \
-                 write_lines:intake_ready:formal/faults/intake_ready.patch
+                 write_lines:intake_ready:formal/faults/intake_ready.patch \
+                 late_select:late_ready:formal/faults/late_ready.patch
 
 .PHONY: formal
 

@@ -74,9 +74,8 @@ module mee_dispatch (
   logic             armed_direct;
   logic [5:0]       key_id;
   logic [41:0]      key_line;
-  logic [1:0]       fire;
-  logic [1:0]       key_read_next;
-  logic [1:0]       block_valid_next;
+  logic [1:0][1:0]  key_read_next;
+  logic [1:0][1:0]  block_valid_next;
 
   // Block stage
   logic [1:0]       block_valid;
@@ -102,8 +101,9 @@ module mee_dispatch (
   logic                   reads_fit;
 
   logic             beat;
+  logic             beat_open;
   logic             choose_write;
-  logic             choose_arm;
+  logic             arm_wanted;
   logic             direct;
   logic [5:0]       read_key;
   logic [41:0]      read_line;
@@ -114,8 +114,8 @@ module mee_dispatch (
 
   // Ready is high only while a read is armed, so a beat gets its key in the
   // cycle it arrives and needs no buffer beyond the capture register.
-  assign beat = mc_rsp_valid && mc_rsp_ready && !drain_late;
-  assign fire = armed & {2{beat}};
+  assign beat_open = mc_rsp_ready && !drain_late;
+  assign beat      = mc_rsp_valid && beat_open;
 
   always_ff @(posedge clk) begin
     capture <= mc_rsp_data;
@@ -129,29 +129,15 @@ module mee_dispatch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_head     <= '0;
-      read_tail     <= '0;
-      reads_started <= '0;
-    end else begin
-      if (read_sent) begin
-        read_tail <= read_tail + 6'd1;
-      end
-      if (beat) begin
-        read_head <= read_head + 6'd1;
-      end
-      reads_started <= reads_started + 4'(beat) - 4'(read_pop);
+      read_tail <= '0;
+    end else if (read_sent) begin
+      read_tail <= read_tail + 6'd1;
     end
   end
 
-  // Reads from acceptance to their beat, whether issued yet or not
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reads_open <= '0;
-    end else begin
-      reads_open <= reads_open + 6'(read_accepted) - 6'(read_skipped) - 6'(beat);
-    end
-  end
-
+  // reads_open counts the reads from acceptance to their beat, whether issued
+  // yet or not. It, the queue head and the count of reads started move with
+  // a beat, in the registers of the last section.
   assign reads_fit = reads_open <= 6'(READS);
 
   always_ff @(posedge clk) begin
@@ -207,8 +193,9 @@ module mee_dispatch (
   // every open read is older than it.
   assign choose_write = ((intake_valid && !write_pending) || fresh_write) && line_space &&
                         |slot_free && reads_fit;
-  assign choose_arm   = !choose_write && !beat && read_count != 6'd0 && (line_space || direct) &&
-                        |slot_free && !drain_late;
+  // A read is armed when no write is chosen and no beat comes in the cycle
+  // (the last section adds the beat).
+  assign arm_wanted   = read_count != 6'd0 && (line_space || direct) && |slot_free && !drain_late;
 
   // ---------------------------------------------------------------------------
   //  Key stage
@@ -217,23 +204,11 @@ module mee_dispatch (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       key_valid     <= '0;
-      armed         <= '0;
-      last_group    <= 1'b1;
       write_pending <= 1'b0;
     end else begin
       key_valid <= '0;
-      armed     <= '0;
       if (choose_write) begin
         key_valid[pick_group] <= 1'b1;
-      end
-      if (choose_arm) begin
-        armed[pick_group] <= 1'b1;
-      end
-
-      if (choose_write) begin
-        last_group <= pick_group;
-      end else if (|fire) begin
-        last_group <= fire[1];
       end
 
       if (choose_write) begin
@@ -260,9 +235,8 @@ module mee_dispatch (
 
   // An armed read reads its key in every cycle that it waits for its beat,
   // so the key RAM read never waits on mc_rsp_valid. The key word is used
-  // only if the block follows in the next cycle.
-  assign key_read_next[0] = rst_n && (choose_write || choose_arm) && !pick_group;
-  assign key_read_next[1] = rst_n && (choose_write || choose_arm) && pick_group;
+  // only if the block follows in the next cycle. The read enables
+  // (key_read_next) are formed in the last section.
   assign blk_in_key_id    = key_id;
 
   assign key_stage_write = |key_valid;
@@ -274,11 +248,9 @@ module mee_dispatch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      block_valid   <= '0;
       history_lower <= '0;
       history_upper <= '0;
     end else begin
-      block_valid   <= block_valid_next;
       history_lower <= {history_lower[20:0], block_valid[0]};
       history_upper <= {history_upper[20:0], block_valid[1]};
     end
@@ -299,16 +271,16 @@ module mee_dispatch (
   assign arrival      = {history_upper[21], history_lower[21]};
   assign arrival_next = {history_upper[20], history_lower[20]};
 
-  assign block_valid_next = key_valid | fire;
-
   // The key valid, block valid and decrypt bits of each partition come from
   // a copy of their register beside that partition, since one register
   // cannot reach pins across the whole die in time.
   for (genvar p = 0; p < 8; p++) begin : g_partition
-    mee_copy_reg #(.WIDTH(3)) u_control (
-      .clk (clk),
-      .d   ({key_read_next[p / 4], rst_n && block_valid_next[p / 4], !(|key_valid)}),
-      .q   ({blk_in_key_valid[p], blk_in_valid[p], blk_in_decrypt[p]})
+    mee_copy_select_reg #(.WIDTH(3)) u_control (
+      .clk    (clk),
+      .select (mc_rsp_valid),
+      .d0     ({key_read_next[0][p / 4], rst_n && block_valid_next[0][p / 4], !(|key_valid)}),
+      .d1     ({key_read_next[1][p / 4], rst_n && block_valid_next[1][p / 4], !(|key_valid)}),
+      .q      ({blk_in_key_valid[p], blk_in_valid[p], blk_in_decrypt[p]})
     );
   end
 
@@ -331,18 +303,81 @@ module mee_dispatch (
   assign intake_leaving = intake_take || |key_valid;
 
   // ---------------------------------------------------------------------------
-  //  Memory read ready
+  //  Registers that a beat changes
   // ---------------------------------------------------------------------------
 
-  // In the drain window every beat is taken and dropped, because it answers a
-  // read issued before the core reset.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mc_rsp_ready <= 1'b0;
-    end else begin
-      mc_rsp_ready <= drain || choose_arm;
+  // mc_rsp_valid comes late in the cycle, after the memory controller's port
+  // budget, and a beat changes registers beside every partition. So each of
+  // these registers has its next value formed twice from registers and early
+  // inputs alone, for a cycle without a beat (case 0) and for a cycle in
+  // which mc_rsp_valid is high (case 1), and mc_rsp_valid only selects
+  // between the two at the register. In the drain window every beat is taken
+  // and dropped, because it answers a read issued before the core reset, so
+  // mc_rsp_ready is then high.
+  typedef struct packed {
+    logic [5:0] read_head;
+    logic [3:0] reads_started;
+    logic [5:0] reads_open;
+    logic [1:0] armed;
+    logic       last_group;
+    logic [1:0] block_valid;
+    logic       mc_rsp_ready;
+  } beat_state_t;
+
+  beat_state_t       state;
+  beat_state_t [1:0] state_next;
+
+  for (genvar c = 0; c < 2; c++) begin : g_case
+    logic       beat_case;
+    logic [1:0] fire;
+    logic       choose_arm;
+
+    assign beat_case  = c == 1 && beat_open;
+    assign fire       = armed & {2{beat_case}};
+    assign choose_arm = !choose_write && !beat_case && arm_wanted;
+
+    assign key_read_next[c][0] = rst_n && (choose_write || choose_arm) && !pick_group;
+    assign key_read_next[c][1] = rst_n && (choose_write || choose_arm) && pick_group;
+    assign block_valid_next[c] = key_valid | fire;
+
+    always_comb begin
+      state_next[c]            = '0;
+      state_next[c].last_group = 1'b1;
+      if (rst_n) begin
+        state_next[c].read_head     = read_head + 6'(beat_case);
+        state_next[c].reads_started = reads_started + 4'(beat_case) - 4'(read_pop);
+        state_next[c].reads_open    = reads_open + 6'(read_accepted) - 6'(read_skipped) - 6'(beat_case);
+        if (choose_arm) begin
+          state_next[c].armed[pick_group] = 1'b1;
+        end
+        if (choose_write) begin
+          state_next[c].last_group = pick_group;
+        end else if (|fire) begin
+          state_next[c].last_group = fire[1];
+        end else begin
+          state_next[c].last_group = last_group;
+        end
+        state_next[c].block_valid  = block_valid_next[c];
+        state_next[c].mc_rsp_ready = drain || choose_arm;
+      end
     end
   end
+
+  mee_copy_select_reg #(.WIDTH($bits(beat_state_t))) u_beat_state (
+    .clk    (clk),
+    .select (mc_rsp_valid),
+    .d0     (state_next[0]),
+    .d1     (state_next[1]),
+    .q      (state)
+  );
+
+  assign read_head     = state.read_head;
+  assign reads_started = state.reads_started;
+  assign reads_open    = state.reads_open;
+  assign armed         = state.armed;
+  assign last_group    = state.last_group;
+  assign block_valid   = state.block_valid;
+  assign mc_rsp_ready  = state.mc_rsp_ready;
 
   // ---------------------------------------------------------------------------
   //  Checks
