@@ -348,7 +348,7 @@ module mee_dispatch (
         state_next[c].reads_started = reads_started + 4'(beat_case) - 4'(read_pop);
         state_next[c].reads_open    = reads_open + 6'(read_accepted) - 6'(read_skipped) - 6'(beat_case);
         if (choose_arm) begin
-          state_next[c].armed[pick_group] = 1'b1;
+          state_next[c].armed = pick_group ? 2'b10 : 2'b01;
         end
         if (choose_write) begin
           state_next[c].last_group = pick_group;
