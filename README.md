@@ -77,7 +77,13 @@ the memory payload gated by the entry's key state (pending row
 `inactive_key_ciphertext`), the tag bank's invalidation queue for row M5
 (`runs/partition_scrub_queue.rst`), a kept tie on the reserved STATUS
 bit for A1, and the ring master's wait for its own flit after a ring reset
-(add5ad8, bench run `ring_reset_flit`, which fails on the master before it). The A1 changes stand behind `MEE_REVISION_A1` and leave A0's
+(add5ad8, bench run `ring_reset_flit`, which fails on the master before it). A sixth
+change leaves the function as it was: the dispatch forms the next value of
+each register that a memory read beat changes twice, without a beat and
+with `mc_rsp_valid` high, and lets `mc_rsp_valid` select at the register,
+since its port budget left its decode path short at the top (record
+`ring_reset_sram_derate`, section 7); `make formal` proves it equal to the
+form before, register for register (`formal/late_select.sby`). The A1 changes stand behind `MEE_REVISION_A1` and leave A0's
 netlists as they were. The synthesized levels and the outlines
 that 52% utilization (cells and macros over the core) gives are listed in
 the following table. Cell counts include buffers and ties, and areas are
@@ -185,7 +191,8 @@ lists each clock net's routed length against its pin box from any database
 with route guides. `make handoff` collects the hand-off views of both
 revisions and levels with a manifest (`doc/integration.rst`, section 13),
 `make layout-xor` compares A1's GDS with A0's below M1, `make formal` runs
-the tag-retry and write-lines proofs, and `scripts/drop_map.py` draws a rail's drop map from
+the tag-retry, write-lines and late-select proofs, each with a broken copy
+that must fail, and `scripts/drop_map.py` draws a rail's drop map from
 the sign-off voltages.
 
 ## Layout of the repository
