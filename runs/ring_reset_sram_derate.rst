@@ -245,13 +245,91 @@ floorplan change), a tree with less insertion, or useful skew on the
 control registers, whose own launch paths were not measured (the probe
 for that stopped with a segmentation fault in OpenROAD).
 
-6. Not run
+6. The late select of mc_rsp_valid, and make-final-9
+----------------------------------------------------
+
+The change (307a9bc and 5d01d92, ``rtl/top/mee_dispatch.sv`` and the new
+``rtl/top/mee_copy_select_reg.sv``): every register that a memory read
+beat changes (the read queue head, the started and open read counts, the
+armed group, the last group, the block valid bits, ``mc_rsp_ready`` and the
+eight control copies beside the partitions) gets its next value formed
+twice from registers and early inputs, for a cycle without a beat and for
+one with ``mc_rsp_valid`` high; ``mc_rsp_valid`` selects between the two
+in a multiplexer that a module kept in synthesis holds beside each
+register. So the port's path no longer runs through the decode of the
+group choice and the counters (section 5).
+
+Checks run on the change:
+
+- ``formal/late_select.sby`` (``make formal``): the module against its form
+  before the change, register for register, by induction of depth 2:
+  PASS in 87 s; its broken copy (``formal/faults/late_ready.patch``, ready
+  formed for a cycle without a beat only) FAIL, as it must. The other
+  proofs of ``make formal`` pass on the change and their broken copies fail.
+- The sign-off command's lock, design, bench, coverage and mutants checks
+  at both levels (``make function``): pass, with the same survivors as
+  before (top 18, 92 and 98; partition 90 and 93), 16 of 16 bench runs at
+  the top.
+- The unit benches and the four-state reset check: pass (the first form,
+  307a9bc, did not elaborate in Icarus, which 5d01d92 mends).
+- CI (``.ci/run`` on a clean clone of 5d01d92, empty HOME): passed, about
+  32 minutes beside the layout below.
+
+``make-final-9`` is a clean clone of b5731b7 built in a new folder, moved
+to 5d01d92 before its top was synthesized (the partition's stage keys do
+not read the top's RTL). The partition gave make-final-8's figures again
+at every stage: ECO round 1 -29.9 ps and round 2 +18.7 ps at SS, hold
++6.9 ps at FF, and the same abstract (content key d386763479c76d74).
+
+The top of 5d01d92:
+
+=========================  =======================================================
+Run                        Figures
+=========================  =======================================================
+``top-synth-15``           36,460 cells (36,401 before the change)
+``top-place-18``           setup -2.3 ps at SS on 4 endpoints, ideal clocks;
+                           44,846 cells, 69.6% utilization of the spine
+``top-cts-26``             setup +9.1 ps, no failing endpoint, hold -24.3 ps at FF
+                           on 240, 770 clock buffers, 159 balance buffers, 10,429
+                           hold buffers; the 32 regions from 565.1 to 585.1 ps at
+                           SS on the stage's estimate
+``top-global-route-15``   setup -0.3 ps at SS on 1 endpoint (``u_mc_issue.issue_pointer[0]``
+                           to ``mc_req_addr[4]``), hold +14.2 ps at FF and +22.6 ps
+                           at SS, 1 pin over the slew limit (``wire37772/A``, 344 ps),
+                           no congested tile; repair from -82.3 ps on 1,120
+                           endpoints and hold from -61.7 ps on 478
+=========================  =======================================================
+
+.. image:: nutria_mee_tree_top_cts_26.png
+   :alt: The top's clock tree of top-cts-26 as the tree image script draws it
+
+The budget that stopped make-final-8 meets on the tree stage's own
+estimate, where ``top-cts-25`` read -78.4 ps on it. Read on the tree stage's database with
+a placement estimate (probe ``mc-rsp-probe-2``, a script not kept in the
+tree, SS only), the worst ``mc_rsp_valid`` path reads -29.4 ps, into
+``u_dispatch.u_beat_state/q[0]`` (``mc_rsp_ready``): input buffer, two
+BUFx12f wire buffers (80 and 69 ps), the select's inverter and AO21, and a
+wire buffer from the multiplexer to the register, whose D pin then sees a
+239 ps edge and a 49 ps setup time; its clock arrives 59.6 ps before the
+budget's reference register. The stage's own estimate, on which it
+repairs, reads the level at +9.1 ps. Both are estimates; the routed
+extraction decides.
+
+The detailed route (``top-route-14``, twelve threads) was still running
+when this record was committed: its first pass stood at 60% with 9,754
+violations after 22 minutes. So the top of 5d01d92 has no routed or
+extracted figure yet; its ECO, final stage, sign-off, flat timing and own
+checks wait on that route.
+
+7. Not run
 ----------
 
-- The top's ECO result, final stage and sign-off, flat timing
-  (``scripts/flat_timing.sh``) and the top's own checks on the present
-  sources: the ECO stops on the ``mc_rsp_valid`` budget (section 5).
+- The top's detailed route of make-final-9 to its end, its ECO, final
+  stage and sign-off, flat timing (``scripts/flat_timing.sh``) and the
+  top's own checks on the present sources (section 6); in make-final-8 the
+  ECO stopped on the ``mc_rsp_valid`` budget (section 5).
 - The A1 top, which waits on a final A0 top and whose patch takes 30 spare
   cells against 29 (record ``top_a1_patch``).
-- Hold at FF on the routed top was read by the ECO only (one endpoint,
-  -3.3 ps); the probes of section 5 loaded SS only.
+- The ``mc_rsp_valid`` probe of section 6 loaded SS only, with a placement
+  estimate; hold at FF on make-final-8's routed top was read by the ECO
+  only (one endpoint, -3.3 ps).

@@ -215,3 +215,7 @@ top-cts-25,nutria_mee,clock tree in make-final-8 (the same figures as top-cts-24
 top-global-route-14,nutria_mee,global route in make-final-8 (the same figures as top-global-route-13),-63.8,-1131.2,0.8,0,,9291.7
 top-route-13,nutria_mee,detailed route in make-final-8 (no router marker; setup and hold as the ECO read them on its extraction before repair; 473 pins over the slew limit),-116.6,-3241.0,-3.3,,0,9291.7
 top-eco-15,nutria_mee,ECO round 1 in make-final-8 (balance 36 buffers added and 12 removed; repair ended at -75.2 ps on its estimate and the stage stopped before routing; no routed result),-75.2,,10.1,,,
+partition-final-6,mee_partition,final in make-final-9 (every partition stage gave make-final-8's figures; the same abstract),18.7,0.0,6.9,,0,3090.6
+top-place-18,nutria_mee,placement in make-final-9 (5d01d92: the dispatch's late select of mc_rsp_valid),-2.3,-3.0,-140.8,,,7186.7
+top-cts-26,nutria_mee,clock tree in make-final-9 (the mc_rsp_valid budget meets; -78.4 ps in top-cts-25 before the late select),9.1,0.0,-24.3,,,9035.5
+top-global-route-15,nutria_mee,global route in make-final-9 (worst u_mc_issue.issue_pointer[0] to mc_req_addr[4]; no congested tile),-0.3,-0.3,14.2,0,,9143.5

@@ -15,15 +15,13 @@ register reference `doc/interface.rst`.
 
 ## Status
 
-The present sources carry one change to RTL and constraints (add5ad8): the
-ring master waits for its own flit to come back after a ring reset, and the
-SRAMs' setup and hold checks are derated with their delays, in both modes,
-at the partition and in the top's constraints that flat timing reads. The
-bench run `ring_reset_flit` fails on the master before the change and
-passes on it. The change is laid out in `make-final-7`, a clean clone of 44e2165 in a
-new build folder, and again in `make-final-8`, a clean clone of 5c25a7f,
-whose stages repeat make-final-7's figures (record
-`runs/ring_reset_sram_derate.rst`).
+The present sources carry the ring master's wait for its own flit after a
+ring reset and the SRAMs' derated setup and hold checks (add5ad8), and the
+dispatch's late select of `mc_rsp_valid` (5d01d92), which changes no
+function and shortens that port's path, whose budget the top had missed. The bench run
+`ring_reset_flit` fails on the master before add5ad8 and passes on it. The
+layout of these sources is `make-final-9`, in a new build folder (record
+`runs/ring_reset_sram_derate.rst`, section 6).
 
 The SRAMs have typical views only, derated by 10% (integration notes,
 section 13.3). Every timing, power and IR drop figure below that includes
@@ -40,50 +38,45 @@ sign-off command except equivalence (`partition-a1-signoff-4`, and
 project's own `make check-equiv` stands in for; its layout matches A0's
 below M1.
 
-The top `nutria_mee` is not signed off on the present sources. In
-`make-final-8` it is placed, its tree built (`top-cts-25`: setup
--78.4 ps on 34 endpoints), globally routed (`top-global-route-14`: setup
--63.8 ps on 30 endpoints, hold +0.8 ps at FF) and routed in detail with
-no router marker (`top-route-13`). On that route's extraction setup
-misses by 116.6 ps at SS on 74 endpoints, hold by 3.3 ps at FF on one, and
-473 pins are over the slew limit. The worst endpoints are the
-`mc_rsp_valid` input budget into the dispatch's control registers. The
-ECO (`top-eco-15`) balanced the clock regions and repaired to -75.2 ps on
-its estimate. It then stopped, as it is written to do when setup still
-misses, so the top has no final database. Probes on the routed database
-put about 85 ps of the miss in the 5% derate, which acts on the whole
-clock insertion of an input budget's reference register and capture
-register. The rest is a data path of about 509 ps at SS against a budget
-of 501 ps, and the spread of the control registers within their clock
-regions. The records carry the figures and the fixes that remain open.
-Its last whole sign-off
-(`top-signoff-14` in `make-final-5`) is of the RTL before the change
-(f70b03f), without the derated SRAM checks: setup -33.8 ps at SS on 16
+The top `nutria_mee` of the present sources is not laid out to a final
+database and not signed off. In `make-final-9` it is placed
+(`top-place-18`), its tree built (`top-cts-26`: setup +9.1 ps, no failing
+endpoint) and globally routed (`top-global-route-15`: setup -0.3 ps on one
+endpoint, hold +14.2 ps at FF, no congested tile), where make-final-8 read
+-63.8 ps on 30 endpoints of the `mc_rsp_valid` budget. Its detailed route (`top-route-14`) was still running when this was written, so no routed or extracted figure exists for it.
+So the top of the present sources has no final database, sign-off, flat
+timing or own checks, and it is not timed with the derated SRAM checks.
+The last finished top is that of `make-final-5` (the sources of 7c44994,
+with later ECO scripts), whose RTL is that before add5ad8 and still has
+the ring-reset fault that add5ad8 mends, and whose constraints predate the
+SRAM derate. Its sign-off (`top-signoff-14`) read setup -33.8 ps at SS on 16
 endpoints, hold -5.9 ps at SS on one, 11 pins over the slew limit at SS,
 clock slew over 60 ps at TT on 14 pins, and no routing marker; IR drop,
 power, LVS and equivalence passed; its drc and mutants checks did not end
-(`runs/top_pass_13.rst`). Flat timing has not been run on the present
-sources. The A1 top is not built: it waits on a final A0 top, and its
-patch takes 30 spare cells against 29 (`runs/top_a1_patch.rst`). Every
+(`runs/top_pass_13.rst`). Flat timing was last run on `make-final-3`
+(b078a94), also before the derate. The A1 top is not built: it waits on a
+final A0 top, and its patch takes 30 spare cells against 29
+(`runs/top_a1_patch.rst`). Every
 check that the sign-off command cannot judge yet, or that fails, stands in
 `signoff/pending` with its figure and reason.
 
 ## RTL freeze
 
 The RTL was frozen at commit 5fee328. Later RTL changes need a reason from a
-report, a review or a failing test, and five have one: owner passing at the
+report, a review or a failing test, and six have one: owner passing at the
 write issue for design review rows T12 and T13 (`throughput-patterns-3`),
 the memory payload gated by the entry's key state (pending row
 `inactive_key_ciphertext`), the tag bank's invalidation queue for row M5
 (`runs/partition_scrub_queue.rst`), a kept tie on the reserved STATUS
-bit for A1, and the ring master's wait for its own flit after a ring reset
-(add5ad8, bench run `ring_reset_flit`, which fails on the master before it). A sixth
-change leaves the function as it was: the dispatch forms the next value of
-each register that a memory read beat changes twice, without a beat and
-with `mc_rsp_valid` high, and lets `mc_rsp_valid` select at the register,
-since its port budget left its decode path short at the top (record
-`ring_reset_sram_derate`, section 7); `make formal` proves it equal to the
-form before, register for register (`formal/late_select.sby`). The A1 changes stand behind `MEE_REVISION_A1` and leave A0's
+bit for A1, the ring master's wait for its own flit after a ring reset
+(add5ad8, bench run `ring_reset_flit`, which fails on the master before it),
+and the dispatch's late select of `mc_rsp_valid` (5d01d92), whose port
+budget its decode path missed at the top (record `ring_reset_sram_derate`,
+sections 5 and 6). That last change leaves the function as it was: each
+register that a memory read beat changes has its next value formed for a
+cycle without a beat and for one with `mc_rsp_valid` high, and
+`mc_rsp_valid` selects at the register; `make formal` proves it equal to
+the form before, register for register (`formal/late_select.sby`). The A1 changes stand behind `MEE_REVISION_A1` and leave A0's
 netlists as they were. The synthesized levels and the outlines
 that 52% utilization (cells and macros over the core) gives are listed in
 the following table. Cell counts include buffers and ties, and areas are
@@ -91,7 +84,7 @@ the cells' own, without the macros.
 
 | Item | Partition (`mee_partition`) | Top (`nutria_mee`) |
 |---|---|---|
-| RTL | scrub queue and reserved-bit tie, after the freeze | owner passing, payload gate and the ring master's wait, after the freeze |
+| RTL | scrub queue and reserved-bit tie, after the freeze | owner passing, payload gate, the ring master's wait and the late select of `mc_rsp_valid`, after the freeze |
 | Synthesized cells | 18,254 and 3 SRAM macros (18,055 at the freeze) | 36,401 (36,940 at the freeze) |
 | Cell area | 2,416.0 um2, and 2,960.6 um2 of macros | 5,609.3 um2 |
 | Core at 52% | 10,358.5 um2, 83.10 x 124.65 um at 1:1.5 | spine set by routing, see below |
@@ -128,14 +121,14 @@ and the commit whose sources they came from.
 | Top cells (size check, buffers and ties aside) | 24,000 planned, 36,000 ceiling | 32,648 (36,940 with buffers and ties), 81 clock gates | `top-synth-10`, RTL of 5fee328 |
 | All levels, eight partitions | about 220,000 | about 170,000 | from the two rows above |
 | SLVT share of cells | 32% | 19.9% partition (`make-final-7`), 7.4% top (`make-signoff-1`), both routed | `make own-checks` |
-| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | +0.1 ps on the present RTL with the port registers in the strips (-2.1 ps in `top-place-15`, RTL of 5fee328) | `make-signoff-2`, 9fcf2be |
-| Top setup and hold after the tree | 0 ps | setup +10.1 ps (no failing endpoint) and hold -22.5 ps at FF (249 endpoints), regions within 48 ps at SS and 26 ps at FF on the global route; -213.4 ps and -23.0 ps in `make-signoff-2` | `top-cts-21` in `make-final-3`, b078a94 |
-| Top setup and hold after global routing | 0 ps | setup -10.1 ps (1 endpoint, mc_req_data[183]) and hold +9.9 ps at FF with the global routes kept after repair (trial build of ab720ea on the tree of `top-cts-21`); -44.9 ps (66 endpoints) in `top-global-route-9`, routed again after repair | `top-global-route-10`, ab720ea |
-| Top setup and hold, routed and extracted | 0 ps | present sources, before the ECO, which stopped at -75.2 ps on its estimate: setup -116.6 ps at SS (74 endpoints, the `mc_rsp_valid` budget), hold -3.3 ps at FF (1 endpoint), `top-route-13` in `make-final-8`, 5c25a7f; RTL before the change: setup -46.9 ps at SS (33 endpoints, spine to the north strip), hold -4.5 ps at FF (4 endpoints, scan inputs); -122.3 ps, -254.2 ps at the outputs and -24.0 ps in `make-signoff-1` | `make-final-3` sign-off, b078a94 |
-| Top setup and hold, flat across both levels | 0 ps | setup -60.3 ps at SS (78 endpoints), hold -5.3 ps at FF in function and -5.7 ps in shift; -277.6 ps and -37.1 ps in `make-signoff-1` | `scripts/flat_timing.sh` in `make-final-3` |
+| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | -2.3 ps (4 endpoints) on the present sources | `top-place-18` in `make-final-9`, 5d01d92 |
+| Top setup and hold after the tree | 0 ps | setup +9.1 ps (no failing endpoint) and hold -24.3 ps at FF (240 endpoints, repaired at global routing); -78.4 ps on the `mc_rsp_valid` budget before the late select (`top-cts-25`) | `top-cts-26` in `make-final-9`, 5d01d92 |
+| Top setup and hold after global routing | 0 ps | setup -0.3 ps (1 endpoint, `u_mc_issue.mc_req_addr[4]`) and hold +14.2 ps at FF, no congested tile; -63.8 ps on 30 endpoints before the late select (`top-global-route-14`) | `top-global-route-15` in `make-final-9`, 5d01d92 |
+| Top setup and hold, routed and extracted | 0 ps | present sources: not yet routed to an extracted result (`top-route-14` had not ended); not signed off on the present sources, and not timed with the derated SRAM checks. Last sign-off, of the RTL before add5ad8 and without the derate: setup -33.8 ps at SS (16 endpoints), hold -5.9 ps at SS (1 endpoint) | `top-signoff-14` in `make-final-5`, 7c44994 |
+| Top setup and hold, flat across both levels | 0 ps | not run on the present sources, and so not with the derated SRAM checks (a miss); last run: setup -60.3 ps at SS (78 endpoints), hold -5.3 ps at FF in function and -5.7 ps in shift | `scripts/flat_timing.sh` in `make-final-3`, b078a94 |
 | Top IR drop, LVS, gate-level runs | 1.5%, match, all pass | 1.35% VSS and 1.35% VDD with the partitions' power counted, match, pass | `make-final-3` sign-off |
 | Top spares, SLVT, clock skew | 3%, 32%, none | 3.13% in 140 groups, 7.4%, 185.8 ps at SS | `make own-checks` in `make-signoff-1` |
-| Top port skew and clock slew | 45.45 ps, 60 ps at TT | 74.8 ps at SS (300 of 2,441 port registers over), 152.2 ps on a spare flop (98 pins over) | `make-final-3` sign-off |
+| Top port skew and clock slew | 45.45 ps, 60 ps at TT | within 45.45 ps at every corner, clock slew over 60 ps at TT on 14 pins (86.4 ps at worst, a spare flop); RTL before add5ad8 | `top-signoff-14` in `make-final-5`, 7c44994 |
 | Top DRC | no class beyond a stock block's | fails: 4 markers of M6.W.2 on the wide M6 pair (0.864 um against 0.64 um), the other 96,649 markers in 16 rules that stock blocks break, 304 of 1,517 windows | `make-final-3` sign-off |
 
 ## Tools
