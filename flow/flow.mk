@@ -291,7 +291,7 @@ TOP_ECO_SETUP_MISS := 1000
 TOP_ECO_ENDPOINTS   := 5000
 TOP_ECO_HOLD_MARGIN := 10
 TOP_ECO_ROUNDS      := 3
-top_eco_key    := $(call content_key,flow/scripts/top_eco_route.tcl flow/scripts/top_clock_balance.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_timing.tcl flow/scripts/top_layer_adjustment.tcl flow/scripts/summary.tcl,$(top_route_key) $(TOP_ECO_SETUP_MISS) $(TOP_ECO_ENDPOINTS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS))
+top_eco_key    := $(call content_key,flow/scripts/top_eco_route.tcl flow/scripts/top_clock_balance.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_skew.tcl flow/scripts/eco_timing.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/top_layer_adjustment.tcl flow/scripts/summary.tcl,$(top_route_key) $(TOP_ECO_SETUP_MISS) $(TOP_ECO_ENDPOINTS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS))
 top_final_key  := $(call content_key,flow/scripts/top_final.tcl flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_eco_key) $(partition_final_key))
 
 $(TOP)/stamps/cts.$(top_cts_key): $(TOP)/stamps/place.$(top_place_key) \
@@ -331,7 +331,11 @@ $(TOP)/stamps/eco.$(top_eco_key): $(TOP)/stamps/route.$(top_route_key)
 	  $(TOP_STAGE) INPUT=$(TOP)/5_eco_input.odb SPEF=$(TOP)/reports/eco/round_$$round/before/input.spef \
 	    REPORTS=$(TOP)/reports/eco/round_$$round/before \
 	    $(call run_stage,flow/scripts/eco_timing.tcl,$(TOP)/logs/eco_round_$${round}_before.log); \
-	  $(TOP_STAGE) ECO_MAX_SETUP_MISS=$(TOP_ECO_SETUP_MISS) ECO_MAX_ENDPOINTS=$(TOP_ECO_ENDPOINTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  $(TOP_STAGE) CORNERS=typical INPUT=$(TOP)/5_eco_input.odb SPEF=$(TOP)/reports/eco/round_$$round/before/input.spef \
+	    OUTPUT=$(TOP)/reports/eco/round_$$round/before/clock_slew_typical.txt \
+	    $(call run_stage,flow/scripts/clock_pin_slew.tcl,$(TOP)/logs/eco_round_$${round}_clock_slew.log); \
+	  $(TOP_STAGE) CLOCK_SLEW_PINS=$(TOP)/reports/eco/round_$$round/before/clock_slew_typical.txt \
+	    ECO_MAX_SETUP_MISS=$(TOP_ECO_SETUP_MISS) ECO_MAX_ENDPOINTS=$(TOP_ECO_ENDPOINTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    INPUT=$(TOP)/5_eco_input.odb SPEF=$(TOP)/reports/eco/round_$$round/before/input.spef \
 	    OUTPUT=$(TOP)/5_eco.odb REPORTS=$(TOP)/reports/eco/round_$$round \
 	    $(call run_stage,flow/scripts/top_eco_route.tcl,$(TOP)/logs/eco_round_$$round.log); \
@@ -344,6 +348,9 @@ $(TOP)/stamps/eco.$(top_eco_key): $(TOP)/stamps/route.$(top_route_key)
 	rm -f $(TOP)/5_eco_input.odb
 	$(TOP_STAGE) INPUT=$(TOP)/5_eco.odb SPEF=$(TOP)/reports/eco/after/5_eco.spef REPORTS=$(TOP)/reports/eco/after \
 	  $(call run_stage,flow/scripts/eco_timing.tcl,$(TOP)/logs/eco_after.log)
+	$(TOP_STAGE) CORNERS=typical INPUT=$(TOP)/5_eco.odb SPEF=$(TOP)/reports/eco/after/5_eco.spef \
+	  OUTPUT=$(TOP)/reports/eco/after/clock_slew_typical.txt \
+	  $(call run_stage,flow/scripts/clock_pin_slew.tcl,$(TOP)/logs/eco_after_clock_slew.log)
 	rm -f $(TOP)/reports/eco/after/5_eco.spef
 	cat $(TOP)/reports/eco/after/summary.txt
 	touch $@

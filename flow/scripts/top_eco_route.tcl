@@ -83,6 +83,24 @@ proc slack_figures {} {
 }
 lassign [slack_figures] setup hold hold_slow
 set slew_pins [sta::max_slew_violation_count]
+
+# Register clock pins over the clock slew limit at TT less a margin, which
+# clock_pin_slew.tcl lists from a session at the typical corner
+# (top-signoff-14: 14 pins over 60 ps, worst 86.4 ps at a spare flop on a
+# long leaf wire).
+set clock_slew_pins {}
+set file [open $::env(CLOCK_SLEW_PINS)]
+foreach line [split [string trim [read $file]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  if {![regexp {^(\S+) ([0-9.]+)$} $line -> name slew]} {
+    error "eco: unparsed line in $::env(CLOCK_SLEW_PINS): $line"
+  }
+  lappend clock_slew_pins $name
+}
+close $file
+puts "eco: [llength $clock_slew_pins] register clock pins near the clock slew limit at TT"
 puts [format "eco: before, setup %.1f ps, hold %.1f ps at fast and %.1f ps at slow, %d pins over their slew limit" \
         $setup $hold $hold_slow $slew_pins]
 step_done parasitics
@@ -95,7 +113,7 @@ set max_endpoints [expr {[info exists ::env(ECO_MAX_ENDPOINTS)] ? $::env(ECO_MAX
 set max_setup_miss [expr {[info exists ::env(ECO_MAX_SETUP_MISS)] ? $::env(ECO_MAX_SETUP_MISS) : 60}]
 set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
 set eco_state repaired
-if {$setup >= 0 && $hold >= 0 && $hold_slow >= 0 && $slew_pins == 0} {
+if {$setup >= 0 && $hold >= 0 && $hold_slow >= 0 && $slew_pins == 0 && [llength $clock_slew_pins] == 0} {
   set eco_state clean
 } elseif {$failing > $max_endpoints || $setup < -$max_setup_miss} {
   set eco_state "skipped, $failing endpoints miss"
@@ -104,6 +122,11 @@ if {$setup >= 0 && $hold >= 0 && $hold_slow >= 0 && $slew_pins == 0} {
 
 set changed_insts 0
 set changed_nets 0
+set clock_slew_buffers 0
+set skew_added 0
+set skew_registers 0
+set skew_left {}
+set estimate "not repaired"
 set destroyed 0
 set route_runs 0
 set markers 0
@@ -139,6 +162,26 @@ if {$eco_state eq "repaired"} {
   read_constraints
   step_done "clock balance"
 
+  # Each listed clock pin gets a small buffer of its own beside its register,
+  # so that the long leaf wire ends at one buffer input and the register's
+  # pin sees a short wire. The register's clock comes later by the buffer's
+  # delay, which the repair below reads.
+  foreach name $clock_slew_pins {
+    set pin [sta::get_port_pin_error pin $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -net [[$iterm getNet] getName] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_clock_slew_$clock_slew_buffers -net_name eco_clock_slew_net_$clock_slew_buffers
+    incr clock_slew_buffers
+  }
+  if {$clock_slew_buffers > 0} {
+    read_constraints
+  }
+  puts "eco: $clock_slew_buffers clock pins behind a buffer of their own"
+  step_done "clock slew"
+
   # Long nets that detailed routing took other ways than their global
   # routes break the slew limit of 0.32 ns (make-final-4 routed: 545 pins
   # at SS, the worst an SDFHx1 in the north strip driving 141 um without a
@@ -149,6 +192,7 @@ if {$eco_state eq "repaired"} {
   step_done "electrical repair"
 
   source flow/scripts/eco_repair.tcl
+  source flow/scripts/eco_skew.tcl
 
   # Hold endpoints that repair leaves (RSZ-0064)
   # On make-final-4 routed, repair left one scan shift path between two
@@ -221,9 +265,11 @@ if {$eco_state eq "repaired"} {
     -format full_clock_expanded > $::env(REPORTS)/setup_slow_estimate.txt
   report_checks -path_delay min -group_path_count 20 \
     -format full_clock_expanded > $::env(REPORTS)/hold_estimate.txt
+  # A miss left here is routed all the same, so that the routed and
+  # extracted level, and sign-off on it, give the figure.
+  set estimate [format "setup %.1f ps, hold %.1f ps" $setup $hold]
   if {$setup < 0 || $hold < 0} {
-    error [format "eco: repair left setup at %.1f ps and hold at %.1f ps; %s is the routed input" \
-             $setup $hold $::env(OUTPUT)]
+    puts "eco: repair left $estimate on the estimate; the level is routed with that miss"
   }
 
   # --------------------------------------------------------------------------
@@ -312,6 +358,9 @@ if {![info exists balance_added]} {
 foreach {name value} [list eco_state $eco_state eco_instances $changed_insts eco_nets $changed_nets \
                         routed_again "$destroyed signal nets" \
                         clock_balance "$balance_added added, $balance_removed removed" \
+                        clock_slew "[llength $clock_slew_pins] pins listed at TT, $clock_slew_buffers buffers" \
+                        useful_skew "$skew_added buffers at $skew_registers registers, [llength $skew_left] left" \
+                        estimate $estimate \
                         slew_pins "$slew_pins before, $slew_after on the estimate after repair" \
                         route_runs $route_runs router_markers $markers step_minutes [join $step_times {, }]] {
   puts $summary [format "%-16s %s" $name $value]
