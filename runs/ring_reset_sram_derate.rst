@@ -321,13 +321,83 @@ violations after 22 minutes. So the top of 5d01d92 has no routed or
 extracted figure yet; its ECO, final stage, sign-off, flat timing and own
 checks wait on that route.
 
-7. Not run
+7. The top ECO's new steps, and make-final-10
+---------------------------------------------
+
+The build folder of make-final-9 was lost with the machine while
+``top-route-14`` was in its first pass, so that route has no result.
+make-final-10 is a new build folder, a clean clone of 9ae9e62, moved to
+ec6ad07 (a08e5fa and its README) while its partition was placed. a08e5fa changes
+the top's ECO stage only, whose key it changes; every earlier stage keeps
+its key, and the RTL and constraints are those of 5d01d92.
+
+The change (a08e5fa, ``flow/scripts/top_eco_route.tcl``, the new
+``eco_skew.tcl`` and ``clock_pin_slew.tcl``, ``flow/flow.mk``):
+
+- A session at the typical corner (``clock_pin_slew.tcl``) lists, ahead
+  of each round's repair, the register clock pins over 55 ps of slew,
+  against sign-off's 60 ps at TT, where ``top-signoff-14`` found 14 pins
+  over, spare flops on long leaf wires. The ECO gives each a BUFx2 of its
+  own beside its register, ahead of timing repair, and a round with such a
+  pin left is not clean.
+- After timing repair, a register whose setup still misses gets up to
+  three BUFx2 ahead of its clock pin (``eco_skew.tcl``), as many as its
+  miss needs, where the paths that it launches, the hold paths into its
+  data pin and the port window of 45.45 ps less 10 ps leave room for 18 ps
+  a buffer. The input budgets count from the register nearest the mean
+  clock arrival, and on make-final-9's tree stage the ``mc_rsp_ready``
+  register was clocked 59.6 ps before that register (section 6).
+- Where repair leaves setup or hold missing on its estimate, the stage now
+  routes the level with the miss and gives it in its summary, where before
+  it stopped without a routed result (``top-eco-15``, section 5).
+
+Checks run on the change: ``eco_skew.tcl`` on the partition's tree
+database of this build with a placement estimate (a probe session, script
+not kept): of six registers missing by 0.4 to 4.0 ps, four took one buffer
+each and gained 16.2 to 16.3 ps, and two had 8.3 and 12.9 ps of room,
+under one buffer's 18 ps, and were left. ``clock_pin_slew.tcl`` and the
+ECO's clock-slew insertion ran on the partition's floorplan database (a
+probe with the limit raised, since that database has no tree): the list
+was written and read back, and each listed pin got its buffer. The
+changed ``top_eco_route.tcl`` as a whole runs only on a routed top, so it
+had not run when this record was written. CI (``.ci/run`` on a clean clone of
+ec6ad07, empty HOME) passed in about 14 minutes.
+
+The partition repeated make-final-9 at every stage (ECO round 1 -29.9 ps
+and round 2 +18.7 ps at SS, hold +6.9 ps at FF, 22,156 cells), and the
+sign-off command passed it again (``partition-signoff-9``, ``-j 3``,
+version 1.6d): SIGNOFF PASS, 28 checks, setup +18.4 ps and hold +6.9 ps,
+34.2 mW. The A1
+partition was derived again (5 spare cells) and given to the command
+once more, as its open row asks (``partition-a1-signoff-6``, ``-j 3``):
+SIGNOFF OPEN on equiv alone, 28 checks passed, setup +18.6 ps and hold
++6.9 ps, and the same 282 of 2,423 registers and 132 of 415 macro inputs
+of the tag bank undecided, in 1,377 s.
+
+The top repeated make-final-9 to its global route, stage for stage:
+``top-synth-16`` (36,460 cells), ``top-place-19`` (-2.3 ps on 4 endpoints,
+44,846 cells), ``top-cts-27`` (setup +9.1 ps, hold -24.3 ps at FF on 240
+endpoints, 770 clock buffers, 159 balance buffers, 10,429 hold buffers)
+and ``top-global-route-16`` (setup -0.3 ps on one endpoint, hold +14.2 ps
+at FF, no congested tile, repair from -82.3 ps on 1,120 endpoints).
+
+The detailed route (``top-route-15``, twelve threads) ended its first
+pass with 22,037 violations after 36 minutes (make-final-8's route had
+22,545 there), and was in its second pass, at half of it with 11,396
+violations after 21 minutes, when this record was committed. The ECO
+(``top-eco-16``) follows it in the same make call. So the top of the
+present sources has no routed or extracted figure yet, and no final
+database, sign-off, flat timing or own checks.
+
+8. Not run
 ----------
 
-- The top's detailed route of make-final-9 to its end, its ECO, final
-  stage and sign-off, flat timing (``scripts/flat_timing.sh``) and the
-  top's own checks on the present sources (section 6); in make-final-8 the
-  ECO stopped on the ``mc_rsp_valid`` budget (section 5).
+- The end of ``top-route-15``, the ECO ``top-eco-16`` with its new steps,
+  the final stage and sign-off, flat timing (``scripts/flat_timing.sh``)
+  and the top's own checks on the present sources (section 7). In
+  make-final-8 the ECO stopped on the ``mc_rsp_valid`` budget (section 5);
+  the ECO of a08e5fa routes such a miss instead, and its useful skew step
+  aims at that budget.
 - The A1 top, which waits on a final A0 top and whose patch takes 30 spare
   cells against 29 (record ``top_a1_patch``).
 - The ``mc_rsp_valid`` probe of section 6 loaded SS only, with a placement

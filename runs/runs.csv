@@ -219,3 +219,7 @@ partition-final-6,mee_partition,final in make-final-9 (every partition stage gav
 top-place-18,nutria_mee,placement in make-final-9 (5d01d92: the dispatch's late select of mc_rsp_valid),-2.3,-3.0,-140.8,,,7186.7
 top-cts-26,nutria_mee,clock tree in make-final-9 (the mc_rsp_valid budget meets; -78.4 ps in top-cts-25 before the late select),9.1,0.0,-24.3,,,9035.5
 top-global-route-15,nutria_mee,global route in make-final-9 (worst u_mc_issue.issue_pointer[0] to mc_req_addr[4]; no congested tile),-0.3,-0.3,14.2,0,,9143.5
+partition-final-7,mee_partition,final in make-final-10 (every partition stage gave make-final-9's figures again; signed off as partition-signoff-9),18.7,0.0,6.9,,0,3090.6
+top-place-19,nutria_mee,placement in make-final-10 (the same figures as top-place-18),-2.3,-3.0,-140.8,,,7186.7
+top-cts-27,nutria_mee,clock tree in make-final-10 (the same figures as top-cts-26),9.1,0.0,-24.3,,,9035.5
+top-global-route-16,nutria_mee,global route in make-final-10 (the same figures as top-global-route-15),-0.3,-0.3,14.2,0,,9143.5

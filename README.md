@@ -20,8 +20,9 @@ ring reset and the SRAMs' derated setup and hold checks (add5ad8), and the
 dispatch's late select of `mc_rsp_valid` (5d01d92), which changes no
 function and shortens that port's path, whose budget the top had missed. The bench run
 `ring_reset_flit` fails on the master before add5ad8 and passes on it. The
-layout of these sources is `make-final-9`, in a new build folder (record
-`runs/ring_reset_sram_derate.rst`, section 6).
+layout of these sources is `make-final-10`, in a new build folder, with the
+top's ECO stage of a08e5fa (record `runs/ring_reset_sram_derate.rst`,
+section 7).
 
 The SRAMs have typical views only, derated by 10% (integration notes,
 section 13.3). Every timing, power and IR drop figure below that includes
@@ -29,23 +30,27 @@ an SRAM arc is therefore an estimate.
 
 The partition `mee_partition` of revision A0 is signed off on the present
 sources: SIGNOFF PASS, every check and the die-area goal
-(`partition-signoff-8` in `make-final-7`), with setup +18.4 ps at SS and
+(`partition-signoff-9` in `make-final-10`), with setup +18.4 ps at SS and
 hold +6.9 ps at FF (estimates). The A1 partition, derived again from it
 by the metal-only stage with 5 spare cells, passes every check of the
-sign-off command except equivalence (`partition-a1-signoff-4`, and
-`partition-a1-signoff-5` in `make-final-8`: setup +18.6 ps, hold
-+6.9 ps), which the command cannot decide for its tag bank and the
+sign-off command except equivalence (`partition-a1-signoff-6` in
+`make-final-10`: setup +18.6 ps, hold +6.9 ps), which the command cannot decide for its tag bank and the
 project's own `make check-equiv` stands in for; its layout matches A0's
 below M1.
 
 The top `nutria_mee` of the present sources is not laid out to a final
-database and not signed off. In `make-final-9` it is placed
-(`top-place-18`), its tree built (`top-cts-26`: setup +9.1 ps, no failing
-endpoint) and globally routed (`top-global-route-15`: setup -0.3 ps on one
+database and not signed off. In `make-final-10` it is placed
+(`top-place-19`), its tree built (`top-cts-27`: setup +9.1 ps, no failing
+endpoint) and globally routed (`top-global-route-16`: setup -0.3 ps on one
 endpoint, hold +14.2 ps at FF, no congested tile), where make-final-8 read
--63.8 ps on 30 endpoints of the `mc_rsp_valid` budget. Its detailed route (`top-route-14`) was still running when this was written, so no routed or extracted figure exists for it.
+-63.8 ps on 30 endpoints of the `mc_rsp_valid` budget. Its detailed route
+(`top-route-15`) ended its first pass with 22,037 violations after 36
+minutes on twelve threads and was in its second pass when this was written,
+and its ECO (`top-eco-16`, with the clock slew and useful skew steps of
+a08e5fa) had not started, so no routed or extracted figure exists for it.
 So the top of the present sources has no final database, sign-off, flat
-timing or own checks, and it is not timed with the derated SRAM checks.
+timing or own checks, and neither sign-off nor flat timing has timed it
+with the derated SRAM checks.
 The last finished top is that of `make-final-5` (the sources of 7c44994,
 with later ECO scripts), whose RTL is that before add5ad8 and still has
 the ring-reset fault that add5ad8 mends, and whose constraints predate the
@@ -111,20 +116,20 @@ and the commit whose sources they came from.
 | Bench runs | all pass | 16 of 16 at the top, with `ring_reset_flit` in place of the random run's second seed, since the bench allows twelve runs (`bench-ring-reset-1`, 3b3ff81); 15 of 15 in the partition (CI of 715f9c0); 5.318 cycles per line | as named |
 | Line and branch coverage | 90% | passed at both levels | `signoff run --only coverage`, 3ef21bc |
 | Mutants caught | 26 of 30 and 14 of 20 | partition 30 and 18 (survivors 90, 93), top 29 and 18 (survivors 18, 92, 98); 18 proved unseen by `make formal` | CI of 5f03e3e |
-| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks and the die-area goal (11,476 um2) | `partition-signoff-8` in `make-final-7`, 44e2165 |
-| Partition setup and hold, routed and extracted | 0 ps | setup +18.4 ps at SS, hold +6.9 ps at FF (estimates: SRAM views typical only) | `partition-signoff-8` |
-| Partition DRC, LVS, IR drop | none, match, 1.5% | 0, match, 0.69% (estimate) | `partition-signoff-8` |
-| Partition power, workload at TT | none | 34.2 mW (estimate) | `partition-signoff-8` |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks and the die-area goal (11,476 um2) | `partition-signoff-9` in `make-final-10`, the partition's sources unchanged since 44e2165 |
+| Partition setup and hold, routed and extracted | 0 ps | setup +18.4 ps at SS, hold +6.9 ps at FF (estimates: SRAM views typical only) | `partition-signoff-9` |
+| Partition DRC, LVS, IR drop | none, match, 1.5% | 0, match, 0.69% (estimate) | `partition-signoff-9` |
+| Partition power, workload at TT | none | 34.2 mW (estimate) | `partition-signoff-9` |
 | Partition utilization | 52% at placement | 53.3% placed (52 ± 2% checked), grown by 0.5% for the tree and 2.5% for repair by the final database | floorplan check in `make-final-7` |
 | Partition spares | 3% of cell area | 3.38% in 24 groups (792 cells) | `make own-checks` in `make-final-7` |
 | Partition cells (size check) | 52,000 planned, 78,000 ceiling | 18,251 synthesized with buffers and ties, 22,181 in the final database | `partition-signoff-8`, `make own-checks` in `make-final-7` |
 | Top cells (size check, buffers and ties aside) | 24,000 planned, 36,000 ceiling | 32,648 (36,940 with buffers and ties), 81 clock gates | `top-synth-10`, RTL of 5fee328 |
 | All levels, eight partitions | about 220,000 | about 170,000 | from the two rows above |
 | SLVT share of cells | 32% | 19.9% partition (`make-final-7`), 7.4% top (`make-signoff-1`), both routed | `make own-checks` |
-| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | -2.3 ps (4 endpoints) on the present sources | `top-place-18` in `make-final-9`, 5d01d92 |
-| Top setup and hold after the tree | 0 ps | setup +9.1 ps (no failing endpoint) and hold -24.3 ps at FF (240 endpoints, repaired at global routing); -78.4 ps on the `mc_rsp_valid` budget before the late select (`top-cts-25`) | `top-cts-26` in `make-final-9`, 5d01d92 |
-| Top setup and hold after global routing | 0 ps | setup -0.3 ps (1 endpoint, `u_mc_issue.mc_req_addr[4]`) and hold +14.2 ps at FF, no congested tile; -63.8 ps on 30 endpoints before the late select (`top-global-route-14`) | `top-global-route-15` in `make-final-9`, 5d01d92 |
-| Top setup and hold, routed and extracted | 0 ps | present sources: not yet routed to an extracted result (`top-route-14` had not ended); not signed off on the present sources, and not timed with the derated SRAM checks. Last sign-off, of the RTL before add5ad8 and without the derate: setup -33.8 ps at SS (16 endpoints), hold -5.9 ps at SS (1 endpoint) | `top-signoff-14` in `make-final-5`, 7c44994 |
+| Top setup at SS, placed, ideal clock | WNS no worse than -45 ps | -2.3 ps (4 endpoints) on the present sources | `top-place-19` in `make-final-10`, 5d01d92 (`top-place-18` in `make-final-9` the same) |
+| Top setup and hold after the tree | 0 ps | setup +9.1 ps (no failing endpoint) and hold -24.3 ps at FF (240 endpoints, repaired at global routing); -78.4 ps on the `mc_rsp_valid` budget before the late select (`top-cts-25`) | `top-cts-27` in `make-final-10`, 5d01d92 (`top-cts-26` the same) |
+| Top setup and hold after global routing | 0 ps | setup -0.3 ps (1 endpoint, `u_mc_issue.mc_req_addr[4]`) and hold +14.2 ps at FF, no congested tile; -63.8 ps on 30 endpoints before the late select (`top-global-route-14`) | `top-global-route-16` in `make-final-10`, 5d01d92 (`top-global-route-15` the same) |
+| Top setup and hold, routed and extracted | 0 ps | present sources: not yet routed to an extracted result (`top-route-15` in `make-final-10` had not ended); not signed off on the present sources, and not timed with the derated SRAM checks. Last sign-off, of the RTL before add5ad8 and without the derate: setup -33.8 ps at SS (16 endpoints), hold -5.9 ps at SS (1 endpoint) | `top-signoff-14` in `make-final-5`, 7c44994 |
 | Top setup and hold, flat across both levels | 0 ps | not run on the present sources, and so not with the derated SRAM checks (a miss); last run: setup -60.3 ps at SS (78 endpoints), hold -5.3 ps at FF in function and -5.7 ps in shift | `scripts/flat_timing.sh` in `make-final-3`, b078a94 |
 | Top IR drop, LVS, gate-level runs | 1.5%, match, all pass | 1.35% VSS and 1.35% VDD with the partitions' power counted, match, pass | `make-final-3` sign-off |
 | Top spares, SLVT, clock skew | 3%, 32%, none | 3.13% in 140 groups, 7.4%, 185.8 ps at SS | `make own-checks` in `make-signoff-1` |
@@ -145,8 +150,9 @@ resynthesis maps the SEC-DED logic otherwise than A0's, although ABC
 proves the same cones in minutes by another strategy (`runs/a1_partition_equiv.rst`).
 Version 1.6d of the command left the same points open on the built A1
 partition (`partition-a1-signoff-1`, `runs/a1_partition_signoff.rst`), and
-again on the A1 partitions of `make-final-7` (`partition-a1-signoff-4`)
-and `make-final-8` (`partition-a1-signoff-5`).
+again on the A1 partitions of `make-final-7` (`partition-a1-signoff-4`),
+`make-final-8` (`partition-a1-signoff-5`) and `make-final-10`
+(`partition-a1-signoff-6`).
 The row `mee_partition_a1:equiv` in `signoff/pending` gives the reason,
 and the project's own `make check-equiv` (`scripts/check_equiv.py`) stands
 in for the check there. It proves that A1 partition against A1's synthesis
