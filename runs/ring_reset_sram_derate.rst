@@ -383,8 +383,9 @@ at FF, no congested tile, repair from -82.3 ps on 1,120 endpoints).
 
 The detailed route (``top-route-15``, twelve threads) ended its first
 pass with 22,037 violations after 36 minutes (make-final-8's route had
-22,545 there), and was in its second pass, at half of it with 11,396
-violations after 21 minutes, when this record was committed. The ECO
+22,545 there), its second with 2,702 after 45 minutes and its third with
+1,805 after 20, and was in its fourth pass when this record was
+committed. The ECO
 (``top-eco-16``) follows it in the same make call. So the top of the
 present sources has no routed or extracted figure yet, and no final
 database, sign-off, flat timing or own checks.

@@ -44,8 +44,9 @@ database and not signed off. In `make-final-10` it is placed
 endpoint) and globally routed (`top-global-route-16`: setup -0.3 ps on one
 endpoint, hold +14.2 ps at FF, no congested tile), where make-final-8 read
 -63.8 ps on 30 endpoints of the `mc_rsp_valid` budget. Its detailed route
-(`top-route-15`) ended its first pass with 22,037 violations after 36
-minutes on twelve threads and was in its second pass when this was written,
+(`top-route-15`) left 22,037, 2,702 and 1,805 violations after its first
+three passes (36, 45 and 20 minutes on twelve threads) and was in its
+fourth when this was written,
 and its ECO (`top-eco-16`, with the clock slew and useful skew steps of
 a08e5fa) had not started, so no routed or extracted figure exists for it.
 So the top of the present sources has no final database, sign-off, flat
