@@ -58,34 +58,55 @@ early: partition-abstract-early $(BUILD)/mee_partition/3_global_place.odb $(BUIL
 # timing across the hierarchy and the project's own checks on the final
 # databases; then revision A1 of both levels, its sign-off, the spare cell
 # count of each patch and the layout XOR of each level against A0. It takes
-# hours and runs outside CI. Every step runs, and the target fails if one of
-# them fails.
-signoff: partition-abstract top-final partition-a1-abstract top-a1
-	status=0; \
-	$(SIGNOFF) run signoff/mee_partition.toml -j $(JOBS) --record \
-	  --out $(BUILD)/signoff/mee_partition || status=1; \
-	$(SIGNOFF) run signoff/nutria_mee.toml -D partition_views=$(BUILD)/mee_partition/abstract -j $(JOBS) --record \
-	  --out $(BUILD)/signoff/nutria_mee || status=1; \
-	bash scripts/flat_timing.sh $(BUILD) $(BUILD)/checks/flat_timing || status=1; \
-	$(MAKE) --no-print-directory own-checks LEVEL=mee_partition ODB=$(BUILD)/mee_partition/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory own-checks LEVEL=nutria_mee ODB=$(BUILD)/nutria_mee/6_final.odb \
-	  PARTITION_ODB=$(BUILD)/mee_partition/6_final.odb || status=1; \
-	for level in $(LEVELS); do \
-	  python3 scripts/check_floorplan.py --level $$level --odb $(BUILD)/$$level/6_final.odb \
-	    --placed-odb $(BUILD)/$$level/3_place.odb \
-	    --vars $(BUILD)/$$level/orfs/objects/asap7/$$level/base/vars.tcl || status=1; \
-	done; \
+# hours and runs outside CI. Each level is built by a make of its own, and
+# its checks run once it is built, so that a level which fails to build
+# stops only its own checks and those of the levels built on it (the top on
+# the partition, A1 on A0). Every step runs, and the target fails if one of
+# them fails or a level does not build.
+signoff:
+	status=0; partition=0; top=0; \
+	if $(MAKE) --no-print-directory partition-abstract; then partition=1; \
+	else echo "signoff: mee_partition not built"; status=1; fi; \
+	if [ $$partition = 1 ]; then \
+	  $(SIGNOFF) run signoff/mee_partition.toml -j $(JOBS) --record \
+	    --out $(BUILD)/signoff/mee_partition || status=1; \
+	  $(MAKE) --no-print-directory own-checks LEVEL=mee_partition ODB=$(BUILD)/mee_partition/6_final.odb || status=1; \
+	  $(call floorplan_check,mee_partition) || status=1; \
+	  if $(MAKE) --no-print-directory top-final; then top=1; \
+	  else echo "signoff: nutria_mee not built"; status=1; fi; \
+	fi; \
+	if [ $$top = 1 ]; then \
+	  $(SIGNOFF) run signoff/nutria_mee.toml -D partition_views=$(BUILD)/mee_partition/abstract -j $(JOBS) --record \
+	    --out $(BUILD)/signoff/nutria_mee || status=1; \
+	  bash scripts/flat_timing.sh $(BUILD) $(BUILD)/checks/flat_timing || status=1; \
+	  $(MAKE) --no-print-directory own-checks LEVEL=nutria_mee ODB=$(BUILD)/nutria_mee/6_final.odb \
+	    PARTITION_ODB=$(BUILD)/mee_partition/6_final.odb || status=1; \
+	  $(call floorplan_check,nutria_mee) || status=1; \
+	fi; \
 	bash scripts/check_x_after_reset.sh $(BUILD)/x_reset || status=1; \
-	$(SIGNOFF) run signoff/mee_partition_a1.toml -j $(JOBS) --record \
-	  --out $(BUILD)/signoff/mee_partition_a1 || status=1; \
-	$(SIGNOFF) run signoff/nutria_mee_a1.toml -j $(JOBS) --record \
-	  --out $(BUILD)/signoff/nutria_mee_a1 || status=1; \
-	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory check-a1-gates PATCH_REPORT=$(BUILD)/$${level}_a1/patch/a1_patch.txt || status=1; \
-	  $(MAKE) --no-print-directory layout-xor LEVEL=$$level A0=$(BUILD)/$$level/6_final.gds \
-	    A1=$(BUILD)/$${level}_a1/6_final.gds OUT=$(BUILD)/xor/$$level.rpt || status=1; \
-	done; \
+	if [ $$partition = 1 ]; then \
+	  if $(MAKE) --no-print-directory partition-a1-abstract; then \
+	    $(SIGNOFF) run signoff/mee_partition_a1.toml -j $(JOBS) --record \
+	      --out $(BUILD)/signoff/mee_partition_a1 || status=1; \
+	    $(call a1_checks,mee_partition) || status=1; \
+	  else echo "signoff: mee_partition_a1 not built"; status=1; fi; \
+	fi; \
+	if [ $$top = 1 ]; then \
+	  if $(MAKE) --no-print-directory top-a1; then \
+	    $(SIGNOFF) run signoff/nutria_mee_a1.toml -j $(JOBS) --record \
+	      --out $(BUILD)/signoff/nutria_mee_a1 || status=1; \
+	    $(call a1_checks,nutria_mee) || status=1; \
+	  else echo "signoff: nutria_mee_a1 not built"; status=1; fi; \
+	fi; \
 	exit $$status
+
+floorplan_check = python3 scripts/check_floorplan.py --level $(1) --odb $(BUILD)/$(1)/6_final.odb \
+	    --placed-odb $(BUILD)/$(1)/3_place.odb --vars $(BUILD)/$(1)/orfs/objects/asap7/$(1)/base/vars.tcl
+a1_checks = { status_a1=0; \
+	    $(MAKE) --no-print-directory check-a1-gates PATCH_REPORT=$(BUILD)/$(1)_a1/patch/a1_patch.txt || status_a1=1; \
+	    $(MAKE) --no-print-directory layout-xor LEVEL=$(1) A0=$(BUILD)/$(1)/6_final.gds \
+	      A1=$(BUILD)/$(1)_a1/6_final.gds OUT=$(BUILD)/xor/$(1).rpt || status_a1=1; \
+	    [ $$status_a1 = 0 ]; }
 
 clean:
 	rm -rf $(BUILD)/*

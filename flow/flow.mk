@@ -291,7 +291,7 @@ TOP_ECO_SETUP_MISS := 1000
 TOP_ECO_ENDPOINTS   := 5000
 TOP_ECO_HOLD_MARGIN := 10
 TOP_ECO_ROUNDS      := 3
-top_eco_key    := $(call content_key,flow/scripts/top_eco_route.tcl flow/scripts/top_clock_balance.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_skew.tcl flow/scripts/eco_timing.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/top_layer_adjustment.tcl flow/scripts/summary.tcl,$(top_route_key) $(TOP_ECO_SETUP_MISS) $(TOP_ECO_ENDPOINTS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS))
+top_eco_key    := $(call content_key,flow/scripts/top_eco_route.tcl flow/scripts/top_clock_balance.tcl flow/scripts/eco_repair.tcl flow/scripts/repair_guard.tcl flow/scripts/eco_skew.tcl flow/scripts/eco_timing.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/top_layer_adjustment.tcl flow/scripts/summary.tcl,$(top_route_key) $(TOP_ECO_SETUP_MISS) $(TOP_ECO_ENDPOINTS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS))
 top_final_key  := $(call content_key,flow/scripts/top_final.tcl flow/scripts/final.tcl flow/scripts/stream.tcl,$(top_eco_key) $(partition_final_key))
 
 $(TOP)/stamps/cts.$(top_cts_key): $(TOP)/stamps/place.$(top_place_key) \

@@ -127,6 +127,7 @@ set skew_added 0
 set skew_registers 0
 set skew_left {}
 set estimate "not repaired"
+set repair_guard_nets {}
 set destroyed 0
 set route_runs 0
 set markers 0
@@ -153,6 +154,7 @@ if {$eco_state eq "repaired"} {
   # inserts. The placer's rows must be read first, or insert_buffer stops on
   # signal 8 in dpl::Opendp::pointOffMacro.
   check_placement -report_file_name $::env(REPORTS)/check_placement_before.txt
+  source flow/scripts/repair_guard.tcl
 
   # The clock regions, balanced on the tree stage's global route, spread
   # once routed (make-final-4: 580.6 to 679.9 ps at SS); their heads'
@@ -301,6 +303,7 @@ if {$eco_state eq "repaired"} {
   set changed_nets [dict size $reroute]
   puts "eco: $changed_insts instances new, resized or moved, $changed_nets nets changed"
 
+  repair_guard_release
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/congestion.rpt
   step_done "global route"
 
@@ -361,6 +364,7 @@ foreach {name value} [list eco_state $eco_state eco_instances $changed_insts eco
                         clock_slew "[llength $clock_slew_pins] pins listed at TT, $clock_slew_buffers buffers" \
                         useful_skew "$skew_added buffers at $skew_registers registers, [llength $skew_left] left" \
                         estimate $estimate \
+                        repair_stops [string trim "[llength $repair_guard_nets] nets kept after RSZ-0074 $repair_guard_nets"] \
                         slew_pins "$slew_pins before, $slew_after on the estimate after repair" \
                         route_runs $route_runs router_markers $markers step_minutes [join $step_times {, }]] {
   puts $summary [format "%-16s %s" $name $value]

@@ -184,7 +184,10 @@ at the top the nets across the monitor keep-out); `make check-equiv`
 (equivalence of a final and a synthesized netlist, the stand-in above); and
 `make signoff`, which builds both levels to GDS from the checkout and runs
 the sign-off command on each, timing across the hierarchy
-(`scripts/flat_timing.sh`) and the project's own checks. It takes hours: the run
+(`scripts/flat_timing.sh`) and the project's own checks. It builds each
+level with a make of its own and checks each level that builds, so a level
+that fails to build stops only its own checks and those of the levels built
+on it (the top on the partition, A1 on A0), and the target then fails. It takes hours: the run
 from a clean clone of 43f79e6 (`make-signoff-1`) took about 9 hours of
 stages, resumed twice in its build folder. `scripts/clock_routes.tcl`
 lists each clock net's routed length against its pin box from any database
