@@ -223,3 +223,7 @@ partition-final-7,mee_partition,final in make-final-10 (every partition stage ga
 top-place-19,nutria_mee,placement in make-final-10 (the same figures as top-place-18),-2.3,-3.0,-140.8,,,7186.7
 top-cts-27,nutria_mee,clock tree in make-final-10 (the same figures as top-cts-26),9.1,0.0,-24.3,,,9035.5
 top-global-route-16,nutria_mee,global route in make-final-10 (the same figures as top-global-route-15),-0.3,-0.3,14.2,0,,9143.5
+partition-final-8,mee_partition,final in make-final-11 (every partition stage gave make-final-10's figures again; signed off as partition-signoff-10),18.7,0.0,6.9,,0,3090.6
+top-place-20,nutria_mee,placement in make-final-11 (the same figures as top-place-19),-2.3,-3.0,-140.8,,,7186.7
+top-cts-28,nutria_mee,clock tree in make-final-11 (the same figures as top-cts-27),9.1,0.0,-24.3,,,9035.5
+top-global-route-17,nutria_mee,global route in make-final-11 (the same figures as top-global-route-16; the detailed route was not run),-0.3,-0.3,14.2,0,,9143.5

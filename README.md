@@ -20,9 +20,9 @@ ring reset and the SRAMs' derated setup and hold checks (add5ad8), and the
 dispatch's late select of `mc_rsp_valid` (5d01d92), which changes no
 function and shortens that port's path, whose budget the top had missed. The bench run
 `ring_reset_flit` fails on the master before add5ad8 and passes on it. The
-layout of these sources is `make-final-10`, in a new build folder, with the
-top's ECO stage of a08e5fa (record `runs/ring_reset_sram_derate.rst`,
-section 7).
+layout of these sources is `make-final-11`, in a new build folder, with the
+top's ECO stage of a08e5fa and the RSZ-0074 guard of 08a8ea5 (record
+`runs/make_signoff_rsz0074.rst`).
 
 The SRAMs have typical views only, derated by 10% (integration notes,
 section 13.3). Every timing, power and IR drop figure below that includes
@@ -30,25 +30,23 @@ an SRAM arc is therefore an estimate.
 
 The partition `mee_partition` of revision A0 is signed off on the present
 sources: SIGNOFF PASS, every check and the die-area goal
-(`partition-signoff-9` in `make-final-10`), with setup +18.4 ps at SS and
+(`partition-signoff-10` in `make-final-11`), with setup +18.4 ps at SS and
 hold +6.9 ps at FF (estimates). The A1 partition, derived again from it
 by the metal-only stage with 5 spare cells, passes every check of the
-sign-off command except equivalence (`partition-a1-signoff-6` in
-`make-final-10`: setup +18.6 ps, hold +6.9 ps), which the command cannot decide for its tag bank and the
+sign-off command except equivalence (`partition-a1-signoff-7` in
+`make-final-11`: setup +18.6 ps, hold +6.9 ps), which the command cannot decide for its tag bank and the
 project's own `make check-equiv` stands in for; its layout matches A0's
 below M1.
 
 The top `nutria_mee` of the present sources is not laid out to a final
-database and not signed off. In `make-final-10` it is placed
-(`top-place-19`), its tree built (`top-cts-27`: setup +9.1 ps, no failing
-endpoint) and globally routed (`top-global-route-16`: setup -0.3 ps on one
-endpoint, hold +14.2 ps at FF, no congested tile), where make-final-8 read
--63.8 ps on 30 endpoints of the `mc_rsp_valid` budget. Its detailed route
-(`top-route-15`) left 22,037, 2,702 and 1,805 violations after its first
-three passes (36, 45 and 20 minutes on twelve threads) and was in its
-fourth when this was written,
-and its ECO (`top-eco-16`, with the clock slew and useful skew steps of
-a08e5fa) had not started, so no routed or extracted figure exists for it.
+database and not signed off. In `make-final-11` it is placed
+(`top-place-20`), its tree built (`top-cts-28`: setup +9.1 ps, no failing
+endpoint) and globally routed (`top-global-route-17`: setup -0.3 ps on one
+endpoint, hold +14.2 ps at FF, no congested tile), the same figures as
+`make-final-10`. Its detailed route was not run to its end in either build
+(`top-route-15` left 1,805 violations after three passes), and its ECO,
+which now goes on past RSZ-0074 (`flow/scripts/repair_guard.tcl`), has not
+run on a routed top, so no routed or extracted figure exists for it.
 So the top of the present sources has no final database, sign-off, flat
 timing or own checks, and neither sign-off nor flat timing has timed it
 with the derated SRAM checks.
@@ -117,10 +115,10 @@ and the commit whose sources they came from.
 | Bench runs | all pass | 16 of 16 at the top, with `ring_reset_flit` in place of the random run's second seed, since the bench allows twelve runs (`bench-ring-reset-1`, 3b3ff81); 15 of 15 in the partition (CI of 715f9c0); 5.318 cycles per line | as named |
 | Line and branch coverage | 90% | passed at both levels | `signoff run --only coverage`, 3ef21bc |
 | Mutants caught | 26 of 30 and 14 of 20 | partition 30 and 18 (survivors 90, 93), top 29 and 18 (survivors 18, 92, 98); 18 proved unseen by `make formal` | CI of 5f03e3e |
-| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks and the die-area goal (11,476 um2) | `partition-signoff-9` in `make-final-10`, the partition's sources unchanged since 44e2165 |
-| Partition setup and hold, routed and extracted | 0 ps | setup +18.4 ps at SS, hold +6.9 ps at FF (estimates: SRAM views typical only) | `partition-signoff-9` |
-| Partition DRC, LVS, IR drop | none, match, 1.5% | 0, match, 0.69% (estimate) | `partition-signoff-9` |
-| Partition power, workload at TT | none | 34.2 mW (estimate) | `partition-signoff-9` |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks and the die-area goal (11,476 um2) | `partition-signoff-10` in `make-final-11`, the partition's sources unchanged since 44e2165 |
+| Partition setup and hold, routed and extracted | 0 ps | setup +18.4 ps at SS, hold +6.9 ps at FF (estimates: SRAM views typical only) | `partition-signoff-10` |
+| Partition DRC, LVS, IR drop | none, match, 1.5% | 0, match, 0.69% (estimate) | `partition-signoff-10` |
+| Partition power, workload at TT | none | 34.2 mW (estimate) | `partition-signoff-10` |
 | Partition utilization | 52% at placement | 53.3% placed (52 ± 2% checked), grown by 0.5% for the tree and 2.5% for repair by the final database | floorplan check in `make-final-7` |
 | Partition spares | 3% of cell area | 3.38% in 24 groups (792 cells) | `make own-checks` in `make-final-7` |
 | Partition cells (size check) | 52,000 planned, 78,000 ceiling | 18,251 synthesized with buffers and ties, 22,181 in the final database | `partition-signoff-8`, `make own-checks` in `make-final-7` |
@@ -152,8 +150,8 @@ proves the same cones in minutes by another strategy (`runs/a1_partition_equiv.r
 Version 1.6d of the command left the same points open on the built A1
 partition (`partition-a1-signoff-1`, `runs/a1_partition_signoff.rst`), and
 again on the A1 partitions of `make-final-7` (`partition-a1-signoff-4`),
-`make-final-8` (`partition-a1-signoff-5`) and `make-final-10`
-(`partition-a1-signoff-6`).
+`make-final-8` (`partition-a1-signoff-5`), `make-final-10`
+(`partition-a1-signoff-6`) and `make-final-11` (`partition-a1-signoff-7`).
 The row `mee_partition_a1:equiv` in `signoff/pending` gives the reason,
 and the project's own `make check-equiv` (`scripts/check_equiv.py`) stands
 in for the check there. It proves that A1 partition against A1's synthesis
