@@ -10,6 +10,7 @@ file copy -force $::env(INPUT) $::env(OUTPUT)
 file mkdir $::env(REPORTS)
 
 set block [ord::get_db_block]
+set destroyed 0
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
@@ -46,15 +47,36 @@ set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_M
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
-# Global routes are loaded from the routed database's guides, and the
-# estimate on them is set up first so that repair estimates each net that it
-# changes from its new global route. Without it repair saw every new or
-# changed net with no wire at all (EST-0027) and read setup 67 ps better
-# than the routed result (make-final-3). The extracted parasitics, written
-# by the session before this one, then replace the estimate on every net.
+# The level is routed globally again from the database as it stands, and
+# the estimate on those routes is set up first so that repair estimates
+# each net that it changes from its new global route. Without an estimate
+# repair saw every new or changed net with no wire at all (EST-0027) and
+# read setup 67 ps better than the routed result (make-final-3). The
+# extracted parasitics, written by the session before this one, then
+# replace the estimate on every net.
+#
+# Routes loaded from the database's guides do not serve once an earlier
+# round has changed and routed the level: on the guides that such a round
+# wrote, 13 nets lacked a route to a pin (EST-0026) and repair stopped with
+# RSZ-0074 on more than 20 nets, each one a net that the round had changed
+# (make-final-11, round 2). The global router routes no net that has wires,
+# so every signal wire and guide is removed first. The round routes every
+# signal net again in detail in any case.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source flow/scripts/top_layer_adjustment.tcl
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  $net clearGuides
+}
+global_route -allow_congestion -congestion_iterations 30
+step_done "global route before repair"
 global_route -start_incremental -allow_congestion
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
@@ -128,7 +150,6 @@ set skew_registers 0
 set skew_left {}
 set estimate "not repaired"
 set repair_guard_nets {}
-set destroyed 0
 set route_runs 0
 set markers 0
 if {$eco_state eq "repaired"} {
@@ -281,10 +302,11 @@ if {$eco_state eq "repaired"} {
   # moved or of another shape. Routing only those, and keeping every other
   # wire, failed at the top (top-eco-12): three router runs stopped on
   # DRT-1231 at unchanged scan pins with no moved cell within 2 um, and the
-  # fourth left 3,312 markers. Every signal wire is therefore destroyed, the
-  # global routes of the unchanged nets are kept, and the router routes the
-  # whole level again in one run (probe top-eco-full-1 on the same database:
-  # 43.3 minutes at 12 threads, no marker).
+  # fourth left 3,312 markers. The level's signal wires were therefore
+  # destroyed as the round began, the global routes of the unchanged nets
+  # are those of the round's first global route, and the router routes the
+  # whole level again in one run (make-final-11, round 1: 94.7 minutes at
+  # 12 threads, no marker).
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] ||
@@ -313,8 +335,7 @@ if {$eco_state eq "repaired"} {
       continue
     }
     if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+      error "eco: net [$net getName] has wires before the detailed route"
     }
     if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       lappend unguided [$net getName]
