@@ -2,8 +2,8 @@ make signoff past a stop in the top's ECO, and make-final-11
 ============================================================
 
 This record covers the fault that ``make signoff`` showed on a clean
-checkout of c5a80e7, its mend (08a8ea5) and the build ``make-final-11`` on
-that mend. Timing figures are sign-off's kind (5% OCV, the SDC's
+checkout of c5a80e7, its mends (08a8ea5 and 6e6a128) and the build
+``make-final-11`` on the first mend. Timing figures are sign-off's kind (5% OCV, the SDC's
 uncertainty, extracted parasitics) unless a line says otherwise. Every
 figure that includes an SRAM arc rests on the SRAMs' typical-only views with
 their 10% derate, so it is an estimate (integration notes, section 13.3).
@@ -95,23 +95,74 @@ beside the top's stages, with the same arguments as the target.
   (setup -0.3 ps on one endpoint, hold +14.2 ps at FF, no congested tile,
   59,359 cells).
 
-The top's full detailed route takes more than two hours on twelve threads
-(``top-route-15``), and its ECO routes the whole level again in each
-round. That does not fit the time left in the session, so the top's route
-was stopped after its global route. In its place, a probe began one router
-pass on the global route, to be followed by an extraction and the ECO's
-first round up to its detailed route, so that the guard would run on a real
-top. That pass was still running when this record was committed (8,757
-violations at 70% after 74 minutes).
+In a later session the top of ``make-final-11`` was routed in detail and
+its ECO run by ``make top-route`` and ``make top-final`` on the same build
+folder (section 4).
 
-4. Not run
+4. The top's route and ECO in make-final-11
+-------------------------------------------
+
+- ``top-route-16``: the detailed route gave the violation counts of
+  ``top-route-15`` in its first three passes (22,037, 2,702, 1,805) and
+  ended with none after seven, in 93.7 minutes on twelve threads.
+- ECO round 1 (``top-eco-16``): extracted before repair, setup -40.5 ps
+  at SS on 44 endpoints, hold -18.8 ps at FF, 425 pins over their slew
+  limit. Repair ran to its end with no RSZ-0074 stop (``repair_stops 0``)
+  and read setup +11.6 ps and hold +10.0 ps on its estimate (675 cells
+  new, resized or moved). The level was routed again in 94.7 minutes with
+  no marker. Extracted at the start of round 2: setup -42.1 ps at SS on 8
+  endpoints (TNS -82.1 ps), hold +6.9 ps at FF and +4.0 ps at SS, 19 pins
+  over their slew limit, 59,835 cells.
+- ECO round 2 loaded its global routes from the guides that round 1 had
+  written. The estimate found no route to a pin on 13 nets (EST-0026),
+  eight of them at ``u_intake.intake_data`` registers (six scan inputs,
+  two data inputs), and
+  ``repair_design`` stopped with RSZ-0074 first on ``net38649`` at
+  ``rebuffer38662/Y``, the stop that ``make signoff`` met on c5a80e7, and
+  then on 20 more nets. Every one of them is among the 1,046 nets that
+  round 1 changed. The guard caught each stop and ended the stage at its
+  limit of 20 nets, so ``make top-final`` failed (exit 2) and the final
+  stage did not run.
+
+Probes on round 1's database, each stopped before its detailed route
+unless a line says otherwise (scripts not kept):
+
+- With the guard's limit raised, it had caught 31 stops after 9 minutes,
+  each costing a new start of ``repair_design`` (about 13 s).
+- A full global route with the wires in place routed no net (total wire
+  length 0). Destroying the wires before the guides were loaded left the
+  same 13 nets without a route.
+- With every signal wire and guide removed and the level routed globally
+  again (29 congestion iterations, 20.0 minutes, no overflow), the
+  estimate warned of no missing route, and electrical and timing repair
+  ran to their ends with no stop: 19 slew pins to 3, setup +20.1 ps and
+  hold +10.0 ps on the estimate, 122 cells new, resized or moved, 186
+  nets changed (``top-eco-probe-1``). Its detailed route was still
+  running when this record was committed.
+
+6e6a128 makes that the start of each round: ``top_eco_route.tcl``
+destroys every signal wire, clears every guide and routes the level
+globally with the top's 30 congestion iterations before the incremental
+route opens. The round already routed every signal net again in detail.
+The guard stays for any stop that still comes. Only the top's ECO key
+changes.
+
+5. Not run
 ----------
 
-- The top's detailed route, ECO, final stage and sign-off, flat timing,
-  and the top's own checks, on the present sources. So the guard has not
-  yet run on a routed top. Whether net38649's stop returns on this build,
-  and what the ECO reads once it goes past it, is not known.
+- The top's ECO with 6e6a128 through its rounds, and so the top's final
+  stage, sign-off, flat timing and own checks on the present sources. Each
+  round takes about two hours (global route about 20 minutes, detailed
+  route about 95), which did not fit the session after round 1 of the
+  earlier form. The top of the present sources therefore has no final
+  database and no sign-off.
 - The A1 top, which waits on a final A0 top.
-- ``make check-equiv`` on the A1 partition of make-final-11.
+- ``make check-equiv`` on the A1 partition of ``make-final-11``.
 - ``make signoff`` as one command from a clean checkout; its partition
-  half was run by its own commands, as above.
+  half was run by its own commands (section 3), and its top half stopped
+  in the ECO as above.
+- The top's RTL-level sign-off checks were run alone on the present
+  sources (``signoff run ... --only bench,coverage,mutants,rtl``): bench,
+  coverage and mutants passed, with mutant survivors 18, 92 and 98, the
+  ones the pending list names; rtl could not run without a final
+  database.

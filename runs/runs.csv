@@ -226,4 +226,7 @@ top-global-route-16,nutria_mee,global route in make-final-10 (the same figures a
 partition-final-8,mee_partition,final in make-final-11 (every partition stage gave make-final-10's figures again; signed off as partition-signoff-10),18.7,0.0,6.9,,0,3090.6
 top-place-20,nutria_mee,placement in make-final-11 (the same figures as top-place-19),-2.3,-3.0,-140.8,,,7186.7
 top-cts-28,nutria_mee,clock tree in make-final-11 (the same figures as top-cts-27),9.1,0.0,-24.3,,,9035.5
-top-global-route-17,nutria_mee,global route in make-final-11 (the same figures as top-global-route-16; the detailed route was not run),-0.3,-0.3,14.2,0,,9143.5
+top-global-route-17,nutria_mee,global route in make-final-11 (the same figures as top-global-route-16),-0.3,-0.3,14.2,0,,9143.5
+top-route-16,nutria_mee,detailed route in make-final-11 (no violation after seven passes in 93.7 minutes at 12 threads; setup and hold as ECO round 1 read them on its extraction before repair; 425 pins over the slew limit),-40.5,-523.5,-18.8,,0,9143.5
+top-eco-16,nutria_mee,ECO round 1 in make-final-11 (estimate +11.6/+10.0 ps; routed again with no marker; extracted at the start of round 2 whose repair then stopped on RSZ-0074 at more than 20 nets and failed the stage),-42.1,-82.1,6.9,,0,9236.6
+top-eco-probe-1,nutria_mee,probe: ECO round 2 on top-eco-16 with every wire and guide removed and the level routed globally again as 6e6a128 does (estimate after repair; no RSZ-0074 stop),20.1,,10.0,0,,

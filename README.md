@@ -22,7 +22,9 @@ function and shortens that port's path, whose budget the top had missed. The ben
 `ring_reset_flit` fails on the master before add5ad8 and passes on it. The
 layout of these sources is `make-final-11`, in a new build folder, with the
 top's ECO stage of a08e5fa and the RSZ-0074 guard of 08a8ea5 (record
-`runs/make_signoff_rsz0074.rst`).
+`runs/make_signoff_rsz0074.rst`). The top's ECO now routes the level
+globally again as each round begins (6e6a128); no build has yet run it
+through its rounds.
 
 The SRAMs have typical views only, derated by 10% (integration notes,
 section 13.3). Every timing, power and IR drop figure below that includes
@@ -41,12 +43,18 @@ below M1.
 The top `nutria_mee` of the present sources is not laid out to a final
 database and not signed off. In `make-final-11` it is placed
 (`top-place-20`), its tree built (`top-cts-28`: setup +9.1 ps, no failing
-endpoint) and globally routed (`top-global-route-17`: setup -0.3 ps on one
+endpoint), globally routed (`top-global-route-17`: setup -0.3 ps on one
 endpoint, hold +14.2 ps at FF, no congested tile), the same figures as
-`make-final-10`. Its detailed route was not run to its end in either build
-(`top-route-15` left 1,805 violations after three passes), and its ECO,
-which now goes on past RSZ-0074 (`flow/scripts/repair_guard.tcl`), has not
-run on a routed top, so no routed or extracted figure exists for it.
+`make-final-10`, and routed in detail with no violation (`top-route-16`;
+extracted, setup -40.5 ps at SS on 44 endpoints, hold -18.8 ps at FF).
+The first round of its ECO repaired and routed the level again with no
+marker (`top-eco-16`; extracted, setup -42.1 ps at SS on 8 endpoints,
+hold +6.9 ps at FF). The second round, on global routes loaded from the
+first round's guides, stopped on RSZ-0074 at more than 20 nets, and the
+stage failed. With the level routed globally again first, as 6e6a128 now
+does, that round's repair ran to its end in a probe (`top-eco-probe-1`:
+setup +20.1 ps, hold +10.0 ps on the estimate); the ECO has not been run
+through its rounds with it.
 So the top of the present sources has no final database, sign-off, flat
 timing or own checks, and neither sign-off nor flat timing has timed it
 with the derated SRAM checks.
